@@ -1,0 +1,20 @@
+// Simulation model of the kit's clock gate
+module ICGx2_ASAP7_75t_L (
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE,
+  output wire GCLK
+);
+
+  reg enable_latch;
+
+  // Latch the enable while the clock is low
+  always @(*) begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
