@@ -1,0 +1,765 @@
+Niter-L2 interface
+==================
+
+Niter-L2 is the second-level cache of one four-core cluster. It holds 128 KB in
+eight slices, and each slice keeps each line twice, in copy A and copy B. Four
+requester ports load and store 128-bit beats, a memory channel carries misses,
+fills and evicts to a memory agent, and an APB port gives access to the
+registers, the error log and error injection. A parity error in one copy costs a
+replay from the other copy and a repair of the bad one, and the requester sees
+only a longer latency.
+
+This document describes the block as it is seen at the ports of ``l2_top``, in
+enough detail for you to write a testbench from it.
+
+
+Address map
+-----------
+
+Addresses are 40-bit byte addresses. A beat is 16 bytes and a line is 64 bytes
+(four beats).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Use
+   * - 3:0
+     - Byte within the beat. Byte ``i`` travels in data bits ``8i+7:8i`` and is
+       enabled by ``be[i]``.
+   * - 5:4
+     - Beat within the line.
+   * - 8:6
+     - Slice (0 to 7).
+   * - 14:9
+     - Set (64 sets a slice). Bit 9 selects the copy that a lookup reads
+       (0 for A, 1 for B).
+   * - 39:15
+     - Tag (25 bits).
+
+The beat address is ``addr[39:4]`` and the line address is ``addr[39:6]``. Each
+slice is four-way set associative. All of memory is cacheable.
+
+
+Ports
+-----
+
+All ports but the two resets are synchronous to ``clk`` or ``pclk``. ``clk`` runs at 0.888 ns and ``pclk`` at 10 ns, with no
+phase relation between them.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 12 54
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock.
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low. Resets the clk domain and the slices.
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock.
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low. Resets the pclk domain only.
+
+Requester ports
+~~~~~~~~~~~~~~~
+
+There are four requester ports, ``N`` = 0 to 3, each with the signals below. All
+are on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``coreN_req_valid``
+     - in
+     - 1
+     - A request is offered.
+   * - ``coreN_req_ready``
+     - out
+     - 1
+     - The port can take a request.
+   * - ``coreN_req_write``
+     - in
+     - 1
+     - 1 for a store, 0 for a load.
+   * - ``coreN_req_addr``
+     - in
+     - 40
+     - Byte address. Bits 3:0 are ignored.
+   * - ``coreN_req_wdata``
+     - in
+     - 128
+     - Store data. Ignored for a load.
+   * - ``coreN_req_be``
+     - in
+     - 16
+     - Byte enables of a store. Ignored for a load.
+   * - ``coreN_req_id``
+     - in
+     - 6
+     - Request identifier, returned with the response.
+   * - ``coreN_rsp_valid``
+     - out
+     - 1
+     - A response is offered.
+   * - ``coreN_rsp_ready``
+     - in
+     - 1
+     - The requester can take a response.
+   * - ``coreN_rsp_data``
+     - out
+     - 128
+     - Load data. For a store it carries nothing and need not be checked.
+   * - ``coreN_rsp_id``
+     - out
+     - 6
+     - Identifier of the request that this response answers.
+   * - ``coreN_rsp_err``
+     - out
+     - 1
+     - Both copies of the data or of the tag were bad.
+
+Memory channel
+~~~~~~~~~~~~~~
+
+All memory channel ports are on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``mem_miss_valid``
+     - out
+     - 1
+     - A miss is offered.
+   * - ``mem_miss_ready``
+     - in
+     - 1
+     - The agent can take a miss.
+   * - ``mem_miss_addr[39:6]``
+     - out
+     - 34
+     - Line address of the miss.
+   * - ``mem_miss_tag``
+     - out
+     - 5
+     - Miss tag, {slice[2:0], miss entry[1:0]}.
+   * - ``mem_fill_valid``
+     - in
+     - 1
+     - A fill beat is offered.
+   * - ``mem_fill_ready``
+     - out
+     - 1
+     - The block can take a fill beat.
+   * - ``mem_fill_tag``
+     - in
+     - 5
+     - Miss tag that the beat answers.
+   * - ``mem_fill_beat``
+     - in
+     - 2
+     - Beat within the line.
+   * - ``mem_fill_data``
+     - in
+     - 128
+     - Beat data.
+   * - ``mem_evict_valid``
+     - out
+     - 1
+     - An evict beat is offered.
+   * - ``mem_evict_ready``
+     - in
+     - 1
+     - The agent can take an evict beat.
+   * - ``mem_evict_addr[39:6]``
+     - out
+     - 34
+     - Line address of the evicted line.
+   * - ``mem_evict_beat``
+     - out
+     - 2
+     - Beat within the line.
+   * - ``mem_evict_data``
+     - out
+     - 128
+     - Beat data.
+
+APB port
+~~~~~~~~
+
+All APB ports are on ``pclk``. The port follows APB3 with a 32-bit data bus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``apb_psel``
+     - in
+     - 1
+     - Select.
+   * - ``apb_penable``
+     - in
+     - 1
+     - Access phase.
+   * - ``apb_pwrite``
+     - in
+     - 1
+     - 1 for a write.
+   * - ``apb_paddr``
+     - in
+     - 12
+     - Byte address of the register.
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - Write data.
+   * - ``apb_prdata``
+     - out
+     - 32
+     - Read data, valid when ``apb_pready`` completes a read.
+   * - ``apb_pready``
+     - out
+     - 1
+     - Completes the access phase.
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - The access failed. Valid with ``apb_pready``.
+   * - ``apb_irq``
+     - out
+     - 1
+     - Interrupt, a level.
+
+Scan ports
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable. Hold it at 0 in functional operation.
+   * - ``scan_in``
+     - in
+     - 145
+     - Chain inputs. Bits ``16k+15:16k`` feed slice ``k`` (k = 0 to 7), bits
+       143:128 the top's chains on ``clk`` and bit 144 its chain on ``pclk``.
+   * - ``scan_out``
+     - out
+     - 145
+     - Chain outputs, numbered as ``scan_in``.
+
+The chains are stitched after synthesis. In the RTL all ``scan_out`` bits are 0
+and ``scan_in`` has no effect.
+
+
+Transfers
+---------
+
+All channels are valid/ready. A transfer happens on a rising edge of the
+channel's clock at which valid and ready are both 1. The sender must hold valid
+and the payload until the transfer, and the receiver may change ready at any
+time. The block follows the same rule on the channels that it drives
+(``coreN_rsp``, ``mem_miss``, ``mem_evict``). The valid and ready signals that
+the block drives come from registers, and no output of the block depends
+combinationally on an input.
+
+Each port accepts at most one request a cycle, and one slice takes at most one
+request a cycle. With the four ports always offering requests to slices chosen at
+random and taking responses at once, the block accepts at least 3.96 requests a
+cycle on average over a long run.
+
+
+Requests and responses
+----------------------
+
+A request with ``write`` = 0 is a load of the beat that holds ``addr``. A
+request with ``write`` = 1 is a store of the bytes that ``be`` selects into that
+beat. ``be`` = 16'hFFFF is a full-beat store, any other value is a partial store,
+and ``be`` = 0 changes nothing.
+
+Each accepted request gets exactly one response, on its port and with its id.
+A load is answered with the beat. A store is answered once it is held in the
+slice's store buffer, which can be before a miss for its line has been filled. Responses of one port can return out of request order. An id can be
+used again once its response has been taken, and a port must not have two
+open requests with the same id.
+
+Loads and stores are ordered by beat:
+
+* Requests of one port to one beat are performed in the order in which the port
+  accepted them.
+* Requests from different ports to one beat are performed in an order that the
+  block chooses. Once a store has been answered, any request that a port
+  accepts afterwards is performed after it.
+* A load returns the beat as left by the stores performed before it. All
+  enabled bytes of one store are written together, so no load sees part of a
+  store.
+* Requests to different beats are not ordered with each other, even on one port.
+
+The result of a run is therefore that of some serial order of all requests that
+keeps each port's order to each beat and the rule on answered stores.
+
+A line is written to memory only when it is dirty and is replaced by another
+line. No request forces a write-back.
+
+Load-hit timing
+~~~~~~~~~~~~~~~
+
+Edges are counted from the rising ``clk`` edge at which the port accepts the
+request (edge 0). A load that hits is taken by the requester at edge 8 when its
+slice, the slice's column and the port carry no other traffic and
+``coreN_rsp_ready`` is 1. ``coreN_rsp_valid`` is then 1 in the cycle after
+edge 7. The limit is 9 edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Edge
+     - Register loaded
+     - Work in the cycle before it
+   * - 0
+     - port request buffer
+     - input delay and capture
+   * - 1
+     - grant register
+     - matching of buffered requests to slices
+   * - 2
+     - slice request queue
+     - run along the top to the slice
+   * - 3
+     - macro inputs
+     - issue and address to the macros
+   * - 4
+     - compare register
+     - SRAM read, tag compare, way select
+   * - 5
+     - slice response queue
+     - parity check
+   * - 6
+     - column response register
+     - choice between the column's two slices
+   * - 7
+     - port response register
+     - run along the top to the port
+   * - 8
+     -
+     - the requester takes the response
+
+Misses, replays, waits on the store buffer and busy response paths add cycles.
+No latency other than the load hit is specified.
+
+
+Memory agent
+------------
+
+The memory agent is the block's partner on the memory channel. It must keep the
+following contract.
+
+* It is reset with ``rst_n``. While ``rst_n`` is 0 it drops the fills that it
+  still owes and any evict of which it has not taken all four beats. It sends no
+  fill beat for a miss taken before the last reset.
+* For each miss that it takes, it returns exactly four fill beats under the
+  miss tag, one for each beat number 0 to 3. The beats can come in any order and
+  after any delay, and the beats of different tags can be interleaved.
+* The fill data is the line as held in memory when the agent takes the miss. An
+  evict of which the agent has taken all four beats is in memory from then on,
+  so it is ordered ahead of any later miss to the same line.
+* It takes misses and evict beats without waiting for the block to take a fill.
+  It eventually takes each miss and evict beat and sends each fill beat that it
+  owes.
+
+The block keeps the following rules in turn.
+
+* A miss tag is used for a new miss only after the four fill beats of its
+  previous miss have been taken. At most one miss is open for a line.
+* An evict sends the four beats of one line in beat order 0, 1, 2, 3, with no
+  beat of another line between them. ``mem_evict_valid`` can be 0 between the
+  beats.
+* An evict carries the line as left by all stores that the slice performed to
+  it.
+* A miss to a line is offered only after the last beat of any earlier evict of
+  that line has been transferred.
+* Clean lines are replaced without an evict.
+* ``mem_fill_ready`` does not depend on the requester ports, so fills are taken
+  even while all four ``coreN_rsp_ready`` are held at 0.
+
+
+Errors, replay and repair
+-------------------------
+
+Each copy protects its data and tags with even parity. Parity bit ``i`` of a
+beat covers data bits ``16i+15:16i``, and the parity bit of a tag entry covers
+its tag, valid and dirty bits. A lookup (the read of a load or store) reads one
+copy of a set: the four tags, the four ways' beat and the parity row of that
+beat. It checks all four tags, and the beat of each valid way.
+
+When a lookup finds an error, its result is dropped and the request is executed
+again from the other copy. The other copy's tags give the address and state, and
+its data gives the beat. The good data, or the good tag, is then written over
+the bad copy by a repair. For the requester the only trace of this is the extra
+latency. When the replay also finds an error, the request is answered with
+``coreN_rsp_err`` = 1. The response data of such a load is unspecified, a store
+that ends this way is not performed, and the line is left as it is.
+
+Each lookup that finds an error makes one report to the error log. A replay that
+also finds an error makes a second report with fatal = 1. When one lookup finds
+several errors, its report names a tag error ahead of a data error, and the
+lowest way among them. Each further lookup that reads a bad beat before its repair has been
+written makes another report, so the number of reports for one bad beat
+depends on the traffic.
+
+A repair is dropped when a newer write covers its target: a store held or in
+flight to the same beat of the same way, a fill of that beat, or, for a tag
+repair, any write to the same tag entry. The newer write then leaves both copies
+correct. A load that is waiting for its replay is never overtaken by a younger
+store to its beat.
+
+Only lookups check parity. Fills, evicts and repairs make no report. An error in
+the copy that lookups to a set do not read stays hidden until a replay reads it
+or a write to the same parity row of that copy replaces it.
+
+Revisions
+~~~~~~~~~
+
+The block is delivered in two revisions that behave the same at the ports and
+differ only in when a repair is written. In the base revision a repair write
+waits for a cycle in which its copy has no lookup. In the revised one, once a
+slice's repair queue holds six entries, the next repair takes its copy ahead of
+lookups, and the slice takes no request for one cycle. The rules of this
+document hold for both.
+
+Error log
+~~~~~~~~~
+
+The error log holds eight entries, kept in the order in which the reports
+arrived. Reports from several slices in one cycle are logged in slice order.
+All reports are counted in ``ERR_CORRECTED`` (fatal = 0) or ``ERR_FATAL``
+(fatal = 1). A report that finds the log full sets ``OVERFLOW`` and is not
+logged.
+
+The log takes one report a cycle and holds each slice's next report in a
+register until then. A report whose slice still has a report waiting also sets
+``OVERFLOW`` and is not logged, but it is counted. A report is always logged
+when the log has room and its slice has made no other report in the 8 cycles
+before it.
+
+Entries stay until ``LOG_CLEAR`` empties the log. Reading does not remove them.
+
+Error injection
+~~~~~~~~~~~~~~~
+
+Writing ``INJECT`` with ARM = 1 corrupts one parity bit of the next write into
+the chosen copy of the chosen slice. With KIND = 0 the next write into that
+copy's data and parity macros (a fill beat, a store drain or a repair) is
+written with bit 0 of the written way's parity byte inverted, so the error
+covers data bits 15:0 of that beat. With KIND = 1 the next write into that
+copy's tag macros is written with its tag parity bit inverted. The data and tag
+bits are always written correctly. The reset walk's writes are not corrupted.
+
+ARM reads 1 until the write has been made and then returns to 0. Writing
+``INJECT`` again replaces the pending request, and writing ARM = 0 cancels it
+unless the write has already been made.
+
+Note that a write into a parity row rewrites the parity of all four ways. A
+later drain, fill or repair into the same row of the same copy can therefore
+remove an injected data error before a lookup finds it. A store's drain writes
+copy A and copy B in separate cycles when one copy is busy with lookups, which
+is the way to make both copies of one beat bad (arm the second copy while the
+store waits to drain into it).
+
+
+APB registers
+-------------
+
+Registers are 32 bits wide at byte addresses. Bits not listed read 0 and ignore
+writes. A write to a read-only register is ignored and completes without error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 15 8 8 14 42
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - pclk
+     - 0x4E4C3201
+     - Block identifier.
+   * - 0x004
+     - ``SCRATCH``
+     - RW
+     - pclk
+     - 0
+     - 31:0 free for software.
+   * - 0x008
+     - ``IRQ_ENABLE``
+     - RW
+     - pclk
+     - 0
+     - 0: assert ``apb_irq`` while the error log is not empty.
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - pclk
+     - see text
+     - 0: the core domain is in reset. 1: the error log is not empty.
+   * - 0x100
+     - ``INJECT``
+     - RW
+     - clk
+     - 0
+     - 0 ARM, 1 COPY (0 A, 1 B), 2 KIND (0 data, 1 tag), 6:4 SLICE.
+   * - 0x104
+     - ``ERR_CORRECTED``
+     - RO
+     - clk
+     - 0
+     - 31:0 count of reports with fatal = 0, saturating at 0xFFFFFFFF.
+   * - 0x108
+     - ``ERR_FATAL``
+     - RO
+     - clk
+     - 0
+     - 31:0 count of reports with fatal = 1, saturating.
+   * - 0x10C
+     - ``LOG_STATUS``
+     - RO
+     - clk
+     - 0
+     - 3:0 entries held (0 to 8). 8 OVERFLOW.
+   * - 0x110
+     - ``LOG_CLEAR``
+     - WO
+     - clk
+     - 0
+     - Write 1 to bit 0 to empty the log and clear OVERFLOW, to bit 1 to clear
+       both counters. Reads 0.
+   * - 0x120 + 4i
+     - ``LOG_i``, i = 0 to 7
+     - RO
+     - clk
+     - 0
+     - Entry ``i`` of the log, 0 the oldest (fields below).
+
+.. list-table:: Fields of ``LOG_i``
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - valid
+     - The entry holds a report.
+   * - 2:1
+     - beat
+     - Beat of the lookup.
+   * - 4:3
+     - way
+     - Way whose beat or tag was bad.
+   * - 10:5
+     - set
+     - Set of the lookup.
+   * - 13:11
+     - slice
+     - Slice that made the report.
+   * - 14
+     - copy
+     - Copy that was bad (0 A, 1 B).
+   * - 15
+     - kind
+     - 1 for a tag error, 0 for a data error.
+   * - 16
+     - fatal
+     - The report came from a replay, so both copies were bad.
+
+An entry that holds no report reads 0. For a tag error the beat field holds the
+beat of the request whose lookup found it.
+
+``STATUS`` bit 0 and bit 1, and the state that ``apb_irq`` follows, are taken
+from the clk domain through synchronizers and follow it within four ``pclk``
+cycles. ``apb_irq`` is ``IRQ_ENABLE[0]`` and the synchronized log-not-empty
+flag. A report and a ``LOG_CLEAR`` in the same cycle are ordered freely, and so
+are an injection being made and a write to ``INJECT``.
+
+Access timing
+~~~~~~~~~~~~~
+
+An access to a pclk-domain register completes in its first access-phase cycle
+(no wait state). So does an access to an unmapped address, which completes with
+``apb_pslverr`` = 1, reads 0 and writes nothing. Addresses with ``paddr[1:0]``
+other than 0 are unmapped.
+
+An access to a clk-domain register is carried into the core domain and its
+acknowledge back, each through a two-flop synchronizer, so it completes with
+wait states. It completes within eight ``pclk`` cycles of the start of its
+access phase. The access is performed exactly once when it completes with
+``apb_pslverr`` = 0.
+
+
+Resets
+------
+
+Both resets are asserted asynchronously and released synchronously inside the
+block. You must keep the clocks running during reset, hold ``rst_n`` at 0 for
+at least 40 ns (four ``pclk`` cycles, so that the APB side sees it) and hold
+``presetn`` at 0 for at least four ``pclk`` cycles. At power-up apply both, in
+either order. Each reset can also be applied alone, at any time, and the other
+domain keeps working.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` resets the core domain: the requester ports, the slices, the memory
+channel and the clk-domain registers. It is a cold reset of the cache.
+
+* ``coreN_req_ready``, ``coreN_rsp_valid``, ``mem_miss_valid``,
+  ``mem_evict_valid`` and ``mem_fill_ready`` are 0 from the first rising ``clk``
+  edge at which ``rst_n`` is 0. A transfer at that edge belongs to the time
+  before the reset.
+* After ``rst_n`` returns to 1, each slice walks its 64 sets and writes a zero
+  tag entry into each way of both copies. ``coreN_req_ready`` and
+  ``mem_fill_ready`` stay 0 during the walk, and no miss or evict is sent. The
+  walk ends within 100 ``clk`` cycles of the rising edge of ``rst_n``.
+* After the walk all lines are invalid. The first request after
+  ``coreN_req_ready`` rises is taken and served normally.
+* Requests accepted before the reset get no response. Responses, misses and
+  evicts in progress are abandoned, and store-buffer, repair and miss entries
+  are cleared.
+* Dirty data is lost. Memory then holds what the agent had received in complete
+  evicts before the reset.
+* ``INJECT``, ``ERR_CORRECTED``, ``ERR_FATAL``, the error log and OVERFLOW are
+  cleared. ``SCRATCH`` and ``IRQ_ENABLE`` keep their values.
+
+``STATUS`` bit 0 shows the core reset as seen by the pclk domain. It covers
+``rst_n`` and the release of its synchronizer, not the reset walk, so you can
+write ``INJECT`` during the walk.
+
+An APB access to a clk-domain register completes with ``apb_pslverr`` = 1 when
+``STATUS`` bit 0 is 1 at the start of its access phase or becomes 1 before the
+access completes. Its write is dropped and it reads 0. A write that had already
+been carried across when the reset started can have been performed, but the
+reset then clears the register. No access is performed twice, and an access
+that starts after ``STATUS`` bit 0 has returned to 0 is performed normally.
+
+APB reset
+~~~~~~~~~
+
+``presetn`` resets the pclk domain only: ``SCRATCH``, ``IRQ_ENABLE`` and the
+APB side of the handshake. ``apb_pready``, ``apb_pslverr`` and ``apb_irq`` are 0
+from the first rising ``pclk`` edge at which ``presetn`` is 0 until the reset
+ends.
+
+An access that is open when ``presetn`` is asserted does not complete. The
+requester, which is reset with it, must drop ``apb_psel`` and start the access
+again after the reset. A clk-domain write of that access can have been
+performed once, or not at all, and it is never performed after the reset. The
+first access after ``presetn`` returns to 1 is performed normally.
+
+Traffic on the requester ports and the memory channel, and the clk-domain
+registers, are not affected by ``presetn``.
+
+
+Meetings on one address or resource
+-----------------------------------
+
+The table gives the outcome wherever requests can meet. Where it says that the
+order is free, any outcome of the rules in Requests and responses is correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Meeting
+     - Outcome
+   * - Two ports send requests to one beat in the same cycle
+     - The order is free. Each store is applied whole, and a load returns the
+       beat before or after each store.
+   * - Store, then load of the same beat, one port
+     - The load returns the beat with the store's bytes.
+   * - Load, then store to the same beat, one port
+     - The load does not see the store.
+   * - Store on one port, load of that beat on another
+     - The order is free, unless the store was answered before the load was
+       accepted. The load then sees the store.
+   * - Partial stores to one beat, from one or more ports
+     - Each byte holds the value of the last store in the serial order that
+       enabled it. The bytes of one store are not split between two places in
+       the order.
+   * - Request to a line that has an open miss
+     - The request waits in the slice for the fill and is then performed in the
+       order received. A store is answered once held in the store buffer, a
+       load after the fill.
+   * - Two misses to one line
+     - Only one miss is sent. The second request waits for its fill.
+   * - Misses to one set from several ports
+     - Each open miss holds a different victim way. When open misses hold all four
+       ways of the set, a further miss to that set waits for one of them.
+   * - Request to a line whose way is being evicted
+     - The request waits until the way has been refilled and then misses. Its
+       miss is sent after the evict's last beat, and its fill returns the
+       evicted data.
+   * - Load waiting for its replay, younger store to the same beat
+     - The load returns the beat without the younger store.
+   * - Repair pending, newer store or fill to the same beat and way
+     - The repair is dropped. Both copies hold the newer data.
+   * - Tag repair pending, write to the same tag entry
+     - The repair is dropped. The newer tag stands in both copies.
+   * - Lookup of a bad beat while its repair is pending
+     - The lookup finds the error again, makes a second report and replays.
+   * - ``LOG_CLEAR`` and a report in the same cycle
+     - The order is free. Counters behave the same way.
+   * - Write to ``INJECT`` as the injection is made
+     - The order is free. A write with ARM = 1 arms a new injection.
+   * - APB access to a clk-domain register during core reset
+     - Completes with ``apb_pslverr`` = 1 as described in Core reset.
+   * - APB access open when ``presetn`` is asserted
+     - Abandoned as described in APB reset.
+   * - Request, miss or fill in flight at core reset
+     - Abandoned. No response, fill or evict belongs to it after the reset.
