@@ -75,7 +75,7 @@ All are fixed in the specification, and each is covered by a testbench run
        checks each valid way. The store carries the row image, so a drain is one
        write cycle a copy, and other writes to the row refresh the images.
      - ``test=workload`` (store-heavy mix), ``test=partial`` (burst as deep as
-       the store buffer)
+       the store buffer), the pipeline model (row images)
    * - R7
      - At the cut between columns 1 and 2 the buses need about 2,800 horizontal
        wires against 2,551 M4 and M6 tracks in a 70 um strip, and over a slice
@@ -102,7 +102,7 @@ All are fixed in the specification, and each is covered by a testbench run
      - high
      - Repairs are keyed by copy, set, way and beat. A tag repair is dropped
        on any write to its tag entry, matched at the macro write ports.
-     - ``test=tag_error``, the message model
+     - ``test=tag_error``, both Murphi models
    * - R10
      - ``rst_n`` alone during traffic. A fill requested before the reset
        arrives after it under a reused miss tag, tags stay valid over cleared
@@ -131,7 +131,8 @@ All are fixed in the specification, and each is covered by a testbench run
      - A repair entry carries its parity row, so a repair write is one cycle a
        copy. The slice's ready is registered, and the late change deasserts it
        for one cycle.
-     - ``test=repair_six`` on both revisions
+     - ``test=repair_six`` on both revisions, the pipeline model's run of
+       the later revision
    * - R13
      - Feeding the top at single points on a 40 um pitch scales to 2.8 to
        3.6% drop at 2.6 W/mm2, against the top's 2.0% share.

@@ -45,8 +45,8 @@ slice is four-way set associative. All of memory is cacheable.
 Ports
 -----
 
-All ports but the two resets are synchronous to ``clk`` or ``pclk``. ``clk`` runs at 0.888 ns and ``pclk`` at 10 ns, with no
-phase relation between them.
+All ports but the two resets are synchronous to ``clk`` or ``pclk``. ``clk``
+runs at 0.888 ns and ``pclk`` at 10 ns, with no phase relation between them.
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
@@ -281,12 +281,12 @@ Scan ports
      - Scan shift enable. Hold it at 0 in functional operation.
    * - ``scan_in``
      - in
-     - 145
-     - Chain inputs. Bits ``16k+15:16k`` feed slice ``k`` (k = 0 to 7), bits
-       143:128 the top's chains on ``clk`` and bit 144 its chain on ``pclk``.
+     - 209
+     - Chain inputs. Bits ``24k+23:24k`` feed slice ``k`` (k = 0 to 7), bits
+       207:192 the top's chains on ``clk`` and bit 208 its chain on ``pclk``.
    * - ``scan_out``
      - out
-     - 145
+     - 209
      - Chain outputs, numbered as ``scan_in``.
 
 The chains are stitched after synthesis. In the RTL all ``scan_out`` bits are 0
@@ -320,9 +320,10 @@ and ``be`` = 0 changes nothing.
 
 Each accepted request gets exactly one response, on its port and with its id.
 A load is answered with the beat. A store is answered once it is held in the
-slice's store buffer, which can be before a miss for its line has been filled. Responses of one port can return out of request order. An id can be
-used again once its response has been taken, and a port must not have two
-open requests with the same id.
+slice's store buffer, which can be before a miss for its line has been filled.
+Responses of one port can return out of request order. An id can be used again
+once its response has been taken, and a port must not have two open requests
+with the same id.
 
 Loads and stores are ordered by beat:
 
@@ -445,14 +446,15 @@ that ends this way is not performed, and the line is left as it is.
 Each lookup that finds an error makes one report to the error log. A replay that
 also finds an error makes a second report with fatal = 1. When one lookup finds
 several errors, its report names a tag error ahead of a data error, and the
-lowest way among them. Each further lookup that reads a bad beat before its repair has been
-written makes another report, so the number of reports for one bad beat
-depends on the traffic.
+lowest way among them. Each further lookup that reads a bad beat before its
+repair has been written makes another report, so the number of reports for one
+bad beat depends on the traffic.
 
-A repair is dropped when a newer write covers its target: a store held or in
-flight to the same beat of the same way, a fill of that beat, or, for a tag
-repair, any write to the same tag entry. The newer write then leaves both copies
-correct. A load that is waiting for its replay is never overtaken by a younger
+A data repair is dropped when a newer store or fill writes the same parity row
+(same set and beat, any way), and a tag repair when a newer store to its line is
+held or in flight or anything writes the same tag entry. The newer write then
+leaves both copies correct, or leaves the error for a later lookup to find
+again. A load that is waiting for its replay is never overtaken by a younger
 store to its beat.
 
 Only lookups check parity. Fills, evicts and repairs make no report. An error in
@@ -494,7 +496,8 @@ the chosen copy of the chosen slice. With KIND = 0 the next write into that
 copy's data and parity macros (a fill beat, a store drain or a repair) is
 written with bit 0 of the written way's parity byte inverted, so the error
 covers data bits 15:0 of that beat. With KIND = 1 the next write into that
-copy's tag macros is written with its tag parity bit inverted. The data and tag
+copy's tag macros (a fill, a store drain, which always writes the tag entry, or
+a tag repair) is written with its tag parity bit inverted. The data and tag
 bits are always written correctly. The reset walk's writes are not corrupted.
 
 ARM reads 1 until the write has been made and then returns to 0. Writing
@@ -503,10 +506,13 @@ unless the write has already been made.
 
 Note that a write into a parity row rewrites the parity of all four ways. A
 later drain, fill or repair into the same row of the same copy can therefore
-remove an injected data error before a lookup finds it. A store's drain writes
-copy A and copy B in separate cycles when one copy is busy with lookups, which
-is the way to make both copies of one beat bad (arm the second copy while the
-store waits to drain into it).
+remove an injected data error before a lookup finds it.
+
+Because a lookup checks all four tags of its set, you can make both copies bad
+without a race. Inject a tag error into copy A with the fill of one line, then
+a tag error into copy B with the fill of another line of the same set. Every
+later lookup of that set then finds an error in both copies and is answered
+with ``coreN_rsp_err`` = 1, until the next core reset.
 
 
 APB registers

@@ -313,11 +313,9 @@ class L2Model:
         row = self.row_with(row, way, new)
         for target in (COPY_A, COPY_B):
             self.write_data(slice_number, target, set_number, way, beat, new, row)
-        word = one_slice.tags[source][set_number][way]
-        line_tag, valid, dirty = tag_fields(word)
-        if not dirty:
-            for target in (COPY_A, COPY_B):
-                self.write_tag(slice_number, target, set_number, way, tag_word(line_tag, 1, 1))
+        line_tag, _, _ = tag_fields(one_slice.tags[source][set_number][way])
+        for target in (COPY_A, COPY_B):
+            self.write_tag(slice_number, target, set_number, way, tag_word(line_tag, 1, 1))
         return 0, False
 
     # lookup and check
@@ -415,16 +413,16 @@ class L2Model:
         self.registers.inject = inject & ~1
         return True
 
-    def write_data(self, slice_number, copy, set_number, way, beat, data, row):
+    def write_data(self, slice_number, copy, set_number, way, beat, data, row, newer=True):
         one_slice = self.slices[slice_number]
 
-        # drop covered repairs, refresh row images
+        # a newer drain or fill drops the repairs of its row, others get a fresh image
         kept = []
         for repair in one_slice.repairs:
             same_row = not repair.is_tag and repair.set_number == set_number and repair.beat == beat
-            if same_row and repair.way == way:
+            if same_row and newer:
                 continue
-            if same_row:
+            if same_row and repair.copy == copy:
                 repair.row = self.row_with(repair.row, way, data)
             kept.append(repair)
         one_slice.repairs = kept
@@ -470,7 +468,7 @@ class L2Model:
                     self.write_tag(slice_number, repair.copy, repair.set_number, repair.way, repair.word)
                 else:
                     self.write_data(slice_number, repair.copy, repair.set_number, repair.way,
-                                    repair.beat, repair.data, repair.row)
+                                    repair.beat, repair.data, repair.row, newer=False)
 
     # upset of one parity bit, as a particle strike would leave it
 

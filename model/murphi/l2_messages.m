@@ -85,7 +85,7 @@ var
   golden: beat_t;
   upsets: 0..UPSETS;
 
--- helpers
+-- common steps
 
 function all_known(mask: mask_t): boolean;
 begin

@@ -1,7 +1,7 @@
 -- Niter-L2 slice pipeline model
 
 const
-  LINES: 2;
+  LINES: 3;
   WAYS: 2;
   LANES: 2;
   REQUESTS: 3;
@@ -98,6 +98,7 @@ type
   end;
 
   operation_t: enum { IDLE, LOOKUP, FILL, DRAIN, REPAIR };
+  drop_t: enum { ROW_WRITTEN, TAG_WRITTEN, LINE_STORED };
 
 var
   -- macros of one set, one beat a line
@@ -247,80 +248,43 @@ begin
 end;
 
 -- drop repairs covered by a newer write
-procedure cancel_flight_repair(var lookup: lookup_t);
+function covered(tag: boolean; target: copy_t; way: way_t; line: line_t;
+                 drop: drop_t; copy: copy_t; written_way: way_t; stored_line: line_t): boolean;
 begin
-  lookup.repair := false;
-  undefine lookup.repair_line;
-  undefine lookup.repair_word;
-  undefine lookup.repair_data;
-  undefine lookup.repair_row;
-end;
-
-function flight_match(lookup: lookup_t; tag: boolean; way: way_t; by_way: boolean; line: line_t): boolean;
-begin
-  if !lookup.full | !lookup.repair then
-    return false;
-  end;
-  if by_way then
-    return lookup.request.fault_tag = tag & lookup.request.fault_way = way;
-  end;
-  return lookup.repair_line = line;
-end;
-
-procedure drop_flight_repairs(tag: boolean; way: way_t; by_way: boolean; line: line_t);
-begin
-  if flight_match(issued, tag, way, by_way, line) then
-    cancel_flight_repair(issued);
-  end;
-  if flight_match(compare, tag, way, by_way, line) then
-    cancel_flight_repair(compare);
-  end;
-  if flight_match(check, tag, way, by_way, line) then
-    cancel_flight_repair(check);
+  switch drop
+  case ROW_WRITTEN:
+    return !tag;
+  case TAG_WRITTEN:
+    return tag & target = copy & way = written_way;
+  else
+    return line = stored_line;
   end;
 end;
 
-procedure drop_data_repairs();
-var index: 0..REPAIR_ENTRIES;
+procedure drop_in_flight(var lookup: lookup_t; drop: drop_t; copy: copy_t; way: way_t; line: line_t);
 begin
-  for way: way_t do
-    drop_flight_repairs(false, way, true, 0);
-  end;
-  index := 0;
-  while index < repair_count do
-    if !repairs[index].tag then
-      remove_repair(index);
-    else
-      index := index + 1;
+  if lookup.full & lookup.repair then
+    if covered(lookup.request.fault_tag, 0, lookup.request.fault_way, lookup.repair_line,
+               drop, copy, way, line) then
+      lookup.repair := false;
+      undefine lookup.repair_line;
+      undefine lookup.repair_word;
+      undefine lookup.repair_data;
+      undefine lookup.repair_row;
     end;
   end;
 end;
 
-procedure drop_tag_repairs(target: copy_t; way: way_t; any_copy: boolean);
+procedure drop_repairs(drop: drop_t; copy: copy_t; way: way_t; line: line_t);
 var index: 0..REPAIR_ENTRIES;
 begin
-  if any_copy | target = 0 then
-    drop_flight_repairs(true, way, true, 0);
-  end;
+  drop_in_flight(issued, drop, copy, way, line);
+  drop_in_flight(compare, drop, copy, way, line);
+  drop_in_flight(check, drop, copy, way, line);
   index := 0;
   while index < repair_count do
-    if repairs[index].tag & repairs[index].way = way
-       & (any_copy | repairs[index].target = target) then
-      remove_repair(index);
-    else
-      index := index + 1;
-    end;
-  end;
-end;
-
-procedure drop_line_repairs(line: line_t);
-var index: 0..REPAIR_ENTRIES;
-begin
-  drop_data_repairs();
-  drop_flight_repairs(true, 0, false, line);
-  index := 0;
-  while index < repair_count do
-    if repairs[index].line = line then
+    if covered(repairs[index].tag, repairs[index].target, repairs[index].way, repairs[index].line,
+               drop, copy, way, line) then
       remove_repair(index);
     else
       index := index + 1;
@@ -379,7 +343,7 @@ begin
   tags[copy][way].dirty := dirty;
   tags[copy][way].line := line;
   tags[copy][way].flipped := false;
-  drop_tag_repairs(copy, way, false);
+  drop_repairs(TAG_WRITTEN, copy, way, 0);
 end;
 
 -- lookup read at the macro edge
@@ -435,7 +399,10 @@ begin
     result.repair_data := data[1][request.fault_way];
     result.repair_row := parity[1];
   else
-    cancel_flight_repair(result);
+    undefine result.repair_line;
+    undefine result.repair_word;
+    undefine result.repair_data;
+    undefine result.repair_row;
   end;
   return result;
 end;
@@ -618,7 +585,8 @@ begin
     sb[sb_count].row := check.row;
   end;
   sb_count := sb_count + 1;
-  drop_line_repairs(request.line);
+  drop_repairs(ROW_WRITTEN, 0, way, 0);
+  drop_repairs(LINE_STORED, 0, way, request.line);
   answered := answered + 1;
 end;
 
@@ -751,7 +719,7 @@ begin
       way := misses[slot[target]].way;
       write_beat(target, way, misses[slot[target]].data, parity[target]);
       write_tag(target, way, true, false, misses[slot[target]].line);
-      drop_data_repairs();
+      drop_repairs(ROW_WRITTEN, target, way, 0);
       if issued.full & issued.request.line = misses[slot[target]].line then
         issued.stale := true;
       end;
@@ -768,7 +736,7 @@ begin
         "drain into a way that holds another line";
       write_beat(target, way, sb[slot[target]].data, sb[slot[target]].row[target]);
       write_tag(target, way, true, true, sb[slot[target]].line);
-      drop_data_repairs();
+      drop_repairs(ROW_WRITTEN, target, way, 0);
       sb[slot[target]].written[target] := true;
     case REPAIR:
       way := repairs[slot[target]].way;
