@@ -1,0 +1,66 @@
+# Slice layout settings
+
+# design and folders
+set design l2_slice
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+set build_dir [expr {[info exists ::env(SLICE_BUILD)] ? $::env(SLICE_BUILD) : "$root/build/l2_slice"}]
+set netlist [expr {[info exists ::env(SLICE_NETLIST)] ? $::env(SLICE_NETLIST) : "$build_dir/synth/l2_slice.v"}]
+set sdc_file $root/constraints/l2_slice.func.sdc
+set threads 6
+
+# kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set macro_masters {fakeram_256x128 fakeram7_256x32 fakeram7_64x28}
+set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt {L SL R} {
+  lappend lef_files $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  lappend lef_files $platform/lef/$macro.lef
+}
+set liberty_files {}
+foreach vt {LVT SLVT RVT} {
+  lappend liberty_files $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend liberty_files {*}[lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]]
+  }
+}
+foreach macro $macro_masters {
+  lappend liberty_files $lib_dir/$macro.lib
+}
+set site asap7sc7p5t
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1_* DFFHQx4_* DFFL* DFFASRHQN* ICG* DHL* DLL*}
+
+# floorplan
+set utilization 0.50
+set channel 10.0
+set centre_gap 2.0
+set die_margin 1.08
+set macro_gap 1.0
+set pin_layer M5
+set pin_pitch 0.144
+set pin_depth 0.192
+set row_halo {1.08 0.54}
+set channel_density 30
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set min_layer M2
+set max_layer M6
+
+# power grid
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+
+# Space the V5 cuts 78 nm apart across M5, which keeps them clear of the deck's cut spacing.
+# Along M6 the kit's via rule allows no less than 322 nm.
+set via_m5_m6_pitch {0.078 0.322}
+
+# scan
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set chain_limit 380
+set chain_end_exclude {*u_sync*first*}
+
+# placement
+set place_density 0.60
