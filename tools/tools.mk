@@ -1,0 +1,156 @@
+# Tool recipes: slice synthesis (gatesyn), layout (laypnr) and equivalence (eqcheck)
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+
+# slice inputs
+SLICE_BUILD ?= build/l2_slice
+SLICE_RTL ?= rtl/l2_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/slice/*.sv)) rtl/l2_slice.sv
+SLICE_MACROS := fakeram_256x128 fakeram7_256x32 fakeram7_64x28
+SLICE_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLICE_CELL_LIBS := $(foreach vt,LVT SLVT RVT,$(SLICE_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(sort $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(SLICE_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz))))
+SLICE_LAYOUT_ENV := SLICE_BUILD=$(abspath $(SLICE_BUILD))
+slice_empty :=
+slice_space := $(slice_empty) $(slice_empty)
+slice_comma := ,
+
+# Run a tool into a log, show its last lines on failure, and pass its status on.
+# $(1) log, $(2) command
+slice_logged = $(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "slice: failed, see $(1)"; exit 1; }
+
+.PHONY: slice-synth slice-floorplan slice-place slice-eqcheck slice-flow
+
+slice-synth: $(SLICE_BUILD)/synth/l2_slice.v
+slice-floorplan: $(SLICE_BUILD)/floorplan.odb
+slice-place: $(SLICE_BUILD)/place.odb
+slice-flow: slice-place slice-eqcheck
+
+# synthesis
+$(SLICE_BUILD)/synth/l2_slice.v: $(SLICE_RTL) tools/synth_slice.tcl constraints/l2_slice.func.sdc
+	@echo "slice: synthesis"
+	@mkdir -p $(@D)
+	@$(call slice_logged,$(@D)/synth.log,$(GATESYN) tools/synth_slice.tcl $(@D) $(SLICE_RTL))
+	@grep -h 'FLOW-040' $(@D)/synth.log
+	@sed -n 's/^cells /slice: synthesis cells /p' $(@D)/results.rpt
+
+# floorplan, grid, taps and scan flops
+$(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth/l2_slice.v flow/slice/settings.tcl flow/slice/floorplan.tcl \
+    flow/common/checks.tcl flow/common/scan_swap.tcl constraints/l2_slice.func.sdc
+	@echo "slice: floorplan"
+	@$(call slice_logged,$(SLICE_BUILD)/floorplan.log,$(SLICE_LAYOUT_ENV) $(LAYPNR) -exit flow/slice/floorplan.tcl)
+	@grep -h '^floorplan:\|^scan swap:\|IFP-0102\|PSM-0040' $(SLICE_BUILD)/floorplan.log
+
+# placement, scan chains and repair
+$(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/floorplan.odb flow/slice/settings.tcl flow/slice/place.tcl \
+    flow/common/checks.tcl flow/common/scan_stitch.tcl constraints/l2_slice.func.sdc
+	@echo "slice: placement"
+	@$(call slice_logged,$(SLICE_BUILD)/place.log,$(SLICE_LAYOUT_ENV) $(LAYPNR) -exit flow/slice/place.tcl)
+	@grep -h '^scan stitch:\|^place:\|^constraints:\|^wns\|^tns\|^worst slack' $(SLICE_BUILD)/place.log
+
+# Prove the placed netlist against the RTL with scan_en low and scan_out taken off both sides.
+# The checker refuses linked paths and inputs in its own folder, so it runs in the real build
+# folder with its inputs one level down.
+slice-eqcheck: $(SLICE_BUILD)/place.odb
+	@echo "slice: equivalence of the placed netlist"
+	@set -e; dir=$$(realpath $(SLICE_BUILD))/eqcheck; rm -rf $$dir; mkdir -p $$dir/in; \
+	$(call slice_logged,$$dir/ref.log,$(GATESYN) ref --top l2_slice $(addprefix --lib ,$(SLICE_CELL_LIBS)) \
+	  $(addprefix --blackbox ,$(SLICE_MACROS)) --remove-port scan_out --findings $$dir/in/findings.txt \
+	  -o $$dir/in/ref.v $(SLICE_RTL) $(addprefix macros/,$(addsuffix .v,$(SLICE_MACROS)))); \
+	python3 scripts/remove_ports.py $(SLICE_BUILD)/place.v $$dir/in/place.v --top l2_slice --port scan_out; \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/place.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'l2_slice'"; \
+	  echo "verilog_design2_top: 'l2_slice'"; \
+	  echo "liberty_files: [$(subst $(slice_space),$(slice_comma)$(slice_space),$(foreach lib,$(SLICE_CELL_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: 6"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $$dir/job.yaml; \
+	cd $$dir && $(call slice_logged,run.log,$(EQCHECK) --config job.yaml); \
+	grep -h 'Verdict' run.log
+
+# ---------------------------------------------------------------------------
+# Top level: slice views, synthesis, floorplan, placement and strip congestion
+# ---------------------------------------------------------------------------
+
+TOP_BUILD ?= build/l2_top
+TOP_PIN ?=
+TOP_RTL ?= rtl/l2_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/l2_top.sv
+TOP_SLICE_DATABASE ?= $(SLICE_BUILD)/place.odb
+TOP_SLICE_VIEWS ?= $(TOP_BUILD)/slice_views
+TOP_STAMPS := $(TOP_BUILD)/stamps
+TOP_SETTINGS := flow/top/settings.tcl flow/common/checks.tcl
+TOP_LAYOUT_ENV := TOP_BUILD=$(abspath $(TOP_BUILD)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS))
+
+top_logged = $(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "top: failed, see $(1)"; exit 1; }
+top_stamp = python3 scripts/stamp.py
+
+.PHONY: top-views top-synth top-floorplan top-place top-congestion top-inputs
+
+top-views: $(TOP_SLICE_VIEWS)/l2_slice.lef
+top-synth: $(TOP_BUILD)/synth/l2_top.v
+top-floorplan: $(TOP_BUILD)/1_floorplan.odb
+top-place: $(TOP_BUILD)/2_place.odb
+top-congestion: $(TOP_BUILD)/3_groute_strip_cuts.rpt
+
+# Stamp each stage's inputs by content, so that only a real change reruns it
+top-inputs:
+
+$(TOP_STAMPS)/views: top-inputs | $(TOP_SLICE_DATABASE)
+	@$(top_stamp) $@ $(TOP_SLICE_DATABASE) flow/top/slice_views.tcl flow/slice/settings.tcl constraints/l2_slice.func.sdc
+
+$(TOP_STAMPS)/synth: top-inputs
+	@$(top_stamp) $@ $(TOP_RTL) tools/synth_top.tcl constraints/l2_top.func.sdc
+
+$(TOP_STAMPS)/floorplan: top-inputs
+	@$(top_stamp) $@ $(TOP_SETTINGS) flow/top/floorplan.tcl flow/common/scan_swap.tcl constraints/l2_top.func.sdc
+
+$(TOP_STAMPS)/place: top-inputs
+	@$(top_stamp) $@ $(TOP_SETTINGS) flow/top/place.tcl flow/top/scan_chains.tcl flow/top/strip_paths.tcl \
+	  constraints/l2_top.func.sdc
+
+$(TOP_STAMPS)/congestion: top-inputs
+	@$(top_stamp) $@ $(TOP_SETTINGS) flow/top/congestion.tcl flow/top/strip_paths.tcl
+
+# abstract and timing view of the placed slice
+$(TOP_SLICE_VIEWS)/l2_slice.lef $(TOP_SLICE_VIEWS)/l2_slice_slow.lib &: $(TOP_STAMPS)/views
+	@echo "top: slice views"
+	@mkdir -p $(TOP_SLICE_VIEWS)
+	@$(call top_logged,$(TOP_SLICE_VIEWS)/views.log,SLICE_DATABASE=$(abspath $(TOP_SLICE_DATABASE)) \
+	  $(TOP_LAYOUT_ENV) $(TOP_PIN) $(LAYPNR) -exit flow/top/slice_views.tcl)
+	@grep -h '  SIZE' $(TOP_SLICE_VIEWS)/l2_slice.lef
+
+# synthesis of the top's own logic against the slice view
+$(TOP_BUILD)/synth/l2_top.v: $(TOP_STAMPS)/synth $(TOP_SLICE_VIEWS)/l2_slice_slow.lib
+	@echo "top: synthesis"
+	@mkdir -p $(@D)
+	@$(call top_logged,$(@D)/synth.log,$(TOP_PIN) $(GATESYN) tools/synth_top.tcl $(@D) \
+	  $(TOP_SLICE_VIEWS)/l2_slice_slow.lib $(TOP_RTL))
+	@grep -h 'FLOW-040' $(@D)/synth.log
+	@sed -n 's/^cells /top: synthesis cells /p' $(@D)/results.rpt
+
+# floorplan, slices, pins, grid, taps and scan flops
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_STAMPS)/floorplan $(TOP_BUILD)/synth/l2_top.v $(TOP_SLICE_VIEWS)/l2_slice.lef
+	@echo "top: floorplan"
+	@$(call top_logged,$(TOP_BUILD)/1_floorplan.log,$(TOP_LAYOUT_ENV) $(TOP_PIN) $(LAYPNR) -exit flow/top/floorplan.tcl)
+	@grep -h '^Die\|^South\|^scan swap:\|PSM-0040' $(TOP_BUILD)/1_floorplan.log
+
+# placement, scan chains, repair and timing at SS
+$(TOP_BUILD)/2_place.odb: $(TOP_STAMPS)/place $(TOP_BUILD)/1_floorplan.odb
+	@echo "top: placement"
+	@$(call top_logged,$(TOP_BUILD)/2_place.log,$(TOP_LAYOUT_ENV) $(TOP_PIN) $(LAYPNR) -exit flow/top/place.tcl)
+	@grep -h '^scan chains:\|^place:\|^constraints:\|^wns\|^tns' $(TOP_BUILD)/2_place.log
+
+# global route and the use of the strip's M4 and M6 tracks
+$(TOP_BUILD)/3_groute_strip_cuts.rpt: $(TOP_STAMPS)/congestion $(TOP_BUILD)/2_place.odb
+	@echo "top: global route"
+	@$(call top_logged,$(TOP_BUILD)/3_groute.log,$(TOP_LAYOUT_ENV) $(TOP_PIN) $(LAYPNR) -exit flow/top/congestion.tcl)
+	@grep -h '^Strip cut\|^wns\|^tns' $(TOP_BUILD)/3_groute.log
