@@ -24,6 +24,7 @@ module l2_slice
   output logic [ID_BITS-1:0]          rsp_id,
   output logic [PORT_BITS-1:0]        rsp_port,
   output logic                        rsp_err,
+  output logic                        rsp_write,
 
   // miss request
   output logic                        miss_valid,
@@ -91,12 +92,12 @@ module l2_slice
   logic [TAG_BITS-1:0] compare_tag;
   logic [WAY_BITS-1:0] named_way;
   beat_address_t search_address;
-  logic stage_r_lookup;
-  logic stage_r_store;
-  logic [SET_BITS-1:0] stage_r_set;
-  logic stage_c_lookup;
-  logic stage_c_store;
-  logic [SET_BITS-1:0] stage_c_set;
+  logic compare_lookup;
+  logic compare_store;
+  logic [SET_BITS-1:0] compare_set;
+  logic check_lookup;
+  logic check_store;
+  logic [SET_BITS-1:0] check_set;
   lookup_result_t result_a;
   lookup_result_t result_b;
   logic return_valid;
@@ -111,6 +112,7 @@ module l2_slice
   logic [ID_BITS-1:0] response_id;
   logic [PORT_BITS-1:0] response_port;
   logic response_error;
+  logic response_write;
   logic [$clog2(RSPQ_ENTRIES+1)-1:0] response_count;
 
   // store buffer
@@ -120,7 +122,6 @@ module l2_slice
   logic [WAY_BITS-1:0] buffer_way;
   logic [DATA_BITS-1:0] buffer_data;
   logic [ROW_BITS-1:0] buffer_image;
-  logic buffer_write_tag;
   logic [SB_INDEX_BITS-1:0] buffer_alloc_index;
   logic [$clog2(SB_ENTRIES+1)-1:0] buffer_free;
   logic base_hit;
@@ -149,10 +150,8 @@ module l2_slice
   logic [ROW_BITS-1:0] repair_row;
   logic repair_valid_a;
   logic repair_valid_b;
-  write_entry_t repair_a;
-  write_entry_t repair_b;
-  logic kill_a;
-  logic kill_b;
+  write_entry_t repair_write;
+  logic [REPAIR_ENTRIES-1:0] repair_dropped;
 
   // misses
   logic miss_alloc;
@@ -194,6 +193,9 @@ module l2_slice
   logic take_drain_b;
   row_write_t written_a;
   row_write_t written_b;
+  row_write_t last_written_a;
+  row_write_t last_written_b;
+  logic [1:0] may_read;
   row_update_t update_a;
   row_update_t update_b;
   row_update_t fill_update;
@@ -239,12 +241,23 @@ module l2_slice
   logic [TAG_WORD_BITS-1:0] tag_write_data_b;
   logic [WAYS-1:0][TAG_WORD_BITS-1:0] tag_read_b;
 
-  // Pass on the new parity bytes of each copy's write
-  assign update_a = '{valid: written_a.valid && written_a.data, set: written_a.set, beat: written_a.beat,
-                      way: written_a.way, parity: written_a.parity};
-  assign update_b = '{valid: written_b.valid && written_b.data, set: written_b.set, beat: written_b.beat,
-                      way: written_b.way, parity: written_b.parity};
-  assign fill_update = '{valid: update_a.valid && written_a.source == WRITE_FILL, set: update_a.set,
+  // Register each copy's write once, and pass it on a cycle late to every holder of a row image,
+  // so that no image update waits for the choice of lookup that decided the write
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_written_a <= '0;
+      last_written_b <= '0;
+    end else begin
+      last_written_a <= written_a;
+      last_written_b <= written_b;
+    end
+  end
+
+  assign update_a = '{valid: last_written_a.valid && last_written_a.data, set: last_written_a.set,
+                      beat: last_written_a.beat, way: last_written_a.way, parity: last_written_a.parity};
+  assign update_b = '{valid: last_written_b.valid && last_written_b.data, set: last_written_b.set,
+                      beat: last_written_b.beat, way: last_written_b.way, parity: last_written_b.parity};
+  assign fill_update = '{valid: update_a.valid && last_written_a.source == WRITE_FILL, set: update_a.set,
                          beat: update_a.beat, way: update_a.way, parity: update_a.parity};
 
   // Chains are stitched after synthesis
@@ -277,12 +290,12 @@ module l2_slice
     .return_wait_miss  (return_wait_miss),
     .return_wait_index (return_wait_index),
     .return_wait_free  (return_wait_free),
-    .stage_r_lookup    (stage_r_lookup),
-    .stage_r_store     (stage_r_store),
-    .stage_r_set       (stage_r_set),
-    .stage_c_lookup    (stage_c_lookup),
-    .stage_c_store     (stage_c_store),
-    .stage_c_set       (stage_c_set),
+    .compare_lookup    (compare_lookup),
+    .compare_store     (compare_store),
+    .compare_set       (compare_set),
+    .check_lookup    (check_lookup),
+    .check_store     (check_store),
+    .check_set       (check_set),
     .buffer_active     (buffer_active),
     .buffer_addresses  (buffer_addresses),
     .buffer_free       (buffer_free),
@@ -299,6 +312,7 @@ module l2_slice
     .evict_grant       (evict_grant),
     .arrived_store     (arrived_store),
     .arrived_address   (arrived_address),
+    .may_read          (may_read),
     .issue_valid       (issue_valid),
     .issue_request     (issue_request),
     .issue_copy        (issue_copy)
@@ -328,9 +342,9 @@ module l2_slice
     .base_data         (base_data),
     .overlay_valid     (overlay_valid),
     .overlay_row       (overlay_row),
-    .stage_r_lookup    (stage_r_lookup),
-    .stage_r_store     (stage_r_store),
-    .stage_r_set       (stage_r_set),
+    .compare_lookup    (compare_lookup),
+    .compare_store     (compare_store),
+    .compare_set       (compare_set),
     .result_a          (result_a),
     .result_b          (result_b),
     .update_a          (update_a),
@@ -341,9 +355,9 @@ module l2_slice
     .miss_ways         (miss_ways),
     .miss_free_index   (miss_free_index),
     .plru_bits         (plru_bits),
-    .stage_c_lookup    (stage_c_lookup),
-    .stage_c_store     (stage_c_store),
-    .stage_c_set       (stage_c_set),
+    .check_lookup    (check_lookup),
+    .check_store     (check_store),
+    .check_set       (check_set),
     .return_valid      (return_valid),
     .return_request    (return_request),
     .return_wait_miss  (return_wait_miss),
@@ -354,13 +368,13 @@ module l2_slice
     .response_id       (response_id),
     .response_port     (response_port),
     .response_error    (response_error),
+    .response_write    (response_write),
     .buffer_alloc      (buffer_alloc),
     .buffer_waiting    (buffer_waiting),
     .buffer_address    (buffer_address),
     .buffer_way        (buffer_way),
     .buffer_data       (buffer_data),
     .buffer_image      (buffer_image),
-    .buffer_write_tag  (buffer_write_tag),
     .miss_alloc        (miss_alloc),
     .miss_address      (miss_address),
     .miss_way          (miss_way),
@@ -391,17 +405,17 @@ module l2_slice
   );
 
   l2_shift_queue #(
-    .WIDTH (DATA_BITS + ID_BITS + PORT_BITS + 1),
+    .WIDTH (DATA_BITS + ID_BITS + PORT_BITS + 2),
     .DEPTH (RSPQ_ENTRIES)
   ) u_response_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .push       (response_push),
-    .push_data  ({response_data, response_id, response_port, response_error}),
+    .push_data  ({response_data, response_id, response_port, response_error, response_write}),
     .pop        (rsp_valid && rsp_ready),
     .head_valid (rsp_valid),
-    .head_data  ({rsp_data, rsp_id, rsp_port, rsp_err}),
+    .head_data  ({rsp_data, rsp_id, rsp_port, rsp_err, rsp_write}),
     .count      (response_count)
   );
 
@@ -415,7 +429,6 @@ module l2_slice
     .alloc_way       (buffer_way),
     .alloc_data      (buffer_data),
     .alloc_image     (buffer_image),
-    .alloc_write_tag (buffer_write_tag),
     .alloc_index     (buffer_alloc_index),
     .free_count      (buffer_free),
     .search_address  (search_address),
@@ -429,10 +442,10 @@ module l2_slice
     .drain_valid_b   (drain_valid_b),
     .drain_b         (drain_b),
     .take_b          (take_drain_b),
-    .drained_a       (written_a.valid && written_a.source == WRITE_DRAIN),
-    .drained_index_a (SB_INDEX_BITS'(written_a.index)),
-    .drained_b       (written_b.valid && written_b.source == WRITE_DRAIN),
-    .drained_index_b (SB_INDEX_BITS'(written_b.index)),
+    .drained_a       (last_written_a.valid && last_written_a.source == WRITE_DRAIN),
+    .drained_index_a (SB_INDEX_BITS'(last_written_a.index)),
+    .drained_b       (last_written_b.valid && last_written_b.source == WRITE_DRAIN),
+    .drained_index_b (SB_INDEX_BITS'(last_written_b.index)),
     .fill_update     (fill_update),
     .read_index      (buffer_read_index),
     .read_data       (buffer_read_data),
@@ -463,16 +476,14 @@ module l2_slice
     .store_set        (buffer_address.set),
     .store_beat       (buffer_address.beat),
     .store_way        (buffer_way),
-    .written_a        (written_a),
-    .written_b        (written_b),
+    .written_a        (last_written_a),
+    .written_b        (last_written_b),
     .repair_valid_a   (repair_valid_a),
-    .repair_a         (repair_a),
-    .take_a           (take_repair_a),
-    .kill_a           (kill_a),
     .repair_valid_b   (repair_valid_b),
-    .repair_b         (repair_b),
+    .repair           (repair_write),
+    .take_a           (take_repair_a),
     .take_b           (take_repair_b),
-    .kill_b           (kill_b)
+    .dropped          (repair_dropped)
   );
 
   l2_miss_unit u_miss_unit (
@@ -572,6 +583,7 @@ module l2_slice
     .rst_n             (rst_n),
     .scan_en           (scan_en),
     .read              (read_a),
+    .busy              (may_read[0] || evict_grant || fill_grant || walk_active),
     .read_set          (read_set),
     .read_beat         (read_beat),
     .row_read          (fill_grant && fill_row_read),
@@ -582,10 +594,10 @@ module l2_slice
     .fill_load         (fill_load),
     .fill_entry        (fill_write),
     .repair_valid      (repair_valid_a),
-    .repair_entry      (repair_a),
+    .repair_entry      (repair_write),
     .drain_valid       (drain_valid_a),
     .drain_entry       (drain_a),
-    .kill              (kill_a),
+    .dropped           (repair_dropped),
     .take_repair       (take_repair_a),
     .take_drain        (take_drain_a),
     .pending           (pending_a),
@@ -706,6 +718,7 @@ module l2_slice
     .rst_n             (rst_n),
     .scan_en           (scan_en),
     .read              (read_b),
+    .busy              (may_read[1] || evict_grant || fill_grant || walk_active),
     .read_set          (read_set),
     .read_beat         (read_beat),
     .row_read          (fill_grant && fill_row_read),
@@ -716,10 +729,10 @@ module l2_slice
     .fill_load         (fill_load),
     .fill_entry        (fill_write),
     .repair_valid      (repair_valid_b),
-    .repair_entry      (repair_b),
+    .repair_entry      (repair_write),
     .drain_valid       (drain_valid_b),
     .drain_entry       (drain_b),
-    .kill              (kill_b),
+    .dropped           (repair_dropped),
     .take_repair       (take_repair_b),
     .take_drain        (take_drain_b),
     .pending           (pending_b),

@@ -29,9 +29,9 @@ module l2_check
   input  logic [DATA_BITS-1:0]                   base_data,
   input  logic [WAYS-1:0]                        overlay_valid,
   input  logic [ROW_BITS-1:0]                    overlay_row,
-  output logic                                   stage_r_lookup,
-  output logic                                   stage_r_store,
-  output logic [SET_BITS-1:0]                    stage_r_set,
+  output logic                                   compare_lookup,
+  output logic                                   compare_store,
+  output logic [SET_BITS-1:0]                    compare_set,
 
   // check stage
   input  lookup_result_t                         result_a,
@@ -44,9 +44,9 @@ module l2_check
   input  logic [MISS_ENTRIES-1:0][WAY_BITS-1:0]  miss_ways,
   input  logic [MISS_INDEX_BITS-1:0]             miss_free_index,
   input  logic [2:0]                             plru_bits,
-  output logic                                   stage_c_lookup,
-  output logic                                   stage_c_store,
-  output logic [SET_BITS-1:0]                    stage_c_set,
+  output logic                                   check_lookup,
+  output logic                                   check_store,
+  output logic [SET_BITS-1:0]                    check_set,
 
   // requests that must wait or replay
   output logic                                   return_valid,
@@ -61,6 +61,7 @@ module l2_check
   output logic [ID_BITS-1:0]                     response_id,
   output logic [PORT_BITS-1:0]                   response_port,
   output logic                                   response_error,
+  output logic                                   response_write,
 
   // stores
   output logic                                   buffer_alloc,
@@ -69,7 +70,6 @@ module l2_check
   output logic [WAY_BITS-1:0]                    buffer_way,
   output logic [DATA_BITS-1:0]                   buffer_data,
   output logic [ROW_BITS-1:0]                    buffer_image,
-  output logic                                   buffer_write_tag,
 
   // misses
   output logic                                   miss_alloc,
@@ -108,62 +108,54 @@ module l2_check
 );
 
   // issue stage
-  logic i_valid;
-  read_kind_t i_kind;
-  slice_request_t i_request;
-  logic [WAY_BITS-1:0] i_named_way;
+  logic read_valid;
+  read_kind_t read_kind;
+  slice_request_t read_request;
+  logic [WAY_BITS-1:0] read_named_way;
 
   // compare stage
-  logic r_valid;
-  read_kind_t r_kind;
-  logic r_copy;
-  slice_request_t r_request;
-  logic [WAY_BITS-1:0] r_named_way;
-  row_update_t previous_update_a;
-  row_update_t previous_update_b;
+  logic compare_valid;
+  read_kind_t compare_kind;
+  logic compare_copy;
+  slice_request_t compare_request;
+  logic [WAY_BITS-1:0] compare_named_way;
 
   // check stage
-  logic c_valid;
-  read_kind_t c_kind;
-  logic c_copy;
-  slice_request_t c_request;
-  logic [WAY_BITS-1:0] c_named_way;
-  logic c_base_hit;
-  logic [DATA_BITS-1:0] c_base_data;
-  logic [WAYS-1:0] c_overlay_valid;
-  logic [ROW_BITS-1:0] c_overlay_row;
+  logic check_valid;
+  read_kind_t check_kind;
+  logic check_copy;
+  slice_request_t check_request;
+  logic [WAY_BITS-1:0] check_named_way;
+  logic check_base_hit;
+  logic [DATA_BITS-1:0] check_base_data;
+  logic [WAYS-1:0] check_overlay_valid;
+  logic [ROW_BITS-1:0] check_overlay_row;
 
   lookup_result_t result;
   logic [ROW_BITS-1:0] row_image;
-  logic [WAYS-1:0] data_bad;
-  logic [WAYS-1:0] good;
-  logic [WAYS-1:0] other_good;
-  logic [ROW_BITS-1:0] mixed_row;
   logic error;
   logic [WAY_BITS-1:0] bad_way;
-  logic [MISS_ENTRIES-1:0] line_open;
-  logic [MISS_ENTRIES-1:0] set_open;
-  logic [MISS_ENTRIES-1:0] way_held;
-  logic [WAYS-1:0] held_ways;
+  logic [WAYS-1:0] compare_held_ways;
+  logic compare_line_open;
+  logic [MISS_INDEX_BITS-1:0] compare_line_index;
+  logic [MISS_INDEX_BITS-1:0] compare_set_index;
+  logic [WAYS-1:0][MISS_INDEX_BITS-1:0] compare_way_index;
+  logic [WAYS-1:0] check_held_ways;
+  logic check_line_open;
+  logic [MISS_INDEX_BITS-1:0] check_line_index;
+  logic [MISS_INDEX_BITS-1:0] check_set_index;
+  logic [WAYS-1:0][MISS_INDEX_BITS-1:0] check_way_index;
   logic [WAYS-1:0] candidates;
   logic [WAY_BITS-1:0] lru_way;
   logic [WAY_BITS-1:0] victim;
-  logic [MISS_INDEX_BITS-1:0] line_index;
-  logic [MISS_INDEX_BITS-1:0] held_index;
-  logic [MISS_INDEX_BITS-1:0] set_index;
   logic [DATA_BITS-1:0] base;
   logic [DATA_BITS-1:0] merged;
   logic [PARITY_BITS-1:0] merged_parity;
 
   logic lookup;
-  logic hit_bad;
-  logic base_needed;
-  logic others_bad;
-  logic affected;
-  logic tags_lost;
   logic first_error;
   logic fatal;
-  logic proceed;
+  logic clean;
   logic open_line;
   logic hit;
   logic held;
@@ -194,119 +186,107 @@ module l2_check
 
   // Send a lookup or a victim read to the macros
   always_comb begin
-    i_valid = issue_valid || evict_grant;
-    i_kind = issue_valid ? READ_LOOKUP : evict_kind;
-    i_request = issue_request;
-    i_named_way = issue_request.repair_way;
+    read_valid = issue_valid || evict_grant;
+    read_kind = issue_valid ? READ_LOOKUP : evict_kind;
+    read_request = issue_request;
+    read_named_way = issue_request.repair_way;
     if (!issue_valid) begin
-      i_request.address.set = evict_set;
-      i_request.address.beat = evict_read_beat;
-      i_named_way = evict_way;
+      read_request.address.set = evict_set;
+      read_request.address.beat = evict_read_beat;
+      read_named_way = evict_way;
     end
     read_a = (issue_valid && !issue_copy) || evict_grant;
     read_b = (issue_valid && issue_copy) || evict_grant;
-    read_set = i_request.address.set;
-    read_beat = i_request.address.beat;
+    read_set = read_request.address.set;
+    read_beat = read_request.address.beat;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      r_valid <= 1'b0;
-      c_valid <= 1'b0;
+      compare_valid <= 1'b0;
+      check_valid <= 1'b0;
     end else begin
-      r_valid <= i_valid;
-      c_valid <= r_valid;
+      compare_valid <= read_valid;
+      check_valid <= compare_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    r_kind <= i_kind;
-    r_copy <= issue_copy;
-    r_request <= i_request;
-    r_named_way <= i_named_way;
-    previous_update_a <= update_a;
-    previous_update_b <= update_b;
+    compare_kind <= read_kind;
+    compare_copy <= issue_copy;
+    compare_request <= read_request;
+    compare_named_way <= read_named_way;
 
-    c_kind <= r_kind;
-    c_copy <= r_copy;
-    c_request <= r_request;
-    c_named_way <= r_named_way;
-    c_base_hit <= base_hit;
-    c_base_data <= base_data;
-    c_overlay_valid <= overlay_valid;
-    c_overlay_row <= overlay_row;
+    check_kind <= compare_kind;
+    check_copy <= compare_copy;
+    check_request <= compare_request;
+    check_named_way <= compare_named_way;
+    check_base_hit <= base_hit;
+    check_base_data <= base_data;
+    check_overlay_valid <= overlay_valid;
+    check_overlay_row <= overlay_row;
+    check_held_ways <= compare_held_ways;
+    check_line_open <= compare_line_open;
+    check_line_index <= compare_line_index;
+    check_set_index <= compare_set_index;
+    check_way_index <= compare_way_index;
   end
 
   // Compare stage controls
-  assign capture_a = r_valid && (r_kind != READ_LOOKUP || !r_copy);
-  assign capture_b = r_valid && (r_kind != READ_LOOKUP || r_copy);
-  assign compare_tag = r_request.address.tag;
-  assign named_way = r_named_way;
-  assign search_address = r_request.address;
-  assign stage_r_lookup = r_valid && r_kind == READ_LOOKUP;
-  assign stage_r_store = stage_r_lookup && r_request.write;
-  assign stage_r_set = r_request.address.set;
-  assign stage_c_lookup = c_valid && c_kind == READ_LOOKUP;
-  assign stage_c_store = stage_c_lookup && c_request.write;
-  assign stage_c_set = c_request.address.set;
+  assign capture_a = compare_valid && (compare_kind != READ_LOOKUP || !compare_copy);
+  assign capture_b = compare_valid && (compare_kind != READ_LOOKUP || compare_copy);
+  assign compare_tag = compare_request.address.tag;
+  assign named_way = compare_named_way;
+  assign search_address = compare_request.address;
+  assign compare_lookup = compare_valid && compare_kind == READ_LOOKUP;
+  assign compare_store = compare_lookup && compare_request.write;
+  assign compare_set = compare_request.address.set;
+  assign check_lookup = check_valid && check_kind == READ_LOOKUP;
+  assign check_store = check_lookup && check_request.write;
+  assign check_set = check_request.address.set;
 
   // Check the parity of every valid way and of the four tags
   always_comb begin
-    result = c_copy ? result_b : result_a;
-    data_bad = result.valid & result.mismatch;
-    error = |result.tag_bad || |data_bad;
-    good = ~result.tag_bad & ~data_bad;
-    other_good = ~c_request.other_tag_bad & ~c_request.other_data_bad;
+    result = check_copy ? result_b : result_a;
+    error = |result.tag_bad || |result.data_bad;
 
     bad_way = '0;
     for (int way = WAYS - 1; way >= 0; way--) begin
-      if (|result.tag_bad ? result.tag_bad[way] : data_bad[way]) begin
+      if (|result.tag_bad ? result.tag_bad[way] : result.data_bad[way]) begin
         bad_way = WAY_BITS'(way);
       end
     end
 
-    // On a replay take a way's parity byte from the first copy where only that copy was consistent
-    for (int way = 0; way < WAYS; way++) begin
-      if (c_request.replay && !good[way] && other_good[way]) begin
-        mixed_row[PARITY_BITS*way +: PARITY_BITS] = c_request.other_row[PARITY_BITS*way +: PARITY_BITS];
-      end else begin
-        mixed_row[PARITY_BITS*way +: PARITY_BITS] = result.row[PARITY_BITS*way +: PARITY_BITS];
-      end
-    end
-
-    // Bring the row up to date with the writes of this and the previous cycle, which came after the read
-    row_image = follow(mixed_row, previous_update_a, c_request.address.set, c_request.address.beat);
-    row_image = follow(row_image, previous_update_b, c_request.address.set, c_request.address.beat);
-    row_image = follow(row_image, update_a, c_request.address.set, c_request.address.beat);
-    row_image = follow(row_image, update_b, c_request.address.set, c_request.address.beat);
+    // Bring the row up to date with the previous cycle's writes, which came after the read. The
+    // store buffer and the repair queue take this cycle's writes themselves.
+    row_image = follow(result.row, update_a, check_request.address.set, check_request.address.beat);
+    row_image = follow(row_image, update_b, check_request.address.set, check_request.address.beat);
   end
 
-  // Match the open misses
+  // Match the open misses one stage early. A miss allocated in between belongs to another set,
+  // because two lookups of one set are never in flight together.
   always_comb begin
-    held_ways = '0;
-    line_index = '0;
-    held_index = '0;
-    set_index = '0;
+    compare_held_ways = '0;
+    compare_line_open = 1'b0;
+    compare_line_index = '0;
+    compare_set_index = '0;
+    compare_way_index = '0;
     for (int entry = MISS_ENTRIES - 1; entry >= 0; entry--) begin
-      set_open[entry] = miss_open[entry] && miss_sets[entry] == c_request.address.set;
-      line_open[entry] = set_open[entry] && miss_tags[entry] == c_request.address.tag;
-      way_held[entry] = set_open[entry] && miss_ways[entry] == result.hit_way;
-      if (set_open[entry]) begin
-        held_ways[miss_ways[entry]] = 1'b1;
-        set_index = MISS_INDEX_BITS'(entry);
-      end
-      if (line_open[entry]) begin
-        line_index = MISS_INDEX_BITS'(entry);
-      end
-      if (way_held[entry]) begin
-        held_index = MISS_INDEX_BITS'(entry);
+      if (miss_open[entry] && miss_sets[entry] == compare_request.address.set) begin
+        compare_held_ways[miss_ways[entry]] = 1'b1;
+        compare_way_index[miss_ways[entry]] = MISS_INDEX_BITS'(entry);
+        compare_set_index = MISS_INDEX_BITS'(entry);
+        if (miss_tags[entry] == compare_request.address.tag) begin
+          compare_line_open = 1'b1;
+          compare_line_index = MISS_INDEX_BITS'(entry);
+        end
       end
     end
   end
 
-  // Choose a victim: a free way first, else the pseudo-LRU way, never one held by an open miss
+  // Choose a free way first, else the pseudo-LRU way, but never a way held by an open miss
   always_comb begin
-    candidates = ~held_ways;
+    candidates = ~check_held_ways;
     lru_way = plru_bits[0] ? {1'b1, plru_bits[2]} : {1'b0, plru_bits[1]};
     victim = '0;
     for (int way = WAYS - 1; way >= 0; way--) begin
@@ -324,25 +304,18 @@ module l2_check
     end
   end
 
-  // Decide the outcome of a lookup. A first lookup goes on past errors that do not touch the
-  // request and replays from the other copy otherwise. The replay goes on unless the other copy is
-  // bad where the request needs it too, which is fatal; nothing is tried a third time.
+  // Decide the outcome of a lookup. Any error sends a first lookup to the other copy, and any
+  // error in that replay ends the request with an error response.
   always_comb begin
-    lookup = c_valid && c_kind == READ_LOOKUP;
-    hit_bad = result.hit && result.mismatch[result.hit_way];
-    base_needed = !c_request.write || (!(&c_request.byte_enable) && !c_base_hit);
-    others_bad = |result.tag_bad || |(data_bad & ~(WAYS'(1) << result.hit_way));
-    affected = result.hit ? (hit_bad && base_needed) || (c_request.write && others_bad) : |result.tag_bad;
-    tags_lost = !result.hit && (c_request.other_hit || |(result.tag_bad & c_request.other_tag_bad));
-
-    first_error = lookup && !c_request.replay && affected;
-    fatal = lookup && c_request.replay && (tags_lost || (hit_bad && base_needed));
-    proceed = lookup && !first_error && !fatal;
-    open_line = proceed && |line_open;
-    hit = proceed && !open_line && result.hit;
-    held = hit && |way_held;
+    lookup = check_valid && check_kind == READ_LOOKUP;
+    first_error = lookup && error && !check_request.replay;
+    fatal = lookup && error && check_request.replay;
+    clean = lookup && !error;
+    open_line = clean && check_line_open;
+    hit = clean && !open_line && result.hit;
+    held = hit && check_held_ways[result.hit_way];
     hit_done = hit && !held;
-    miss = proceed && !open_line && !result.hit;
+    miss = clean && !open_line && !result.hit;
     no_entry = miss && &miss_open;
     no_victim = miss && !no_entry && !(|candidates);
     allocate = miss && !no_entry && |candidates;
@@ -350,94 +323,88 @@ module l2_check
 
   // Send back what must replay or wait
   always_comb begin
-    return_valid = first_error || open_line || held || no_entry || no_victim || (allocate && !c_request.write);
-    return_request = c_request;
+    return_valid = first_error || open_line || held || no_entry || no_victim || (allocate && !check_request.write);
+    return_request = check_request;
     return_request.replay = first_error;
     if (first_error) begin
       return_request.repair_tag = |result.tag_bad;
       return_request.repair_way = bad_way;
-      return_request.other_hit = result.hit;
-      return_request.other_tag_bad = result.tag_bad;
-      return_request.other_data_bad = data_bad;
-      return_request.other_row = row_image;
     end
     return_wait_miss = open_line || held || no_victim || allocate;
-    return_wait_index = open_line ? line_index : held ? held_index : no_victim ? set_index : miss_free_index;
+    return_wait_index = open_line ? check_line_index : held ? check_way_index[result.hit_way] : no_victim ? check_set_index : miss_free_index;
     return_wait_free = no_entry;
   end
 
   // Merge a store into the youngest buffered beat, else into its own lookup
   always_comb begin
-    base = c_base_hit ? c_base_data : result.data;
+    base = check_base_hit ? check_base_data : result.data;
     for (int lane = 0; lane < BYTE_ENABLES; lane++) begin
-      merged[8*lane +: 8] = c_request.byte_enable[lane] ? c_request.write_data[8*lane +: 8] : base[8*lane +: 8];
+      merged[8*lane +: 8] = check_request.byte_enable[lane] ? check_request.write_data[8*lane +: 8] : base[8*lane +: 8];
     end
     merged_parity = beat_parity(merged);
 
     for (int way = 0; way < WAYS; way++) begin
       if (WAY_BITS'(way) == result.hit_way) begin
         buffer_image[PARITY_BITS*way +: PARITY_BITS] = merged_parity;
-      end else if (c_overlay_valid[way]) begin
-        buffer_image[PARITY_BITS*way +: PARITY_BITS] = c_overlay_row[PARITY_BITS*way +: PARITY_BITS];
+      end else if (check_overlay_valid[way]) begin
+        buffer_image[PARITY_BITS*way +: PARITY_BITS] = check_overlay_row[PARITY_BITS*way +: PARITY_BITS];
       end else begin
         buffer_image[PARITY_BITS*way +: PARITY_BITS] = row_image[PARITY_BITS*way +: PARITY_BITS];
       end
     end
 
-    buffer_alloc = c_request.write && (hit_done || allocate);
+    buffer_alloc = check_request.write && (hit_done || allocate);
     buffer_waiting = allocate;
-    buffer_address = c_request.address;
+    buffer_address = check_request.address;
     buffer_way = hit_done ? result.hit_way : victim;
-    buffer_data = hit_done ? merged : c_request.write_data;
-    buffer_write_tag = !result.dirty[result.hit_way];
+    buffer_data = hit_done ? merged : check_request.write_data;
   end
 
   // Answer loads, stores and fatal errors
-  assign response_push = fatal || hit_done || (allocate && c_request.write);
-  assign response_data = c_request.write ? '0 : result.data;
-  assign response_id = c_request.id;
-  assign response_port = c_request.port;
+  assign response_push = fatal || hit_done || (allocate && check_request.write);
+  assign response_data = check_request.write ? '0 : result.data;
+  assign response_id = check_request.id;
+  assign response_port = check_request.port;
   assign response_error = fatal;
+  assign response_write = check_request.write;
 
   // Allocate a miss and mark the way used
   assign miss_alloc = allocate;
-  assign miss_address = c_request.address;
+  assign miss_address = check_request.address;
   assign miss_way = victim;
-  assign miss_store = c_request.write;
-  assign miss_byte_enable = c_request.byte_enable;
-  assign plru_set = c_request.address.set;
+  assign miss_store = check_request.write;
+  assign miss_byte_enable = check_request.byte_enable;
+  assign plru_set = check_request.address.set;
   assign plru_update = hit_done || allocate;
   assign plru_way = hit_done ? result.hit_way : victim;
 
-  // Queue the repair of the first copy from a replay that finds that way good, unless the store
-  // itself rewrites that beat
+  // Queue the repair of the first copy from a clean replay, unless the store itself rewrites that beat
   always_comb begin
-    repair_enqueue = lookup && c_request.replay
-                     && (c_request.repair_tag ? !result.tag_bad[c_request.repair_way] : good[c_request.repair_way])
-                     && !(hit_done && c_request.write && !c_request.repair_tag && c_request.repair_way == result.hit_way);
-    repair_copy = !c_copy;
-    repair_tag = c_request.repair_tag;
+    repair_enqueue = clean && check_request.replay
+                     && !(hit_done && check_request.write && !check_request.repair_tag && check_request.repair_way == result.hit_way);
+    repair_copy = !check_copy;
+    repair_tag = check_request.repair_tag;
     repair_address.tag = result.named_tag[TAG_BITS-1:0];
-    repair_address.set = c_request.address.set;
-    repair_address.beat = c_request.address.beat;
-    repair_way = c_request.repair_way;
+    repair_address.set = check_request.address.set;
+    repair_address.beat = check_request.address.beat;
+    repair_way = check_request.repair_way;
     repair_data = result.named_data;
-    if (c_request.repair_tag) begin
+    if (check_request.repair_tag) begin
       repair_data = DATA_BITS'(result.named_tag);
     end
     repair_row = row_image;
   end
 
-  // Take the victim's tag and beats from whichever copy has good parity
+  // Take the victim's tag and beats from whichever copy has good parity, without a report
   always_comb begin
-    evict_tag_read = c_valid && c_kind == READ_EVICT_TAG;
-    evict_data_read = c_valid && c_kind == READ_EVICT_DATA;
+    evict_tag_read = check_valid && check_kind == READ_EVICT_TAG;
+    evict_data_read = check_valid && check_kind == READ_EVICT_DATA;
     if (evict_tag_read) begin
-      bad_a = result_a.tag_bad[c_named_way];
-      bad_b = result_b.tag_bad[c_named_way];
+      bad_a = result_a.tag_bad[check_named_way];
+      bad_b = result_b.tag_bad[check_named_way];
     end else begin
-      bad_a = result_a.mismatch[c_named_way];
-      bad_b = result_b.mismatch[c_named_way];
+      bad_a = result_a.data_bad[check_named_way];
+      bad_b = result_b.data_bad[check_named_way];
     end
 
     tag_result_valid = evict_tag_read;
@@ -451,11 +418,11 @@ module l2_check
 
   // Report one error a cycle
   always_comb begin
-    next_err_valid = (lookup && error) || ((evict_tag_read || evict_data_read) && (bad_a || bad_b));
-    next_err_copy = lookup ? c_copy : !bad_a;
-    next_err_tag = lookup ? |result.tag_bad : evict_tag_read;
-    next_err_fatal = lookup ? fatal : bad_a && bad_b;
-    next_err_way = lookup ? bad_way : c_named_way;
+    next_err_valid = lookup && error;
+    next_err_copy = check_copy;
+    next_err_tag = |result.tag_bad;
+    next_err_fatal = check_request.replay;
+    next_err_way = bad_way;
   end
 
   always_ff @(posedge clk) begin
@@ -470,9 +437,9 @@ module l2_check
     err_copy <= next_err_copy;
     err_tag <= next_err_tag;
     err_fatal <= next_err_fatal;
-    err_set <= c_request.address.set;
+    err_set <= check_request.address.set;
     err_way <= next_err_way;
-    err_beat <= c_request.address.beat;
+    err_beat <= check_request.address.beat;
   end
 
 endmodule

@@ -6,8 +6,9 @@ module l2_issue
   input  logic                                   rst_n,
   input  logic                                   scan_en,
 
-  // reads
+  // reads, and every cycle in which one may come
   input  logic                                   read,
+  input  logic                                   busy,
   input  logic [SET_BITS-1:0]                    read_set,
   input  logic [BEAT_BITS-1:0]                   read_beat,
   input  logic                                   row_read,
@@ -23,7 +24,7 @@ module l2_issue
   input  write_entry_t                           repair_entry,
   input  logic                                   drain_valid,
   input  write_entry_t                           drain_entry,
-  input  logic                                   kill,
+  input  logic [REPAIR_ENTRIES-1:0]              dropped,
   output logic                                   take_repair,
   output logic                                   take_drain,
   output logic                                   pending,
@@ -62,6 +63,8 @@ module l2_issue
   logic [ROW_BITS-1:0] entry_row;
   logic [TAG_WORD_BITS-1:0] entry_tag_word;
   logic row_capture;
+  logic fill_written;
+  logic kill;
   logic write_now;
   logic free;
   logic load;
@@ -71,14 +74,18 @@ module l2_issue
   logic inject_data_hit;
   logic inject_tag_hit;
 
-  // Write in a cycle with no read, or with the other copy for a fill
-  assign write_now = entry_valid && (entry_source == WRITE_FILL ? sync_write : !(read || row_read || walk));
+  // Drop a held repair that a newer write has covered
+  assign kill = entry_source == WRITE_REPAIR && dropped[REPAIR_INDEX_BITS'(entry_index)];
+
+  // Write in a cycle that no read can take, or together with the other copy for a fill. Busy is
+  // known early, so the write and the next load do not wait for the choice of lookup.
+  assign write_now = entry_valid && (entry_source == WRITE_FILL ? sync_write : !busy);
   assign free = !entry_valid || write_now;
 
-  // Load the register one cycle ahead of its write, but not in a fill's write cycle, whose new
-  // parity byte reaches the store and repair images only at the end of that cycle
-  assign take_repair = free && !hold && !fill_load && !sync_write && repair_valid;
-  assign take_drain = free && !hold && !fill_load && !sync_write && !repair_valid && drain_valid;
+  // Load the register one cycle ahead of its write, but not in a fill's write cycle nor the one
+  // after, since the fill's parity byte reaches the store and repair images only then
+  assign take_repair = free && !hold && !fill_load && !sync_write && !fill_written && repair_valid;
+  assign take_drain = free && !hold && !fill_load && !sync_write && !fill_written && !repair_valid && drain_valid;
   assign load = fill_load || take_repair || take_drain;
   assign incoming = fill_load ? fill_entry : take_repair ? repair_entry : drain_entry;
   assign pending = entry_valid;
@@ -87,9 +94,11 @@ module l2_issue
     if (!rst_n) begin
       entry_valid <= 1'b0;
       row_capture <= 1'b0;
+      fill_written <= 1'b0;
     end else begin
       entry_valid <= load || (entry_valid && !write_now && !kill);
       row_capture <= row_read;
+      fill_written <= sync_write;
     end
   end
 

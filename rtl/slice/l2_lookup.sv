@@ -15,20 +15,20 @@ module l2_lookup
 
   lookup_result_t next_result;
   logic [WAYS-1:0] match;
+  logic [WAYS-1:0] mismatch;
   logic result_clock;
 
   always_comb begin
     // Compare the four tags
     for (int way = 0; way < WAYS; way++) begin
       next_result.valid[way] = tag_words[way][TAG_BITS];
-      next_result.dirty[way] = tag_words[way][TAG_BITS+1];
       next_result.tag_bad[way] = ^tag_words[way];
       match[way] = next_result.valid[way] && !next_result.tag_bad[way] && tag_words[way][TAG_BITS-1:0] == compare_tag;
-      next_result.mismatch[way] = beat_parity(beats[way]) != row[PARITY_BITS*way +: PARITY_BITS];
+      mismatch[way] = beat_parity(beats[way]) != row[PARITY_BITS*way +: PARITY_BITS];
     end
 
-    // Select the hit way with an AND-OR so the select is no deeper than the match; a way with a
-    // bad tag never hits
+    // Select the hit way with an AND-OR, so the select is no deeper than the match. A way with a
+    // bad tag never hits.
     next_result.hit = |match;
     next_result.hit_way = '0;
     next_result.data = '0;
@@ -38,6 +38,9 @@ module l2_lookup
       end
       next_result.data = next_result.data | (beats[way] & {DATA_BITS{match[way]}});
     end
+
+    // Flag the valid ways whose beat fails its parity
+    next_result.data_bad = next_result.valid & mismatch;
 
     // Select the repair or victim way
     next_result.named_data = beats[named_way];

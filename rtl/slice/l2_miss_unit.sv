@@ -130,10 +130,10 @@ module l2_miss_unit
   logic [MISS_INDEX_BITS-1:0] head_entry;
   logic [BEAT_BITS-1:0] head_beat;
   logic [DATA_BITS-1:0] head_data;
-  logic fill_push;
+  logic staged_valid;
+  logic [FILL_WIDTH-1:0] staged;
+  logic [31:0] fill_held;
   logic fill_pop;
-  logic fill_room_alone;
-  logic fill_room_behind;
   logic [$clog2(FILL_ENTRIES+1)-1:0] fill_count;
   logic fill_merge;
   logic fill_last;
@@ -259,7 +259,8 @@ module l2_miss_unit
     .count      (evict_count)
   );
 
-  // Send a miss only with no evict pending, so that it never passes an evict of its own line
+  // Send a miss only with no evict pending, so that it never passes an evict of its own line, and
+  // only into an empty register, so that the late miss_ready decides nothing but the transfer
   always_comb begin
     for (int entry = 0; entry < M; entry++) begin
       send_ready[entry] = state[entry] == ENTRY_SENDING;
@@ -271,7 +272,7 @@ module l2_miss_unit
         send_index = MISS_INDEX_BITS'(entry);
       end
     end
-    send_load = |send_ready && (!miss_valid || miss_ready) && evict_count == '0 && evict_step == EVICT_IDLE;
+    send_load = |send_ready && !miss_valid && evict_count == '0 && evict_step == EVICT_IDLE;
   end
 
   always_ff @(posedge clk) begin
@@ -296,8 +297,20 @@ module l2_miss_unit
     miss_entry <= send_index;
   end
 
-  // Accept fill beats into a two-entry queue
-  assign fill_push = fill_valid && fill_ready;
+  // Take each fill beat into a plain register first, so that the late fill_valid drives no logic,
+  // then into a two-entry queue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_valid <= 1'b0;
+    end else begin
+      staged_valid <= fill_valid && fill_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    staged <= {fill_entry, fill_beat, fill_data};
+  end
+
   assign fill_pop = fill_step == FILL_WRITE && fill_grant;
 
   l2_shift_queue #(
@@ -307,8 +320,8 @@ module l2_miss_unit
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .push       (fill_push),
-    .push_data  ({fill_entry, fill_beat, fill_data}),
+    .push       (staged_valid),
+    .push_data  (staged),
     .pop        (fill_pop),
     .head_valid (fill_head_valid),
     .head_data  (fill_head),
@@ -317,15 +330,15 @@ module l2_miss_unit
 
   assign {head_entry, head_beat, head_data} = fill_head;
 
-  // Work out ready for both cases, so that the late fill_valid only selects
-  assign fill_room_alone = 32'(fill_count) - 32'(fill_pop) < FILL_ENTRIES;
-  assign fill_room_behind = 32'(fill_count) + 1 - 32'(fill_pop) < FILL_ENTRIES;
+  // Keep the beats held here, staged or queued, at two or fewer. Ready is worked out for both
+  // cases of a transfer, so that the late fill_valid only selects.
+  assign fill_held = 32'(fill_count) + 32'(staged_valid) - 32'(fill_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_ready <= 1'b0;
     end else begin
-      fill_ready <= !walk_active && (fill_push ? fill_room_behind : fill_room_alone);
+      fill_ready <= !walk_active && (fill_valid && fill_ready ? fill_held == 0 : fill_held <= 1);
     end
   end
 

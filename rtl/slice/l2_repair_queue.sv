@@ -30,15 +30,13 @@ module l2_repair_queue
   input  row_write_t                             written_a,
   input  row_write_t                             written_b,
 
-  // repair writes
+  // repair writes, the oldest ready one offered to its copy
   output logic                                   repair_valid_a,
-  output write_entry_t                           repair_a,
-  input  logic                                   take_a,
-  output logic                                   kill_a,
   output logic                                   repair_valid_b,
-  output write_entry_t                           repair_b,
+  output write_entry_t                           repair,
+  input  logic                                   take_a,
   input  logic                                   take_b,
-  output logic                                   kill_b
+  output logic [REPAIR_ENTRIES-1:0]              dropped
 );
 
   localparam int N = REPAIR_ENTRIES;
@@ -61,10 +59,9 @@ module l2_repair_queue
   logic [N-1:0] allocate;
   logic [N-1:0] killed;
   logic [N-1:0] done;
-  logic [N-1:0] ready_a;
-  logic [N-1:0] ready_b;
-  logic [N-1:0] candidate_a;
-  logic [N-1:0] candidate_b;
+  logic [N-1:0] ready;
+  logic [N-1:0] candidate;
+  logic candidate_copy;
 
   typedef struct packed {
     logic                 data;
@@ -75,9 +72,28 @@ module l2_repair_queue
   } rewrite_t;
 
   rewrite_t [1:0] rewrite;
-  rewrite_t [1:0] previous_rewrite;
+  logic allocated_store;
+  logic [SET_BITS-1:0] allocated_set;
+  logic [BEAT_BITS-1:0] allocated_beat;
+  logic [WAY_BITS-1:0] allocated_way;
 
-  // Note the drains and fills that rewrite a beat or a tag this cycle
+  // Take a store's allocation a cycle late, off the check stage's path. The store drains later
+  // still, so it overwrites a repair written in between.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allocated_store <= 1'b0;
+    end else begin
+      allocated_store <= store_allocated;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    allocated_set <= store_set;
+    allocated_beat <= store_beat;
+    allocated_way <= store_way;
+  end
+
+  // Note the drains and fills that rewrote a beat or a tag in the last cycle
   always_comb begin
     rewrite[0] = '{data: written_a.valid && written_a.source != WRITE_REPAIR && written_a.data,
                    tag: written_a.valid && written_a.source != WRITE_REPAIR && written_a.tag,
@@ -87,16 +103,9 @@ module l2_repair_queue
                    set: written_b.set, beat: written_b.beat, way: written_b.way};
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      previous_rewrite <= '0;
-    end else begin
-      previous_rewrite <= rewrite;
-    end
-  end
-
-  // Drop a new repair that is covered, already queued or has no room; a drain or fill since the
-  // replay read the good copy also covers it, because its data is then older than the write
+  // Drop a new repair that is covered, already queued or has no room. The writes seen here were
+  // made in the previous cycle, after the replay read the good copy, so they cover it as well.
+  // Later ones kill it once queued.
   always_comb begin
     free_index = '0;
     for (int entry = N - 1; entry >= 0; entry--) begin
@@ -107,18 +116,15 @@ module l2_repair_queue
 
     covered = 1'b0;
     for (int entry = 0; entry < SB_ENTRIES; entry++) begin
-      covered = covered || (!enqueue_tag && buffer_active[entry] && buffer_ways[entry] == enqueue_way
+      covered = covered || (buffer_active[entry] && buffer_ways[entry] == enqueue_way
                             && buffer_addresses[entry].set == enqueue_address.set
-                            && buffer_addresses[entry].beat == enqueue_address.beat);
+                            && (enqueue_tag || buffer_addresses[entry].beat == enqueue_address.beat));
     end
 
     for (int copy_index = 0; copy_index < 2; copy_index++) begin
       covered = covered || (rewrite[copy_index].set == enqueue_address.set && rewrite[copy_index].way == enqueue_way
                             && (enqueue_tag ? rewrite[copy_index].tag
                                             : rewrite[copy_index].data && rewrite[copy_index].beat == enqueue_address.beat));
-      covered = covered || (previous_rewrite[copy_index].set == enqueue_address.set && previous_rewrite[copy_index].way == enqueue_way
-                            && (enqueue_tag ? previous_rewrite[copy_index].tag
-                                            : previous_rewrite[copy_index].data && previous_rewrite[copy_index].beat == enqueue_address.beat));
     end
 
     duplicate = 1'b0;
@@ -143,52 +149,44 @@ module l2_repair_queue
       end
       killed[entry] = valid[entry] && (killed[entry]
                         || (!tag_kind[entry] && arriving_store && arriving_address == address[entry])
-                        || (!tag_kind[entry] && store_allocated && store_set == address[entry].set
-                            && store_beat == address[entry].beat && store_way == way[entry]));
+                        || (!tag_kind[entry] && allocated_store && allocated_set == address[entry].set
+                            && allocated_beat == address[entry].beat && allocated_way == way[entry]));
       done[entry] = (copy[entry] ? written_b.valid && written_b.source == WRITE_REPAIR && written_b.index == WRITE_INDEX_BITS'(entry)
                                  : written_a.valid && written_a.source == WRITE_REPAIR && written_a.index == WRITE_INDEX_BITS'(entry));
     end
   end
 
-  // Wait with a data repair while a store of the same row is in the store buffer
+  // Wait with a data repair while a store of the same row is in the store buffer, and with a tag
+  // repair while a store of that way is, since either copy may have taken the store already. A
+  // repair killed as it is loaded still writes, which is harmless. A drain or fill that covers it
+  // keeps it waiting here, and a newer store drains after it through the same write register.
   always_comb begin
     for (int entry = 0; entry < N; entry++) begin
-      ready_a[entry] = valid[entry] && !copy[entry] && !loaded[entry] && (tag_kind[entry] || !row_busy[entry]);
-      ready_b[entry] = valid[entry] && copy[entry] && !loaded[entry] && (tag_kind[entry] || !row_busy[entry]);
+      ready[entry] = valid[entry] && !loaded[entry] && !row_busy[entry];
     end
 
+    candidate_copy = 1'b0;
     for (int entry = 0; entry < N; entry++) begin
-      logic older_a;
-      logic older_b;
-      older_a = 1'b0;
-      older_b = 1'b0;
+      logic older_ready;
+      older_ready = 1'b0;
       for (int other = 0; other < N; other++) begin
-        older_a = older_a || (ready_a[other] && older[other][entry]);
-        older_b = older_b || (ready_b[other] && older[other][entry]);
+        older_ready = older_ready || (ready[other] && older[other][entry]);
       end
-      candidate_a[entry] = ready_a[entry] && !older_a;
-      candidate_b[entry] = ready_b[entry] && !older_b;
-    end
-
-  end
-
-  assign repair_valid_a = |candidate_a;
-  assign repair_valid_b = |candidate_b;
-
-  // Tell the issue stage to drop a loaded repair that was killed
-  always_comb begin
-    kill_a = 1'b0;
-    kill_b = 1'b0;
-    for (int entry = 0; entry < N; entry++) begin
-      kill_a = kill_a || (killed[entry] && loaded[entry] && !copy[entry]);
-      kill_b = kill_b || (killed[entry] && loaded[entry] && copy[entry]);
+      candidate[entry] = ready[entry] && !older_ready;
+      candidate_copy = candidate_copy || (candidate[entry] && copy[entry]);
     end
   end
 
-  // Build the write with an AND-OR select; a tag repair keeps its tag word in the low data bits
+  // Offer one repair at a time, which is plenty for how rarely they occur
+  assign repair_valid_a = |candidate && !candidate_copy;
+  assign repair_valid_b = |candidate && candidate_copy;
+
+  // Name the repairs dropped this cycle, so that a write register holding one can drop it
+  assign dropped = killed;
+
+  // Build the write with an AND-OR select, taking a tag repair's word from the low data bits
   always_comb begin
-    repair_a = '0;
-    repair_b = '0;
+    repair = '0;
     for (int entry = 0; entry < N; entry++) begin
       write_entry_t repair_entry;
       repair_entry.source = WRITE_REPAIR;
@@ -201,8 +199,7 @@ module l2_repair_queue
       repair_entry.beat_data = data[entry];
       repair_entry.row = row[entry];
       repair_entry.tag_word = data[entry][TAG_WORD_BITS-1:0];
-      repair_a = repair_a | (repair_entry & {$bits(write_entry_t){candidate_a[entry]}});
-      repair_b = repair_b | (repair_entry & {$bits(write_entry_t){candidate_b[entry]}});
+      repair = repair | (repair_entry & {$bits(write_entry_t){candidate[entry]}});
     end
   end
 
@@ -230,7 +227,8 @@ module l2_repair_queue
       next_row_busy = 1'b0;
       for (int other = 0; other < SB_ENTRIES; other++) begin
         next_row_busy = next_row_busy || (buffer_active[other] && buffer_addresses[other].set == stored_address.set
-                                          && buffer_addresses[other].beat == stored_address.beat);
+                                          && (tag_kind[entry] ? buffer_ways[other] == stored_way
+                                                              : buffer_addresses[other].beat == stored_address.beat));
       end
     end
 
@@ -249,7 +247,7 @@ module l2_repair_queue
           tag_kind[entry] <= enqueue_tag;
         end
         loaded[entry] <= !allocate[entry] && valid[entry] && !killed[entry] && !done[entry]
-                         && (loaded[entry] || (take_a && candidate_a[entry]) || (take_b && candidate_b[entry]));
+                         && (loaded[entry] || ((take_a || take_b) && candidate[entry]));
         row_busy[entry] <= allocate[entry] || next_row_busy;
         for (int other = 0; other < N; other++) begin
           if (allocate[entry]) begin

@@ -27,12 +27,12 @@ module l2_request_queue
   input  logic                                   return_wait_free,
 
   // lookups in flight
-  input  logic                                   stage_r_lookup,
-  input  logic                                   stage_r_store,
-  input  logic [SET_BITS-1:0]                    stage_r_set,
-  input  logic                                   stage_c_lookup,
-  input  logic                                   stage_c_store,
-  input  logic [SET_BITS-1:0]                    stage_c_set,
+  input  logic                                   compare_lookup,
+  input  logic                                   compare_store,
+  input  logic [SET_BITS-1:0]                    compare_set,
+  input  logic                                   check_lookup,
+  input  logic                                   check_store,
+  input  logic [SET_BITS-1:0]                    check_set,
 
   // hazards and room
   input  logic [SB_ENTRIES-1:0]                  buffer_active,
@@ -56,6 +56,9 @@ module l2_request_queue
   output logic                                   arrived_store,
   output beat_address_t                          arrived_address,
 
+  // copies that a lookup may take this cycle, known early enough to decide their writes
+  output logic [1:0]                             may_read,
+
   // lookup issued this cycle
   output logic                                   issue_valid,
   output slice_request_t                         issue_request,
@@ -65,32 +68,51 @@ module l2_request_queue
   localparam int N = RQ_ENTRIES;
 
   logic [N-1:0] valid;
+  logic [N-1:0] fresh;
+  logic [N-1:0] saved_hazard;
   logic [N-1:0][N-1:0] older;
   logic [N-1:0] wait_miss;
   logic [N-1:0][MISS_INDEX_BITS-1:0] wait_index;
   logic [N-1:0] wait_free;
   slice_request_t [N-1:0] request;
+  logic [N-1:0] copy;
+
+  typedef struct packed {
+    logic                       wait_miss;
+    logic [MISS_INDEX_BITS-1:0] wait_index;
+    logic                       wait_free;
+    slice_request_t             request;
+  } held_t;
 
   logic held_valid;
+  held_t held;
+  held_t held_push;
   slice_request_t held_request;
   logic held_copy;
+  logic held_waiting;
   logic held_issue;
+  logic held_move;
   logic [$clog2(RETURN_ENTRIES+1)-1:0] held_count;
+  logic room;
+  logic entering;
+  slice_request_t entering_request;
+  logic entering_wait_miss;
+  logic [MISS_INDEX_BITS-1:0] entering_wait_index;
+  logic entering_wait_free;
 
   slice_request_t arriving;
   logic [N-1:0] incoming;
   logic [N-1:0] returning;
+  logic [N-1:0] next_hazard;
+  logic [N-1:0] current_hazard;
+  logic [N-1:0] waiting_hazard;
   logic [N-1:0] hazard;
+  logic [N-1:0] ready_now;
   logic [N-1:0] eligible;
   logic [N-1:0] pick;
   logic [RQ_INDEX_BITS-1:0] arrival_slot;
-  logic [RQ_INDEX_BITS-1:0] return_slot_alone;
-  logic [RQ_INDEX_BITS-1:0] return_slot_behind;
   logic [RQ_INDEX_BITS-1:0] return_slot;
   logic [RQ_INDEX_BITS:0] occupancy;
-  logic [RQ_INDEX_BITS+1:0] staying;
-  logic room_alone;
-  logic room_behind;
   logic ready_alone;
   logic ready_behind;
   logic return_to_queue;
@@ -101,8 +123,12 @@ module l2_request_queue
   logic buffer_full;
   logic [1:0] copy_blocked;
   logic [RQ_INDEX_BITS-1:0] arrived_slot;
+  logic ready_held;
+  logic ready_before;
+  logic [2:0] promised;
 
   always_comb begin
+    arriving = '0;
     arriving.write = req_write;
     arriving.address.tag = req_tag;
     arriving.address.set = req_set;
@@ -111,30 +137,24 @@ module l2_request_queue
     arriving.write_data = req_wdata;
     arriving.id = req_id;
     arriving.port = req_port;
-    arriving.replay = 1'b0;
-    arriving.repair_tag = 1'b0;
-    arriving.repair_way = '0;
-    arriving.other_hit = 1'b0;
-    arriving.other_tag_bad = '0;
-    arriving.other_data_bad = '0;
-    arriving.other_row = '0;
   end
 
   // Give fills, then evictions, the macros of both copies ahead of every lookup
   assign fill_grant = fill_request;
   assign evict_grant = evict_request && !fill_request;
 
-  // Keep room for every response and store in flight
-  assign response_room = 32'(response_count) + 32'(stage_r_lookup) + 32'(stage_c_lookup) < RSPQ_ENTRIES;
-  assign store_room = 32'(buffer_free) > 32'(stage_r_store) + 32'(stage_c_store);
+  // Keep room for every response and store in flight, and for a returned request that waits
+  assign response_room = 32'(response_count) + 32'(compare_lookup) + 32'(check_lookup) + 32'(held_valid) < RSPQ_ENTRIES;
+  assign store_room = 32'(buffer_free) > 32'(compare_store) + 32'(check_store) + 32'(held_valid && held_request.write);
   assign buffer_full = buffer_free == '0;
 
   // Hold lookups in a copy whose write register must empty first
   assign copy_blocked[0] = pending_a && (fill_hold || buffer_full);
   assign copy_blocked[1] = pending_b && (fill_hold || buffer_full);
 
-  // Find every entry's hazards from registered state only, so that a request can issue in the
-  // cycle after it arrives without any logic behind the late request pins
+  // Work out every entry's hazards from registered state. Only a request that arrived at the last
+  // edge uses this cycle's hazard. The others use the one registered for them, which counts the
+  // lookup issued now as in flight.
   always_comb begin
     for (int entry = 0; entry < N; entry++) begin
       logic ordered;
@@ -162,24 +182,47 @@ module l2_request_queue
 
       waiting = (wait_miss[entry] && miss_open[wait_index[entry]]) || (wait_free[entry] && &miss_open);
 
-      in_flight = (stage_r_lookup && stage_r_set == request[entry].address.set)
-                  || (stage_c_lookup && stage_c_set == request[entry].address.set);
+      in_flight = (compare_lookup && compare_set == request[entry].address.set)
+                  || (check_lookup && check_set == request[entry].address.set);
 
-      hazard[entry] = ordered || buffered || missing || waiting || in_flight;
+      current_hazard[entry] = ordered || buffered || missing || in_flight;
+      waiting_hazard[entry] = waiting;
     end
   end
 
-  // Issue a returned request first, then the oldest eligible one
+  always_comb begin
+    for (int entry = 0; entry < N; entry++) begin
+      next_hazard[entry] = current_hazard[entry] || waiting_hazard[entry]
+                           || (issue_valid && issue_request.address.set == request[entry].address.set);
+    end
+  end
+
+  // Issue a returned request first, once what it waits for has come. While the only returned
+  // request waits, the queue goes on beside it, except into its set, as long as every lookup in
+  // flight can still find a return entry.
+  assign held_request = held.request;
   assign held_copy = held_request.address.set[0] ^ held_request.replay;
-  assign held_issue = held_valid && !walk_active && !fill_grant && !evict_grant && !copy_blocked[held_copy];
-  assign queue_turn = !walk_active && !held_valid && !fill_grant && !evict_grant;
+  assign held_waiting = (held.wait_miss && miss_open[held.wait_index]) || (held.wait_free && &miss_open);
+  assign held_issue = held_valid && !held_waiting && !walk_active && !fill_grant && !evict_grant
+                      && !copy_blocked[held_copy];
+  assign queue_turn = !walk_active && !fill_grant && !evict_grant && !held_issue
+                      && (!held_valid || (held_count == 1 && held_waiting && !(compare_lookup && check_lookup)));
 
   always_comb begin
     for (int entry = 0; entry < N; entry++) begin
-      eligible[entry] = valid[entry] && !hazard[entry] && response_room
-                        && !copy_blocked[request[entry].address.set[0] ^ request[entry].replay]
-                        && (!request[entry].write || store_room);
+      copy[entry] = request[entry].address.set[0] ^ request[entry].replay;
+      ready_now[entry] = valid[entry] && (fresh[entry] || !saved_hazard[entry]) && response_room
+                         && !copy_blocked[copy[entry]] && (!request[entry].write || store_room)
+                         && !(held_valid && held_request.address.set == request[entry].address.set);
+      hazard[entry] = fresh[entry] ? current_hazard[entry] : saved_hazard[entry];
+      eligible[entry] = ready_now[entry] && !hazard[entry];
     end
+
+    // A copy may read if a returned or queued request could issue into it. A new request counts
+    // before its hazard is known, so that the copy's write never waits for that check.
+    may_read[0] = (held_issue && !held_copy) || (queue_turn && |(ready_now & ~copy));
+    may_read[1] = (held_issue && held_copy) || (queue_turn && |(ready_now & copy));
+
     for (int entry = 0; entry < N; entry++) begin
       logic older_eligible;
       older_eligible = 1'b0;
@@ -191,7 +234,7 @@ module l2_request_queue
 
     issue_valid = held_issue || |pick;
     issue_request = held_request;
-    if (!held_valid) begin
+    if (!held_issue) begin
       issue_request = '0;
       for (int entry = 0; entry < N; entry++) begin
         issue_request = issue_request | (request[entry] & {$bits(slice_request_t){pick[entry]}});
@@ -200,14 +243,14 @@ module l2_request_queue
     issue_copy = issue_request.address.set[0] ^ issue_request.replay;
   end
 
-  // Place an arrival, and a returned request when the queue keeps room for what ready allowed;
-  // both cases are worked out ahead, so that req_valid only selects between them
+  // Keep the lowest free entry for an arrival and place a returned request in another one, so
+  // that the late req_valid only writes the valid bit, the gate enable and the arrival flops.
+  // The counts are compared for both outcomes of the issue choice, which then only selects.
   always_comb begin
     occupancy = '0;
     for (int entry = 0; entry < N; entry++) begin
       occupancy = occupancy + (RQ_INDEX_BITS+1)'(valid[entry]);
     end
-    staying = (RQ_INDEX_BITS+2)'(occupancy) - (RQ_INDEX_BITS+2)'(|pick);
 
     arrival_slot = '0;
     for (int entry = N - 1; entry >= 0; entry--) begin
@@ -215,64 +258,79 @@ module l2_request_queue
         arrival_slot = RQ_INDEX_BITS'(entry);
       end
     end
-    return_slot_behind = '0;
+    return_slot = '0;
     for (int entry = N - 1; entry >= 0; entry--) begin
       if (!valid[entry] && arrival_slot != RQ_INDEX_BITS'(entry)) begin
-        return_slot_behind = RQ_INDEX_BITS'(entry);
+        return_slot = RQ_INDEX_BITS'(entry);
       end
     end
-    return_slot_alone = arrival_slot;
 
-    room_alone = 32'(staying) + 32'(req_ready) + 2 <= N;
-    room_behind = 32'(staying) + 32'(req_ready) + 3 <= N;
-    ready_alone = 32'(staying) + 32'(req_ready) + 1 <= N;
-    ready_behind = 32'(staying) + 32'(req_ready) + 2 <= N;
+    // Ready in a cycle lets one request arrive two cycles later, so the two readies given last
+    // stand for arrivals still to come
+    promised = 3'(ready_held) + 3'(ready_before);
+    ready_alone = |pick ? 32'(occupancy) + 32'(promised) <= N : 32'(occupancy) + 32'(promised) + 1 <= N;
+    ready_behind = |pick ? 32'(occupancy) + 32'(promised) + 1 <= N : 32'(occupancy) + 32'(promised) + 2 <= N;
 
-    return_to_queue = return_valid && (req_valid ? room_behind : room_alone);
-    return_to_register = return_valid && !return_to_queue;
-    return_slot = req_valid ? return_slot_behind : return_slot_alone;
+    room = |pick ? 32'(occupancy) + 32'(promised) + 2 <= N : 32'(occupancy) + 32'(promised) + 3 <= N;
+    return_to_queue = return_valid && room;
+    return_to_register = return_valid && !room;
+
+    // Move a waiting returned request into the queue when room is left over
+    held_move = held_valid && held_waiting && !return_valid && room;
+    entering = return_to_queue || held_move;
+    entering_request = return_valid ? return_request : held_request;
+    entering_wait_miss = return_valid ? return_wait_miss : held.wait_miss;
+    entering_wait_index = return_valid ? return_wait_index : held.wait_index;
+    entering_wait_free = return_valid ? return_wait_free : held.wait_free;
 
     for (int entry = 0; entry < N; entry++) begin
       incoming[entry] = req_valid && arrival_slot == RQ_INDEX_BITS'(entry);
-      returning[entry] = return_to_queue && return_slot == RQ_INDEX_BITS'(entry);
+      returning[entry] = entering && return_slot == RQ_INDEX_BITS'(entry);
     end
   end
 
   // Entry state
   for (genvar entry = 0; entry < N; entry++) begin : g_entry
     logic payload_clock;
+    logic arrival_entry;
     slice_request_t stored;
+
+    assign arrival_entry = !valid[entry] && arrival_slot == RQ_INDEX_BITS'(entry);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         valid[entry] <= 1'b0;
+        fresh[entry] <= 1'b0;
+        saved_hazard[entry] <= 1'b1;
         older[entry] <= '0;
         wait_miss[entry] <= 1'b0;
         wait_index[entry] <= '0;
         wait_free[entry] <= 1'b0;
       end else begin
         valid[entry] <= incoming[entry] || returning[entry] || (valid[entry] && !pick[entry]);
+        fresh[entry] <= incoming[entry];
+        saved_hazard[entry] <= returning[entry] || next_hazard[entry];
 
-        // A returned request is older than all others, an arrival younger
+        // Keep a free entry's column ready for an arrival, and make a returned request the oldest
         for (int other = 0; other < N; other++) begin
-          if (incoming[entry]) begin
+          if (arrival_entry) begin
             older[entry][other] <= 1'b0;
           end else if (returning[entry]) begin
             older[entry][other] <= other != entry;
-          end else if (incoming[other]) begin
-            older[entry][other] <= valid[entry];
+          end else if (!valid[other] && arrival_slot == RQ_INDEX_BITS'(other)) begin
+            older[entry][other] <= valid[entry] || returning[entry];
           end else if (returning[other]) begin
             older[entry][other] <= 1'b0;
           end
         end
 
         if (returning[entry]) begin
-          wait_miss[entry] <= return_wait_miss;
-          wait_index[entry] <= return_wait_index;
-          wait_free[entry] <= return_wait_free;
+          wait_miss[entry] <= entering_wait_miss;
+          wait_index[entry] <= entering_wait_index;
+          wait_free[entry] <= entering_wait_free;
         end else begin
-          wait_miss[entry] <= !incoming[entry] && wait_miss[entry] && miss_open[wait_index[entry]];
-          wait_free[entry] <= !incoming[entry] && wait_free[entry] && &miss_open;
+          wait_miss[entry] <= valid[entry] && wait_miss[entry] && miss_open[wait_index[entry]];
+          wait_free[entry] <= valid[entry] && wait_free[entry] && &miss_open;
         end
       end
     end
@@ -285,7 +343,7 @@ module l2_request_queue
     );
 
     always_ff @(posedge payload_clock) begin
-      stored <= incoming[entry] ? arriving : return_request;
+      stored <= arrival_entry ? arriving : entering_request;
     end
 
     assign request[entry] = stored;
@@ -304,32 +362,40 @@ module l2_request_queue
 
   assign arrived_address = request[arrived_slot].address;
 
-  // Keep returned requests that find no room in the queue, and block the queue until they leave
+  // Keep returned requests that find no room in the queue
+  assign held_push = '{wait_miss: return_wait_miss, wait_index: return_wait_index, wait_free: return_wait_free,
+                       request: return_request};
+
   l2_shift_queue #(
-    .WIDTH ($bits(slice_request_t)),
+    .WIDTH ($bits(held_t)),
     .DEPTH (RETURN_ENTRIES)
   ) u_return_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .push       (return_to_register),
-    .push_data  (return_request),
-    .pop        (held_issue),
+    .push_data  (held_push),
+    .pop        (held_issue || held_move),
     .head_valid (held_valid),
-    .head_data  (held_request),
+    .head_data  (held),
     .count      (held_count)
   );
 
   // An arrival always finds a free entry, and a returned request room in one of the two queues
   a_arrival_room: assert property (@(posedge clk) disable iff (!rst_n) req_valid |-> !(&valid));
   a_return_room: assert property (@(posedge clk) disable iff (!rst_n)
-                                  return_to_register |-> 32'(held_count) - 32'(held_issue) < RETURN_ENTRIES);
+                                  return_to_register |-> 32'(held_count) - 32'(held_issue || held_move) < RETURN_ENTRIES);
 
+  // Drive the port from its own flop and use a copy inside, to keep the port's load small
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_ready <= 1'b0;
+      ready_held <= 1'b0;
+      ready_before <= 1'b0;
     end else begin
       req_ready <= !walk_active && (req_valid ? ready_behind : ready_alone);
+      ready_held <= !walk_active && (req_valid ? ready_behind : ready_alone);
+      ready_before <= ready_held;
     end
   end
 

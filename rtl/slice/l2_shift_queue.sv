@@ -18,7 +18,7 @@ module l2_shift_queue #(
 
   logic [DEPTH-1:0] valid;
   logic [DEPTH-1:0][WIDTH-1:0] data;
-  logic [COUNT_BITS-1:0] push_position;
+  logic [COUNT_BITS-1:0] count_left;
 
   assign head_valid = valid[0];
   assign head_data = data[0];
@@ -31,29 +31,41 @@ module l2_shift_queue #(
     end
   end
 
-  // Push behind the last entry that stays
-  assign push_position = pop ? count - 1'b1 : count;
+  assign count_left = count - 1'b1;
 
+  // A push always finds room
+  a_push_room: assert property (@(posedge clk) disable iff (!rst_n) push |-> !valid[DEPTH-1] || pop);
+
+  // Load each entry from the one behind it when that one is valid, else from the pushed data. The
+  // select comes from a flop, so a late push or pop reaches only the gate enables and valid bits.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic load;
+    logic behind_valid;
+    logic push_here;
+    logic push_here_after_pop;
     logic take_push;
-    logic entry_clock;
+    logic load;
     logic next_valid;
+    logic entry_clock;
     logic stored_valid;
     logic [WIDTH-1:0] stored;
+    logic [WIDTH-1:0] behind_data;
 
     assign valid[entry] = stored_valid;
     assign data[entry] = stored;
 
-    assign take_push = push && push_position == COUNT_BITS'(entry);
-
     if (entry == DEPTH - 1) begin : g_last
-      assign load = take_push;
-      assign next_valid = take_push || (valid[entry] && !pop);
+      assign behind_valid = 1'b0;
+      assign behind_data = push_data;
     end else begin : g_inner
-      assign load = take_push || (pop && valid[entry+1]);
-      assign next_valid = take_push || (pop ? valid[entry+1] : valid[entry]);
+      assign behind_valid = valid[entry+1];
+      assign behind_data = data[entry+1];
     end
+
+    assign push_here = count == COUNT_BITS'(entry);
+    assign push_here_after_pop = count_left == COUNT_BITS'(entry);
+    assign take_push = push && (pop ? push_here_after_pop : push_here);
+    assign load = pop ? behind_valid || take_push : take_push;
+    assign next_valid = pop ? behind_valid || take_push : valid[entry] || take_push;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -70,14 +82,8 @@ module l2_shift_queue #(
       .gated_clk   (entry_clock)
     );
 
-    if (entry == DEPTH - 1) begin : g_last_data
-      always_ff @(posedge entry_clock) begin
-        stored <= push_data;
-      end
-    end else begin : g_inner_data
-      always_ff @(posedge entry_clock) begin
-        stored <= take_push ? push_data : data[entry+1];
-      end
+    always_ff @(posedge entry_clock) begin
+      stored <= behind_valid ? behind_data : push_data;
     end
   end
 

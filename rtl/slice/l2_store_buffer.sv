@@ -13,7 +13,6 @@ module l2_store_buffer
   input  logic [WAY_BITS-1:0]                    alloc_way,
   input  logic [DATA_BITS-1:0]                   alloc_data,
   input  logic [ROW_BITS-1:0]                    alloc_image,
-  input  logic                                   alloc_write_tag,
   output logic [SB_INDEX_BITS-1:0]               alloc_index,
   output logic [$clog2(SB_ENTRIES+1)-1:0]        free_count,
 
@@ -61,7 +60,6 @@ module l2_store_buffer
   logic [N-1:0][N-1:0] older;
   logic [N-1:0][DATA_BITS-1:0] data;
   logic [N-1:0][ROW_BITS-1:0] image;
-  logic [N-1:0] write_tag;
   logic [N-1:0] tag_parity;
 
   logic [N-1:0] allocate;
@@ -123,7 +121,7 @@ module l2_store_buffer
   assign drain_valid_b = |candidate_b;
 
   // Select the oldest entry with an AND-OR, and keep the tag parity with the entry, to keep
-  // this path into the write registers short
+  // this path into the write registers short. A drain always writes the tag entry, valid and dirty.
   always_comb begin
     drain_a = '0;
     drain_b = '0;
@@ -132,7 +130,7 @@ module l2_store_buffer
       image_entry.source = WRITE_DRAIN;
       image_entry.index = WRITE_INDEX_BITS'(entry);
       image_entry.data = 1'b1;
-      image_entry.tag = write_tag[entry];
+      image_entry.tag = 1'b1;
       image_entry.set = addresses[entry].set;
       image_entry.beat = addresses[entry].beat;
       image_entry.way = ways[entry];
@@ -190,7 +188,16 @@ module l2_store_buffer
     end
   end
 
-  assign read_data = data[read_index];
+  // A store is allocated only into a free entry
+  a_alloc_room: assert property (@(posedge clk) disable iff (!rst_n) alloc_valid |-> !(&valid));
+
+  // Read a waiting store for its fill with an AND-OR, which suits any number of entries
+  always_comb begin
+    read_data = '0;
+    for (int entry = 0; entry < N; entry++) begin
+      read_data = read_data | (data[entry] & {DATA_BITS{read_index == SB_INDEX_BITS'(entry)}});
+    end
+  end
 
   // Entry state
   for (genvar entry = 0; entry < N; entry++) begin : g_entry
@@ -204,7 +211,6 @@ module l2_store_buffer
     logic [WAY_BITS-1:0] stored_way;
     logic [DATA_BITS-1:0] stored_data;
     logic [ROW_BITS-1:0] stored_image;
-    logic stored_write_tag;
     logic stored_tag_parity;
 
     assign released = release_valid && release_index == SB_INDEX_BITS'(entry);
@@ -249,7 +255,6 @@ module l2_store_buffer
       stored_address <= alloc_address;
       stored_way <= alloc_way;
       stored_data <= alloc_data;
-      stored_write_tag <= alloc_write_tag;
       stored_tag_parity <= ^alloc_address.tag;
     end
 
@@ -273,7 +278,6 @@ module l2_store_buffer
     assign ways[entry] = stored_way;
     assign data[entry] = stored_data;
     assign image[entry] = stored_image;
-    assign write_tag[entry] = stored_write_tag;
     assign tag_parity[entry] = stored_tag_parity;
   end
 
