@@ -1,0 +1,57 @@
+# Niter-L2 build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+SIGNOFF ?= signoff
+PYTHON ?= python3
+VERILATOR ?= verilator
+SIGNOFF_OUT := build/signoff
+
+include tools/tools.mk
+include tools/sim.mk
+include tools/check.mk
+include model/model.mk
+
+.PHONY: all ci ci-function ci-flow lint bench early-slice early-top check-floorplan slice-picture
+
+all: slice-place top-place
+
+# Lint every RTL file as the bench build reads it.
+lint:
+	$(VERILATOR) --lint-only -Wall -Wno-fatal --top-module l2_top $(SIM_MODELS) $(SIM_RTL)
+
+# Build the bench as the sign-off tool does and run every listed test.
+bench:
+	@mkdir -p $(SIM_BUILD)/verilator
+	$(VERILATOR) --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --top-module l2_tb \
+	  --Mdir $(SIM_BUILD)/verilator -o l2_tb $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
+	@$(PYTHON) scripts/design_files.py design.json --part plusargs | while read -r args; do \
+	  echo "bench: $$args"; \
+	  $(SIM_BUILD)/verilator/l2_tb $$args +period_ns=0.888 | tail -n 2; \
+	done
+
+# Run the sign-off tool's function checks on both levels, each into its own folder.
+ci-function:
+	$(SIGNOFF) run signoff/l2_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_l2_slice
+	$(SIGNOFF) run signoff/l2_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_l2_top
+
+# Judge constraints and taps before routing.
+early-slice: slice-place
+	$(SIGNOFF) run signoff/l2_slice.toml --early $(SLICE_BUILD)/place.def --out $(SIGNOFF_OUT)/early_l2_slice
+
+early-top: top-synth
+	$(SIGNOFF) run signoff/l2_top.toml --early $(TOP_BUILD)/synth/l2_top.v --out $(SIGNOFF_OUT)/early_l2_top
+
+# Hold the placed slice and the settings to the floorplan and scan targets.
+check-floorplan: slice-place
+	$(PYTHON) scripts/check_floorplan.py slice $(SLICE_BUILD)/place.def
+
+ci-flow: slice-flow early-slice early-top check-floorplan
+
+ci: ci-function ci-flow
+
+# Draw the placed slice without the grid and the taps.
+slice-picture: $(SLICE_BUILD)/place.odb
+	SLICE_BUILD=$(abspath $(SLICE_BUILD)) SLICE_STAGE=place QT_QPA_PLATFORM=offscreen openroad -exit flow/slice/picture.tcl

@@ -1,0 +1,41 @@
+# Top level sign-off
+include = "signoff/l2_top.limits.toml"
+design = "design.json"
+patience = 6
+
+[files]
+synth = "build/l2_top/synth/l2_top.v"
+def = "build/l2_top/final/l2_top.def"
+gds = "build/l2_top/final/l2_top.gds"
+
+[[macro]]
+name = "l2_slice"
+lef = "build/l2_slice/views/l2_slice.lef"
+gds = "build/l2_slice/final/l2_slice.gds"
+lib = { slow = "build/l2_slice/views/l2_slice_slow.lib", fast = "build/l2_slice/views/l2_slice_fast.lib", typical = "build/l2_slice/views/l2_slice_typical.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["macros/fakeram7_64x28.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/l2_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l2_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
