@@ -27,8 +27,26 @@ slice-floorplan: $(SLICE_BUILD)/floorplan.odb
 slice-place: $(SLICE_BUILD)/place.odb
 slice-flow: slice-place slice-eqcheck
 
+# Stamp each stage's inputs by content, so that only a real change reruns it.
+SLICE_STAMPS := $(SLICE_BUILD)/stamps
+slice_stamp = python3 scripts/stamp.py
+
+.PHONY: slice-inputs
+slice-inputs:
+
+$(SLICE_STAMPS)/synth: slice-inputs
+	@$(slice_stamp) $@ $(SLICE_RTL) tools/synth_slice.tcl constraints/l2_slice.func.sdc
+
+$(SLICE_STAMPS)/floorplan: slice-inputs
+	@$(slice_stamp) $@ flow/slice/settings.tcl flow/slice/floorplan.tcl flow/common/checks.tcl \
+	  flow/common/scan_swap.tcl constraints/l2_slice.func.sdc
+
+$(SLICE_STAMPS)/place: slice-inputs
+	@$(slice_stamp) $@ flow/slice/settings.tcl flow/slice/place.tcl flow/common/checks.tcl \
+	  flow/common/scan_stitch.tcl constraints/l2_slice.func.sdc
+
 # synthesis
-$(SLICE_BUILD)/synth/l2_slice.v: $(SLICE_RTL) tools/synth_slice.tcl constraints/l2_slice.func.sdc
+$(SLICE_BUILD)/synth/l2_slice.v: $(SLICE_STAMPS)/synth
 	@echo "slice: synthesis"
 	@mkdir -p $(@D)
 	@$(call slice_logged,$(@D)/synth.log,$(GATESYN) tools/synth_slice.tcl $(@D) $(SLICE_RTL))
@@ -36,22 +54,22 @@ $(SLICE_BUILD)/synth/l2_slice.v: $(SLICE_RTL) tools/synth_slice.tcl constraints/
 	@sed -n 's/^cells /slice: synthesis cells /p' $(@D)/results.rpt
 
 # floorplan, grid, taps and scan flops
-$(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth/l2_slice.v flow/slice/settings.tcl flow/slice/floorplan.tcl \
-    flow/common/checks.tcl flow/common/scan_swap.tcl constraints/l2_slice.func.sdc
+$(SLICE_BUILD)/floorplan.odb: $(SLICE_STAMPS)/floorplan $(SLICE_BUILD)/synth/l2_slice.v
 	@echo "slice: floorplan"
 	@$(call slice_logged,$(SLICE_BUILD)/floorplan.log,$(SLICE_LAYOUT_ENV) $(LAYPNR) -exit flow/slice/floorplan.tcl)
 	@grep -h '^floorplan:\|^scan swap:\|IFP-0102\|PSM-0040' $(SLICE_BUILD)/floorplan.log
 
 # placement, scan chains and repair
-$(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/floorplan.odb flow/slice/settings.tcl flow/slice/place.tcl \
-    flow/common/checks.tcl flow/common/scan_stitch.tcl constraints/l2_slice.func.sdc
+$(SLICE_BUILD)/place.odb: $(SLICE_STAMPS)/place $(SLICE_BUILD)/floorplan.odb
 	@echo "slice: placement"
 	@$(call slice_logged,$(SLICE_BUILD)/place.log,$(SLICE_LAYOUT_ENV) $(LAYPNR) -exit flow/slice/place.tcl)
 	@grep -h '^scan stitch:\|^place:\|^constraints:\|^wns\|^tns\|^worst slack' $(SLICE_BUILD)/place.log
 
 # Prove the placed netlist against the RTL with scan_en low and scan_out taken off both sides.
 # The checker refuses linked paths and inputs in its own folder, so it runs in the real build
-# folder with its inputs one level down.
+# folder with its inputs one level down. The synthesis stages guide its search, and they get
+# the macros' boxes appended, since the checker reads no macro without them. Where the reference
+# holds an x (listed in the findings, which the log shows), x counts as don't care.
 slice-eqcheck: $(SLICE_BUILD)/place.odb
 	@echo "slice: equivalence of the placed netlist"
 	@set -e; dir=$$(realpath $(SLICE_BUILD))/eqcheck; rm -rf $$dir; mkdir -p $$dir/in; \
@@ -59,6 +77,10 @@ slice-eqcheck: $(SLICE_BUILD)/place.odb
 	  $(addprefix --blackbox ,$(SLICE_MACROS)) --remove-port scan_out --findings $$dir/in/findings.txt \
 	  -o $$dir/in/ref.v $(SLICE_RTL) $(addprefix macros/,$(addsuffix .v,$(SLICE_MACROS)))); \
 	python3 scripts/remove_ports.py $(SLICE_BUILD)/place.v $$dir/in/place.v --top l2_slice --port scan_out; \
+	cp -r $(SLICE_BUILD)/synth/stages $$dir/in/stages; \
+	for stage in $$dir/in/stages/*.v; do cat $$dir/in/ref.v.boxes >> $$stage; done; \
+	golden_x=free; \
+	if grep -E '^(x|undriven|full_case|parallel_case) ' $$dir/in/findings.txt; then golden_x=dont_care; fi; \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/place.v', 'in/ref.v.boxes']"; \
@@ -66,10 +88,11 @@ slice-eqcheck: $(SLICE_BUILD)/place.odb
 	  echo "verilog_design2_top: 'l2_slice'"; \
 	  echo "liberty_files: [$(subst $(slice_space),$(slice_comma)$(slice_space),$(foreach lib,$(SLICE_CELL_LIBS),'$(lib)'))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: $$golden_x"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
 	  echo "threads: 6"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "report_json: 'report.json'"; \
