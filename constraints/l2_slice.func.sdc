@@ -50,6 +50,6 @@ set_input_delay {*}$outside -min 20 [get_ports rst_n]
 set_input_delay {*}$outside -max 460 [get_ports rsp_ready]
 set_input_delay {*}$outside -min 20 [get_ports rsp_ready]
 
-# scan
+# Give scan_in the strip budget, since every chain starts at a flop beside the scan pins.
 set_input_delay {*}$outside -max 680 [get_ports scan_in*]
 set_input_delay {*}$outside -min 20 [get_ports scan_in*]

@@ -1,8 +1,11 @@
 # Scan flop swap
+
+# find the scan enable and the library
 set scan_enable_net [[$block findBTerm scan_en] getNet]
 set swap_db [ord::get_db]
 set swapped 0
 
+# swap each plain flop that has a scan twin
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^(\w+?)_(ASAP7_75t_\w+)$} $master_name -> size flavour]} {

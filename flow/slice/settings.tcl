@@ -60,7 +60,10 @@ set via_m5_m6_pitch {0.078 0.322}
 # scan
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set chain_limit 380
+
+# Keep the first stage of a synchroniser off the end of a chain.
 set chain_end_exclude {*u_sync*first*}
 
-# placement
+# Ask the placer for less density than the cells need, so that it raises the target only to the
+# least that the rows and the channel blockages allow.
 set place_density 0.60
