@@ -8,7 +8,7 @@ set_thread_count 6
 
 # Read LVT first, so it sets the units and the flops, then SLVT and RVT, and the SRAMs last.
 foreach vt {LVT SLVT RVT} {
-  read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
   foreach group {AO INVBUF OA SIMPLE} {
     read_liberty [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]]
   }
