@@ -73,7 +73,8 @@
       "+test=core_reset +seed=7",
       "+test=apb_reset +seed=8",
       "+test=repair_six +seed=9",
-      "+test=apb +seed=10"
+      "+test=apb +seed=10",
+      "+test=random +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

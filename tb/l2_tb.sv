@@ -51,9 +51,9 @@ module l2_tb;
   logic         apb_pslverr;
   logic         apb_irq;
 
-  logic [144:0] scan_out;
+  logic [l2_pkg::SCAN_CHAINS-1:0] scan_out;
 
-  // Generate both clocks, pclk on an odd offset
+  // Generate clk and pclk
   initial begin
     real period_ns;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
@@ -148,7 +148,7 @@ module l2_tb;
     .apb_pslverr      (apb_pslverr),
     .apb_irq          (apb_irq),
     .scan_en          (1'b0),
-    .scan_in          (145'd0),
+    .scan_in          ('0),
     .scan_out         (scan_out)
   );
 

@@ -40,7 +40,7 @@ module l2_tb_apb (
     apb_pwdata = '0;
   end
 
-  // Run one access and wait for its end
+  // Run one access
   task automatic access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
                         output bit [31:0] rdata, output bit error, output int waits,
                         output bit dropped);
@@ -74,11 +74,14 @@ module l2_tb_apb (
     access_open = 0;
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
+    apb_pwrite <= 1'($urandom);
+    apb_paddr <= 12'($urandom);
+    apb_pwdata <= $urandom;
   endfunction
 
   always @(posedge pclk) begin
 
-    // Drop an open access when its requester is reset with the register block
+    // Drop the open access at presetn
     if (!presetn) begin
       if (access_open) begin
         finish_access(1);
@@ -93,7 +96,7 @@ module l2_tb_apb (
       end
     end
 
-    // Start the next access in the cycle after the last one ends
+    // Start the next access
     if (presetn && !access_open && !apb_psel && queued.size() > 0) begin
       active = queued.pop_front();
       active.waits = 0;
@@ -103,7 +106,7 @@ module l2_tb_apb (
       apb_penable <= 1'b0;
       apb_pwrite <= active.write;
       apb_paddr <= active.address;
-      apb_pwdata <= active.wdata;
+      apb_pwdata <= active.write ? active.wdata : $urandom;
     end
   end
 

@@ -134,7 +134,8 @@ module l2_tb_memory (
     evict_beats[evict_next] = mem_evict_data;
     evict_next++;
 
-    // Commit the line to memory with its fourth beat
+    // Commit the line on its fourth beat
+    // An evict cut short by a core reset never reaches memory.
     if (evict_next == 4) begin
       for (int beat = 0; beat < 4; beat++) begin
         image.write_memory({evict_line, 2'(beat)}, evict_beats[beat]);
@@ -144,16 +145,20 @@ module l2_tb_memory (
     end
   endfunction
 
-  // Check that refused misses and evicts stay offered unchanged
+  // Check held misses and evicts
+  // A core reset may withdraw them at its first edge.
   function automatic void check_held();
-    if (miss_held && (!mem_miss_valid || mem_miss_addr != miss_held_addr ||
-                      mem_miss_tag != miss_held_tag)) begin
-      fail($sformatf("miss for %h changed before it was taken", miss_held_addr));
+    if (miss_held && (mem_miss_valid || rst_n) && (!mem_miss_valid ||
+        mem_miss_addr != miss_held_addr || mem_miss_tag != miss_held_tag)) begin
+      fail($sformatf("miss for %h tag %0d changed before it was taken (valid %0d, %h tag %0d)",
+                     miss_held_addr, miss_held_tag, mem_miss_valid, mem_miss_addr, mem_miss_tag));
     end
-    if (evict_held && (!mem_evict_valid || mem_evict_addr != evict_held_addr ||
-                       mem_evict_beat != evict_held_beat || mem_evict_data != evict_held_data))
-    begin
-      fail($sformatf("evict of %h changed before it was taken", evict_held_addr));
+    if (evict_held && (mem_evict_valid || rst_n) && (!mem_evict_valid ||
+        mem_evict_addr != evict_held_addr || mem_evict_beat != evict_held_beat ||
+        mem_evict_data != evict_held_data)) begin
+      fail($sformatf("evict of %h beat %0d changed before it was taken (valid %0d, %h beat %0d)",
+                     evict_held_addr, evict_held_beat, mem_evict_valid, mem_evict_addr,
+                     mem_evict_beat));
     end
     miss_held = mem_miss_valid && !mem_miss_ready;
     miss_held_addr = mem_miss_addr;
@@ -176,12 +181,15 @@ module l2_tb_memory (
     end
   endfunction
 
-  // Offer one beat of a due fill, tags and beats in random order
+  // Offer a fill beat
   function automatic void offer_fill();
     int choices[$];
     int tag;
     int beat;
     mem_fill_valid <= 1'b0;
+    mem_fill_tag <= 5'($urandom);
+    mem_fill_beat <= 2'($urandom);
+    mem_fill_data <= random_beat();
     if (fills_held || chance(fill_gap_percent)) begin
       return;
     end
@@ -193,15 +201,9 @@ module l2_tb_memory (
     if (choices.size() == 0) begin
       return;
     end
-    tag = fills_in_order ? choices[0] : choices[$urandom_range(choices.size() - 1)];
+    tag = choices[$urandom_range(choices.size() - 1)];
     beat = $urandom_range(3);
-    for (int i = 0; i < 4; i++) begin
-      if (fills_in_order) begin
-        beat = i;
-      end
-      if (!fills[tag].sent[beat]) begin
-        break;
-      end
+    while (fills[tag].sent[beat]) begin
       beat = (beat + 1) % 4;
     end
     mem_fill_valid <= 1'b1;
@@ -212,11 +214,11 @@ module l2_tb_memory (
 
   always @(posedge clk) begin
 
-    // Serve transfers up to the first edge of a core reset, which still counts before it
+    // A transfer at the first edge with rst_n low still belongs to the time before the reset.
     if (!in_reset) begin
       check_held();
 
-      // Check that no miss is offered while an evict of its line is unfinished
+      // Check misses against open evicts
       if (mem_miss_valid && ((evict_open && evict_line == mem_miss_addr) ||
                              (mem_evict_valid && mem_evict_addr == mem_miss_addr))) begin
         fail($sformatf("miss for %h offered before its evict ended", mem_miss_addr));
@@ -230,13 +232,13 @@ module l2_tb_memory (
         take_evict();
       end
 
-      // Retire a fill beat and free its tag after the fourth
+      // Retire a fill beat
       if (mem_fill_valid && mem_fill_ready) begin
         take_fill();
       end
     end
 
-    // Drop owed fills and unfinished evicts
+    // Drop owed fills and evicts
     if (!rst_n) begin
       fills.delete();
       evictable.delete();
@@ -246,7 +248,8 @@ module l2_tb_memory (
       mem_fill_valid <= 1'b0;
     end
 
-    // Forget cached state once no transfer of the old time can arrive
+    // Forget cached lines
+    // This waits for the second low edge, after the last transfer of the old time.
     if (!rst_n && in_reset) begin
       requested_lines.delete();
       stored_lines.delete();

@@ -17,7 +17,7 @@ module l2_tb_monitor (
 
   import l2_tb_pkg::*;
 
-  // The walk writes 64 sets, and ready must be back within 100 cycles
+  // The walk writes 64 sets one a cycle, so ready stays low for at least 64 edges.
   localparam int WALK_MIN = 64;
   localparam int WALK_LIMIT = 102;
 
@@ -40,7 +40,7 @@ module l2_tb_monitor (
     end
   endfunction
 
-  // Count edges and check the core reset and its walk
+  // Check core reset and walk
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (!rst_n) begin
@@ -72,7 +72,7 @@ module l2_tb_monitor (
     end
   end
 
-  // Check the APB outputs during presetn and a disabled interrupt
+  // Check APB reset and interrupt
   always @(posedge pclk) begin
     if (!presetn) begin
       if (apb_low_edges > 0 && (apb_pready || apb_pslverr || apb_irq)) begin

@@ -36,17 +36,17 @@ package l2_tb_pkg;
     bit [127:0] data;
   } completion_t;
 
-  // Cycle count of clk, advanced at every rising edge
+  // Core clock cycles
   longint cycle = 0;
 
-  // Print every transfer when the run has +trace
+  // Transfer trace
   bit trace = 0;
 
-  // Reset and interrupt state shared with the monitor
+  // Monitor state
   bit core_ready = 0;
   bit irq_enabled = 0;
 
-  // Traffic plan of each port
+  // Port traffic
   request_t plan[PORTS][$];
   bit presenting[PORTS] = '{default: 0};
   int open_count[PORTS] = '{default: 0};
@@ -54,13 +54,13 @@ package l2_tb_pkg;
   int gap_percent[PORTS] = '{default: 0};
   int ready_percent[PORTS] = '{default: 100};
 
-  // Generated traffic over a pool of lines
+  // Generated traffic
   bit generate_traffic[PORTS] = '{default: 0};
   bit [39:6] pool[$];
   int store_percent = 40;
   int partial_percent = 10;
 
-  // Finished requests, kept while recording
+  // Finished requests
   bit recording = 0;
   completion_t finished[PORTS][$];
 
@@ -71,7 +71,6 @@ package l2_tb_pkg;
   int fill_delay_min = 4;
   int fill_delay_max = 24;
   bit fills_held = 0;
-  bit fills_in_order = 0;
 
   // Lines seen since the last core reset
   bit requested_lines[bit [39:6]];
@@ -92,7 +91,7 @@ package l2_tb_pkg;
     return {$urandom, $urandom, $urandom, $urandom};
   endfunction
 
-  // Give every beat of memory a distinct starting value
+  // Make initial memory contents
   function automatic bit [127:0] initial_beat(bit [39:4] beat);
     bit [31:0] word;
     bit [127:0] value;
@@ -122,7 +121,7 @@ package l2_tb_pkg;
     store_record stores[$];
   endclass
 
-  // Reference image of memory as the ports must see it
+  // Reference memory image
   class memory_image;
     bit [127:0] backing[bit [39:4]];
     beat_history histories[bit [39:4]];
@@ -143,7 +142,7 @@ package l2_tb_pkg;
       backing[beat] = data;
     endfunction
 
-    // Drop all cached state; memory is all that survives a core reset
+    // Keep only memory across a core reset
     function void core_reset();
       histories.delete();
       fatal_rows.delete();
@@ -200,7 +199,7 @@ package l2_tb_pkg;
       end
     endfunction
 
-    // Forget a store that was answered with err and so never performed
+    // Forget a store that failed
     function void cancel_store(int handle, bit [39:4] beat);
       beat_history history = histories[beat];
       foreach (history.stores[i]) begin
@@ -212,7 +211,7 @@ package l2_tb_pkg;
       records.delete(handle);
     endfunction
 
-    // Second store is ordered after the first for certain
+    // Certain order of two stores
     static function bit follows(store_record first, store_record second);
       if (second.port == first.port && second.accepted > first.accepted) begin
         return 1;
@@ -220,7 +219,7 @@ package l2_tb_pkg;
       return first.answered >= 0 && first.answered < second.accepted;
     endfunction
 
-    // Store is performed before a load that the port accepted at that cycle
+    // Certain order of store and load
     static function bit precedes(store_record store, int port, longint accepted);
       if (store.port == port && store.accepted < accepted) begin
         return 1;
@@ -228,6 +227,7 @@ package l2_tb_pkg;
       return store.answered >= 0 && store.answered < accepted;
     endfunction
 
+    // Possible order of store and load
     static function bit may_precede(store_record store, int port, longint accepted,
                                     longint answered);
       if (store.port == port && store.accepted > accepted) begin
@@ -236,7 +236,7 @@ package l2_tb_pkg;
       return store.accepted < answered;
     endfunction
 
-    // Remove stores that no open or later load can still see
+    // Prune hidden stores
     function void prune(beat_history history);
       longint horizon;
       store_record kept[$];
@@ -272,7 +272,8 @@ package l2_tb_pkg;
       history.stores = kept;
     endfunction
 
-    // Byte k may hold value for a load of port accepted and answered at these cycles
+    // A byte may hold the base value or any store that some serial order puts last before
+    // the load.
     function bit byte_allowed(beat_history history, int port, longint accepted, longint answered,
                               int k, bit [7:0] value);
       bit base_visible = 1;
@@ -332,14 +333,15 @@ package l2_tb_pkg;
       history = histories[addr[39:4]];
       for (int k = 0; k < 16; k++) begin
         if (!byte_allowed(history, port, accepted, answered, k, data[8*k +: 8])) begin
-          return $sformatf("port %0d load %h accepted %0d returned %h, byte %0d = %h fits no order (%s)",
-                           port, addr, accepted, data, k, data[8*k +: 8], describe(history, k));
+          return $sformatf({"port %0d load %h accepted %0d returned %h, byte %0d = %h fits no ",
+                            "order (%s)"}, port, addr, accepted, data, k, data[8*k +: 8],
+                           describe(history, k));
         end
       end
       return "";
     endfunction
 
-    // Evicted bytes must be memory or some store already accepted
+    // Check evicted bytes
     function string check_evict(bit [39:4] beat, bit [127:0] data);
       beat_history history;
       if (!histories.exists(beat)) begin

@@ -58,7 +58,7 @@ module l2_tb_requester #(
     return -1;
   endfunction
 
-  // Draw a request over the pool of lines
+  // Draw a random request
   function automatic request_t generated();
     request_t request;
     request.addr = {pool[$urandom_range(pool.size() - 1)], 2'($urandom), 4'($urandom)};
@@ -133,7 +133,7 @@ module l2_tb_requester #(
     end
     if (recording) begin
       completion.request = entry.request;
-      completion.id = rsp_id;
+      completion.id = int'(rsp_id);
       completion.accepted = entry.accepted;
       completion.answered = cycle;
       completion.err = rsp_err;
@@ -142,12 +142,20 @@ module l2_tb_requester #(
     end
   endfunction
 
-  // Present the next planned or generated request
+  // Present the next request
   function automatic void present_next();
     int id;
     bit planned = plan[PORT].size() > 0;
     req_valid <= 1'b0;
     presenting[PORT] = planned || gap_left > 0;
+
+    // Drive noise while idle
+    req_write <= 1'($urandom);
+    req_addr <= {$urandom, 8'($urandom)};
+    req_wdata <= random_beat();
+    req_be <= 16'($urandom);
+    req_id <= 6'($urandom);
+
     if (gap_left > 0) begin
       gap_left--;
       return;
@@ -177,7 +185,7 @@ module l2_tb_requester #(
     req_write <= current.write;
     req_id <= 6'(id);
 
-    // Drive noise on the fields that the request leaves unused
+    // Drive noise on unused fields
     req_addr <= {current.addr[39:4], 4'($urandom)};
     req_wdata <= current.write ? current.wdata : random_beat();
     req_be <= current.write ? current.be : 16'($urandom);
@@ -185,7 +193,7 @@ module l2_tb_requester #(
 
   always @(posedge clk) begin
 
-    // Serve transfers up to the first edge of a core reset, which still counts before it
+    // A transfer at the first edge with rst_n low still belongs to the time before the reset.
     if (!in_reset) begin
 
       // Take an accepted request
@@ -193,11 +201,13 @@ module l2_tb_requester #(
         accept();
       end
 
-      // Check that a refused response stays offered unchanged
-      if (held) begin
+      // Check a held response
+      // A core reset may withdraw it at its first edge.
+      if (held && (rsp_valid || rst_n)) begin
         if (!rsp_valid || rsp_id != held_id || rsp_err != held_err ||
             (held_load && !held_err && rsp_data != held_data)) begin
-          fail($sformatf("port %0d response id %0d changed before it was taken", PORT, held_id));
+          fail($sformatf("port %0d response id %0d changed before it was taken (valid %0d, id %0d)",
+                         PORT, held_id, rsp_valid, rsp_id));
         end
       end
 
@@ -206,7 +216,7 @@ module l2_tb_requester #(
         respond();
       end
 
-      // Hold a refused response for the next edge
+      // Remember a refused response
       held = rsp_valid && !rsp_ready;
       held_id = rsp_id;
       held_err = rsp_err;
@@ -214,14 +224,14 @@ module l2_tb_requester #(
       held_load = open_requests.exists(int'(rsp_id)) && !open_requests[int'(rsp_id)].request.write;
     end
 
-    // Forget open requests, which get no response after a core reset
+    // Forget open requests at reset
     if (!rst_n) begin
       open_requests.delete();
       open_count[PORT] = 0;
       held = 0;
     end
 
-    // Keep offering through reset so that the first request meets ready as it rises
+    // Requests stay offered through reset, so the first one meets ready as it rises.
     if (!req_valid || (req_ready && !in_reset)) begin
       present_next();
     end

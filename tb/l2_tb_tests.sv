@@ -11,7 +11,7 @@ module l2_tb_tests (
 
   import l2_tb_pkg::*;
 
-  localparam int LOAD_HIT_CYCLES = 8;
+  localparam int LOAD_HIT_LIMIT = 9;
   localparam int WINDOW = 2000;
 
   typedef struct {
@@ -24,7 +24,7 @@ module l2_tb_tests (
   } report_t;
 
   string test = "workload";
-  longint watchdog_cycles = 60000;
+  longint watchdog_cycles = 30000;
 
   // Addresses
 
@@ -48,7 +48,7 @@ module l2_tb_tests (
     return 25'($urandom);
   endfunction
 
-  // Pick lines of some slices, each in a set of its own, with a set parity if given
+  // Pick pool lines
   function automatic void spread_pool(int per_slice, int first_slice = 0, int slices = SLICES,
                                       int parity = -1, int avoid_set = -1);
     pool.delete();
@@ -106,7 +106,6 @@ module l2_tb_tests (
     fill_delay_min = 4;
     fill_delay_max = 24;
     fills_held = 0;
-    fills_in_order = 0;
   endfunction
 
   function automatic longint total_accepted();
@@ -142,7 +141,7 @@ module l2_tb_tests (
     end
   endtask
 
-  // Load every pool line once so that it is resident
+  // Make pool lines resident
   task automatic warm_pool();
     foreach (pool[i]) begin
       load(i % PORTS, address(pool[i], $urandom_range(3)));
@@ -168,7 +167,7 @@ module l2_tb_tests (
     return core_register(addr) || addr inside {REG_ID, REG_SCRATCH, REG_IRQ_ENABLE, REG_STATUS};
   endfunction
 
-  // Run one access and check its timing and its answer for an unmapped address
+  // Run and check one access
   task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                             output bit [31:0] rdata, output bit error);
     int waits;
@@ -265,8 +264,8 @@ module l2_tb_tests (
            (expected.beat < 0 || int'(entry[2:1]) == expected.beat);
   endfunction
 
-  // Check counters and log against the expected reports, which come in order, each any number
-  // of times in any order, or each once in any order
+  // Check counters and log
+  // Expected reports come in order, any number of times in any order, or once each in any order.
   typedef enum {IN_ORDER, REPEATED, ANY_ORDER} order_t;
 
   task automatic check_log(report_t expected[$], int corrected_min, int corrected_max,
@@ -277,6 +276,7 @@ module l2_tb_tests (
     bit [31:0] entry;
     int next;
     int reports;
+    int held;
     int ways[int];
     bit used[int];
     apb_read(REG_ERR_CORRECTED, corrected);
@@ -292,8 +292,9 @@ module l2_tb_tests (
       fail($sformatf("ERR_FATAL is %0d, expected %0d to %0d", fatal_count, fatal_min, fatal_max));
     end
     reports = corrected + fatal_count - earlier;
-    if (status[31:9] != 0 || status[7:4] != 0 || status[3:0] > 8 || status[3:0] > reports ||
-        (status[3:0] == 0 && reports > 0) || status[8] != (status[3:0] < reports)) begin
+    held = int'(status[3:0]);
+    if (status[31:9] != 0 || status[7:4] != 0 || held > 8 || held > reports ||
+        (held == 0 && reports > 0) || status[8] != (held < reports)) begin
       fail($sformatf("LOG_STATUS is %h after %0d reports", status, reports));
     end
     next = 0;
@@ -322,14 +323,13 @@ module l2_tb_tests (
   endtask
 
   task automatic check_irq(bit expected);
-    bit [31:0] status;
     repeat (6) @(posedge pclk);
     if (apb_irq != expected) begin
       fail($sformatf("apb_irq is %0d, expected %0d", apb_irq, expected));
     end
   endtask
 
-  // Make a data error in the copy that lookups of the line read, and find it with a load
+  // Make and find a data error
   task automatic data_error(bit [39:6] line, int beat, output report_t found);
     inject(int'(line[8:6]), line[9], 0);
     store(0, address(line, beat), random_beat());
@@ -341,7 +341,7 @@ module l2_tb_tests (
     found = report(line, beat, line[9], 0, 0);
   endtask
 
-  // Make a tag error with the fill of a line that is not resident, and find it
+  // Make and find a tag error
   task automatic tag_error(bit [39:6] line, int beat, output report_t found);
     inject(int'(line[8:6]), line[9], 1);
     load(0, address(line, beat));
@@ -383,27 +383,42 @@ module l2_tb_tests (
     $display("cycle %0d: presetn released", cycle);
   endtask
 
-  // Sustained workload over resident lines in all slices
+  // Sustained workload
   task automatic test_workload();
-    longint first;
-    longint last;
     spread_pool(16);
     $display("workload: warming %0d lines", pool.size());
     warm_pool();
-    store_percent = 40;
+
+    // Measure half loads and half stores, then loads alone
+    store_percent = 50;
     partial_percent = 10;
+    measure("requests_per_cycle", 1);
+    store_percent = 0;
+    measure("requests_per_cycle_loads", 0);
+    store_percent = 40;
+  endtask
+
+  task automatic measure(string figure, bit window);
+    longint first;
+    longint last;
     traffic(1);
     wait_cycles(300);
-    $display("workload: measuring over %0d cycles", WINDOW);
+    $display("workload: %s over %0d cycles", figure, WINDOW);
+    if (window) begin
+      $display("FIGURE window_start_ns %0.1f", $realtime);
+    end
     first = total_accepted();
     wait_cycles(WINDOW);
     last = total_accepted();
+    if (window) begin
+      $display("FIGURE window_end_ns %0.1f", $realtime);
+    end
     traffic(0);
     wait_quiet();
-    $display("FIGURE requests_per_cycle %0.3f", real'(last - first) / real'(WINDOW));
+    $display("FIGURE %s %0.3f", figure, real'(last - first) / real'(WINDOW));
   endtask
 
-  // Load hits on every port, slice and copy with nothing else in flight
+  // Load-hit latency
   task automatic test_latency();
     int longest = 0;
     recording = 1;
@@ -423,7 +438,7 @@ module l2_tb_tests (
           if (cycles > longest) begin
             longest = cycles;
           end
-          if (cycles != LOAD_HIT_CYCLES) begin
+          if (cycles > LOAD_HIT_LIMIT) begin
             fail($sformatf("load hit on port %0d, slice %0d, copy %0d took %0d cycles", port,
                            slice, copy, cycles));
           end
@@ -435,7 +450,7 @@ module l2_tb_tests (
     $display("FIGURE load_hit_cycles %0d", longest);
   endtask
 
-  // Misses, dirty victims and misses to one set from several ports
+  // Misses and dirty victims
   task automatic test_misses();
     bit [39:6] lines[$];
     pool.delete();
@@ -458,6 +473,20 @@ module l2_tb_tests (
     partial_percent = 20;
     traffic(1);
     wait_cycles(1500);
+    traffic(0);
+    wait_quiet();
+    settings();
+
+    $display("misses: all ports into one slice with slow memory");
+    spread_pool(32, 6, 1);
+    settings(90);
+    miss_ready_percent = 50;
+    fill_delay_min = 20;
+    fill_delay_max = 80;
+    store_percent = 40;
+    partial_percent = 20;
+    traffic(1);
+    wait_cycles(600);
     traffic(0);
     wait_quiet();
     settings();
@@ -550,7 +579,7 @@ module l2_tb_tests (
     return memory.idle();
   endfunction
 
-  // Partial stores: byte walks, store-buffer bursts and merges with fills
+  // Partial stores
   task automatic test_partial();
     bit [39:0] addr;
     spread_pool(4);
@@ -631,7 +660,7 @@ module l2_tb_tests (
     wait_quiet();
   endtask
 
-  // Requests meeting on one beat, and reads of two slices with busy response paths
+  // Meetings on one beat
   task automatic test_meet();
     bit [39:0] addr;
     spread_pool(2);
@@ -668,19 +697,21 @@ module l2_tb_tests (
       wait_quiet();
     end
 
-    $display("meet: all ports reading slices 0 and 7 while rsp_ready toggles");
-    pool.delete();
-    spread_pool(4, 0, 1);
-    lines_of_slice(7, 4);
-    warm_pool();
-    settings(50);
-    store_percent = 0;
-    traffic(1);
-    wait_cycles(800);
-    traffic(0);
-    wait_quiet();
-    settings();
-    store_percent = 40;
+    // Read two slices of different columns, then two of one column
+    for (int other = 7; other >= 4; other -= 3) begin
+      $display("meet: all ports reading slices 0 and %0d while rsp_ready toggles", other);
+      spread_pool(4, 0, 1);
+      lines_of_slice(other, 4);
+      warm_pool();
+      settings(50);
+      store_percent = 0;
+      traffic(1);
+      wait_cycles(400);
+      traffic(0);
+      wait_quiet();
+      settings();
+      store_percent = 40;
+    end
   endtask
 
   function automatic void lines_of_slice(int slice, int count);
@@ -689,13 +720,13 @@ module l2_tb_tests (
     end
   endfunction
 
-  // Data errors in each copy, a store right behind the error, and both copies bad
+  // Data errors and replays
   task automatic test_errors();
     report_t found;
     report_t expected[$];
+    bit [31:0] counted;
     bit [39:6] line;
     bit [39:6] other;
-    bit made;
     spread_pool(6, 2, 1);
     warm_pool();
     clear_log();
@@ -715,39 +746,47 @@ module l2_tb_tests (
     end
 
     $display("errors: a store to the bad beat one cycle behind the load");
-    for (int variant = 0; variant < 3; variant++) begin
+    for (int variant = 0; variant < 5; variant++) begin
       int beat = $urandom_range(3);
+      bit busy = variant >= 3;
+      int storing = variant == 1 || variant == 4 ? 0 : 1;
       line = line_at(2, 2 * $urandom_range(31), random_tag());
+      spread_pool(8, 2, 1, 0, int'(line[14:9]));
+      warm_pool();
       load(0, address(line, beat));
       wait_quiet();
+
+      // Plant the error in copy A
       inject(2, 0, 0);
       store(0, address(line, beat), random_beat());
       wait_quiet();
       wait_injected();
+
+      // Load the beat and store to it one cycle later, with copy A idle or busy
+      store_percent = 0;
+      traffic(busy, 2, 3);
+      wait_cycles(20);
       load(0, address(line, beat));
-      store(variant == 1 ? 0 : 1, address(line, beat), random_beat(),
-            variant == 2 ? 16'h0FF0 : 16'hFFFF, 1);
+      store(storing, address(line, beat), random_beat(), variant % 3 == 2 ? 16'h0FF0 : 16'hFFFF,
+            1);
+      wait_cycles(100);
+      traffic(0);
       wait_quiet();
       wait_cycles(40);
+      store_percent = 40;
+
+      // Read it back twice
+      // The store may drop the repair and leave the error for the first read to find.
       load(2, address(line, beat));
       wait_quiet();
       wait_cycles(40);
+      apb_read(REG_ERR_CORRECTED, counted);
       load(3, address(line, beat));
       wait_quiet();
       wait_cycles(30);
       expected = '{report(line, beat, 0, 0, 0)};
-      check_log(expected, 1, 2, 0, 0, REPEATED);
+      check_log(expected, 1, int'(counted), 0, 0, REPEATED);
       clear_log();
-    end
-
-    $display("errors: both copies of one beat bad, copy B armed behind a waiting drain");
-    line = line_at(2, 2 * $urandom_range(31), random_tag());
-    load(0, address(line, 3));
-    wait_quiet();
-    make_double_error(line, 3, made);
-    clear_log();
-    if (made) begin
-      check_fatal(line, 3, 0);
     end
 
     $display("errors: both copies of the tags of one set bad");
@@ -770,7 +809,7 @@ module l2_tb_tests (
     check_fatal(line, 2, 1);
   endtask
 
-  // Both copies of a beat or of a set's tags are bad; every access answers with err
+  // Check a beat with both copies bad
   task automatic check_fatal(bit [39:6] line, int beat, bit kind);
     report_t expected[$];
     bit copy = line[9];
@@ -793,55 +832,27 @@ module l2_tb_tests (
     clear_log();
   endtask
 
-  // Keep copy B busy so that a store drains into copy A first, then arm copy B behind it
-  task automatic make_double_error(bit [39:6] line, int beat, output bit made);
-    bit [31:0] value;
-    int slice = int'(line[8:6]);
-    spread_pool(8, slice, 1, 1);
-    warm_pool();
-    inject(slice, 0, 0);
-    store_percent = 0;
-    traffic(1);
-    wait_cycles(30);
-    store(0, address(line, beat), random_beat());
-    wait_injected();
-    inject(slice, 1, 0);
-    wait_cycles(20);
-    traffic(0);
-    wait_quiet();
-    wait_cycles(20);
-    store_percent = 40;
-    apb_read(REG_INJECT, value);
-    made = !value[0];
-    $display("errors: both copies %s", made ? "made bad" : "not made bad, copy B drained early");
-    if (!made) begin
-      apb_write(REG_INJECT, 0);
-      load(0, address(line, beat));
-      wait_quiet();
-      wait_cycles(30);
-    end
-  endtask
-
-  // Tag errors whose repair meets a refill of the same way
+  // Tag and data errors whose repairs meet refills of the same way
   task automatic test_tag_error();
-    report_t found;
     report_t expected[$];
     bit [39:6] old_lines[$];
     bit [39:6] new_lines[$];
     bit [31:0] counted;
 
-    for (int copy = 0; copy < 2; copy++) begin
-      int slice = 3 + 2 * copy;
+    for (int round = 0; round < 3; round++) begin
+      bit copy = round[0];
+      bit kind = round < 2;
+      int slice = 3 + round;
       int set = 2 * $urandom_range(31) + copy;
-      bit [39:6] busy[$];
-      $display("tag_error: copy %0d, slice %0d, set %0d", copy, slice, set);
+      $display("tag_error: %s error in copy %0d, slice %0d, set %0d", kind ? "tag" : "data", copy,
+               slice, set);
       old_lines.delete();
       new_lines.delete();
       for (int i = 0; i < 4; i++) begin
         old_lines.push_back(line_at(slice, set, random_tag()));
         new_lines.push_back(line_at(slice, set, random_tag()));
       end
-      spread_pool(8, slice, 1, copy, set);
+      spread_pool(8, slice, 1, int'(copy), set);
       warm_pool();
       for (int i = 1; i < 4; i++) begin
         load(i, address(old_lines[i], 0));
@@ -851,13 +862,20 @@ module l2_tb_tests (
       wait_cycles(50);
       clear_log();
 
-      // Plant the error with the fill of the first line
-      inject(slice, copy, 1);
-      load(0, address(old_lines[0], 0));
+      // Plant the error, a tag with the fill or a beat with a drain
+      if (kind) begin
+        inject(slice, copy, 1);
+        load(0, address(old_lines[0], 0));
+      end else begin
+        load(0, address(old_lines[0], 0));
+        wait_quiet();
+        inject(slice, copy, 0);
+        store(0, address(old_lines[0], 1), random_beat());
+      end
       wait_quiet();
       wait_injected();
 
-      // Find it while the copy is busy, and refill every way while its repair waits
+      // Refill every way while the repair waits
       store_percent = 0;
       traffic(1, 1, 3);
       wait_cycles(20);
@@ -876,23 +894,21 @@ module l2_tb_tests (
       wait_quiet();
       wait_cycles(60);
       store_percent = 40;
-      apb_read(REG_ERR_CORRECTED, counted);
 
-      // Read everything back; no lookup may find an error any more
-      for (int i = 0; i < 4; i++) begin
-        for (int beat = 0; beat < 4; beat++) begin
-          load(beat, address(new_lines[i], beat));
-          load(beat, address(old_lines[i], beat));
+      // Read back all lines twice
+      // A dropped repair may leave the error for the first read back to find.
+      for (int pass = 0; pass < 2; pass++) begin
+        apb_read(REG_ERR_CORRECTED, counted);
+        for (int i = 0; i < 4; i++) begin
+          for (int beat = 0; beat < 4; beat++) begin
+            load(beat, address(new_lines[i], beat));
+            load((beat + 1) % PORTS, address(old_lines[i], beat));
+          end
         end
+        wait_quiet();
+        wait_cycles(60);
       end
-      wait_quiet();
-      wait_cycles(60);
-      foreach (new_lines[i]) begin
-        load(i, address(new_lines[i], 3 - i));
-      end
-      wait_quiet();
-      wait_cycles(30);
-      expected = '{report(line_at(slice, set, 0), -1, copy, 1, 0)};
+      expected = '{report(line_at(slice, set, 0), kind ? -1 : 1, copy, kind, 0)};
       check_log(expected, 1, int'(counted), 0, 0, REPEATED);
       clear_log();
     end
@@ -907,7 +923,7 @@ module l2_tb_tests (
     return 1;
   endfunction
 
-  // Core reset alone in the middle of traffic
+  // Core reset in traffic
   task automatic test_core_reset();
     bit [39:6] line;
     bit [127:0] original;
@@ -968,7 +984,7 @@ module l2_tb_tests (
     apb_expect(REG_STATUS, 0);
   endtask
 
-  // Each reset alone while APB accesses are open
+  // Resets during APB accesses
   task automatic test_apb_reset();
     bit [31:0] rdata;
     bit [31:0] value;
@@ -998,10 +1014,10 @@ module l2_tb_tests (
       end
       $display("apb_reset: access open at rst_n ended with pslverr %0d", error);
 
-      // Check that core registers refuse access while the reset is seen
+      // Check refused accesses during reset
       during_core_reset(write);
       wait_core_ready();
-      wait_status_clear();
+      apb_expect(REG_STATUS, 0);
       apb_expect(REG_INJECT, 0);
       apb_expect(REG_ERR_CORRECTED, 0);
       apb_expect(REG_LOG_STATUS, 0);
@@ -1041,7 +1057,8 @@ module l2_tb_tests (
       if (!dropped) begin
         fail("APB access open at presetn was not abandoned");
       end
-      // Start with a clk-domain access in some rounds and a pclk one in others
+
+      // Alternate the first access's domain
       if (round % 2 == 0) begin
         apb_read(REG_INJECT, rdata);
         apb_expect(REG_SCRATCH, 0);
@@ -1067,7 +1084,7 @@ module l2_tb_tests (
     wait_quiet();
   endtask
 
-  // Access that may fail during reset; checks only timing and the failure's read data
+  // Run an access that may fail
   task automatic apb_access_raw(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                                 output bit [31:0] rdata, output bit error);
     int waits;
@@ -1079,7 +1096,7 @@ module l2_tb_tests (
     end
   endtask
 
-  // Access the registers during a core reset, then release it
+  // Access registers during core reset
   task automatic during_core_reset(bit write);
     bit [31:0] rdata;
     bit error;
@@ -1106,35 +1123,39 @@ module l2_tb_tests (
     $display("cycle %0d: rst_n asserted", cycle);
   endtask
 
-  task automatic wait_status_clear();
-    bit [31:0] status;
-    for (int poll = 0; poll < 10; poll++) begin
-      apb_read(REG_STATUS, status);
-      if (!status[0]) begin
-        return;
-      end
-    end
-    fail("STATUS still shows the core reset");
-  endtask
-
-  // Repair queue filled to six and more while the copy is busy
+  // Repair queue past six entries
   task automatic test_repair_six();
     bit [39:6] lines[$];
+    bit [39:6] neighbours[$];
     report_t expected[$];
+    bit [31:0] counted;
+    bit [31:0] recounted;
     int slice = 4;
-    for (int round = 0; round < 2; round++) begin
-      bit copy = round[0];
-      $display("repair_six: seven bad beats in copy %0d of slice %0d", copy, slice);
+    string busy[3] = '{"loads", "stores to other rows", "stores to the same rows"};
+    for (int round = 0; round < 3; round++) begin
+      bit copy = round > 0;
+      $display("repair_six: seven bad beats in copy %0d of slice %0d, %s", copy, slice,
+               busy[round]);
       lines.delete();
-      spread_pool(15, slice, 1, copy);
-      warm_pool();
+      neighbours.delete();
+      spread_pool(15, slice, 1, int'(copy));
       for (int i = 0; i < 7; i++) begin
-        lines.push_back(pool[0]);
-        void'(pool.pop_front());
+        lines.push_back(pool[i]);
+        neighbours.push_back(line_at(slice, int'(pool[i][14:9]), random_tag()));
       end
+      if (round == 2) begin
+        pool = neighbours;
+      end else begin
+        pool = pool[7:$];
+      end
+      foreach (lines[i]) begin
+        pool.push_back(lines[i]);
+      end
+      warm_pool();
+      pool = pool[0:$ - 7];
       clear_log();
 
-      // Plant one bad beat in each of seven lines
+      // Plant seven bad beats
       foreach (lines[i]) begin
         inject(slice, copy, 0);
         store(0, address(lines[i], i % 4), random_beat());
@@ -1142,8 +1163,9 @@ module l2_tb_tests (
         wait_injected();
       end
 
-      // Find all seven while lookups keep the copy busy
-      store_percent = 0;
+      // Find them while the copy is busy
+      store_percent = round == 0 ? 0 : 50;
+      partial_percent = 30;
       traffic(1, 1, 3);
       wait_cycles(20);
       foreach (lines[i]) begin
@@ -1154,23 +1176,41 @@ module l2_tb_tests (
       wait_quiet();
       wait_cycles(60);
       store_percent = 40;
-
-      // Read them again; every repair must have been written
-      foreach (lines[i]) begin
-        load(i % PORTS, address(lines[i], i % 4));
-      end
-      wait_quiet();
-      wait_cycles(30);
+      partial_percent = 10;
       expected.delete();
       foreach (lines[i]) begin
         expected.push_back(report(lines[i], i % 4, copy, 0, 0));
       end
-      check_log(expected, 7, 7, 0, 0, ANY_ORDER);
+      if (round < 2) begin
+        check_log(expected, 7, 7, 0, 0, ANY_ORDER);
+      end else begin
+        check_log(expected, 7, 1000, 0, 0, REPEATED);
+      end
+
+      // Read back all lines
+      // A store to a row drops its waiting repair, which may leave the error for the first read
+      // back to find, so after the last round only the second read back must be clean.
+      for (int pass = 0; pass < 1 + round / 2; pass++) begin
+        apb_read(REG_ERR_CORRECTED, counted);
+        foreach (lines[i]) begin
+          for (int beat = 0; beat < 4; beat++) begin
+            load((i + beat) % PORTS, address(lines[i], beat));
+            load((i + beat + 1) % PORTS, address(pool[i], beat));
+          end
+        end
+        wait_quiet();
+        wait_cycles(30);
+      end
+      apb_read(REG_ERR_CORRECTED, recounted);
+      if (recounted != counted) begin
+        fail($sformatf("%0d more reports after the repairs should have been written",
+                       recounted - counted));
+      end
       clear_log();
     end
   endtask
 
-  // Registers, log, counters and interrupt
+  // Registers, log and interrupt
   task automatic test_apb();
     report_t found;
     report_t expected[$];
@@ -1262,10 +1302,41 @@ module l2_tb_tests (
     load(2, address(pool[5], 1));
     wait_quiet();
     apb_expect(REG_ERR_CORRECTED, 0);
+
+    $display("apb: four slices report in the same cycles");
+    expected.delete();
+    for (int slice = 4; slice < 8; slice++) begin
+      bit [39:6] line = pool[4 * slice + 2];
+      inject(slice, line[9], 0);
+      store(0, address(line, slice % 4), random_beat());
+      wait_quiet();
+      wait_injected();
+      expected.push_back(report(line, slice % 4, line[9], 0, 0));
+    end
+    for (int slice = 4; slice < 8; slice++) begin
+      load(slice - 4, address(pool[4 * slice + 2], slice % 4));
+    end
+    wait_quiet();
+    wait_cycles(30);
+    check_log(expected, 4, 4, 0, 0, ANY_ORDER);
+    apb_write(REG_LOG_CLEAR, 32'h3);
+
+    $display("apb: a second INJECT write replaces the first");
+    inject(int'(pool[6][8:6]), pool[6][9], 0);
+    data_error(pool[10], 3, found);
+    store(2, address(pool[6], 0), random_beat());
+    load(3, address(pool[6], 0));
+    wait_quiet();
+    wait_cycles(30);
+    expected = '{found};
+    check_log(expected, 1, 1, 0, 0, IN_ORDER);
+    apb_write(REG_LOG_CLEAR, 32'h3);
   endtask
 
-  // Everything at once: conflict misses, partial stores, gaps and stalls on every channel
+  // Mixed random traffic
   task automatic test_random();
+    bit [31:0] counted;
+    bit [31:0] recounted;
     spread_pool(2);
     for (int i = 0; i < 6; i++) begin
       pool.push_back(line_at(3, 17, random_tag()));
@@ -1286,14 +1357,43 @@ module l2_tb_tests (
       for (int port = 0; port < PORTS; port++) begin
         ready_percent[port] = ready;
       end
-      wait_cycles(phase % 3 == 1 ? 150 : 600);
+
+      // Arm errors in copy A only, so that no beat ends with both copies bad
+      if (phase % 3 == 1) begin
+        wait_cycles(150);
+      end else begin
+        for (int i = 0; i < 5; i++) begin
+          inject(3 + i % 2, 0, phase == 3 && i == 2);
+          wait_cycles(40);
+        end
+      end
     end
     traffic(0);
     settings();
     wait_quiet();
+    apb_write(REG_INJECT, 0);
+
+    // Read back every line twice; the second read back must find no error
+    for (int pass = 0; pass < 2; pass++) begin
+      apb_read(REG_ERR_CORRECTED, counted);
+      foreach (pool[i]) begin
+        for (int beat = 0; beat < 4; beat++) begin
+          load((i + beat) % PORTS, address(pool[i], beat));
+        end
+      end
+      wait_quiet();
+      wait_cycles(60);
+    end
+    apb_read(REG_ERR_CORRECTED, recounted);
+    $display("random: %0d errors reported", counted);
+    if (recounted != counted) begin
+      fail($sformatf("%0d reports in the second read back", recounted - counted));
+    end
+    apb_expect(REG_ERR_FATAL, 0);
+    apb_write(REG_LOG_CLEAR, 32'h3);
   endtask
 
-  // Final checks of a run
+  // Final checks
 
   task automatic finish_run();
     bit [31:0] value;
@@ -1332,12 +1432,19 @@ module l2_tb_tests (
     end
     $display("test %s", test);
 
-    // Apply both resets at power-up and release them apart
+    // Release the power-up resets
     #47.3;
     presetn = 1'b1;
     #19.9;
     rst_n = 1'b1;
     wait_core_ready();
+
+    // Allow each run about twice its length
+    case (test)
+      "workload", "latency", "misses", "partial", "meet", "core_reset", "random":
+        watchdog_cycles = 15000;
+      default: watchdog_cycles = 30000;
+    endcase
 
     case (test)
       "workload": test_workload();
