@@ -41,14 +41,22 @@ ci-function:
 early-slice: slice-place
 	$(SIGNOFF) run signoff/l2_slice.toml --early $(SLICE_BUILD)/place.def --out $(SIGNOFF_OUT)/early_l2_slice
 
-early-top: top-synth
-	$(SIGNOFF) run signoff/l2_top.toml --early $(TOP_BUILD)/synth/l2_top.v --out $(SIGNOFF_OUT)/early_l2_top
+early-top: top-place
+	$(SIGNOFF) run signoff/l2_top.toml --early $(TOP_BUILD)/2_place.def --out $(SIGNOFF_OUT)/early_l2_top
 
-# Hold the placed slice and the settings to the floorplan and scan targets.
-check-floorplan: slice-place
+# Hold both placed levels and their settings to the floorplan and scan targets, and see the
+# check fail on a top whose pins are out of order.
+check-floorplan: slice-place top-place
 	$(PYTHON) scripts/check_floorplan.py slice $(SLICE_BUILD)/place.def
+	$(PYTHON) scripts/check_floorplan.py top $(TOP_BUILD)/2_place.def
+	@if $(PYTHON) scripts/check_floorplan.py top tests/cases/top_pin_order.def --settings tests/cases/top_pin_order.tcl \
+	    --lef tests/cases/l2_slice_outline.lef > build/check_floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan: the bad pin order passed"; exit 1; \
+	else \
+	  grep FAIL build/check_floorplan_bad.log; echo "check-floorplan: the bad pin order fails, as it must"; \
+	fi
 
-ci-flow: slice-flow early-slice early-top check-floorplan
+ci-flow: slice-flow early-slice top-place early-top check-floorplan
 
 ci: ci-function ci-flow
 

@@ -5,7 +5,6 @@ import fnmatch
 import os
 import re
 import sys
-from collections import defaultdict
 
 CHAIN_LIMIT = 380
 MAX_CHANNEL_UM = 12.0
@@ -265,8 +264,11 @@ class Checker:
         if flops is None:
             return self.check(False, f"chain {port} to {out_port}: {problem}")
         roots = {self.clock_root(flop) for flop in flops}
-        ok = len(flops) <= CHAIN_LIMIT and roots <= {clock}
-        return self.check(ok, f"chain {port}: {len(flops)} flops (limit {CHAIN_LIMIT}), clocks {sorted(map(str, roots))}")
+        last = flops[-1] if flops else ""
+        ends_on_sync = bool(re.search(r"sync.*\.first", last))
+        ok = len(flops) <= CHAIN_LIMIT and roots <= {clock} and not ends_on_sync
+        return self.check(ok, f"chain {port}: {len(flops)} flops (limit {CHAIN_LIMIT}), clocks {sorted(map(str, roots))}"
+                              + (f", ends on {last}" if ends_on_sync else ""))
 
     def check_pass_through(self, port, instance, pin, output):
         if output:
