@@ -1,4 +1,4 @@
-# Tool recipes: slice synthesis (gatesyn), layout (laypnr) and equivalence (eqcheck)
+# Tool recipes: synthesis (gatesyn), layout (laypnr) and equivalence (eqcheck) of both levels
 
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
