@@ -102,189 +102,272 @@ module l2_top
 /* verilator lint_on UNUSEDSIGNAL */
 
   // resets
-  logic                                                       core_reset_n;
-  logic                                                       apb_reset_n;
-  logic                                                       walk_done;
+  logic core_reset_n;
+  logic apb_reset_n;
+  logic walk_done;
 
-  // request buffers, arbiter and grant registers
-  logic [PORTS-1:0][REQUEST_ENTRIES-1:0]                      candidate;
-  logic [PORTS-1:0][REQUEST_ENTRIES-1:0][SLICES-1:0]          entry_slice;
-  logic [PORTS-1:0][REQUEST_ENTRIES-1:0][REQUEST_ENTRIES-1:0] entry_older;
-  logic [PORTS-1:0][REQUEST_ENTRIES-1:0]                      grant;
-  logic [PORTS-1:0][SLICES-1:0]                               grant_slice;
-  request_t [PORTS-1:0]                                       grant_request;
-  logic [COLUMNS-1:0][1:0][PORTS-1:0]                         column_grant;
+  // request path
+  logic [PORTS-1:0]                   forward_valid;
+  logic [PORTS-1:0][SLICES-1:0]       forward_slice;
+  request_t [PORTS-1:0]               forward_request;
+  logic [PORTS-1:0]                   request_credit;
+  logic [PORTS-1:0]                   data_credit;
+  logic [PORTS-1:0][SLICES-1:0]       pending;
+  logic [PORTS-1:0][SLICES-1:0]       first_slice;
+  logic [PORTS-1:0][SLICES-1:0]       first_next;
+  logic [PORTS-1:0]                   grant_first;
+  logic [PORTS-1:0][SLICES-1:0]       grant_other;
+  logic [SLICES-1:0]                  slice_ready;
+  logic [PORTS-1:0][SLICES-1:0]       grant_slice;
+  request_t [PORTS-1:0]               grant_request;
+  logic [COLUMNS-1:0][1:0][PORTS-1:0] column_grant;
 
-  // column responses and credits
-  logic [COLUMNS-1:0][PORTS-1:0]                              column_valid;
-  response_t [COLUMNS-1:0]                                    column_response;
-  logic [COLUMNS-1:0][PORTS-1:0]                              column_credit;
-  logic [PORTS-1:0][COLUMNS-1:0]                              arrival_valid;
-  logic [PORTS-1:0][COLUMNS-1:0]                              credit_return;
+  // column response buses and credits
+  logic [COLUMNS-1:0][PORTS-1:0] column_data_valid;
+  response_t [COLUMNS-1:0]       column_data;
+  logic [COLUMNS-1:0][PORTS-1:0] column_data_return;
+  logic [COLUMNS-1:0][PORTS-1:0] column_acknowledge_valid;
+  acknowledge_t [COLUMNS-1:0]    column_acknowledge;
+  logic [COLUMNS-1:0][PORTS-1:0] column_acknowledge_return;
+  logic [PORTS-1:0][COLUMNS-1:0] port_data_valid;
+  logic [PORTS-1:0][COLUMNS-1:0] port_data_return;
+  logic [PORTS-1:0][COLUMNS-1:0] port_acknowledge_valid;
+  logic [PORTS-1:0][COLUMNS-1:0] port_acknowledge_return;
 
   // column miss and evict buses
-  logic [COLUMNS-1:0]                                         column_miss_valid;
-  logic [COLUMNS-1:0]                                         column_miss_ready;
-  logic [COLUMNS-1:0][LINE_BITS+2:0]                          column_miss;
-  logic [COLUMNS-1:0]                                         column_evict_valid;
-  logic [COLUMNS-1:0]                                         column_evict_ready;
-  logic [COLUMNS-1:0][LINE_BITS+DATA_BITS+2:0]                column_evict;
-  logic [SLICES-1:0]                                          evict_delivered;
+  logic [COLUMNS-1:0]                          column_miss_valid;
+  logic [COLUMNS-1:0]                          column_miss_ready;
+  logic [COLUMNS-1:0][LINE_BITS+2:0]           column_miss;
+  logic [COLUMNS-1:0]                          column_evict_valid;
+  logic [COLUMNS-1:0]                          column_evict_ready;
+  logic [COLUMNS-1:0][LINE_BITS+DATA_BITS+2:0] column_evict;
+  logic [SLICES-1:0]                           evict_delivered;
 
   // slices, indexed [column][row] where they attach to a column
-  logic [COLUMNS-1:0][1:0]                                    slice_reset_n;
-  logic [COLUMNS-1:0][1:0]                                    slice_req_valid;
-  request_t [COLUMNS-1:0][1:0]                                slice_request;
-  logic [COLUMNS-1:0][1:0][1:0]                               slice_req_port;
-  logic [SLICES-1:0]                                          slice_req_ready;
-  logic [COLUMNS-1:0][1:0]                                    slice_rsp_valid;
-  logic [COLUMNS-1:0][1:0]                                    slice_rsp_ready;
-  response_t [COLUMNS-1:0][1:0]                               slice_response;
-  logic [COLUMNS-1:0][1:0][1:0]                               slice_rsp_port;
-  logic [COLUMNS-1:0][1:0]                                    slice_miss_valid;
-  logic [COLUMNS-1:0][1:0]                                    slice_miss_ready;
-  logic [COLUMNS-1:0][1:0][LINE_BITS-1:0]                     slice_miss_line;
-  logic [COLUMNS-1:0][1:0][1:0]                               slice_miss_entry;
-  logic [COLUMNS-1:0][1:0]                                    slice_evict_valid;
-  logic [COLUMNS-1:0][1:0]                                    slice_evict_ready;
-  logic [COLUMNS-1:0][1:0][LINE_BITS-1:0]                     slice_evict_line;
-  logic [COLUMNS-1:0][1:0][1:0]                               slice_evict_beat;
-  logic [COLUMNS-1:0][1:0][DATA_BITS-1:0]                     slice_evict_data;
+  logic [COLUMNS-1:0][1:0]                slice_reset_n;
+  logic [COLUMNS-1:0][1:0]                slice_req_valid;
+  request_t [COLUMNS-1:0][1:0]            slice_request;
+  logic [COLUMNS-1:0][1:0][1:0]           slice_req_port;
+  logic [SLICES-1:0]                      slice_req_ready;
+  logic [COLUMNS-1:0][1:0]                slice_rsp_valid;
+  logic [COLUMNS-1:0][1:0]                slice_rsp_ready;
+  logic [COLUMNS-1:0][1:0]                slice_rsp_write;
+  response_t [COLUMNS-1:0][1:0]           slice_response;
+  logic [COLUMNS-1:0][1:0][1:0]           slice_rsp_port;
+  logic [COLUMNS-1:0][1:0]                slice_miss_valid;
+  logic [COLUMNS-1:0][1:0]                slice_miss_ready;
+  logic [COLUMNS-1:0][1:0][LINE_BITS-1:0] slice_miss_line;
+  logic [COLUMNS-1:0][1:0][1:0]           slice_miss_entry;
+  logic [COLUMNS-1:0][1:0]                slice_evict_valid;
+  logic [COLUMNS-1:0][1:0]                slice_evict_ready;
+  logic [COLUMNS-1:0][1:0][LINE_BITS-1:0] slice_evict_line;
+  logic [COLUMNS-1:0][1:0][1:0]           slice_evict_beat;
+  logic [COLUMNS-1:0][1:0][DATA_BITS-1:0] slice_evict_data;
 
   // fills, errors and injection
-  logic [SLICES-1:0]                                          fill_valid;
-  logic [SLICES-1:0]                                          fill_ready;
-  logic [1:0]                                                 fill_entry;
-  logic [1:0]                                                 fill_beat;
-  logic [DATA_BITS-1:0]                                       fill_data;
-  logic [SLICES-1:0]                                          err_valid;
-  logic [SLICES-1:0]                                          err_copy;
-  logic [SLICES-1:0]                                          err_tag;
-  logic [SLICES-1:0]                                          err_fatal;
-  logic [SLICES-1:0][5:0]                                     err_set;
-  logic [SLICES-1:0][1:0]                                     err_way;
-  logic [SLICES-1:0][1:0]                                     err_beat;
-  logic [SLICES-1:0]                                          inject_enable;
-  logic                                                       inject_copy;
-  logic                                                       inject_tag;
-  logic [SLICES-1:0]                                          inject_done;
+  logic [SLICES-1:0]      fill_valid;
+  logic [SLICES-1:0]      fill_ready;
+  logic [1:0]             fill_entry;
+  logic [1:0]             fill_beat;
+  logic [DATA_BITS-1:0]   fill_data;
+  logic [SLICES-1:0]      err_valid;
+  logic [SLICES-1:0]      err_copy;
+  logic [SLICES-1:0]      err_tag;
+  logic [SLICES-1:0]      err_fatal;
+  logic [SLICES-1:0][5:0] err_set;
+  logic [SLICES-1:0][1:0] err_way;
+  logic [SLICES-1:0][1:0] err_beat;
+  logic [SLICES-1:0]      inject_enable;
+  logic                   inject_copy;
+  logic                   inject_tag;
+  logic [SLICES-1:0]      inject_done;
 
   // APB handshake and registers
-  logic                                                       apb_request;
-  logic                                                       apb_acknowledge;
-  logic [3:0]                                                 access_word;
-  logic                                                       access_write;
-  logic [2:0]                                                 access_slice;
-  logic [2:0]                                                 access_fields;
-  logic [31:0]                                                core_read_data;
-  logic [LOG_ENTRIES-1:0][15:0]                               log_entry;
-  logic [3:0]                                                 log_count;
-  logic                                                       log_overflow;
-  logic                                                       log_not_empty;
-  logic                                                       log_clear;
-  logic                                                       counter_clear;
-  logic [31:0]                                                corrected_count;
-  logic [31:0]                                                fatal_count;
+  logic                         apb_request;
+  logic                         apb_acknowledge;
+  logic [3:0]                   access_word;
+  logic                         access_write;
+  logic [2:0]                   access_slice;
+  logic [2:0]                   access_fields;
+  logic [31:0]                  core_read_data;
+  logic [LOG_ENTRIES-1:0][15:0] log_entry;
+  logic [3:0]                   log_count;
+  logic                         log_overflow;
+  logic                         log_not_empty;
+  logic                         log_clear;
+  logic                         counter_clear;
+  logic [31:0]                  corrected_count;
+  logic [31:0]                  fatal_count;
 
   l2_reset_control u_reset (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .pclk            (pclk),
-    .presetn         (presetn),
-    .slice_req_ready (slice_req_ready),
-    .core_reset_n    (core_reset_n),
-    .apb_reset_n     (apb_reset_n),
-    .walk_done       (walk_done)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .pclk         (pclk),
+    .presetn      (presetn),
+    .slice_ready  (slice_ready),
+    .core_reset_n (core_reset_n),
+    .apb_reset_n  (apb_reset_n),
+    .walk_done    (walk_done)
   );
 
   l2_request_port u_request0 (
-    .clk           (clk),
-    .reset_n       (core_reset_n),
-    .scan_en       (scan_en),
-    .walk_done     (walk_done),
-    .req_valid     (core0_req_valid),
-    .req_ready     (core0_req_ready),
-    .req_write     (core0_req_write),
-    .req_addr      (core0_req_addr[39:4]),
-    .req_wdata     (core0_req_wdata),
-    .req_be        (core0_req_be),
-    .req_id        (core0_req_id),
-    .candidate     (candidate[0]),
-    .entry_slice   (entry_slice[0]),
-    .entry_older   (entry_older[0]),
-    .grant         (grant[0]),
-    .grant_slice   (grant_slice[0]),
-    .grant_request (grant_request[0])
+    .clk                (clk),
+    .reset_n            (core_reset_n),
+    .scan_en            (scan_en),
+    .walk_done          (walk_done),
+    .req_valid          (core0_req_valid),
+    .req_ready          (core0_req_ready),
+    .req_write          (core0_req_write),
+    .req_addr           (core0_req_addr[39:4]),
+    .req_wdata          (core0_req_wdata),
+    .req_be             (core0_req_be),
+    .req_id             (core0_req_id),
+    .forward_valid      (forward_valid[0]),
+    .forward_slice      (forward_slice[0]),
+    .forward_request    (forward_request[0]),
+    .credit_return      (request_credit[0]),
+    .data_credit_return (data_credit[0])
   );
 
   l2_request_port u_request1 (
-    .clk           (clk),
-    .reset_n       (core_reset_n),
-    .scan_en       (scan_en),
-    .walk_done     (walk_done),
-    .req_valid     (core1_req_valid),
-    .req_ready     (core1_req_ready),
-    .req_write     (core1_req_write),
-    .req_addr      (core1_req_addr[39:4]),
-    .req_wdata     (core1_req_wdata),
-    .req_be        (core1_req_be),
-    .req_id        (core1_req_id),
-    .candidate     (candidate[1]),
-    .entry_slice   (entry_slice[1]),
-    .entry_older   (entry_older[1]),
-    .grant         (grant[1]),
-    .grant_slice   (grant_slice[1]),
-    .grant_request (grant_request[1])
+    .clk                (clk),
+    .reset_n            (core_reset_n),
+    .scan_en            (scan_en),
+    .walk_done          (walk_done),
+    .req_valid          (core1_req_valid),
+    .req_ready          (core1_req_ready),
+    .req_write          (core1_req_write),
+    .req_addr           (core1_req_addr[39:4]),
+    .req_wdata          (core1_req_wdata),
+    .req_be             (core1_req_be),
+    .req_id             (core1_req_id),
+    .forward_valid      (forward_valid[1]),
+    .forward_slice      (forward_slice[1]),
+    .forward_request    (forward_request[1]),
+    .credit_return      (request_credit[1]),
+    .data_credit_return (data_credit[1])
   );
 
   l2_request_port u_request2 (
-    .clk           (clk),
-    .reset_n       (core_reset_n),
-    .scan_en       (scan_en),
-    .walk_done     (walk_done),
-    .req_valid     (core2_req_valid),
-    .req_ready     (core2_req_ready),
-    .req_write     (core2_req_write),
-    .req_addr      (core2_req_addr[39:4]),
-    .req_wdata     (core2_req_wdata),
-    .req_be        (core2_req_be),
-    .req_id        (core2_req_id),
-    .candidate     (candidate[2]),
-    .entry_slice   (entry_slice[2]),
-    .entry_older   (entry_older[2]),
-    .grant         (grant[2]),
-    .grant_slice   (grant_slice[2]),
-    .grant_request (grant_request[2])
+    .clk                (clk),
+    .reset_n            (core_reset_n),
+    .scan_en            (scan_en),
+    .walk_done          (walk_done),
+    .req_valid          (core2_req_valid),
+    .req_ready          (core2_req_ready),
+    .req_write          (core2_req_write),
+    .req_addr           (core2_req_addr[39:4]),
+    .req_wdata          (core2_req_wdata),
+    .req_be             (core2_req_be),
+    .req_id             (core2_req_id),
+    .forward_valid      (forward_valid[2]),
+    .forward_slice      (forward_slice[2]),
+    .forward_request    (forward_request[2]),
+    .credit_return      (request_credit[2]),
+    .data_credit_return (data_credit[2])
   );
 
   l2_request_port u_request3 (
-    .clk           (clk),
-    .reset_n       (core_reset_n),
-    .scan_en       (scan_en),
-    .walk_done     (walk_done),
-    .req_valid     (core3_req_valid),
-    .req_ready     (core3_req_ready),
-    .req_write     (core3_req_write),
-    .req_addr      (core3_req_addr[39:4]),
-    .req_wdata     (core3_req_wdata),
-    .req_be        (core3_req_be),
-    .req_id        (core3_req_id),
-    .candidate     (candidate[3]),
-    .entry_slice   (entry_slice[3]),
-    .entry_older   (entry_older[3]),
-    .grant         (grant[3]),
-    .grant_slice   (grant_slice[3]),
-    .grant_request (grant_request[3])
+    .clk                (clk),
+    .reset_n            (core_reset_n),
+    .scan_en            (scan_en),
+    .walk_done          (walk_done),
+    .req_valid          (core3_req_valid),
+    .req_ready          (core3_req_ready),
+    .req_write          (core3_req_write),
+    .req_addr           (core3_req_addr[39:4]),
+    .req_wdata          (core3_req_wdata),
+    .req_be             (core3_req_be),
+    .req_id             (core3_req_id),
+    .forward_valid      (forward_valid[3]),
+    .forward_slice      (forward_slice[3]),
+    .forward_request    (forward_request[3]),
+    .credit_return      (request_credit[3]),
+    .data_credit_return (data_credit[3])
+  );
+
+  l2_request_buffer u_buffer0 (
+    .clk                (clk),
+    .reset_n            (core_reset_n),
+    .scan_en            (scan_en),
+    .arrive_valid       (forward_valid[0]),
+    .arrive_slice       (forward_slice[0]),
+    .arrive_request     (forward_request[0]),
+    .credit_return      (request_credit[0]),
+    .data_credit_return (data_credit[0]),
+    .pending            (pending[0]),
+    .first_slice        (first_slice[0]),
+    .first_next         (first_next[0]),
+    .grant_first        (grant_first[0]),
+    .grant_other        (grant_other[0]),
+    .grant_slice        (grant_slice[0]),
+    .grant_request      (grant_request[0])
+  );
+
+  l2_request_buffer u_buffer1 (
+    .clk                (clk),
+    .reset_n            (core_reset_n),
+    .scan_en            (scan_en),
+    .arrive_valid       (forward_valid[1]),
+    .arrive_slice       (forward_slice[1]),
+    .arrive_request     (forward_request[1]),
+    .credit_return      (request_credit[1]),
+    .data_credit_return (data_credit[1]),
+    .pending            (pending[1]),
+    .first_slice        (first_slice[1]),
+    .first_next         (first_next[1]),
+    .grant_first        (grant_first[1]),
+    .grant_other        (grant_other[1]),
+    .grant_slice        (grant_slice[1]),
+    .grant_request      (grant_request[1])
+  );
+
+  l2_request_buffer u_buffer2 (
+    .clk                (clk),
+    .reset_n            (core_reset_n),
+    .scan_en            (scan_en),
+    .arrive_valid       (forward_valid[2]),
+    .arrive_slice       (forward_slice[2]),
+    .arrive_request     (forward_request[2]),
+    .credit_return      (request_credit[2]),
+    .data_credit_return (data_credit[2]),
+    .pending            (pending[2]),
+    .first_slice        (first_slice[2]),
+    .first_next         (first_next[2]),
+    .grant_first        (grant_first[2]),
+    .grant_other        (grant_other[2]),
+    .grant_slice        (grant_slice[2]),
+    .grant_request      (grant_request[2])
+  );
+
+  l2_request_buffer u_buffer3 (
+    .clk                (clk),
+    .reset_n            (core_reset_n),
+    .scan_en            (scan_en),
+    .arrive_valid       (forward_valid[3]),
+    .arrive_slice       (forward_slice[3]),
+    .arrive_request     (forward_request[3]),
+    .credit_return      (request_credit[3]),
+    .data_credit_return (data_credit[3]),
+    .pending            (pending[3]),
+    .first_slice        (first_slice[3]),
+    .first_next         (first_next[3]),
+    .grant_first        (grant_first[3]),
+    .grant_other        (grant_other[3]),
+    .grant_slice        (grant_slice[3]),
+    .grant_request      (grant_request[3])
   );
 
   l2_request_arbiter u_arbiter (
-    .clk         (clk),
-    .reset_n     (core_reset_n),
-    .candidate   (candidate),
-    .entry_slice (entry_slice),
-    .entry_older (entry_older),
-    .slice_ready (slice_req_ready),
-    .grant       (grant)
+    .clk             (clk),
+    .reset_n         (core_reset_n),
+    .slice_req_ready (slice_req_ready),
+    .pending         (pending),
+    .first_slice     (first_slice),
+    .first_next      (first_next),
+    .grant_first     (grant_first),
+    .grant_other     (grant_other),
+    .slice_ready     (slice_ready)
   );
 
   // route grants, column responses and credits
@@ -292,205 +375,235 @@ module l2_top
     for (genvar p = 0; p < PORTS; p++) begin : port
       assign column_grant[c][0][p] = grant_slice[p][c];
       assign column_grant[c][1][p] = grant_slice[p][c + COLUMNS];
-      assign arrival_valid[p][c] = column_valid[c][p];
-      assign column_credit[c][p] = credit_return[p][c];
+      assign port_data_valid[p][c] = column_data_valid[c][p];
+      assign port_acknowledge_valid[p][c] = column_acknowledge_valid[c][p];
+      assign column_data_return[c][p] = port_data_return[p][c];
+      assign column_acknowledge_return[c][p] = port_acknowledge_return[p][c];
     end
   end
 
   l2_column u_column0 (
-    .clk                (clk),
-    .reset_n            (core_reset_n),
-    .scan_en            (scan_en),
-    .slice_reset_n      (slice_reset_n[0]),
-    .port_grant         (column_grant[0]),
-    .port_request       (grant_request),
-    .req_valid          (slice_req_valid[0]),
-    .request            (slice_request[0]),
-    .req_port           (slice_req_port[0]),
-    .rsp_valid          (slice_rsp_valid[0]),
-    .rsp_ready          (slice_rsp_ready[0]),
-    .response           (slice_response[0]),
-    .rsp_port           (slice_rsp_port[0]),
-    .column_valid       (column_valid[0]),
-    .column_response    (column_response[0]),
-    .credit_return      (column_credit[0]),
-    .miss_valid         (slice_miss_valid[0]),
-    .miss_ready         (slice_miss_ready[0]),
-    .miss_line          (slice_miss_line[0]),
-    .miss_entry         (slice_miss_entry[0]),
-    .column_miss_valid  (column_miss_valid[0]),
-    .column_miss_ready  (column_miss_ready[0]),
-    .column_miss        (column_miss[0]),
-    .evict_valid        (slice_evict_valid[0]),
-    .evict_ready        (slice_evict_ready[0]),
-    .evict_line         (slice_evict_line[0]),
-    .evict_beat         (slice_evict_beat[0]),
-    .evict_data         (slice_evict_data[0]),
-    .column_evict_valid (column_evict_valid[0]),
-    .column_evict_ready (column_evict_ready[0]),
-    .column_evict       (column_evict[0]),
-    .evict_delivered    ({evict_delivered[4], evict_delivered[0]})
+    .clk                  (clk),
+    .reset_n              (core_reset_n),
+    .scan_en              (scan_en),
+    .slice_reset_n        (slice_reset_n[0]),
+    .port_grant           (column_grant[0]),
+    .port_request         (grant_request),
+    .req_valid            (slice_req_valid[0]),
+    .request              (slice_request[0]),
+    .req_port             (slice_req_port[0]),
+    .rsp_valid            (slice_rsp_valid[0]),
+    .rsp_ready            (slice_rsp_ready[0]),
+    .rsp_write            (slice_rsp_write[0]),
+    .response             (slice_response[0]),
+    .rsp_port             (slice_rsp_port[0]),
+    .data_valid           (column_data_valid[0]),
+    .data_response        (column_data[0]),
+    .data_return          (column_data_return[0]),
+    .acknowledge_valid    (column_acknowledge_valid[0]),
+    .acknowledge_response (column_acknowledge[0]),
+    .acknowledge_return   (column_acknowledge_return[0]),
+    .miss_valid           (slice_miss_valid[0]),
+    .miss_ready           (slice_miss_ready[0]),
+    .miss_line            (slice_miss_line[0]),
+    .miss_entry           (slice_miss_entry[0]),
+    .column_miss_valid    (column_miss_valid[0]),
+    .column_miss_ready    (column_miss_ready[0]),
+    .column_miss          (column_miss[0]),
+    .evict_valid          (slice_evict_valid[0]),
+    .evict_ready          (slice_evict_ready[0]),
+    .evict_line           (slice_evict_line[0]),
+    .evict_beat           (slice_evict_beat[0]),
+    .evict_data           (slice_evict_data[0]),
+    .column_evict_valid   (column_evict_valid[0]),
+    .column_evict_ready   (column_evict_ready[0]),
+    .column_evict         (column_evict[0]),
+    .evict_delivered      ({evict_delivered[4], evict_delivered[0]})
   );
 
   l2_column u_column1 (
-    .clk                (clk),
-    .reset_n            (core_reset_n),
-    .scan_en            (scan_en),
-    .slice_reset_n      (slice_reset_n[1]),
-    .port_grant         (column_grant[1]),
-    .port_request       (grant_request),
-    .req_valid          (slice_req_valid[1]),
-    .request            (slice_request[1]),
-    .req_port           (slice_req_port[1]),
-    .rsp_valid          (slice_rsp_valid[1]),
-    .rsp_ready          (slice_rsp_ready[1]),
-    .response           (slice_response[1]),
-    .rsp_port           (slice_rsp_port[1]),
-    .column_valid       (column_valid[1]),
-    .column_response    (column_response[1]),
-    .credit_return      (column_credit[1]),
-    .miss_valid         (slice_miss_valid[1]),
-    .miss_ready         (slice_miss_ready[1]),
-    .miss_line          (slice_miss_line[1]),
-    .miss_entry         (slice_miss_entry[1]),
-    .column_miss_valid  (column_miss_valid[1]),
-    .column_miss_ready  (column_miss_ready[1]),
-    .column_miss        (column_miss[1]),
-    .evict_valid        (slice_evict_valid[1]),
-    .evict_ready        (slice_evict_ready[1]),
-    .evict_line         (slice_evict_line[1]),
-    .evict_beat         (slice_evict_beat[1]),
-    .evict_data         (slice_evict_data[1]),
-    .column_evict_valid (column_evict_valid[1]),
-    .column_evict_ready (column_evict_ready[1]),
-    .column_evict       (column_evict[1]),
-    .evict_delivered    ({evict_delivered[5], evict_delivered[1]})
+    .clk                  (clk),
+    .reset_n              (core_reset_n),
+    .scan_en              (scan_en),
+    .slice_reset_n        (slice_reset_n[1]),
+    .port_grant           (column_grant[1]),
+    .port_request         (grant_request),
+    .req_valid            (slice_req_valid[1]),
+    .request              (slice_request[1]),
+    .req_port             (slice_req_port[1]),
+    .rsp_valid            (slice_rsp_valid[1]),
+    .rsp_ready            (slice_rsp_ready[1]),
+    .rsp_write            (slice_rsp_write[1]),
+    .response             (slice_response[1]),
+    .rsp_port             (slice_rsp_port[1]),
+    .data_valid           (column_data_valid[1]),
+    .data_response        (column_data[1]),
+    .data_return          (column_data_return[1]),
+    .acknowledge_valid    (column_acknowledge_valid[1]),
+    .acknowledge_response (column_acknowledge[1]),
+    .acknowledge_return   (column_acknowledge_return[1]),
+    .miss_valid           (slice_miss_valid[1]),
+    .miss_ready           (slice_miss_ready[1]),
+    .miss_line            (slice_miss_line[1]),
+    .miss_entry           (slice_miss_entry[1]),
+    .column_miss_valid    (column_miss_valid[1]),
+    .column_miss_ready    (column_miss_ready[1]),
+    .column_miss          (column_miss[1]),
+    .evict_valid          (slice_evict_valid[1]),
+    .evict_ready          (slice_evict_ready[1]),
+    .evict_line           (slice_evict_line[1]),
+    .evict_beat           (slice_evict_beat[1]),
+    .evict_data           (slice_evict_data[1]),
+    .column_evict_valid   (column_evict_valid[1]),
+    .column_evict_ready   (column_evict_ready[1]),
+    .column_evict         (column_evict[1]),
+    .evict_delivered      ({evict_delivered[5], evict_delivered[1]})
   );
 
   l2_column u_column2 (
-    .clk                (clk),
-    .reset_n            (core_reset_n),
-    .scan_en            (scan_en),
-    .slice_reset_n      (slice_reset_n[2]),
-    .port_grant         (column_grant[2]),
-    .port_request       (grant_request),
-    .req_valid          (slice_req_valid[2]),
-    .request            (slice_request[2]),
-    .req_port           (slice_req_port[2]),
-    .rsp_valid          (slice_rsp_valid[2]),
-    .rsp_ready          (slice_rsp_ready[2]),
-    .response           (slice_response[2]),
-    .rsp_port           (slice_rsp_port[2]),
-    .column_valid       (column_valid[2]),
-    .column_response    (column_response[2]),
-    .credit_return      (column_credit[2]),
-    .miss_valid         (slice_miss_valid[2]),
-    .miss_ready         (slice_miss_ready[2]),
-    .miss_line          (slice_miss_line[2]),
-    .miss_entry         (slice_miss_entry[2]),
-    .column_miss_valid  (column_miss_valid[2]),
-    .column_miss_ready  (column_miss_ready[2]),
-    .column_miss        (column_miss[2]),
-    .evict_valid        (slice_evict_valid[2]),
-    .evict_ready        (slice_evict_ready[2]),
-    .evict_line         (slice_evict_line[2]),
-    .evict_beat         (slice_evict_beat[2]),
-    .evict_data         (slice_evict_data[2]),
-    .column_evict_valid (column_evict_valid[2]),
-    .column_evict_ready (column_evict_ready[2]),
-    .column_evict       (column_evict[2]),
-    .evict_delivered    ({evict_delivered[6], evict_delivered[2]})
+    .clk                  (clk),
+    .reset_n              (core_reset_n),
+    .scan_en              (scan_en),
+    .slice_reset_n        (slice_reset_n[2]),
+    .port_grant           (column_grant[2]),
+    .port_request         (grant_request),
+    .req_valid            (slice_req_valid[2]),
+    .request              (slice_request[2]),
+    .req_port             (slice_req_port[2]),
+    .rsp_valid            (slice_rsp_valid[2]),
+    .rsp_ready            (slice_rsp_ready[2]),
+    .rsp_write            (slice_rsp_write[2]),
+    .response             (slice_response[2]),
+    .rsp_port             (slice_rsp_port[2]),
+    .data_valid           (column_data_valid[2]),
+    .data_response        (column_data[2]),
+    .data_return          (column_data_return[2]),
+    .acknowledge_valid    (column_acknowledge_valid[2]),
+    .acknowledge_response (column_acknowledge[2]),
+    .acknowledge_return   (column_acknowledge_return[2]),
+    .miss_valid           (slice_miss_valid[2]),
+    .miss_ready           (slice_miss_ready[2]),
+    .miss_line            (slice_miss_line[2]),
+    .miss_entry           (slice_miss_entry[2]),
+    .column_miss_valid    (column_miss_valid[2]),
+    .column_miss_ready    (column_miss_ready[2]),
+    .column_miss          (column_miss[2]),
+    .evict_valid          (slice_evict_valid[2]),
+    .evict_ready          (slice_evict_ready[2]),
+    .evict_line           (slice_evict_line[2]),
+    .evict_beat           (slice_evict_beat[2]),
+    .evict_data           (slice_evict_data[2]),
+    .column_evict_valid   (column_evict_valid[2]),
+    .column_evict_ready   (column_evict_ready[2]),
+    .column_evict         (column_evict[2]),
+    .evict_delivered      ({evict_delivered[6], evict_delivered[2]})
   );
 
   l2_column u_column3 (
-    .clk                (clk),
-    .reset_n            (core_reset_n),
-    .scan_en            (scan_en),
-    .slice_reset_n      (slice_reset_n[3]),
-    .port_grant         (column_grant[3]),
-    .port_request       (grant_request),
-    .req_valid          (slice_req_valid[3]),
-    .request            (slice_request[3]),
-    .req_port           (slice_req_port[3]),
-    .rsp_valid          (slice_rsp_valid[3]),
-    .rsp_ready          (slice_rsp_ready[3]),
-    .response           (slice_response[3]),
-    .rsp_port           (slice_rsp_port[3]),
-    .column_valid       (column_valid[3]),
-    .column_response    (column_response[3]),
-    .credit_return      (column_credit[3]),
-    .miss_valid         (slice_miss_valid[3]),
-    .miss_ready         (slice_miss_ready[3]),
-    .miss_line          (slice_miss_line[3]),
-    .miss_entry         (slice_miss_entry[3]),
-    .column_miss_valid  (column_miss_valid[3]),
-    .column_miss_ready  (column_miss_ready[3]),
-    .column_miss        (column_miss[3]),
-    .evict_valid        (slice_evict_valid[3]),
-    .evict_ready        (slice_evict_ready[3]),
-    .evict_line         (slice_evict_line[3]),
-    .evict_beat         (slice_evict_beat[3]),
-    .evict_data         (slice_evict_data[3]),
-    .column_evict_valid (column_evict_valid[3]),
-    .column_evict_ready (column_evict_ready[3]),
-    .column_evict       (column_evict[3]),
-    .evict_delivered    ({evict_delivered[7], evict_delivered[3]})
+    .clk                  (clk),
+    .reset_n              (core_reset_n),
+    .scan_en              (scan_en),
+    .slice_reset_n        (slice_reset_n[3]),
+    .port_grant           (column_grant[3]),
+    .port_request         (grant_request),
+    .req_valid            (slice_req_valid[3]),
+    .request              (slice_request[3]),
+    .req_port             (slice_req_port[3]),
+    .rsp_valid            (slice_rsp_valid[3]),
+    .rsp_ready            (slice_rsp_ready[3]),
+    .rsp_write            (slice_rsp_write[3]),
+    .response             (slice_response[3]),
+    .rsp_port             (slice_rsp_port[3]),
+    .data_valid           (column_data_valid[3]),
+    .data_response        (column_data[3]),
+    .data_return          (column_data_return[3]),
+    .acknowledge_valid    (column_acknowledge_valid[3]),
+    .acknowledge_response (column_acknowledge[3]),
+    .acknowledge_return   (column_acknowledge_return[3]),
+    .miss_valid           (slice_miss_valid[3]),
+    .miss_ready           (slice_miss_ready[3]),
+    .miss_line            (slice_miss_line[3]),
+    .miss_entry           (slice_miss_entry[3]),
+    .column_miss_valid    (column_miss_valid[3]),
+    .column_miss_ready    (column_miss_ready[3]),
+    .column_miss          (column_miss[3]),
+    .evict_valid          (slice_evict_valid[3]),
+    .evict_ready          (slice_evict_ready[3]),
+    .evict_line           (slice_evict_line[3]),
+    .evict_beat           (slice_evict_beat[3]),
+    .evict_data           (slice_evict_data[3]),
+    .column_evict_valid   (column_evict_valid[3]),
+    .column_evict_ready   (column_evict_ready[3]),
+    .column_evict         (column_evict[3]),
+    .evict_delivered      ({evict_delivered[7], evict_delivered[3]})
   );
 
   l2_response_port u_response0 (
-    .clk           (clk),
-    .reset_n       (core_reset_n),
-    .scan_en       (scan_en),
-    .arrival_valid (arrival_valid[0]),
-    .arrival       (column_response),
-    .credit_return (credit_return[0]),
-    .rsp_valid     (core0_rsp_valid),
-    .rsp_ready     (core0_rsp_ready),
-    .rsp_data      (core0_rsp_data),
-    .rsp_id        (core0_rsp_id),
-    .rsp_err       (core0_rsp_err)
+    .clk                 (clk),
+    .reset_n             (core_reset_n),
+    .scan_en             (scan_en),
+    .data_valid          (port_data_valid[0]),
+    .data_arrival        (column_data),
+    .data_return         (port_data_return[0]),
+    .acknowledge_valid   (port_acknowledge_valid[0]),
+    .acknowledge_arrival (column_acknowledge),
+    .acknowledge_return  (port_acknowledge_return[0]),
+    .rsp_valid           (core0_rsp_valid),
+    .rsp_ready           (core0_rsp_ready),
+    .rsp_data            (core0_rsp_data),
+    .rsp_id              (core0_rsp_id),
+    .rsp_err             (core0_rsp_err)
   );
 
   l2_response_port u_response1 (
-    .clk           (clk),
-    .reset_n       (core_reset_n),
-    .scan_en       (scan_en),
-    .arrival_valid (arrival_valid[1]),
-    .arrival       (column_response),
-    .credit_return (credit_return[1]),
-    .rsp_valid     (core1_rsp_valid),
-    .rsp_ready     (core1_rsp_ready),
-    .rsp_data      (core1_rsp_data),
-    .rsp_id        (core1_rsp_id),
-    .rsp_err       (core1_rsp_err)
+    .clk                 (clk),
+    .reset_n             (core_reset_n),
+    .scan_en             (scan_en),
+    .data_valid          (port_data_valid[1]),
+    .data_arrival        (column_data),
+    .data_return         (port_data_return[1]),
+    .acknowledge_valid   (port_acknowledge_valid[1]),
+    .acknowledge_arrival (column_acknowledge),
+    .acknowledge_return  (port_acknowledge_return[1]),
+    .rsp_valid           (core1_rsp_valid),
+    .rsp_ready           (core1_rsp_ready),
+    .rsp_data            (core1_rsp_data),
+    .rsp_id              (core1_rsp_id),
+    .rsp_err             (core1_rsp_err)
   );
 
   l2_response_port u_response2 (
-    .clk           (clk),
-    .reset_n       (core_reset_n),
-    .scan_en       (scan_en),
-    .arrival_valid (arrival_valid[2]),
-    .arrival       (column_response),
-    .credit_return (credit_return[2]),
-    .rsp_valid     (core2_rsp_valid),
-    .rsp_ready     (core2_rsp_ready),
-    .rsp_data      (core2_rsp_data),
-    .rsp_id        (core2_rsp_id),
-    .rsp_err       (core2_rsp_err)
+    .clk                 (clk),
+    .reset_n             (core_reset_n),
+    .scan_en             (scan_en),
+    .data_valid          (port_data_valid[2]),
+    .data_arrival        (column_data),
+    .data_return         (port_data_return[2]),
+    .acknowledge_valid   (port_acknowledge_valid[2]),
+    .acknowledge_arrival (column_acknowledge),
+    .acknowledge_return  (port_acknowledge_return[2]),
+    .rsp_valid           (core2_rsp_valid),
+    .rsp_ready           (core2_rsp_ready),
+    .rsp_data            (core2_rsp_data),
+    .rsp_id              (core2_rsp_id),
+    .rsp_err             (core2_rsp_err)
   );
 
   l2_response_port u_response3 (
-    .clk           (clk),
-    .reset_n       (core_reset_n),
-    .scan_en       (scan_en),
-    .arrival_valid (arrival_valid[3]),
-    .arrival       (column_response),
-    .credit_return (credit_return[3]),
-    .rsp_valid     (core3_rsp_valid),
-    .rsp_ready     (core3_rsp_ready),
-    .rsp_data      (core3_rsp_data),
-    .rsp_id        (core3_rsp_id),
-    .rsp_err       (core3_rsp_err)
+    .clk                 (clk),
+    .reset_n             (core_reset_n),
+    .scan_en             (scan_en),
+    .data_valid          (port_data_valid[3]),
+    .data_arrival        (column_data),
+    .data_return         (port_data_return[3]),
+    .acknowledge_valid   (port_acknowledge_valid[3]),
+    .acknowledge_arrival (column_acknowledge),
+    .acknowledge_return  (port_acknowledge_return[3]),
+    .rsp_valid           (core3_rsp_valid),
+    .rsp_ready           (core3_rsp_ready),
+    .rsp_data            (core3_rsp_data),
+    .rsp_id              (core3_rsp_id),
+    .rsp_err             (core3_rsp_err)
   );
 
   l2_memory_channel u_memory (
@@ -616,6 +729,7 @@ module l2_top
     .rsp_id          (slice_response[0][0].id),
     .rsp_port        (slice_rsp_port[0][0]),
     .rsp_err         (slice_response[0][0].err),
+    .rsp_write       (slice_rsp_write[0][0]),
     .miss_valid      (slice_miss_valid[0][0]),
     .miss_ready      (slice_miss_ready[0][0]),
     .miss_line       (slice_miss_line[0][0]),
@@ -665,6 +779,7 @@ module l2_top
     .rsp_id          (slice_response[1][0].id),
     .rsp_port        (slice_rsp_port[1][0]),
     .rsp_err         (slice_response[1][0].err),
+    .rsp_write       (slice_rsp_write[1][0]),
     .miss_valid      (slice_miss_valid[1][0]),
     .miss_ready      (slice_miss_ready[1][0]),
     .miss_line       (slice_miss_line[1][0]),
@@ -714,6 +829,7 @@ module l2_top
     .rsp_id          (slice_response[2][0].id),
     .rsp_port        (slice_rsp_port[2][0]),
     .rsp_err         (slice_response[2][0].err),
+    .rsp_write       (slice_rsp_write[2][0]),
     .miss_valid      (slice_miss_valid[2][0]),
     .miss_ready      (slice_miss_ready[2][0]),
     .miss_line       (slice_miss_line[2][0]),
@@ -763,6 +879,7 @@ module l2_top
     .rsp_id          (slice_response[3][0].id),
     .rsp_port        (slice_rsp_port[3][0]),
     .rsp_err         (slice_response[3][0].err),
+    .rsp_write       (slice_rsp_write[3][0]),
     .miss_valid      (slice_miss_valid[3][0]),
     .miss_ready      (slice_miss_ready[3][0]),
     .miss_line       (slice_miss_line[3][0]),
@@ -812,6 +929,7 @@ module l2_top
     .rsp_id          (slice_response[0][1].id),
     .rsp_port        (slice_rsp_port[0][1]),
     .rsp_err         (slice_response[0][1].err),
+    .rsp_write       (slice_rsp_write[0][1]),
     .miss_valid      (slice_miss_valid[0][1]),
     .miss_ready      (slice_miss_ready[0][1]),
     .miss_line       (slice_miss_line[0][1]),
@@ -861,6 +979,7 @@ module l2_top
     .rsp_id          (slice_response[1][1].id),
     .rsp_port        (slice_rsp_port[1][1]),
     .rsp_err         (slice_response[1][1].err),
+    .rsp_write       (slice_rsp_write[1][1]),
     .miss_valid      (slice_miss_valid[1][1]),
     .miss_ready      (slice_miss_ready[1][1]),
     .miss_line       (slice_miss_line[1][1]),
@@ -910,6 +1029,7 @@ module l2_top
     .rsp_id          (slice_response[2][1].id),
     .rsp_port        (slice_rsp_port[2][1]),
     .rsp_err         (slice_response[2][1].err),
+    .rsp_write       (slice_rsp_write[2][1]),
     .miss_valid      (slice_miss_valid[2][1]),
     .miss_ready      (slice_miss_ready[2][1]),
     .miss_line       (slice_miss_line[2][1]),
@@ -959,6 +1079,7 @@ module l2_top
     .rsp_id          (slice_response[3][1].id),
     .rsp_port        (slice_rsp_port[3][1]),
     .rsp_err         (slice_response[3][1].err),
+    .rsp_write       (slice_rsp_write[3][1]),
     .miss_valid      (slice_miss_valid[3][1]),
     .miss_ready      (slice_miss_ready[3][1]),
     .miss_line       (slice_miss_line[3][1]),

@@ -33,8 +33,8 @@ module l2_apb_port (
   logic        log_sync;
   logic [31:0] scratch;
   logic        irq_enable;
-  logic        setup;
-  logic        orphan;
+  logic        new_access;
+  logic        just_released;
   logic        idle;
   logic        waiting;
   logic        holding;
@@ -46,6 +46,9 @@ module l2_apb_port (
   logic        refuse;
   logic        respond;
   logic        respond_error;
+  logic        ready_register;
+  logic        error_register;
+  logic        local_write;
   logic [31:0] local_read_data;
   logic [31:0] read_data;
   logic        read_clock;
@@ -59,16 +62,18 @@ module l2_apb_port (
     .q     (acknowledge_sync)
   );
 
+  // These two follow the core domain also through presetn, so that STATUS and the core reset
+  // check are right in the first access after it.
   l2_sync u_core_reset_sync (
     .clk   (pclk),
-    .rst_n (reset_n),
+    .rst_n (1'b1),
     .d     (core_reset_n),
     .q     (core_running)
   );
 
   l2_sync u_log_sync (
     .clk   (pclk),
-    .rst_n (reset_n),
+    .rst_n (1'b1),
     .d     (log_not_empty),
     .q     (log_sync)
   );
@@ -91,36 +96,45 @@ module l2_apb_port (
   assign core_hit = apb_paddr[11:8] == 4'h1 && apb_paddr[1:0] == 2'b00 &&
                     (apb_paddr[7:5] == 3'b001 || (apb_paddr[7:5] == 3'b000 && apb_paddr[4:2] <= 3'd4));
 
-  // track the access phases
-  assign idle = ~waiting & ~holding & ~apb_pready;
-  assign setup = idle & apb_psel & ~apb_penable;
-  assign orphan = idle & apb_psel & apb_penable;
-  assign start = ~core_busy & ~pending & ((setup & core_hit) | holding);
+  // A clk-domain access whose setup phase fell in the release of presetn starts in its access phase.
+  assign idle = ~waiting & ~holding & ~ready_register;
+  assign new_access = idle & apb_psel & (~apb_penable | just_released);
+  assign start = ~core_busy & ~pending & ((new_access & core_hit) | holding);
   assign finish = waiting & ~core_busy & ~pending;
-  assign refuse = (setup & core_hit & core_busy) | ((waiting | holding) & core_busy);
+  assign refuse = (new_access & core_hit & core_busy) | ((waiting | holding) & core_busy);
 
-  // Local registers and unmapped addresses answer in the first access cycle. An access phase
-  // that this side never saw start (one left open across presetn) ends with an error.
-  assign respond_error = refuse | orphan | (setup & ~local_hit & ~core_hit);
-  assign respond = respond_error | finish | (setup & local_hit);
+  // local registers and unmapped addresses answer at once
+  assign respond_error = refuse | (new_access & ~local_hit & ~core_hit);
+  assign respond = respond_error | finish | (new_access & local_hit);
+
+  always_ff @(posedge pclk) begin
+    just_released <= ~reset_n;
+  end
 
   always_ff @(posedge pclk) begin
     if (!reset_n) begin
       request <= 1'b0;
       waiting <= 1'b0;
       holding <= 1'b0;
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
     end else begin
       if (start) begin
         request <= ~request;
       end
       waiting <= start | (waiting & ~finish & ~refuse);
-      holding <= (setup & core_hit & ~core_busy & pending) | (holding & ~start & ~refuse);
-      apb_pready <= respond;
-      apb_pslverr <= respond_error;
+      holding <= (new_access & core_hit & ~core_busy & pending) | (holding & ~start & ~refuse);
     end
   end
+
+  // The requester leaves psel low while presetn is low, so these two need no reset. They answer an
+  // access whose setup phase falls in the last cycle of the synchronised reset, and the outputs
+  // are gated with that reset instead.
+  always_ff @(posedge pclk) begin
+    ready_register <= respond;
+    error_register <= respond_error;
+  end
+
+  assign apb_pready = ready_register & reset_n;
+  assign apb_pslverr = error_register & reset_n;
 
   // hold the access for the core side
   l2_clock_gate u_access_gate (
@@ -147,18 +161,26 @@ module l2_apb_port (
     endcase
   end
 
+  // A write in that same cycle takes precedence over the reset.
+  assign local_write = new_access & local_hit & apb_pwrite;
+
+  always_ff @(posedge pclk) begin
+    if (local_write && apb_paddr[3:2] == 2'd1) begin
+      scratch <= apb_pwdata;
+    end else if (!reset_n) begin
+      scratch <= '0;
+    end
+    if (local_write && apb_paddr[3:2] == 2'd2) begin
+      irq_enable <= apb_pwdata[0];
+    end else if (!reset_n) begin
+      irq_enable <= 1'b0;
+    end
+  end
+
   always_ff @(posedge pclk) begin
     if (!reset_n) begin
-      scratch <= '0;
-      irq_enable <= 1'b0;
       apb_irq <= 1'b0;
     end else begin
-      if (setup && local_hit && apb_pwrite && apb_paddr[3:2] == 2'd1) begin
-        scratch <= apb_pwdata;
-      end
-      if (setup && local_hit && apb_pwrite && apb_paddr[3:2] == 2'd2) begin
-        irq_enable <= apb_pwdata[0];
-      end
       apb_irq <= irq_enable & log_sync;
     end
   end

@@ -11,15 +11,19 @@ module l2_column
   input  request_t [PORTS-1:0]                 port_request,
   output logic [1:0]                           req_valid,
   output request_t [1:0]                       request,
-  output logic [1:0][1:0]                      req_port,
+  output logic [1:0][PORT_BITS-1:0]            req_port,
   // responses
   input  logic [1:0]                           rsp_valid,
   output logic [1:0]                           rsp_ready,
+  input  logic [1:0]                           rsp_write,
   input  response_t [1:0]                      response,
-  input  logic [1:0][1:0]                      rsp_port,
-  output logic [PORTS-1:0]                     column_valid,
-  output response_t                            column_response,
-  input  logic [PORTS-1:0]                     credit_return,
+  input  logic [1:0][PORT_BITS-1:0]            rsp_port,
+  output logic [PORTS-1:0]                     data_valid,
+  output response_t                            data_response,
+  input  logic [PORTS-1:0]                     data_return,
+  output logic [PORTS-1:0]                     acknowledge_valid,
+  output acknowledge_t                         acknowledge_response,
+  input  logic [PORTS-1:0]                     acknowledge_return,
   // misses
   input  logic [1:0]                           miss_valid,
   output logic [1:0]                           miss_ready,
@@ -40,23 +44,33 @@ module l2_column
   input  logic [1:0]                           evict_delivered
 );
 
-  localparam int CREDIT_BITS = $clog2(RESPONSE_CREDITS + 1);
+  localparam int DATA_CREDIT_BITS = $clog2(RESPONSE_CREDITS + 1);
+  localparam int ACKNOWLEDGE_CREDIT_BITS = $clog2(ACKNOWLEDGE_CREDITS + 1);
 
-  logic [PORTS-1:0][CREDIT_BITS-1:0]          credit;
-  logic [1:0]                                 eligible;
-  logic [1:0]                                 choice;
-  logic                                       chosen;
-  logic                                       last_north;
-  logic [PORTS-1:0]                           chosen_port;
-  response_t                                  chosen_response;
-  logic                                       response_clock;
-  logic [1:0][LINE_BITS+2:0]                  miss_in;
-  logic [1:0][LINE_BITS+DATA_BITS+2:0]        evict_in;
-  logic [1:0]                                 evict_last;
-  logic [1:0]                                 evict_fire;
-  logic [1:0][2:0]                            evicts_held;
-  logic [1:0][2:0]                            evicts_held_next;
-  logic [1:0]                                 miss_allow;
+  logic [PORTS-1:0][DATA_CREDIT_BITS-1:0]        data_credit;
+  logic [PORTS-1:0][DATA_CREDIT_BITS-1:0]        data_credit_next;
+  logic [PORTS-1:0]                              data_available;
+  logic [PORTS-1:0][ACKNOWLEDGE_CREDIT_BITS-1:0] acknowledge_credit;
+  logic [PORTS-1:0][ACKNOWLEDGE_CREDIT_BITS-1:0] acknowledge_credit_next;
+  logic [PORTS-1:0]                              acknowledge_available;
+  logic [1:0][PORTS-1:0]                         head_port;
+  logic [1:0]                                    data_eligible;
+  logic [1:0]                                    acknowledge_eligible;
+  logic [1:0]                                    data_choice;
+  logic [1:0]                                    acknowledge_choice;
+  logic                                          data_last_north;
+  logic                                          acknowledge_last_north;
+  logic [PORTS-1:0]                              data_port;
+  logic [PORTS-1:0]                              acknowledge_port;
+  logic                                          data_clock;
+  logic                                          acknowledge_clock;
+  logic [1:0][LINE_BITS+2:0]                     miss_in;
+  logic [1:0][LINE_BITS+DATA_BITS+2:0]           evict_in;
+  logic [1:0]                                    evict_last;
+  logic [1:0]                                    evict_fire;
+  logic [1:0][2:0]                               evicts_held;
+  logic [1:0][2:0]                               evicts_held_next;
+  logic [1:0]                                    miss_allow;
 
   // delay the reset for each slice
   always_ff @(posedge clk) begin
@@ -79,62 +93,107 @@ module l2_column
     assign req_port[s][0] = port_grant[s][1] | port_grant[s][3];
   end
 
-  // A slice may answer only while its column holds a credit for the response's port.
+  // A head may leave only while the column holds a credit for its port on its bus. The choice
+  // reads only the slices' head flops and the credit flags below the column, so that rsp_ready
+  // is formed there without a round trip along the strip.
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      eligible[s] = rsp_valid[s] & (credit[rsp_port[s]] != '0);
+    for (int j = 0; j < 2; j++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        head_port[j][p] = rsp_port[j] == PORT_BITS'(p);
+      end
+      data_eligible[j] = rsp_valid[j] & ~rsp_write[j] & |(head_port[j] & data_available);
+      acknowledge_eligible[j] = rsp_valid[j] & rsp_write[j] & |(head_port[j] & acknowledge_available);
     end
   end
 
-  // alternate when both slices can answer
+  // alternate when both heads want the same bus
   always_comb begin
-    choice = eligible;
-    if (&eligible) begin
-      choice = last_north ? 2'b01 : 2'b10;
+    data_choice = data_eligible;
+    if (&data_eligible) begin
+      data_choice = data_last_north ? 2'b01 : 2'b10;
+    end
+    acknowledge_choice = acknowledge_eligible;
+    if (&acknowledge_eligible) begin
+      acknowledge_choice = acknowledge_last_north ? 2'b01 : 2'b10;
     end
   end
 
-  assign rsp_ready = choice;
-  assign chosen = |choice;
-  assign chosen_response = choice[1] ? response[1] : response[0];
+  assign rsp_ready = data_choice | acknowledge_choice;
 
   always_comb begin
-    chosen_port = '0;
-    for (int s = 0; s < 2; s++) begin
-      if (choice[s]) begin
-        chosen_port[rsp_port[s]] = 1'b1;
+    data_port = '0;
+    acknowledge_port = '0;
+    for (int j = 0; j < 2; j++) begin
+      if (data_choice[j]) begin
+        data_port = data_port | head_port[j];
+      end
+      if (acknowledge_choice[j]) begin
+        acknowledge_port = acknowledge_port | head_port[j];
       end
     end
   end
 
-  // load the column register and count credits
+  // count credits for each port on both buses
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      data_credit_next[p] = data_credit[p] - DATA_CREDIT_BITS'(data_port[p]) + DATA_CREDIT_BITS'(data_return[p]);
+      acknowledge_credit_next[p] = acknowledge_credit[p] - ACKNOWLEDGE_CREDIT_BITS'(acknowledge_port[p]) +
+                                   ACKNOWLEDGE_CREDIT_BITS'(acknowledge_return[p]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      column_valid <= '0;
-      last_north <= 1'b0;
+      data_valid <= '0;
+      acknowledge_valid <= '0;
+      data_last_north <= 1'b0;
+      acknowledge_last_north <= 1'b0;
       for (int p = 0; p < PORTS; p++) begin
-        credit[p] <= CREDIT_BITS'(RESPONSE_CREDITS);
+        data_credit[p] <= DATA_CREDIT_BITS'(RESPONSE_CREDITS);
+        acknowledge_credit[p] <= ACKNOWLEDGE_CREDIT_BITS'(ACKNOWLEDGE_CREDITS);
       end
+      data_available <= '1;
+      acknowledge_available <= '1;
     end else begin
-      column_valid <= chosen_port;
-      if (chosen) begin
-        last_north <= choice[1];
+      data_valid <= data_port;
+      acknowledge_valid <= acknowledge_port;
+      if (|data_choice) begin
+        data_last_north <= data_choice[1];
+      end
+      if (|acknowledge_choice) begin
+        acknowledge_last_north <= acknowledge_choice[1];
       end
       for (int p = 0; p < PORTS; p++) begin
-        credit[p] <= credit[p] - CREDIT_BITS'(chosen_port[p]) + CREDIT_BITS'(credit_return[p]);
+        data_credit[p] <= data_credit_next[p];
+        acknowledge_credit[p] <= acknowledge_credit_next[p];
+        data_available[p] <= data_credit_next[p] != '0;
+        acknowledge_available[p] <= acknowledge_credit_next[p] != '0;
       end
     end
   end
 
-  l2_clock_gate u_response_gate (
+  // load the column registers
+  l2_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (chosen),
+    .enable      (|data_choice),
     .test_enable (scan_en),
-    .gated_clk   (response_clock)
+    .gated_clk   (data_clock)
   );
 
-  always_ff @(posedge response_clock) begin
-    column_response <= chosen_response;
+  always_ff @(posedge data_clock) begin
+    data_response <= data_choice[1] ? response[1] : response[0];
+  end
+
+  l2_clock_gate u_acknowledge_gate (
+    .clk         (clk),
+    .enable      (|acknowledge_choice),
+    .test_enable (scan_en),
+    .gated_clk   (acknowledge_clock)
+  );
+
+  always_ff @(posedge acknowledge_clock) begin
+    acknowledge_response.id <= acknowledge_choice[1] ? response[1].id : response[0].id;
+    acknowledge_response.err <= acknowledge_choice[1] ? response[1].err : response[0].err;
   end
 
   // Count evict beats that have left a slice but not yet the block. A miss from that slice

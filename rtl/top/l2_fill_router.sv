@@ -38,6 +38,7 @@ module l2_fill_router
   fill_t             skid;
   logic              main_clock;
   logic              skid_clock;
+  logic              ready_register;
 
   // decode the slice from the tag
   always_comb begin
@@ -48,6 +49,9 @@ module l2_fill_router
   assign incoming.entry = mem_fill_tag[1:0];
   assign incoming.beat = mem_fill_beat;
   assign incoming.data = mem_fill_data;
+
+  // The synchronised reset asserts asynchronously, so ready falls as soon as rst_n does.
+  assign mem_fill_ready = ready_register & reset_n;
 
   // detect transfers
   assign in_fire = mem_fill_valid & mem_fill_ready;
@@ -65,7 +69,7 @@ module l2_fill_router
     if (!reset_n) begin
       fill_valid <= '0;
       skid_valid <= 1'b0;
-      mem_fill_ready <= 1'b0;
+      ready_register <= 1'b0;
     end else begin
       if (main_from_skid) begin
         fill_valid <= skid_target;
@@ -75,7 +79,7 @@ module l2_fill_router
         fill_valid <= '0;
       end
       skid_valid <= skid_valid_next;
-      mem_fill_ready <= walk_done & ~skid_valid_next;
+      ready_register <= walk_done & ~skid_valid_next;
     end
   end
 

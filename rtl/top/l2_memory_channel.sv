@@ -57,6 +57,8 @@ module l2_memory_channel
   logic [COLUMNS-1:0]    evict_last;
   miss_t                 miss;
   evict_t                evict;
+  logic                  miss_register;
+  logic                  evict_register;
   logic [SLICE_BITS-1:0] evict_slice;
 
   // tag each column bus with its column
@@ -79,10 +81,14 @@ module l2_memory_channel
     .in_allow  ('1),
     .in_data   (miss_in),
     .in_ready  (column_miss_ready),
-    .out_valid (mem_miss_valid),
+    .out_valid (miss_register),
     .out_ready (mem_miss_ready),
     .out_data  (miss)
   );
+
+  // The synchronised reset asserts asynchronously, so both valids fall as soon as rst_n does.
+  assign mem_miss_valid = miss_register & reset_n;
+  assign mem_evict_valid = evict_register & reset_n;
 
   assign mem_miss_addr = {miss.line, miss.north, miss.column};
   assign mem_miss_tag = {miss.north, miss.column, miss.entry};
@@ -100,7 +106,7 @@ module l2_memory_channel
     .in_allow  ('1),
     .in_data   (evict_in),
     .in_ready  (column_evict_ready),
-    .out_valid (mem_evict_valid),
+    .out_valid (evict_register),
     .out_ready (mem_evict_ready),
     .out_data  (evict)
   );

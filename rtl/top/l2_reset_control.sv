@@ -6,7 +6,7 @@ module l2_reset_control
   input  logic              rst_n,
   input  logic              pclk,
   input  logic              presetn,
-  input  logic [SLICES-1:0] slice_req_ready,
+  input  logic [SLICES-1:0] slice_ready,
   output logic              core_reset_n,
   output logic              apb_reset_n,
   output logic              walk_done
@@ -26,13 +26,14 @@ module l2_reset_control
     .sync_rst_n  (apb_reset_n)
   );
 
-  // A slice has finished its walk once its request ready has risen after the reset.
+  // A slice has finished its walk once its ready, as registered beside the arbiter, has risen
+  // after the reset.
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       slice_walked <= '0;
       walk_done <= 1'b0;
     end else begin
-      slice_walked <= slice_walked | slice_req_ready;
+      slice_walked <= slice_walked | slice_ready;
       walk_done <= &slice_walked;
     end
   end
