@@ -5,7 +5,10 @@ Before design work started, the plan was checked by working concrete cases
 through it: ordinary operation, limits, errors and reset, and the area, pin and
 timing budgets. Each row below is a fault that was shown with a failing case.
 All are fixed in the specification, and each is covered by a testbench run
-(``test=NAME``) or by a run of the flow with its record under ``runs/``.
+(``test=NAME``) or by a run of the flow with its record under ``runs/``. Rows
+R14 to R17 came later, when the workload, placed timing and synthesis of the
+built design changed its architecture, and those changes were checked in the
+same way.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +56,7 @@ All are fixed in the specification, and each is covered by a testbench run
      - Each port has a 4-entry request buffer, sent out of order across slices
        and in order to one slice. A central arbiter matches buffered requests
        to slices one stage ahead of the payload, with ready from registered
-       occupancy.
+       occupancy. R15 and R17 later moved the buffers to the centre.
      - ``test=workload``, requests a cycle at least 3.96
    * - R5
      - A grant from column 3 to port 0 and back takes about 878 ps against
@@ -62,9 +65,10 @@ All are fixed in the specification, and each is covered by a testbench run
      - high
      - No flow control crosses the strip and returns in one cycle. Grants,
        readies and credits are registered, and queues cover what is still in
-       flight. A load hit takes 8 cycles of the 9 allowed.
+       flight. A load hit took 8 cycles of the 9 allowed, and takes 9 since
+       R15.
      - ``test=latency`` (load-hit cycles at most 9),
-       ``runs/top_place_timing``
+       ``runs/top-01-placed-timing``
    * - R6
      - Each store read the parity row and wrote it a cycle later, two cycles of
        each copy's parity macro. Full-beat stores at half a request a slice a
@@ -83,8 +87,9 @@ All are fixed in the specification, and each is covered by a testbench run
      - high
      - Each column shares one response, one miss and one evict bus between its
        two slices. The strip is 85 um, so the worst cut uses at most 65% of its
-       tracks, and the top is about 745 by 365 um.
-     - ``runs/top_route`` (global route without overflow, congestion map)
+       tracks, and the top is about 745 by 365 um (752.9 by 382.3 um as
+       built).
+     - ``runs/top-01-placed-timing`` (strip cut at global route)
    * - R8
      - Load L to beat X finds an error in copy A. A younger store S to X
        drains into copy A before L's replay reads copy B, and the repair then
@@ -140,7 +145,43 @@ All are fixed in the specification, and each is covered by a testbench run
      - Each bump is modelled as the feed points under its 16 um pad, and the
        top grid is analysed with the slices' power once the slice has a routed
        run.
-     - ``runs/top_ir`` (static IR drop with those feed points)
+     - not yet run (static IR drop of the top with those feed points)
+
+   * - R14
+     - With half of the requests stores at random slices, one response bus a
+       column carries the loads and the store responses of both slices, and
+       the block settles near 3.5 requests a cycle against 3.96.
+     - high
+     - Each column has a narrow acknowledgement bus for store responses
+       beside its data bus, and the slice tells which bus its next response
+       needs.
+     - ``test=workload``
+   * - R15
+     - The grant loop from a port to the arbiter at the centre and back, with
+       the match in the same cycle, takes about 1.5 ns against 863 ps.
+     - high
+     - Requests wait in buffers at the centre of the strip, and the match of
+       buffered requests to slices gets a cycle of its own from registered
+       state. This uses the ninth cycle of the load hit that the plan held in
+       reserve.
+     - ``runs/top-01-placed-timing``, ``test=latency`` (``FIGURE
+       load_hit_cycles``)
+   * - R16
+     - The slice's ready is registered again at the centre, so two requests
+       can still arrive after it falls. With four request-queue entries the
+       slice holds ready low too often, and the workload reaches 3.90
+       requests a cycle.
+     - medium
+     - The slice's request queue has six entries.
+     - ``test=workload``
+   * - R17
+     - The plan sized the top at about 5,000 flops. Credit loops of 3 to 4
+       cycles need 12 centre entries a port and 2 response slots a port and
+       column to reach 3.96 requests a cycle, which gives about 19,600 flops
+       and 52,000 cells.
+     - medium
+     - Accepted. The top stays within its limit of 54,000 synthesized cells.
+     - the top's synthesis, recorded in ``runs/top-01-placed-timing``
 
 The same check found these sound: the slice's macro fit (165.8 of 176 um wide,
 126 of 132 um high), the SRAM read with tag compare and way select (about

@@ -1,7 +1,7 @@
 Niter-L2 integration notes
 ==========================
 
-Niter-L2 is delivered as one hard block, ``l2_top``, about 745 by 365 um in
+Niter-L2 is delivered as one hard block, ``l2_top``, 752.9 by 382.3 um in
 ASAP7, with eight instances of the hardened slice ``l2_slice`` inside it. Both
 revisions (the base and the late change to the repair priority) have the same
 outline, pins and timing views, so you can place either one. The behaviour at
@@ -44,12 +44,13 @@ the cluster interconnect. From west to east the groups are:
      - 2
 
 Within a group the signals follow the order of the ``l2_top`` port list, and
-the bits of a bus run from bit 0 at the west end. The 1,748 south pins and the
-width of the block set the pin pitch, which the floorplan reports.
+the bits of a bus run from bit 0 at the west end. The 1,748 south pins are
+placed at a pitch of 0.384 um (eight M5 tracks).
 
-``clk``, ``rst_n`` and ``scan_en`` sit on the north edge at its centre, together
-with the top's own scan ports. The scan ports of each slice sit on the north edge
-above its column.
+The north edge holds 501 pins: ``clk``, ``rst_n`` and ``scan_en`` at its
+centre together with the top's own 57 scan inputs and 57 scan outputs, and the
+24 scan inputs and 24 scan outputs of each slice above the slice's column. The block therefore
+has 2,249 signal pins.
 
 Clocks and timing
 -----------------
@@ -161,27 +162,29 @@ Scan
 ----
 
 Every flop but the two reset synchronizers is on a scan chain, and each chain
-stays in one clock domain and holds at most 400 flops.
+stays in one clock domain and holds at most 400 flops. ``scan_in`` and
+``scan_out`` are 249 bits wide, numbered alike.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 25 45
+   :widths: 30 15 55
 
-   * - Bits of ``scan_in`` and ``scan_out``
+   * - Bits
      - Clock
      - Chains
    * - ``24k+23:24k``
      - clk
-     - the 24 chains of slice k (k = 0 to 7)
-   * - the next T bits
+     - the 24 chains of slice k (k = 0 to 7), so bits 23:0 belong to
+       ``u_slice0`` and bits 191:168 to ``u_slice7``
+   * - 247:192
      - clk
-     - the top's own chains (T is ``TOP_CLK_CHAINS``, 16 at present)
-   * - last bit
+     - the top's own 56 chains
+   * - 248
      - pclk
      - the top's chain on the APB clock
 
-The width of ``scan_in`` and ``scan_out`` is 8 x 24 + T + 1, which is 209 while
-the top has 16 chains of its own. ``scan_en`` is shared by
-both clocks and also forces every clock gate open. To shift, hold ``scan_en``
-high and run both clocks at 10 ns. In functional operation hold ``scan_en`` and
-every ``scan_in`` bit low.
+Slices 0 to 3 stand in the south row of columns 0 to 3 and slices 4 to 7 in the
+north row, so the ports of slices k and k+4 sit above column k. ``scan_en`` is
+shared by both clocks and also forces every clock gate open. To shift, hold
+``scan_en`` high and run both clocks at 10 ns. In functional operation hold
+``scan_en`` and every ``scan_in`` bit low.

@@ -281,12 +281,13 @@ Scan ports
      - Scan shift enable. Hold it at 0 in functional operation.
    * - ``scan_in``
      - in
-     - 209
-     - Chain inputs. Bits ``24k+23:24k`` feed slice ``k`` (k = 0 to 7), bits
-       207:192 the top's chains on ``clk`` and bit 208 its chain on ``pclk``.
+     - 249
+     - Chain inputs. Bits ``24k+23:24k`` feed the 24 chains of slice ``k``
+       (k = 0 to 7), bits 247:192 the top's 56 chains on ``clk`` and bit 248
+       its chain on ``pclk``.
    * - ``scan_out``
      - out
-     - 209
+     - 249
      - Chain outputs, numbered as ``scan_in``.
 
 The chains are stitched after synthesis. In the RTL all ``scan_out`` bits are 0
@@ -300,14 +301,17 @@ All channels are valid/ready. A transfer happens on a rising edge of the
 channel's clock at which valid and ready are both 1. The sender must hold valid
 and the payload until the transfer, and the receiver may change ready at any
 time. The block follows the same rule on the channels that it drives
-(``coreN_rsp``, ``mem_miss``, ``mem_evict``). The valid and ready signals that
-the block drives come from registers, and no output of the block depends
+(``coreN_rsp``, ``mem_miss``, ``mem_evict``), except that a core reset withdraws
+its offers (see Core reset). The valid and ready signals that the block drives
+come from registers, and apart from the resets no output of the block depends
 combinationally on an input.
 
 Each port accepts at most one request a cycle, and one slice takes at most one
-request a cycle. With the four ports always offering requests to slices chosen at
-random and taking responses at once, the block accepts at least 3.96 requests a
-cycle on average over a long run.
+request a cycle. With the four ports always offering requests to slices chosen
+at random, about half of them stores, and taking responses at once, the block
+accepts at least 3.96 requests a cycle on average over a long run. Loads alone
+reach only about 3.6 a cycle, because the two slices of a column share one data
+response bus. Store responses travel on a narrow bus of their own.
 
 
 Requests and responses
@@ -347,10 +351,10 @@ Load-hit timing
 ~~~~~~~~~~~~~~~
 
 Edges are counted from the rising ``clk`` edge at which the port accepts the
-request (edge 0). A load that hits is taken by the requester at edge 8 when its
+request (edge 0). A load that hits is taken by the requester at edge 9 when its
 slice, the slice's column and the port carry no other traffic and
 ``coreN_rsp_ready`` is 1. ``coreN_rsp_valid`` is then 1 in the cycle after
-edge 7. The limit is 9 edges.
+edge 8. The limit is 9 edges, so this path has no cycle to spare.
 
 .. list-table::
    :header-rows: 1
@@ -360,30 +364,33 @@ edge 7. The limit is 9 edges.
      - Register loaded
      - Work in the cycle before it
    * - 0
-     - port request buffer
+     - port input register, at the port's pins
      - input delay and capture
    * - 1
-     - grant register
-     - matching of buffered requests to slices
+     - request buffer at the centre of the top
+     - run along the top to its centre
    * - 2
-     - slice request queue
-     - run along the top to the slice
+     - grant register, at the centre
+     - match of buffered requests to slices
    * - 3
+     - slice request queue
+     - run along the top into the slice
+   * - 4
      - macro inputs
      - issue and address to the macros
-   * - 4
+   * - 5
      - compare register
      - SRAM read, tag compare, way select
-   * - 5
+   * - 6
      - slice response queue
      - parity check
-   * - 6
+   * - 7
      - column response register
      - choice between the column's two slices
-   * - 7
+   * - 8
      - port response register
      - run along the top to the port
-   * - 8
+   * - 9
      -
      - the requester takes the response
 
@@ -450,11 +457,12 @@ lowest way among them. Each further lookup that reads a bad beat before its
 repair has been written makes another report, so the number of reports for one
 bad beat depends on the traffic.
 
-A data repair is dropped when a newer store or fill writes the same parity row
-(same set and beat, any way), and a tag repair when a newer store to its line is
-held or in flight or anything writes the same tag entry. The newer write then
-leaves both copies correct, or leaves the error for a later lookup to find
-again. A load that is waiting for its replay is never overtaken by a younger
+A data repair is dropped when a newer store to the same set and beat arrives, or
+when a fill or store writes its beat and way. A repair of another way of that
+row waits until the store has been written into both copies. A tag repair is
+dropped when anything writes its tag entry, as every store and fill into that
+way does. The newer write then leaves both copies correct, or leaves the error
+for a later lookup to find again. A load that is waiting for its replay is never overtaken by a younger
 store to its beat.
 
 Only lookups check parity. Fills, evicts and repairs make no report. An error in
@@ -644,8 +652,8 @@ other than 0 are unmapped.
 
 An access to a clk-domain register is carried into the core domain and its
 acknowledge back, each through a two-flop synchronizer, so it completes with
-wait states. It completes within eight ``pclk`` cycles of the start of its
-access phase. The access is performed exactly once when it completes with
+wait states. It normally completes in its fifth access-phase cycle, and always
+within eight ``pclk`` cycles of the start of its access phase. The access is performed exactly once when it completes with
 ``apb_pslverr`` = 0.
 
 
@@ -666,9 +674,10 @@ Core reset
 channel and the clk-domain registers. It is a cold reset of the cache.
 
 * ``coreN_req_ready``, ``coreN_rsp_valid``, ``mem_miss_valid``,
-  ``mem_evict_valid`` and ``mem_fill_ready`` are 0 from the first rising ``clk``
-  edge at which ``rst_n`` is 0. A transfer at that edge belongs to the time
-  before the reset.
+  ``mem_evict_valid`` and ``mem_fill_ready`` fall to 0 as soon as ``rst_n``
+  falls, without waiting for a ``clk`` edge. An offer that is open at that
+  moment is withdrawn, and no transfer takes place at the first rising ``clk``
+  edge at which ``rst_n`` is 0.
 * After ``rst_n`` returns to 1, each slice walks its 64 sets and writes a zero
   tag entry into each way of both copies. ``coreN_req_ready`` and
   ``mem_fill_ready`` stay 0 during the walk, and no miss or evict is sent. The
@@ -698,9 +707,9 @@ APB reset
 ~~~~~~~~~
 
 ``presetn`` resets the pclk domain only: ``SCRATCH``, ``IRQ_ENABLE`` and the
-APB side of the handshake. ``apb_pready``, ``apb_pslverr`` and ``apb_irq`` are 0
-from the first rising ``pclk`` edge at which ``presetn`` is 0 until the reset
-ends.
+APB side of the handshake. ``apb_pready`` and ``apb_pslverr`` fall to 0 as soon
+as ``presetn`` falls, and ``apb_irq`` is 0 from the first rising ``pclk`` edge at
+which ``presetn`` is 0. All three stay 0 until the reset ends.
 
 An access that is open when ``presetn`` is asserted does not complete. The
 requester, which is reset with it, must drop ``apb_psel`` and start the access
@@ -745,8 +754,10 @@ order is free, any outcome of the rules in Requests and responses is correct.
    * - Two misses to one line
      - Only one miss is sent. The second request waits for its fill.
    * - Misses to one set from several ports
-     - Each open miss holds a different victim way. When open misses hold all four
-       ways of the set, a further miss to that set waits for one of them.
+     - Up to four misses of one set can be open at once, each holding a
+       different victim way. When open misses hold all four ways of the set, a
+       further miss to that set waits for one of them. A miss can also wait for
+       the fill of an earlier miss of its set while the slice is busy.
    * - Request to a line whose way is being evicted
      - The request waits until the way has been refilled and then misses. Its
        miss is sent after the evict's last beat, and its fill returns the

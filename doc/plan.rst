@@ -24,11 +24,11 @@ Targets
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 26 40
 
    * - Item
      - Requirement
-     - Plan
+     - Plan and measured
    * - Core clock at SS, 0.63 V, 100 C
      - 1.125 GHz (888 ps)
      - 888 ps, hold also at FF
@@ -37,16 +37,22 @@ Targets
      - 10 ns, asynchronous to clk
    * - Load hit at the requester port
      - within 9 cycles
-     - 8 cycles
+     - 9 cycles
    * - Sustained requests across slices
      - 4 a cycle
-     - at least 3.96 a cycle, random slice targets
+     - at least 3.96 a cycle with half stores at random slices (3.975
+       measured), about 3.6 with loads alone
    * - Slice size
      - about 24,000 cells, 18 SRAMs
-     - 6 store-buffer entries (6 to 12 allowed)
+     - about 32,000 cells and 8,260 flops at 6 store-buffer and 6
+       request-queue entries
    * - Top size of its own
      - about 18,000 cells
-     - checked at each synthesis
+     - about 52,000 cells and 19,600 flops, within the limit of 54,000
+       synthesized cells
+   * - Outline
+     - about 2:1, long edge south
+     - 752.9 x 382.3 um
    * - Scan chains
      - at most 400 flops
      - at most 380 flops before the late change
@@ -64,6 +70,12 @@ The first synthesis of the slice, with 8 store-buffer entries, gave 32,867 cells
 and 8,169 flops against the planned 24,000 cells. The store buffer and the
 repair queue held 1,688 flops each and the request queue 1,373. The store buffer
 was therefore set to 6 entries, the lowest value that the architects accept.
+The request queue later grew from 4 to 6 entries to keep the workload at 3.96
+(R16 in the design review), which left the slice near 32,000 cells.
+
+The top was planned at about 5,000 flops. It holds about 19,600, nearly all in
+the request buffers at the centre and the response slots at the ports, which the
+credit loops of the top pipeline need (R17).
 
 
 Units
@@ -79,11 +91,11 @@ Slice
    * - Unit
      - Contents
    * - Request queue
-     - 4 entries, one request a cycle. Requests stay in order and are issued
-       from the oldest.
+     - 6 entries, one request a cycle, and a 3-entry return queue. The oldest
+       eligible request is issued.
    * - Issue (one per copy)
-     - Chooses for each copy and cycle what the macros do: a lookup, a fill
-       write, a store-buffer drain, a repair write or an evict read. Drives
+     - Chooses for each copy and cycle what the macros do: a fill, an evict
+       read, a lookup, or the write register's drain or repair. Drives
        address, enable, write enable and write data from registers beside the
        data macros.
    * - Lookup (one per copy)
@@ -91,20 +103,22 @@ Slice
        beat and its parity byte, into the compare register.
    * - Check
      - Parity of the four tags and of each valid way's beat, one stage after
-       the select. Cancels a request for a replay or a wait.
+       the select. Sends a request back for a replay or a wait.
    * - Store buffer
-     - 6 entries. Each holds a merged beat, its way and address, and a parity
-       row image for each copy.
+     - 6 entries. Each holds a merged beat, its way and address, and one
+       parity row image.
    * - Repair queue
      - 8 entries. Each holds the copy, set, way and beat (or tag) to rewrite,
-       the good data or tag, and the row image of its copy.
+       the good data or tag, and a row image.
    * - Miss unit
-     - 4 miss entries, victim choice, evict readout and fill write.
+     - 4 miss entries, victim choice, one eviction at a time with a 2-beat
+       evict queue, and up to 2 held fill beats.
    * - Pseudo-LRU
      - 3 bits for each set.
    * - Response queue
      - 4 entries. A lookup issues only when the queue can hold every response
-       in flight.
+       in flight. Each response is marked for the data bus or the
+       acknowledgement bus (``rsp_write``).
    * - Reset walk
      - Writes zero tags into the 64 sets of both copies after reset.
 
@@ -113,29 +127,37 @@ Top
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 45 25
+   :widths: 24 52 24
 
    * - Unit
      - Contents
      - Placement
    * - Request port (one per port)
-     - 4-entry request buffer, sent out of order across slices and in order
-       to one slice. Ready from registered occupancy.
+     - Input register, credit counters for the port's centre entries and
+       store-data slots, and ``coreN_req_ready`` from a flop.
      - strip, at the port's pins
+   * - Request buffer (one per port)
+     - 12 entries (address, id, slice and order) and 10 store-data slots.
+       Requests leave in order to one slice and out of order across slices.
+     - strip, centre
    * - Request arbiter
-     - Matches buffered requests to slices, at most one a cycle for each port
-       and each slice, only to slices whose ready is 1.
+     - The slices' ``req_ready`` registered beside it, two rounds of matching
+       and the grant register of each slice, which holds the payload.
      - strip, centre
    * - Column (one per column)
-     - Response arbiter between the two slices of the column, one data bus
-       and one store-acknowledge bus. Reset register of each slice.
+     - Arbiter between the column's two slices, one data bus and one
+       acknowledgement bus, credits for the ports' slots, and the reset
+       register of each slice.
      - strip, below the column
    * - Response port (one per port)
-     - Response buffer under credits and the port response register.
+     - 2 data and 2 acknowledgement slots for each column, and the port
+       response register.
      - strip, at the port's pins
    * - Memory channel
-     - Miss arbiter, fill router by tag, evict arbiter that keeps a grant for
-       the four beats of a line. One miss and one evict bus per column.
+     - Miss arbiter, fill router by ``mem_fill_tag[4:2]``, and an evict merge
+       that keeps one source for the four beats of a line. Every channel has
+       a 2-entry skid with registered ready. One miss and one evict bus per
+       column.
      - strip, at the memory pins
    * - APB port and registers
      - APB registers on pclk, the toggle handshake, core-domain registers,
@@ -144,6 +166,42 @@ Top
    * - Reset control
      - Reset synchronizers for rst_n and presetn.
      - beside the clock and reset pins
+
+
+Top pipeline
+------------
+
+A request is captured at the port's pins at edge 0 of the load-hit table in the
+Niter-L2 interface. It runs along the strip into its port's buffer at the centre
+(edge 1), is matched to its slice into that slice's grant register (edge 2), and
+runs into the slice's request queue (edge 3). The match reads only registers at
+the centre: the buffer entries and the slices' ``req_ready`` as registered beside
+the arbiter. A grant loop from the ports to the centre and back did not fit a
+cycle (R15), and the match needs a cycle of its own, which is the ninth cycle
+that the load-hit limit left in reserve.
+
+The arbiter matches in two rounds. The first offers each port's oldest entry to
+its slice, and each slice takes one port by its own round-robin pointer. The
+second round matches the losers, slice by slice and then port by port, under a
+turn that moves every cycle. Every port's oldest entry is served within four
+grants of its slice.
+
+The port's ``coreN_req_ready`` comes from credits for its centre entries and
+store-data slots. A credit returns only after its entry has been granted and the
+release has run back along the strip, so an entry is held for at least four
+cycles. With four entries a port the arbiter would have no choice left. Buffers
+of 8 entries and 8 data slots gave 3.92 to 3.94 requests a cycle, and 12 entries
+and 10 data slots give 3.97.
+
+On the way back, the slice's response queue offers its head with ``rsp_write``,
+which selects the column's data bus (loads, 137 bits) or its acknowledgement bus
+(valid, id, port and err of a store). The column sends at most one response on each
+bus a cycle, into the column response register (edge 7), and only against a
+credit for a slot at the response port. Each port keeps 2 data and 2
+acknowledgement slots for each column, which covers the three-cycle credit loop,
+and sends one response a cycle to the requester (edge 8). Loads alone are held to
+about 3.6 a cycle by the four data buses. Before stores had a bus of their own, a
+mixed workload settled near 3.5 (R14).
 
 
 Slice operation
@@ -170,89 +228,129 @@ clock to read data).
 Issue
 ~~~~~
 
-Each copy does one of these a cycle, in this order of priority:
+Each copy's macros do one thing a cycle, chosen in this order:
 
-#. a fill write (a fill writes both copies of a beat in the same cycle),
-#. the lookup of the oldest waiting request, if it may issue,
-#. an evict read of a victim beat,
-#. a drain of the oldest store-buffer entry not yet written into this copy,
-#. a repair write into this copy.
+#. a fill beat or the reads of an eviction, which take both copies,
+#. a returned request whose wait has ended,
+#. the oldest eligible request in the request queue,
+#. the copy's write register, which holds a repair or else a store-buffer
+   drain and writes in any cycle in which no lookup takes that copy.
 
-A request does not issue while:
+A request can issue in the cycle after it arrives. Two lookups of one set are
+never in flight together, and most ordering rules below rest on that. A request
+does not issue while:
 
-* its line has an open miss entry, or is held in a way chosen as a victim,
-* it is a load and a store to its beat is in the store buffer or in the lookup
-  pipeline,
-* it is a store and the store buffer cannot take it and every store already in
-  the lookup pipeline,
+* a lookup of its set is issuing, or is in the compare or check stage,
+* an older queued request targets its beat,
+* it is a load and a store-buffer entry holds its beat,
+* its line has an open miss entry,
+* it waits for the miss entry that holds its line or way, or for any miss entry
+  to become free,
+* a returned request of its set waits in the return queue,
+* it is a store and the free store-buffer entries do not exceed the stores in the
+  compare and check stages and a store at the head of the return queue,
 * the response queue cannot take every response in flight.
+
+A request that must wait or replay is sent back from the check stage. It
+re-enters the request queue as its oldest entry if there is room, and otherwise
+goes into the return queue, whose head issues first once its wait has ended.
+While one returned request waits there the queue goes on with other sets, and
+while two wait it issues nothing. A load that waits in the return queue for its
+fill therefore holds back further misses of its set.
+
+Ready rule
+~~~~~~~~~~
+
+``req_ready`` is a register. The top presents a request two cycles after it
+sees ready, so up to two requests arrive after ready has fallen. Ready is 1 when
+the queue's occupancy after this edge, the arrivals promised by the last two
+cycles of ready, and one more request fit in the six entries.
 
 Store buffer
 ~~~~~~~~~~~~
 
 A store is answered once it has entered the store buffer at the check stage. It
-merges its enabled bytes into the youngest entry of the same beat, or else into
-the beat from its own lookup. A store that misses allocates its line and waits in
-the store buffer until the fill has been written. Its entry then takes the
-filled beat under its own bytes, even when the store covers the whole beat.
+merges its enabled bytes into the youngest entry of its beat, or else into the
+beat from its own lookup. A store that misses takes an entry that waits for the
+fill and never drains. The fill merges the store's bytes into its beat, writes
+both copies and frees the entry, even when the store covers the whole beat.
 
-Each copy drains on its own, oldest entry first, in cycles in which that copy
-has no lookup or fill. A drain writes the data, the whole parity row and the tag
-entry (valid and dirty) in one cycle. An entry leaves when both copies have been
-written and no store to the same row is in the lookup pipeline, so a store in
-flight always finds the entries that it must merge with.
+Each copy drains strictly oldest first, in cycles in which no lookup takes that
+copy. A drain writes the data, the whole parity row and the tag entry (valid and
+dirty) in one cycle. An entry leaves in the cycle after both copies' writes have
+been reported.
 
-Because the copies drain at different times, a parity row can differ between
-them for a while. Each entry therefore keeps a row image for each copy. A new
-entry copies both images from the youngest older entry of the same row, or else
-takes both from its own lookup. A write into a row of one copy updates that
-copy's image in every entry and in every store in the lookup pipeline that holds
-the row.
+Each entry keeps one row image for both copies. It is built at the check stage.
+The entry's own way takes the merged beat's parity. Every other way takes the
+byte of the youngest older entry of that way in the row, or else the byte from
+the store's own lookup, brought forward by the previous cycle's writes in both
+copies. Afterwards only fills update the image. One image is enough because the
+copies' rows differ only in bytes of ways that still have store-buffer entries.
 
-Misses
-~~~~~~
+Misses and fills
+~~~~~~~~~~~~~~~~
 
 A request that misses allocates a miss entry if one is free and a victim way can
 be chosen. The victim is an invalid way if there is one, else the pseudo-LRU
-choice, but never a way that an open miss entry holds or that has store-buffer
-entries. The pseudo-LRU state is updated at allocation. A dirty victim is read out
-and sent as four evict beats, and the miss is sent only after the memory agent
-has taken the last of them. A load that misses waits for the fill and is then executed again.
+way, but never a way held by an open miss. A way with store-buffer entries can be
+chosen, and its eviction waits until they have drained. Up to four misses are
+open in a slice, and they can all be in one set. The pseudo-LRU state is updated
+at allocation.
 
-A request whose line was filled after its lookup, or whose line gained an open
-miss entry after its lookup, is cancelled and executed again, because its hit or
-miss result is stale.
+One eviction runs at a time. It reads the victim's tag in both copies and, if the
+line is dirty, its four beats from the good copy, with gaps allowed between the
+beats. A miss is sent only when no evict beat is queued and no eviction is being
+read, and at most one every two cycles. The top also holds a slice's misses while
+that slice has evict beats in the top.
+
+At most two fill beats are held in the slice. Each beat loads both write
+registers and reads both parity rows, puts the new way's byte into them, and then
+writes data and row in both copies in one cycle. The fourth beat also writes the
+tag entry. A load that missed then issues again. The miss entry stays open for
+one cycle after its tag write, and a lookup that finds an open entry for its line
+at the check stage is sent back to wait for it.
 
 Errors, replay and repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When the check stage finds an error, the request is cancelled and executed
-again from the other copy. All younger requests in the lookup pipeline are
-cancelled with it and issue again in order behind it, which keeps the order of
-requests to one beat through a replay. The other copy's tags give the address
-and state and its data the beat. The replay's read also takes the good tag, or
-the good beat and row, for the repair.
+Every lookup checks the four tags and the beat of every valid way. Any error
+sends the request back to be executed again from the other copy, whose tags give
+the address and state and whose data gives the beat. Only that request goes
+back, because no other lookup of its set can be in flight. Any error in the
+replay is fatal. The request is answered with ``rsp_err`` and a store is not
+performed. A lookup makes one report, naming a tag error ahead of a data error
+and the lowest way among them. Evict reads take the good copy and make no report.
 
-The repair enters the repair queue when the replay completes, unless a
-store-buffer entry or a store in the lookup pipeline covers its target, or the
-queue is full. A later lookup then finds the error again. A data repair is
-dropped, in the queue or still in the pipeline, when a store to the same row
-enters the store buffer or a drain or a fill writes the row. A tag repair is dropped when a store to its line enters the
-store buffer or when anything writes its tag entry. The matches against a store
-are made where it enters the request queue and the store buffer, and the matches
-against writes at the macro write ports. The match of an arriving store against
-the repair queue is one of the two paths fixed at one cycle.
+A clean replay offers one repair, with the good beat or tag and the replay's row.
+The repair is not queued when a store-buffer entry or the request's own store
+covers it, when a drain or fill wrote its target in the previous cycle, when the
+queue already holds it, or when the queue is full. A later lookup then finds the
+error again. Once queued:
 
-In the base revision a repair write waits for a cycle in which its copy has no
-read. A repair write is one cycle, because the entry carries its row.
+* a data repair is dropped by a drain or fill of its beat and way, and by a store
+  to its beat, matched one cycle after the store enters the request queue and
+  again when it enters the store buffer,
+* a tag repair is dropped by any write into its tag entry, which every drain and
+  fill of that way makes,
+* a data repair waits while a store of its row is in the store buffer, and a tag
+  repair while a store of its way is.
 
-Reset walk
-~~~~~~~~~~
+One repair at a time is offered to the write registers. The match of an arriving
+store against the repair queue is one of the two paths fixed at one cycle. In
+the base revision a repair write waits for a cycle in which its copy has no read,
+and it takes one cycle because the entry carries its row.
+
+Reset walk and injection
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 After the slice's reset input is released, the walk writes a zero tag entry into
 each way of both copies, one set a cycle, 64 cycles in all. A zero entry has
-correct parity and is invalid. req_ready and fill_ready stay 0 until the walk
-has ended.
+correct parity and is invalid. ``req_ready`` and ``fill_ready`` rise two cycles
+after the walk ends.
+
+The slice registers its injection inputs. It ignores ``cfg_inject_en`` from its
+``cfg_inject_done`` pulse through the two cycles after it, so that the top can
+clear the arm first.
 
 
 Model checking
@@ -261,8 +359,9 @@ Model checking
 The replay and repair rules were checked in two Murphi models before the slice
 RTL was final. You run them with ``make model``, which also runs the Python
 reference model's self-test. Each verifier is compiled from the model checker's
-C output with ``-O2 -mcx16`` and runs on two threads. The whole target takes
-about five minutes, half of it in the C compiler.
+C output with ``-O2 -mcx16`` and runs on two threads. Each run ends within
+three minutes, and the whole target takes about six, half of it in the C
+compiler.
 
 .. list-table::
    :header-rows: 1
@@ -276,20 +375,20 @@ about five minutes, half of it in the C compiler.
      - one beat in two copies, two ports, three requests, two upsets, two
        entries in each queue, two byte lanes
      - 586,513
-     - 8 s
+     - 10 s
    * - Pipeline
      - one set, two ways, three lines of one beat, three requests, one upset,
        four request-queue entries, two store-buffer, repair and miss entries
      - 1,035,630
-     - 125 s
+     - 134 s
    * - Pipeline, two upsets
      - as above with two lines, two requests and two upsets
      - 141,214
-     - 14 s
+     - 13 s
    * - Pipeline, later revision
      - as above with two lines, repairs ahead of lookups
      - 245,581
-     - 28 s
+     - 26 s
 
 The message model runs loads, stores, fills, evicts, errors, replays and repairs
 on one beat held in two copies, as atomic steps in any order, against a memory
@@ -307,6 +406,13 @@ and the memory hold the newest data, that the good tags of the two copies agree,
 and that every request can still be answered from every state. The pipeline
 model also checks that no parity byte is stale except through an upset, and that
 no line is held in two ways.
+
+The verifiers run with the model checker's deadlock detection off, because a
+finished message model has no rule left to fire and the pipeline model's clock
+rule always fires. Deadlock is caught instead by the liveness property "every
+request answered", which fails when any reachable state can no longer reach one
+in which every request has been answered (a message model whose agent never
+sends a fill fails it at once).
 
 Each rule below was found necessary by a counterexample when it was taken out of
 a model, and each counterexample is repeated by a testbench run.
@@ -395,8 +501,82 @@ Three rules cannot fail at the pipeline model's size: no victim is a way held by
 an open miss, a request that hits a way being evicted waits, and a write into a
 row also refreshes the stores still in the lookup pipeline. In the model a load
 that misses holds up the request queue until its fill, and a store that misses
-holds its way through its store-buffer entry, so none of these cases arises. An
-RTL that lets requests pass a waiting miss needs all three.
+holds its way through its store-buffer entry, so none of these cases arises. The
+slice lets requests pass a waiting miss, and it keeps all three.
+
+The slice keeps several of the rules above in another form, listed below. The
+models hold each rule in the form of the first column and have not been run with
+the slice's form, so these forms rest on the reasoning given and on the
+testbench runs named above. Most of them follow from the issue rule that two
+lookups of one set are never in flight together. Rules not listed are kept as
+the models have them, some in a stronger form (a request waits for any lookup of
+its set, not only for a store to its beat).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Rule in the models
+     - Slice
+     - Why the slice is safe
+   * - A store-buffer entry leaves only when no store to its row is in the
+       lookup pipeline.
+     - An entry leaves in the cycle after both copies' writes have been
+       reported, without looking at the pipeline.
+     - A copy never reads and writes in one cycle. A lookup that read a copy
+       before the entry's write into it searches the store buffer at the
+       compare stage, no later than the write cycle, and the entry is still
+       valid then. A lookup that read after the write finds the new beat and
+       row in the macros.
+   * - A cancel sends the younger lookups back behind it.
+     - Only the cancelled request goes back, as the oldest queue entry or into
+       the return queue.
+     - No younger lookup of its set, so none of its beat, is in flight.
+       Lookups of other sets are not ordered against it.
+   * - Each entry keeps a row image for each copy.
+     - One image for each store-buffer and repair entry.
+     - The copies' rows differ only in bytes of ways with an active
+       store-buffer entry. Drains run oldest first in each copy and an entry
+       stays until both copies are written, fills write both copies in one
+       cycle, and repairs write what the good copy holds. A new entry takes
+       each such byte from the youngest entry of that way, which is the value
+       that both copies end with.
+   * - A new entry takes its images from the youngest older entry of its row.
+     - The choice is made for each way, from the youngest active entry of that
+       way in the row, else from the store's own lookup brought forward by the
+       previous cycle's writes.
+     - The youngest entry of a way holds the newest byte of that way, and no
+       other store of the set can allocate between the compare-stage search and
+       the allocation. A fill in the check cycle reaches the new entry through
+       the fill refresh a cycle later.
+   * - A write into a row refreshes that copy's image in every entry.
+     - Store-buffer images are refreshed by fills only. Repair images follow
+       every data write in either copy.
+     - A drain writes a byte that younger entries of the row already hold and
+       that older entries have already drained into that copy. A repair writes
+       the byte that clean lookups gave the images.
+   * - No victim is a way with store-buffer entries.
+     - Such a way can be chosen, but its eviction starts only when no active
+       entry of that set and way is left. A hit on a way held by an open miss
+       waits, so no new store enters it.
+     - The eviction reads the victim after its stores have drained, with the
+       dirty bit that they set. The fill writes the way only after the evict
+       has been sent.
+   * - A tag repair is dropped when a store to its line is held or in flight.
+     - It is not queued, and waits, while a store of its set and way is in the
+       store buffer, and is dropped when that store's drain writes the tag
+       entry.
+     - Every drain rewrites the whole tag word in both copies after any repair
+       write that was ahead of it in the write register. A later store to the
+       line reads the same copy and finds the error again until the repair is
+       written.
+   * - A store drops the repairs of its row when it enters the store buffer.
+     - A store drops data repairs of its beat when it arrives and of its set,
+       beat and way when it enters the store buffer. Repairs of other ways of
+       the row stay and wait until it has drained into both copies.
+     - A data repair writes only its own way's beat, and its row image follows
+       the store's drains, so it never writes an old beat over the store and
+       its row matches both copies when it is written.
 
 The models leave out the response queue and rsp_ready, lines of several beats
 (so the beat order of fills and evicts), the choice of copy by set, the core
@@ -459,9 +639,10 @@ data macros (84 um), the band below them (the 42 um parity macro beside four
 stacked 6 um tag macros) and the area for the cells. The slice starts at 50%
 utilization, counted as cell area over the core area that the macros and their
 halos leave free. The plan was about 176 by 132 um. The first synthesis (8
-store-buffer entries, 4,861 um2 of cells) gave a core of 175.8 by 136.6 um and a
-slice of 177.9 by 138.8 um with its 1.08 um margin. The outline is fixed at RTL
-freeze from the synthesis of that RTL.
+store-buffer entries, 4,861 um2 of cells) gave a slice of 177.9 by 138.8 um. With
+6 store-buffer and 6 request-queue entries the slice is 177.93 by 140.67 um,
+including its 1.08 um margin. The outline is fixed at RTL freeze from the
+synthesis of that RTL.
 
 Top
 ~~~
@@ -478,9 +659,12 @@ The outline is derived from the slice (width w, height h), 10 um channels, the
 85 um strip and a 5.5 um edge margin:
 
 * width = 4w + 3 x 10 + 2 x 5.5, which is 745 um for the planned slice and
-  752.7 um for the first one,
+  752.7 um for the present one,
 * height = 85 + 2h + 10 + 5.5, which is 364.5 um for the planned slice and
-  378.1 um for the first one.
+  381.8 um for the present one.
+
+The floorplan rounds the strip and the channels up to the row and track grid,
+which gives an outline of 752.9 by 382.3 um.
 
 The strip is sized by its worst vertical cut, between columns 1 and 2, where the
 wires must use at most 65% of the horizontal M4 (48 nm pitch) and M6 (64 nm
@@ -532,10 +716,14 @@ so 2,013 wires fit.
      -
      - 1,976
 
-That is 64% of the tracks, an estimate. With one response, miss and evict bus for
-each slice instead of each column the cut needs about 2,884 wires, more than the
-strip holds. The first global route of the top found at most 1,762 wires (56.9%)
-at one cut, and 74.4% of the tracks left where the M7 straps' via stacks pass.
+That is 64% of the tracks, an estimate made when each port's request buffer
+stood at its pins. With one response, miss and evict bus for each slice instead
+of each column the cut needs about 2,884 wires, more than the strip holds. With
+the buffers at the centre, global route of the top finds the worst cut at 61.1%
+of the M4 and M6 tracks. The supply via stacks at each M7 strap column take about
+28% of the tracks there, and of the tracks that they leave free the worst cut
+uses 79.3%. The top has not been routed yet, so whether the strip routes at that
+density is still open.
 
 Timing across the boundaries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -571,9 +759,17 @@ uncertainty.
      - 400 ps
      - 463 ps
 
-A run along the strip takes 600 to 700 ps. The ninth cycle of the load-hit limit
-is kept as margin for one repeater register, which would be added for all slices
-alike if placed timing shows that a run along the strip does not fit a cycle.
+A run along the strip takes 600 to 700 ps. The ninth cycle of the load-hit
+limit, first kept in reserve for a repeater register, is now taken by the match
+at the centre (R15), so the load hit has no cycle left to spare.
+
+Placement of the top, with ideal clocks, still misses 888 ps by 341 ps (TNS
+-11.7 ns). The worst paths are the north slices' ``rsp_valid`` to their own
+``rsp_ready`` through the column arbiter (-341 ps) and into the column's
+response choice (-137 ps), the arbiter's pointers into the grant registers
+(-100 ps), and runs of 600 to 660 um from the centre and the fill router to the
+far slices (-44 to -95 ps). The budget above for ``rsp_valid`` and ``rsp_ready``
+is therefore not met for the north slices.
 
 
 Clocking
@@ -620,7 +816,11 @@ no scan flop with an asynchronous reset. Every other register is reset
 synchronously, and only control state is reset.
 
 The synchronized core reset passes one register stage in front of each slice,
-placed in the slice's column. While either side of the APB handshake is in
+placed in the slice's column. The top's request readies, response valids, miss
+and evict valids and fill ready are gated with the synchronized core reset, whose
+assertion is asynchronous, so they fall with rst_n and no transfer is made at the
+first clk edge of a reset. The APB pready and pslverr are gated the same way
+with the synchronized presetn. While either side of the APB handshake is in
 reset, the other side's expected toggle follows the synchronized value that it
 sees, so no access is performed twice. An access that is open when the core
 reset starts ends with pslverr. What the ports show during each reset is given
@@ -633,10 +833,9 @@ Scan
 Every register but the reset synchronizers is a scan flop. Each chain stays in
 one clock domain and holds at most 380 flops at sign-off of the base revision,
 so that the late change can add its two flops without passing 400. The slice has
-24 chains, which gives 341 flops a chain for the 8,169 flops of the first
-synthesis. The top has its own chains on clk, counted from its flops at
-synthesis, and one chain on pclk. The top brings each slice's chains to their
-own scan ports.
+24 chains, 344 flops a chain for its 8,260 flops. The top has 56 chains on clk,
+349 flops a chain for its 19,538 clk flops, and one chain on pclk. The top
+brings each slice's chains to scan ports of their own, 249 in each direction.
 
 
 Power

@@ -286,6 +286,13 @@ class L2Model:
         one_slice = self.slices[slice_number]
         copy = set_number & 1
 
+        # drop data repairs of the beat that a store arrives for
+        if request.write:
+            one_slice.repairs = [
+                repair for repair in one_slice.repairs
+                if repair.is_tag or (repair.set_number, repair.beat) != (set_number, beat)
+            ]
+
         # look up, then replay on an error
         fault = self.check(one_slice, copy, set_number, beat)
         source = copy
@@ -416,11 +423,11 @@ class L2Model:
     def write_data(self, slice_number, copy, set_number, way, beat, data, row, newer=True):
         one_slice = self.slices[slice_number]
 
-        # a newer drain or fill drops the repairs of its row, others get a fresh image
+        # drop repairs of this beat and way, refresh the images of the rest of the row
         kept = []
         for repair in one_slice.repairs:
             same_row = not repair.is_tag and repair.set_number == set_number and repair.beat == beat
-            if same_row and newer:
+            if same_row and newer and repair.way == way:
                 continue
             if same_row and repair.copy == copy:
                 repair.row = self.row_with(repair.row, way, data)

@@ -33,6 +33,8 @@ $(MODEL_BUILD)/l2_pipeline_late.m: $(MURPHI_SOURCE)/l2_pipeline.m
 	sed -e 's/^  REPAIR_FIRST_AT: 0;/  REPAIR_FIRST_AT: 1;/' -e 's/^  LINES: 3;/  LINES: 2;/' $< > $@
 
 # generate, compile and run each verifier
+# Deadlock detection is off because a finished message model has no rule left to
+# fire. Each model's liveness property catches a request that can never be answered.
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	rumur --threads 2 --deadlock-detection off --output $@ $<
 
