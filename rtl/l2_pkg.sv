@@ -3,7 +3,7 @@ package l2_pkg;
 
   // slice queues
   localparam int SB_ENTRIES = 6;
-  localparam int RQ_ENTRIES = 4;
+  localparam int RQ_ENTRIES = 6;
   localparam int RSPQ_ENTRIES = 4;
   localparam int REPAIR_ENTRIES = 8;
   localparam int MISS_ENTRIES = 4;
@@ -28,14 +28,16 @@ package l2_pkg;
 
   // scan chains
   localparam int SLICE_CHAINS = 24;
-  localparam int TOP_CLK_CHAINS = 16;
+  localparam int TOP_CLK_CHAINS = 56;
   localparam int TOP_PCLK_CHAINS = 1;
   localparam int SCAN_CHAINS = SLICES * SLICE_CHAINS + TOP_CLK_CHAINS + TOP_PCLK_CHAINS;
 
   // top request and response buffering
   localparam int COLUMNS = SLICES / 2;
-  localparam int REQUEST_ENTRIES = 4;
+  localparam int REQUEST_ENTRIES = 12;
+  localparam int REQUEST_DATA_ENTRIES = 8;
   localparam int RESPONSE_CREDITS = 2;
+  localparam int ACKNOWLEDGE_CREDITS = 2;
   localparam int LOG_ENTRIES = 8;
 
   // request as granted to a slice
@@ -56,6 +58,12 @@ package l2_pkg;
     logic                 err;
   } response_t;
 
+  // store acknowledgement on a column bus
+  typedef struct packed {
+    logic [ID_BITS-1:0] id;
+    logic               err;
+  } acknowledge_t;
+
   // slice index widths
   localparam int WAY_BITS = $clog2(WAYS);
   localparam int PORT_BITS = $clog2(PORTS);
@@ -66,11 +74,13 @@ package l2_pkg;
   localparam int WRITE_INDEX_BITS = SB_INDEX_BITS > REPAIR_INDEX_BITS ? SB_INDEX_BITS : REPAIR_INDEX_BITS;
   localparam int MACRO_ADDRESS_BITS = SET_BITS + BEAT_BITS;
 
-  // slice queues behind the request queue; a returned request can only come from the two
-  // stages in flight, plus the one being returned, so three entries always have room
-  localparam int RETURN_ENTRIES = 3;
+  // slice queues behind the request queue
   localparam int EVICT_ENTRIES = 2;
   localparam int FILL_ENTRIES = 2;
+
+  // A returned request leaves the check stage while two more lookups may be in flight, so three
+  // return entries always have room.
+  localparam int RETURN_ENTRIES = 3;
 
   // beat within the slice
   typedef struct packed {
@@ -90,10 +100,6 @@ package l2_pkg;
     logic                    replay;
     logic                    repair_tag;
     logic [WAY_BITS-1:0]     repair_way;
-    logic                    other_hit;
-    logic [WAYS-1:0]         other_tag_bad;
-    logic [WAYS-1:0]         other_data_bad;
-    logic [ROW_BITS-1:0]     other_row;
   } slice_request_t;
 
   // macro reads that pass the compare register
@@ -150,9 +156,8 @@ package l2_pkg;
   typedef struct packed {
     logic                            hit;
     logic [WAY_BITS-1:0]             hit_way;
-    logic [WAYS-1:0]                 mismatch;
+    logic [WAYS-1:0]                 data_bad;
     logic [WAYS-1:0]                 valid;
-    logic [WAYS-1:0]                 dirty;
     logic [WAYS-1:0]                 tag_bad;
     logic [ROW_BITS-1:0]             row;
     logic [DATA_BITS-1:0]            data;

@@ -175,22 +175,26 @@ module l2_check
   logic next_err_fatal;
   logic [WAY_BITS-1:0] next_err_way;
 
-  // Follow a write into the same row as the lookup
+  // Follow a write into the same row as the lookup. Each byte compares its own way number, because
+  // a part-select with a variable base becomes a signed shift in netlists, which simulators misread.
   function automatic logic [ROW_BITS-1:0] follow(input logic [ROW_BITS-1:0] row, input row_update_t update,
                                                  input logic [SET_BITS-1:0] set, input logic [BEAT_BITS-1:0] beat);
     follow = row;
-    if (update.valid && update.set == set && update.beat == beat) begin
-      follow[PARITY_BITS*update.way +: PARITY_BITS] = update.parity;
+    for (int way = 0; way < WAYS; way++) begin
+      if (update.valid && update.set == set && update.beat == beat && update.way == WAY_BITS'(way)) begin
+        follow[PARITY_BITS*way +: PARITY_BITS] = update.parity;
+      end
     end
   endfunction
 
-  // Send a lookup or a victim read to the macros
+  // Send a lookup or a victim read to the macros. The early evict grant selects the address, so
+  // that the late lookup choice only drives the request itself.
   always_comb begin
     read_valid = issue_valid || evict_grant;
-    read_kind = issue_valid ? READ_LOOKUP : evict_kind;
+    read_kind = evict_grant ? evict_kind : READ_LOOKUP;
     read_request = issue_request;
     read_named_way = issue_request.repair_way;
-    if (!issue_valid) begin
+    if (evict_grant) begin
       read_request.address.set = evict_set;
       read_request.address.beat = evict_read_beat;
       read_named_way = evict_way;

@@ -8,6 +8,7 @@ module l2_issue
 
   // reads, and every cycle in which one may come
   input  logic                                   read,
+  input  logic                                   may_read,
   input  logic                                   busy,
   input  logic [SET_BITS-1:0]                    read_set,
   input  logic [BEAT_BITS-1:0]                   read_beat,
@@ -159,13 +160,19 @@ module l2_issue
   assign inject_tag_hit = inject_armed && inject_tag && write_now && entry_tag;
   assign inject_done = inject_data_hit || inject_tag_hit;
 
+  // Steer the addresses with may_read, which is known before the lookup choice, and let the late
+  // read address pass one select only. Writes other than fills wait for a cycle without may_read,
+  // and fills and the reset walk never have it.
+  a_read_address: assert property (@(posedge clk) disable iff (!rst_n) read |-> may_read);
+  a_write_address: assert property (@(posedge clk) disable iff (!rst_n) (write_now || row_read || walk) |-> !may_read);
+
   // Drive the macros
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
       way_select[way] = entry_way == WAY_BITS'(way);
     end
 
-    data_address = read ? {read_set, read_beat} : {entry_set, entry_beat};
+    data_address = may_read ? {read_set, read_beat} : {entry_set, entry_beat};
     data_enable = {WAYS{read}} | ({WAYS{write_now && entry_data}} & way_select);
     data_write = {WAYS{write_now && entry_data}} & way_select;
     data_write_data = entry_beat_data;
@@ -177,7 +184,7 @@ module l2_issue
       parity_write_data[PARITY_BITS*entry_way] = !entry_row[PARITY_BITS*entry_way];
     end
 
-    tag_address = walk ? walk_set : read ? read_set : entry_set;
+    tag_address = may_read ? read_set : walk ? walk_set : entry_set;
     tag_enable = {WAYS{read || walk}} | ({WAYS{write_now && entry_tag}} & way_select);
     tag_write = {WAYS{walk}} | ({WAYS{write_now && entry_tag}} & way_select);
     tag_write_data = walk ? '0 : entry_tag_word;

@@ -138,6 +138,7 @@ module l2_miss_unit
   logic fill_merge;
   logic fill_last;
   logic [DATA_BITS-1:0] merged;
+  logic [PARITY_BITS-1:0] merged_parity;
   logic [2:0] beats_written;
 
   // Entry view for the check stage
@@ -364,8 +365,10 @@ module l2_miss_unit
     fill_write.beat = head_beat;
     fill_write.way = open_ways[head_entry];
     fill_write.beat_data = merged;
-    fill_write.row = '0;
-    fill_write.row[PARITY_BITS*open_ways[head_entry] +: PARITY_BITS] = beat_parity(merged);
+    merged_parity = beat_parity(merged);
+    for (int way = 0; way < WAYS; way++) begin
+      fill_write.row[PARITY_BITS*way +: PARITY_BITS] = open_ways[head_entry] == WAY_BITS'(way) ? merged_parity : '0;
+    end
     fill_write.tag_word = make_tag_word(dirty[head_entry], open_tags[head_entry]);
   end
 

@@ -249,12 +249,11 @@ module l2_repair_queue
         loaded[entry] <= !allocate[entry] && valid[entry] && !killed[entry] && !done[entry]
                          && (loaded[entry] || ((take_a || take_b) && candidate[entry]));
         row_busy[entry] <= allocate[entry] || next_row_busy;
+
+        // Write each age bit as one expression, because an if chain on the one-hot allocate bits
+        // becomes a select with an x default in synthesis
         for (int other = 0; other < N; other++) begin
-          if (allocate[entry]) begin
-            older[entry][other] <= 1'b0;
-          end else if (allocate[other]) begin
-            older[entry][other] <= valid[entry];
-          end
+          older[entry][other] <= !allocate[entry] && (allocate[other] ? valid[entry] : older[entry][other]);
         end
       end
     end

@@ -122,7 +122,8 @@ module l2_request_queue
   logic store_room;
   logic buffer_full;
   logic [1:0] copy_blocked;
-  logic [RQ_INDEX_BITS-1:0] arrived_slot;
+  logic [N-1:0] arrival_entries;
+  logic [N-1:0] arrived_entries;
   logic ready_held;
   logic ready_before;
   logic [2:0] promised;
@@ -284,6 +285,7 @@ module l2_request_queue
     entering_wait_free = return_valid ? return_wait_free : held.wait_free;
 
     for (int entry = 0; entry < N; entry++) begin
+      arrival_entries[entry] = !valid[entry] && arrival_slot == RQ_INDEX_BITS'(entry);
       incoming[entry] = req_valid && arrival_slot == RQ_INDEX_BITS'(entry);
       returning[entry] = entering && return_slot == RQ_INDEX_BITS'(entry);
     end
@@ -295,7 +297,7 @@ module l2_request_queue
     logic arrival_entry;
     slice_request_t stored;
 
-    assign arrival_entry = !valid[entry] && arrival_slot == RQ_INDEX_BITS'(entry);
+    assign arrival_entry = arrival_entries[entry];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -349,18 +351,24 @@ module l2_request_queue
     assign request[entry] = stored;
   end
 
-  // Show the store that arrived at the last edge to the repair queue
+  // Show the store that arrived at the last edge to the repair queue. The entry is kept one-hot
+  // and read with an AND-OR, because a 3-bit slot can name entries that do not exist.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrived_store <= 1'b0;
-      arrived_slot <= '0;
+      arrived_entries <= '0;
     end else begin
       arrived_store <= req_valid && req_write;
-      arrived_slot <= arrival_slot;
+      arrived_entries <= arrival_entries;
     end
   end
 
-  assign arrived_address = request[arrived_slot].address;
+  always_comb begin
+    arrived_address = '0;
+    for (int entry = 0; entry < N; entry++) begin
+      arrived_address = arrived_address | (request[entry].address & {$bits(beat_address_t){arrived_entries[entry]}});
+    end
+  end
 
   // Keep returned requests that find no room in the queue
   assign held_push = '{wait_miss: return_wait_miss, wait_index: return_wait_index, wait_free: return_wait_free,

@@ -234,12 +234,11 @@ module l2_store_buffer
         pending_b[entry] <= next_pending_b;
         loaded_a[entry] <= (loaded_a[entry] || (take_a && candidate_a[entry])) && !done_a[entry] && !allocate[entry];
         loaded_b[entry] <= (loaded_b[entry] || (take_b && candidate_b[entry])) && !done_b[entry] && !allocate[entry];
+
+        // Write each age bit as one expression, because an if chain on the one-hot allocate bits
+        // becomes a select with an x default in synthesis
         for (int other = 0; other < N; other++) begin
-          if (allocate[entry]) begin
-            older[entry][other] <= 1'b0;
-          end else if (allocate[other]) begin
-            older[entry][other] <= valid[entry];
-          end
+          older[entry][other] <= !allocate[entry] && (allocate[other] ? valid[entry] : older[entry][other]);
         end
       end
     end
@@ -267,10 +266,12 @@ module l2_store_buffer
     );
 
     always_ff @(posedge image_clock) begin
-      if (allocate[entry]) begin
-        stored_image <= alloc_image;
-      end else begin
-        stored_image[PARITY_BITS*fill_update.way +: PARITY_BITS] <= fill_update.parity;
+      for (int way = 0; way < WAYS; way++) begin
+        if (allocate[entry]) begin
+          stored_image[PARITY_BITS*way +: PARITY_BITS] <= alloc_image[PARITY_BITS*way +: PARITY_BITS];
+        end else if (fill_update.way == WAY_BITS'(way)) begin
+          stored_image[PARITY_BITS*way +: PARITY_BITS] <= fill_update.parity;
+        end
       end
     end
 
