@@ -14,7 +14,7 @@ include tools/sim.mk
 include tools/check.mk
 include model/model.mk
 
-.PHONY: all ci ci-function ci-flow lint bench early-slice early-top check-floorplan slice-picture
+.PHONY: all ci ci-function ci-flow lint bench early-slice early-top check-floorplan vt-mix slice-picture
 
 all: slice-place top-place
 
@@ -56,10 +56,22 @@ check-floorplan: slice-place top-place
 	  grep FAIL build/check_floorplan_bad.log; echo "check-floorplan: the bad pin order fails, as it must"; \
 	fi
 
-ci-flow: slice-flow early-slice top-place early-top check-floorplan
+# Hold the SLVT share of each placed level to 35% of its cells, and see a heavy-SLVT case fail.
+vt-mix: slice-place top-place
+	$(PYTHON) scripts/vt_mix.py $(SLICE_BUILD)/place.def
+	$(PYTHON) scripts/vt_mix.py $(TOP_BUILD)/2_place.def
+	@if $(PYTHON) scripts/vt_mix.py tests/cases/vt_mix_heavy_slvt.def > build/vt_mix_bad.log 2>&1; then \
+	  echo "vt-mix: the heavy-SLVT case passed"; exit 1; \
+	else \
+	  grep FAIL build/vt_mix_bad.log; echo "vt-mix: the heavy-SLVT case fails, as it must"; \
+	fi
+
+ci-flow: slice-flow early-slice top-place early-top check-floorplan vt-mix
 
 ci: ci-function ci-flow
 
-# Draw the placed slice without the grid and the taps.
+# Draw the placed slice without the grid and the taps, and keep a copy for the README.
 slice-picture: $(SLICE_BUILD)/place.odb
-	SLICE_BUILD=$(abspath $(SLICE_BUILD)) SLICE_STAGE=place QT_QPA_PLATFORM=offscreen openroad -exit flow/slice/picture.tcl
+	SLICE_BUILD=$(abspath $(SLICE_BUILD)) SLICE_STAGE=place PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/slice/picture.tcl > $(SLICE_BUILD)/picture.log 2>&1
+	cp $(SLICE_BUILD)/place.png runs/l2_slice_place.png

@@ -10,7 +10,8 @@ foreach lef $lef_files {
 read_def $build_dir/$stage.def
 
 # draw cells, macros and pins without the grid and the taps
-save_image -width 1200 \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/Welltap false} \
