@@ -165,22 +165,22 @@ module l2_top
   logic [COLUMNS-1:0][1:0][DATA_BITS-1:0] slice_evict_data;
 
   // fills, errors and injection
-  logic [SLICES-1:0]      fill_valid;
-  logic [SLICES-1:0]      fill_ready;
-  logic [1:0]             fill_entry;
-  logic [1:0]             fill_beat;
-  logic [DATA_BITS-1:0]   fill_data;
-  logic [SLICES-1:0]      err_valid;
-  logic [SLICES-1:0]      err_copy;
-  logic [SLICES-1:0]      err_tag;
-  logic [SLICES-1:0]      err_fatal;
-  logic [SLICES-1:0][5:0] err_set;
-  logic [SLICES-1:0][1:0] err_way;
-  logic [SLICES-1:0][1:0] err_beat;
-  logic [SLICES-1:0]      inject_enable;
-  logic                   inject_copy;
-  logic                   inject_tag;
-  logic [SLICES-1:0]      inject_done;
+  logic [SLICES-1:0]         fill_valid;
+  logic [SLICES-1:0]         fill_ready;
+  logic [1:0][1:0]           fill_entry;
+  logic [1:0][1:0]           fill_beat;
+  logic [1:0][DATA_BITS-1:0] fill_data;
+  logic [SLICES-1:0]         err_valid;
+  logic [SLICES-1:0]         err_copy;
+  logic [SLICES-1:0]         err_tag;
+  logic [SLICES-1:0]         err_fatal;
+  logic [SLICES-1:0][5:0]    err_set;
+  logic [SLICES-1:0][1:0]    err_way;
+  logic [SLICES-1:0][1:0]    err_beat;
+  logic [SLICES-1:0]         inject_enable;
+  logic                      inject_copy;
+  logic                      inject_tag;
+  logic [SLICES-1:0]         inject_done;
 
   // APB handshake and registers
   logic                         apb_request;
@@ -736,9 +736,9 @@ module l2_top
     .miss_entry      (slice_miss_entry[0][0]),
     .fill_valid      (fill_valid[0]),
     .fill_ready      (fill_ready[0]),
-    .fill_entry      (fill_entry),
-    .fill_beat       (fill_beat),
-    .fill_data       (fill_data),
+    .fill_entry      (fill_entry[0]),
+    .fill_beat       (fill_beat[0]),
+    .fill_data       (fill_data[0]),
     .evict_valid     (slice_evict_valid[0][0]),
     .evict_ready     (slice_evict_ready[0][0]),
     .evict_line      (slice_evict_line[0][0]),
@@ -786,9 +786,9 @@ module l2_top
     .miss_entry      (slice_miss_entry[1][0]),
     .fill_valid      (fill_valid[1]),
     .fill_ready      (fill_ready[1]),
-    .fill_entry      (fill_entry),
-    .fill_beat       (fill_beat),
-    .fill_data       (fill_data),
+    .fill_entry      (fill_entry[0]),
+    .fill_beat       (fill_beat[0]),
+    .fill_data       (fill_data[0]),
     .evict_valid     (slice_evict_valid[1][0]),
     .evict_ready     (slice_evict_ready[1][0]),
     .evict_line      (slice_evict_line[1][0]),
@@ -836,9 +836,9 @@ module l2_top
     .miss_entry      (slice_miss_entry[2][0]),
     .fill_valid      (fill_valid[2]),
     .fill_ready      (fill_ready[2]),
-    .fill_entry      (fill_entry),
-    .fill_beat       (fill_beat),
-    .fill_data       (fill_data),
+    .fill_entry      (fill_entry[1]),
+    .fill_beat       (fill_beat[1]),
+    .fill_data       (fill_data[1]),
     .evict_valid     (slice_evict_valid[2][0]),
     .evict_ready     (slice_evict_ready[2][0]),
     .evict_line      (slice_evict_line[2][0]),
@@ -886,9 +886,9 @@ module l2_top
     .miss_entry      (slice_miss_entry[3][0]),
     .fill_valid      (fill_valid[3]),
     .fill_ready      (fill_ready[3]),
-    .fill_entry      (fill_entry),
-    .fill_beat       (fill_beat),
-    .fill_data       (fill_data),
+    .fill_entry      (fill_entry[1]),
+    .fill_beat       (fill_beat[1]),
+    .fill_data       (fill_data[1]),
     .evict_valid     (slice_evict_valid[3][0]),
     .evict_ready     (slice_evict_ready[3][0]),
     .evict_line      (slice_evict_line[3][0]),
@@ -936,9 +936,9 @@ module l2_top
     .miss_entry      (slice_miss_entry[0][1]),
     .fill_valid      (fill_valid[4]),
     .fill_ready      (fill_ready[4]),
-    .fill_entry      (fill_entry),
-    .fill_beat       (fill_beat),
-    .fill_data       (fill_data),
+    .fill_entry      (fill_entry[0]),
+    .fill_beat       (fill_beat[0]),
+    .fill_data       (fill_data[0]),
     .evict_valid     (slice_evict_valid[0][1]),
     .evict_ready     (slice_evict_ready[0][1]),
     .evict_line      (slice_evict_line[0][1]),
@@ -986,9 +986,9 @@ module l2_top
     .miss_entry      (slice_miss_entry[1][1]),
     .fill_valid      (fill_valid[5]),
     .fill_ready      (fill_ready[5]),
-    .fill_entry      (fill_entry),
-    .fill_beat       (fill_beat),
-    .fill_data       (fill_data),
+    .fill_entry      (fill_entry[0]),
+    .fill_beat       (fill_beat[0]),
+    .fill_data       (fill_data[0]),
     .evict_valid     (slice_evict_valid[1][1]),
     .evict_ready     (slice_evict_ready[1][1]),
     .evict_line      (slice_evict_line[1][1]),
@@ -1036,9 +1036,9 @@ module l2_top
     .miss_entry      (slice_miss_entry[2][1]),
     .fill_valid      (fill_valid[6]),
     .fill_ready      (fill_ready[6]),
-    .fill_entry      (fill_entry),
-    .fill_beat       (fill_beat),
-    .fill_data       (fill_data),
+    .fill_entry      (fill_entry[1]),
+    .fill_beat       (fill_beat[1]),
+    .fill_data       (fill_data[1]),
     .evict_valid     (slice_evict_valid[2][1]),
     .evict_ready     (slice_evict_ready[2][1]),
     .evict_line      (slice_evict_line[2][1]),
@@ -1086,9 +1086,9 @@ module l2_top
     .miss_entry      (slice_miss_entry[3][1]),
     .fill_valid      (fill_valid[7]),
     .fill_ready      (fill_ready[7]),
-    .fill_entry      (fill_entry),
-    .fill_beat       (fill_beat),
-    .fill_data       (fill_data),
+    .fill_entry      (fill_entry[1]),
+    .fill_beat       (fill_beat[1]),
+    .fill_data       (fill_data[1]),
     .evict_valid     (slice_evict_valid[3][1]),
     .evict_ready     (slice_evict_ready[3][1]),
     .evict_line      (slice_evict_line[3][1]),

@@ -46,6 +46,8 @@ module l2_column
 
   localparam int DATA_CREDIT_BITS = $clog2(RESPONSE_CREDITS + 1);
   localparam int ACKNOWLEDGE_CREDIT_BITS = $clog2(ACKNOWLEDGE_CREDITS + 1);
+  localparam int SELECT_COPIES = 4;
+  localparam int SELECT_SPAN = ($bits(response_t) + SELECT_COPIES - 1) / SELECT_COPIES;
 
   logic [PORTS-1:0][DATA_CREDIT_BITS-1:0]        data_credit;
   logic [PORTS-1:0][DATA_CREDIT_BITS-1:0]        data_credit_next;
@@ -53,17 +55,25 @@ module l2_column
   logic [PORTS-1:0][ACKNOWLEDGE_CREDIT_BITS-1:0] acknowledge_credit;
   logic [PORTS-1:0][ACKNOWLEDGE_CREDIT_BITS-1:0] acknowledge_credit_next;
   logic [PORTS-1:0]                              acknowledge_available;
-  logic [1:0][PORTS-1:0]                         head_port;
+  logic [1:0]                                    held;
+  logic [1:0]                                    held_next;
+  logic [1:0]                                    arrive;
+  logic [1:0]                                    held_write;
+  logic [1:0][PORT_BITS-1:0]                     held_port;
+  response_t [1:0]                               held_response;
+  logic [1:0]                                    next_write;
+  logic [1:0][PORTS-1:0]                         next_port;
   logic [1:0]                                    data_eligible;
   logic [1:0]                                    acknowledge_eligible;
   logic [1:0]                                    data_choice;
+  logic [1:0]                                    data_choice_next;
   logic [1:0]                                    acknowledge_choice;
+  logic [1:0]                                    acknowledge_choice_next;
   logic                                          data_last_north;
+  logic [SELECT_COPIES-1:0]                      data_north;
   logic                                          acknowledge_last_north;
   logic [PORTS-1:0]                              data_port;
   logic [PORTS-1:0]                              acknowledge_port;
-  logic                                          data_clock;
-  logic                                          acknowledge_clock;
   logic [1:0][LINE_BITS+2:0]                     miss_in;
   logic [1:0][LINE_BITS+DATA_BITS+2:0]           evict_in;
   logic [1:0]                                    evict_last;
@@ -93,42 +103,17 @@ module l2_column
     assign req_port[s][0] = port_grant[s][1] | port_grant[s][3];
   end
 
-  // A head may leave only while the column holds a credit for its port on its bus. The choice
-  // reads only the slices' head flops and the credit flags below the column, so that rsp_ready
-  // is formed there without a round trip along the strip.
+  // Each slice has one response register below the column, which also drives the column's
+  // buses. The choice of the registers that leave next cycle is made a cycle ahead, so that
+  // rsp_ready can be a flop that promises room whenever it is 1.
+  assign arrive = rsp_valid & rsp_ready;
+  assign held_next = arrive | (held & ~(data_choice | acknowledge_choice));
+
   always_comb begin
     for (int j = 0; j < 2; j++) begin
+      next_write[j] = arrive[j] ? rsp_write[j] : held_write[j];
       for (int p = 0; p < PORTS; p++) begin
-        head_port[j][p] = rsp_port[j] == PORT_BITS'(p);
-      end
-      data_eligible[j] = rsp_valid[j] & ~rsp_write[j] & |(head_port[j] & data_available);
-      acknowledge_eligible[j] = rsp_valid[j] & rsp_write[j] & |(head_port[j] & acknowledge_available);
-    end
-  end
-
-  // alternate when both heads want the same bus
-  always_comb begin
-    data_choice = data_eligible;
-    if (&data_eligible) begin
-      data_choice = data_last_north ? 2'b01 : 2'b10;
-    end
-    acknowledge_choice = acknowledge_eligible;
-    if (&acknowledge_eligible) begin
-      acknowledge_choice = acknowledge_last_north ? 2'b01 : 2'b10;
-    end
-  end
-
-  assign rsp_ready = data_choice | acknowledge_choice;
-
-  always_comb begin
-    data_port = '0;
-    acknowledge_port = '0;
-    for (int j = 0; j < 2; j++) begin
-      if (data_choice[j]) begin
-        data_port = data_port | head_port[j];
-      end
-      if (acknowledge_choice[j]) begin
-        acknowledge_port = acknowledge_port | head_port[j];
+        next_port[j][p] = (arrive[j] ? rsp_port[j] : held_port[j]) == PORT_BITS'(p);
       end
     end
   end
@@ -136,14 +121,54 @@ module l2_column
   // count credits for each port on both buses
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      data_credit_next[p] = data_credit[p] - DATA_CREDIT_BITS'(data_port[p]) + DATA_CREDIT_BITS'(data_return[p]);
-      acknowledge_credit_next[p] = acknowledge_credit[p] - ACKNOWLEDGE_CREDIT_BITS'(acknowledge_port[p]) +
+      data_credit_next[p] = data_credit[p] - DATA_CREDIT_BITS'(data_valid[p]) + DATA_CREDIT_BITS'(data_return[p]);
+      acknowledge_credit_next[p] = acknowledge_credit[p] - ACKNOWLEDGE_CREDIT_BITS'(acknowledge_valid[p]) +
                                    ACKNOWLEDGE_CREDIT_BITS'(acknowledge_return[p]);
+      data_available[p] = data_credit_next[p] != '0;
+      acknowledge_available[p] = acknowledge_credit_next[p] != '0;
+    end
+  end
+
+  // A register may leave only while the column holds a credit for its port on its bus.
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      data_eligible[j] = held_next[j] & ~next_write[j] & |(next_port[j] & data_available);
+      acknowledge_eligible[j] = held_next[j] & next_write[j] & |(next_port[j] & acknowledge_available);
+    end
+  end
+
+  // alternate when both registers want the same bus
+  always_comb begin
+    data_choice_next = data_eligible;
+    if (&data_eligible) begin
+      data_choice_next = data_last_north ? 2'b01 : 2'b10;
+    end
+    acknowledge_choice_next = acknowledge_eligible;
+    if (&acknowledge_eligible) begin
+      acknowledge_choice_next = acknowledge_last_north ? 2'b01 : 2'b10;
+    end
+  end
+
+  always_comb begin
+    data_port = '0;
+    acknowledge_port = '0;
+    for (int j = 0; j < 2; j++) begin
+      if (data_choice_next[j]) begin
+        data_port = data_port | next_port[j];
+      end
+      if (acknowledge_choice_next[j]) begin
+        acknowledge_port = acknowledge_port | next_port[j];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      held <= '0;
+      rsp_ready <= '0;
+      data_choice <= '0;
+      data_north <= '0;
+      acknowledge_choice <= '0;
       data_valid <= '0;
       acknowledge_valid <= '0;
       data_last_north <= 1'b0;
@@ -152,49 +177,59 @@ module l2_column
         data_credit[p] <= DATA_CREDIT_BITS'(RESPONSE_CREDITS);
         acknowledge_credit[p] <= ACKNOWLEDGE_CREDIT_BITS'(ACKNOWLEDGE_CREDITS);
       end
-      data_available <= '1;
-      acknowledge_available <= '1;
     end else begin
+      held <= held_next;
+      rsp_ready <= ~held_next | data_choice_next | acknowledge_choice_next;
+      data_choice <= data_choice_next;
+      data_north <= {SELECT_COPIES{data_choice_next[1]}};
+      acknowledge_choice <= acknowledge_choice_next;
       data_valid <= data_port;
       acknowledge_valid <= acknowledge_port;
-      if (|data_choice) begin
-        data_last_north <= data_choice[1];
+      if (|data_choice_next) begin
+        data_last_north <= data_choice_next[1];
       end
-      if (|acknowledge_choice) begin
-        acknowledge_last_north <= acknowledge_choice[1];
+      if (|acknowledge_choice_next) begin
+        acknowledge_last_north <= acknowledge_choice_next[1];
       end
-      for (int p = 0; p < PORTS; p++) begin
-        data_credit[p] <= data_credit_next[p];
-        acknowledge_credit[p] <= acknowledge_credit_next[p];
-        data_available[p] <= data_credit_next[p] != '0;
-        acknowledge_available[p] <= acknowledge_credit_next[p] != '0;
-      end
+      data_credit <= data_credit_next;
+      acknowledge_credit <= acknowledge_credit_next;
     end
   end
 
-  // load the column registers
-  l2_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (|data_choice),
-    .test_enable (scan_en),
-    .gated_clk   (data_clock)
-  );
+  // load each slice's response register
+  for (genvar j = 0; j < 2; j++) begin : slice_response
+    logic                 hold_clock;
+    logic                 stored_write;
+    logic [PORT_BITS-1:0] stored_port;
+    response_t            stored_response;
 
-  always_ff @(posedge data_clock) begin
-    data_response <= data_choice[1] ? response[1] : response[0];
+    l2_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (arrive[j]),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clock)
+    );
+
+    always_ff @(posedge hold_clock) begin
+      stored_write <= rsp_write[j];
+      stored_port <= rsp_port[j];
+      stored_response <= response[j];
+    end
+
+    assign held_write[j] = stored_write;
+    assign held_port[j] = stored_port;
+    assign held_response[j] = stored_response;
   end
 
-  l2_clock_gate u_acknowledge_gate (
-    .clk         (clk),
-    .enable      (|acknowledge_choice),
-    .test_enable (scan_en),
-    .gated_clk   (acknowledge_clock)
-  );
-
-  always_ff @(posedge acknowledge_clock) begin
-    acknowledge_response.id <= acknowledge_choice[1] ? response[1].id : response[0].id;
-    acknowledge_response.err <= acknowledge_choice[1] ? response[1].err : response[0].err;
+  // The data bus select is kept in several copies, each driving a part of the bus, because one
+  // flop driving all of it was too slow once the wires to the ports were routed.
+  for (genvar b = 0; b < $bits(response_t); b++) begin : data_bit
+    assign data_response[b] = data_north[b / SELECT_SPAN] ? held_response[1][b] : held_response[0][b];
   end
+
+  // drive the acknowledgement bus from the chosen register
+  assign acknowledge_response.id = acknowledge_choice[1] ? held_response[1].id : held_response[0].id;
+  assign acknowledge_response.err = acknowledge_choice[1] ? held_response[1].err : held_response[0].err;
 
   // Count evict beats that have left a slice but not yet the block. A miss from that slice
   // waits until its earlier evicts have transferred, so the agent sees them in order.

@@ -41,6 +41,8 @@ module l2_core_registers
   logic [SLICE_BITS-1:0] inject_slice_next;
   logic [31:0]           register_value;
   logic [SLICES-1:0]     inject_enable_next;
+  logic [SLICES-1:0]     done_register;
+  logic                  inject_written;
   logic                  read_clock;
 
   // The request synchroniser has no reset, so that a toggle sent before a core reset is
@@ -72,9 +74,21 @@ module l2_core_registers
   assign log_clear = write_clear & access_fields[0];
   assign counter_clear = write_clear & access_fields[1];
 
+  // The done pulse is registered on its way from the slice, so the arm clears a cycle later.
+  // The slice ignores its enable in that cycle. A write in the cycle of the pulse keeps its arm.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      done_register <= '0;
+      inject_written <= 1'b0;
+    end else begin
+      done_register <= inject_done;
+      inject_written <= write_inject;
+    end
+  end
+
   // arm injection until the chosen slice reports it done
   always_comb begin
-    arm_next = arm & ~|(inject_done & inject_enable);
+    arm_next = arm & ~(|(done_register & inject_enable) & ~inject_written);
     inject_slice_next = inject_slice;
     if (write_inject) begin
       arm_next = access_fields[0];

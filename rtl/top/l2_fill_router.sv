@@ -5,17 +5,16 @@ module l2_fill_router
   input  logic                 clk,
   input  logic                 reset_n,
   input  logic                 scan_en,
-  input  logic                 walk_done,
-  input  logic                 mem_fill_valid,
-  output logic                 mem_fill_ready,
-  input  logic [4:0]           mem_fill_tag,
-  input  logic [1:0]           mem_fill_beat,
-  input  logic [DATA_BITS-1:0] mem_fill_data,
+  input  logic                 in_valid,
+  output logic                 in_ready,
+  input  logic [4:0]           in_tag,
+  input  logic [1:0]           in_beat,
+  input  logic [DATA_BITS-1:0] in_data,
   output logic [SLICES-1:0]    fill_valid,
   input  logic [SLICES-1:0]    fill_ready,
-  output logic [1:0]           fill_entry,
-  output logic [1:0]           fill_beat,
-  output logic [DATA_BITS-1:0] fill_data
+  output logic [1:0][1:0]           fill_entry,
+  output logic [1:0][1:0]           fill_beat,
+  output logic [1:0][DATA_BITS-1:0] fill_data
 );
 
   typedef struct packed {
@@ -38,23 +37,19 @@ module l2_fill_router
   fill_t             skid;
   logic              main_clock;
   logic              skid_clock;
-  logic              ready_register;
 
   // decode the slice from the tag
   always_comb begin
     incoming_target = '0;
-    incoming_target[mem_fill_tag[4:2]] = 1'b1;
+    incoming_target[in_tag[4:2]] = 1'b1;
   end
 
-  assign incoming.entry = mem_fill_tag[1:0];
-  assign incoming.beat = mem_fill_beat;
-  assign incoming.data = mem_fill_data;
-
-  // The synchronised reset asserts asynchronously, so ready falls as soon as rst_n does.
-  assign mem_fill_ready = ready_register & reset_n;
+  assign incoming.entry = in_tag[1:0];
+  assign incoming.beat = in_beat;
+  assign incoming.data = in_data;
 
   // detect transfers
-  assign in_fire = mem_fill_valid & mem_fill_ready;
+  assign in_fire = in_valid & in_ready;
   assign main_busy = |fill_valid;
   assign out_fire = |(fill_valid & fill_ready);
 
@@ -69,7 +64,7 @@ module l2_fill_router
     if (!reset_n) begin
       fill_valid <= '0;
       skid_valid <= 1'b0;
-      ready_register <= 1'b0;
+      in_ready <= 1'b0;
     end else begin
       if (main_from_skid) begin
         fill_valid <= skid_target;
@@ -79,7 +74,7 @@ module l2_fill_router
         fill_valid <= '0;
       end
       skid_valid <= skid_valid_next;
-      ready_register <= walk_done & ~skid_valid_next;
+      in_ready <= ~skid_valid_next;
     end
   end
 
@@ -90,15 +85,19 @@ module l2_fill_router
     .gated_clk   (main_clock)
   );
 
+  // The beat is held twice, once for the west columns and once for the east ones, so that
+  // neither copy has to reach all eight slices.
   always_ff @(posedge main_clock) begin
-    if (skid_valid) begin
-      fill_entry <= skid.entry;
-      fill_beat <= skid.beat;
-      fill_data <= skid.data;
-    end else begin
-      fill_entry <= incoming.entry;
-      fill_beat <= incoming.beat;
-      fill_data <= incoming.data;
+    for (int half = 0; half < 2; half++) begin
+      if (skid_valid) begin
+        fill_entry[half] <= skid.entry;
+        fill_beat[half] <= skid.beat;
+        fill_data[half] <= skid.data;
+      end else begin
+        fill_entry[half] <= incoming.entry;
+        fill_beat[half] <= incoming.beat;
+        fill_data[half] <= incoming.data;
+      end
     end
   end
 

@@ -17,9 +17,9 @@ module l2_memory_channel
   // fills to the slices
   output logic [SLICES-1:0]                            fill_valid,
   input  logic [SLICES-1:0]                            fill_ready,
-  output logic [1:0]                                   fill_entry,
-  output logic [1:0]                                   fill_beat,
-  output logic [DATA_BITS-1:0]                         fill_data,
+  output logic [1:0][1:0]                              fill_entry,
+  output logic [1:0][1:0]                              fill_beat,
+  output logic [1:0][DATA_BITS-1:0]                    fill_data,
   // memory ports
   output logic                                         mem_miss_valid,
   input  logic                                         mem_miss_ready,
@@ -52,6 +52,12 @@ module l2_memory_channel
     logic [DATA_BITS-1:0] data;
   } evict_t;
 
+  typedef struct packed {
+    logic [4:0]           tag;
+    logic [1:0]           beat;
+    logic [DATA_BITS-1:0] data;
+  } fill_t;
+
   miss_t [COLUMNS-1:0]   miss_in;
   evict_t [COLUMNS-1:0]  evict_in;
   logic [COLUMNS-1:0]    evict_last;
@@ -60,6 +66,20 @@ module l2_memory_channel
   logic                  miss_register;
   logic                  evict_register;
   logic [SLICE_BITS-1:0] evict_slice;
+  fill_t                 pin_arrival;
+  fill_t                 pin_fill;
+  fill_t                 pin_skid;
+  logic                  pin_valid;
+  logic                  pin_skid_valid;
+  logic                  pin_skid_valid_next;
+  logic                  pin_ready;
+  logic                  pin_in_fire;
+  logic                  pin_out_fire;
+  logic                  pin_main_load;
+  logic                  pin_skid_load;
+  logic                  pin_clock;
+  logic                  pin_skid_clock;
+  logic                  router_ready;
 
   // tag each column bus with its column
   for (genvar c = 0; c < COLUMNS; c++) begin : column
@@ -128,22 +148,67 @@ module l2_memory_channel
     end
   end
 
+  // Fills are registered at the pins and again at the router, which sits nearer the slices.
+  // Both stages hold two beats, so either ready comes from a flop.
+  assign pin_in_fire = mem_fill_valid & mem_fill_ready;
+  assign pin_out_fire = pin_valid & router_ready;
+  assign pin_main_load = (pin_skid_valid & pin_out_fire) | (pin_in_fire & ~pin_skid_valid & (~pin_valid | pin_out_fire));
+  assign pin_skid_load = pin_in_fire & pin_valid & ~pin_out_fire;
+  assign pin_skid_valid_next = pin_skid_load | (pin_skid_valid & ~pin_out_fire);
+  assign pin_arrival = {mem_fill_tag, mem_fill_beat, mem_fill_data};
+
+  // The synchronised reset asserts asynchronously, so ready falls as soon as rst_n does.
+  assign mem_fill_ready = pin_ready & reset_n;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pin_valid <= 1'b0;
+      pin_skid_valid <= 1'b0;
+      pin_ready <= 1'b0;
+    end else begin
+      pin_valid <= pin_skid_valid | pin_in_fire | (pin_valid & ~pin_out_fire);
+      pin_skid_valid <= pin_skid_valid_next;
+      pin_ready <= walk_done & ~pin_skid_valid_next;
+    end
+  end
+
+  l2_clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (pin_main_load),
+    .test_enable (scan_en),
+    .gated_clk   (pin_clock)
+  );
+
+  always_ff @(posedge pin_clock) begin
+    pin_fill <= pin_skid_valid ? pin_skid : pin_arrival;
+  end
+
+  l2_clock_gate u_pin_skid_gate (
+    .clk         (clk),
+    .enable      (pin_skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (pin_skid_clock)
+  );
+
+  always_ff @(posedge pin_skid_clock) begin
+    pin_skid <= pin_arrival;
+  end
+
   // route fills to the slices
   l2_fill_router u_fill (
-    .clk            (clk),
-    .reset_n        (reset_n),
-    .scan_en        (scan_en),
-    .walk_done      (walk_done),
-    .mem_fill_valid (mem_fill_valid),
-    .mem_fill_ready (mem_fill_ready),
-    .mem_fill_tag   (mem_fill_tag),
-    .mem_fill_beat  (mem_fill_beat),
-    .mem_fill_data  (mem_fill_data),
-    .fill_valid     (fill_valid),
-    .fill_ready     (fill_ready),
-    .fill_entry     (fill_entry),
-    .fill_beat      (fill_beat),
-    .fill_data      (fill_data)
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .scan_en    (scan_en),
+    .in_valid   (pin_valid),
+    .in_ready   (router_ready),
+    .in_tag     (pin_fill.tag),
+    .in_beat    (pin_fill.beat),
+    .in_data    (pin_fill.data),
+    .fill_valid (fill_valid),
+    .fill_ready (fill_ready),
+    .fill_entry (fill_entry),
+    .fill_beat  (fill_beat),
+    .fill_data  (fill_data)
   );
 
 endmodule

@@ -14,6 +14,8 @@ module l2_request_arbiter
 );
 
   logic [SLICES-1:0][PORTS-1:0]             pointer;
+  logic [SLICES-1:0][PORTS-1:0]             pointer_next;
+  logic [PORTS-1:0][PORTS-1:0]              ahead_next;
   logic [SLICE_BITS-1:0]                    turn;
   logic [SLICES-1:0][PORTS-1:0]             proposal;
   logic [SLICES-1:0][PORTS-1:0][PORTS-1:0]  ahead;
@@ -84,15 +86,40 @@ module l2_request_arbiter
     end
   end
 
+  // The round-one order between two ports is registered from the next pointers and offers,
+  // so that the pointers stay off the path to the grant registers.
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      pointer_next[s] = pointer[s];
+      if (|first_win[s]) begin
+        pointer_next[s] = {first_win[s][PORTS-2:0], first_win[s][PORTS-1]};
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = 0; q < PORTS; q++) begin
+        ahead_next[p][q] = 1'b0;
+        for (int s = 0; s < SLICES; s++) begin
+          for (int k = 0; k < PORTS; k++) begin
+            if (first_next[p][s] && pointer_next[s][k] && distance(k, q, PORTS) < distance(k, p, PORTS)) begin
+              ahead_next[p][q] = 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ahead_first <= '0;
+    end else begin
+      ahead_first <= ahead_next;
+    end
+  end
+
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       first_ready[p] = |(first_slice[p] & slice_ready);
-      for (int q = 0; q < PORTS; q++) begin
-        ahead_first[p][q] = 1'b0;
-        for (int s = 0; s < SLICES; s++) begin
-          ahead_first[p][q] = ahead_first[p][q] | (first_slice[p][s] & ahead[s][p][q]);
-        end
-      end
       grant_first[p] = first_ready[p] & ~|(same_first[p] & ahead_first[p]);
     end
   end
@@ -144,11 +171,7 @@ module l2_request_arbiter
       end
     end else begin
       turn <= turn + 1'b1;
-      for (int s = 0; s < SLICES; s++) begin
-        if (|first_win[s]) begin
-          pointer[s] <= {first_win[s][PORTS-2:0], first_win[s][PORTS-1]};
-        end
-      end
+      pointer <= pointer_next;
     end
   end
 
