@@ -8,6 +8,31 @@ synth = "build/l2_top/synth/l2_top.v"
 def = "build/l2_top/final/l2_top.def"
 gds = "build/l2_top/final/l2_top.gds"
 
+# Scan shift keeps the functional port budgets; the scan ports get 4 ns of the 10 ns period
+[[timing.port]]
+name = "core*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "mem_*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 [[macro]]
 name = "l2_slice"
 lef = "build/l2_slice/views/l2_slice.lef"
