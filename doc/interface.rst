@@ -433,6 +433,29 @@ The block keeps the following rules in turn.
   even while all four ``coreN_rsp_ready`` are held at 0.
 
 
+Replacement
+-----------
+
+A miss replaces one way of its set, and the way can be seen in the address of
+its evict and in the way field of error reports. Each set has a pseudo-LRU tree
+of three bits, all 0 after a core reset. Bit 0 points to ways 0 and 1 when it is
+0 and to ways 2 and 3 when it is 1. Bit 1 then chooses way 0 (0) or way 1 (1),
+and bit 2 way 2 (0) or way 3 (1).
+
+The victim is chosen among the ways that no open miss of the set holds, in this
+order:
+
+1. the lowest invalid way;
+2. the way that the tree points to;
+3. the lowest way.
+
+When open misses hold all four ways, the miss waits. The tree is updated when a
+lookup hits (with the way that it hits) and when a miss is allocated (with its
+victim). An update with way w points bit 0 at the other pair and the bit of w's
+pair at the other way of that pair: for w = 2, bit 0 becomes 0 and bit 2
+becomes 1.
+
+
 Errors, replay and repair
 -------------------------
 
