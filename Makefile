@@ -14,7 +14,7 @@ include tools/sim.mk
 include tools/check.mk
 include model/model.mk
 
-.PHONY: all ci ci-function ci-flow lint bench early-slice early-top check-floorplan vt-mix slice-picture
+.PHONY: all ci ci-function ci-function-slice ci-function-top ci-flow lint bench early-slice early-top check-floorplan vt-mix slice-picture
 
 all: slice-place top-place
 
@@ -33,9 +33,13 @@ bench:
 	done
 
 # Run the sign-off tool's function checks on both levels, each into its own folder.
-ci-function:
-	$(SIGNOFF) run signoff/l2_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_l2_slice
-	$(SIGNOFF) run signoff/l2_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_l2_top
+ci-function-slice:
+	$(SIGNOFF) run signoff/l2_slice.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/ci_l2_slice
+
+ci-function-top:
+	$(SIGNOFF) run signoff/l2_top.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/ci_l2_top
+
+ci-function: ci-function-slice ci-function-top
 
 # Judge constraints and taps before routing.
 early-slice: slice-place
