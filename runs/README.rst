@@ -66,10 +66,10 @@ without macros. The records give the paths and the fixes.
      - top-01-placed-timing
    * - top, registered column handshake and fill path
      - global route
-     - +11.2 (placed), -70 (global route)
+     - +8.7 to +11.2 (placed), -70 (global route)
      - 0 (placed), -1.16 (global route)
      - not read
-     - TOP_OVERFLOW
+     - 2 gcell edges
      - not run
-     - TOP_AREA
+     - 12,770
      - top-02-registered-strip

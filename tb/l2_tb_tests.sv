@@ -712,6 +712,24 @@ module l2_tb_tests (
       settings();
       store_percent = 40;
     end
+
+    // Let the slice's responses back up, then release them at different rates per port
+    $display("meet: loads and stores into slice 0 while responses are held");
+    spread_pool(8, 0, 1);
+    warm_pool();
+    settings(0);
+    store_percent = 30;
+    traffic(1);
+    for (int phase = 0; phase < 6; phase++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        ready_percent[port] = phase % 2 == 0 ? 0 : 20 + 20 * port;
+      end
+      wait_cycles(60);
+    end
+    traffic(0);
+    settings();
+    wait_quiet();
+    store_percent = 40;
   endtask
 
   function automatic void lines_of_slice(int slice, int count);
@@ -727,13 +745,13 @@ module l2_tb_tests (
     bit [31:0] counted;
     bit [39:6] line;
     bit [39:6] other;
-    spread_pool(6, 2, 1);
+    spread_pool(6, 0, 1);
     warm_pool();
     clear_log();
 
     $display("errors: data error in each copy, replayed and repaired");
     for (int copy = 0; copy < 2; copy++) begin
-      line = line_at(2, 2 * $urandom_range(31) + copy, random_tag());
+      line = line_at(0, 2 * $urandom_range(31) + copy, random_tag());
       load(0, address(line, 0));
       wait_quiet();
       data_error(line, 1 + copy, found);
@@ -745,19 +763,39 @@ module l2_tb_tests (
       clear_log();
     end
 
+    $display("errors: injection into the parity byte of each way");
+    for (int copy = 0; copy < 2; copy++) begin
+      bit [39:6] lines[$];
+      int set = free_set(0, copy);
+      for (int i = 0; i < 4; i++) begin
+        lines.push_back(line_at(0, set, random_tag()));
+        load(i, address(lines[i], 0));
+      end
+      wait_quiet();
+      expected.delete();
+      foreach (lines[i]) begin
+        data_error(lines[i], i, found);
+        expected.push_back(found);
+      end
+      check_log(expected, 4, 4, 0, 0, IN_ORDER);
+      check_distinct_ways(4);
+      clear_log();
+    end
+
     $display("errors: a store to the bad beat one cycle behind the load");
     for (int variant = 0; variant < 5; variant++) begin
       int beat = $urandom_range(3);
       bit busy = variant >= 3;
       int storing = variant == 1 || variant == 4 ? 0 : 1;
-      line = line_at(2, 2 * $urandom_range(31), random_tag());
-      spread_pool(8, 2, 1, 0, int'(line[14:9]));
+      int slice = variant % 2 == 0 ? 0 : 2;
+      line = line_at(slice, 2 * $urandom_range(31), random_tag());
+      spread_pool(8, slice, 1, 0, int'(line[14:9]));
       warm_pool();
       load(0, address(line, beat));
       wait_quiet();
 
       // Plant the error in copy A
-      inject(2, 0, 0);
+      inject(slice, 0, 0);
       store(0, address(line, beat), random_beat());
       wait_quiet();
       wait_injected();
@@ -807,6 +845,35 @@ module l2_tb_tests (
     image.doubtful_rows.delete();
     clear_log();
     check_fatal(line, 2, 1);
+  endtask
+
+  // Pick a set of the slice that no pool line uses
+  function automatic int free_set(int slice, bit copy);
+    int set;
+    bit used;
+    do begin
+      set = 2 * $urandom_range(31) + copy;
+      used = 0;
+      foreach (pool[i]) begin
+        if (int'(pool[i][8:6]) == slice && int'(pool[i][14:9]) == set) begin
+          used = 1;
+        end
+      end
+    end while (used);
+    return set;
+  endfunction
+
+  // Check that the first entries of the log name different ways
+  task automatic check_distinct_ways(int count);
+    bit [31:0] entry;
+    bit seen[int];
+    for (int i = 0; i < count; i++) begin
+      apb_read(REG_LOG + 12'(4 * i), entry);
+      if (seen.exists(int'(entry[4:3]))) begin
+        fail($sformatf("LOG_%0d is %h, a way that an earlier entry already names", i, entry));
+      end
+      seen[int'(entry[4:3])] = 1;
+    end
   endtask
 
   // Check a beat with both copies bad
@@ -1130,15 +1197,19 @@ module l2_tb_tests (
     report_t expected[$];
     bit [31:0] counted;
     bit [31:0] recounted;
-    int slice = 4;
-    string busy[3] = '{"loads", "stores to other rows", "stores to the same rows"};
-    for (int round = 0; round < 3; round++) begin
-      bit copy = round > 0;
-      $display("repair_six: seven bad beats in copy %0d of slice %0d, %s", copy, slice,
+    int slice;
+    string busy[5] = '{"loads", "stores to other rows", "stores to the same rows", "loads",
+                       "loads, rows held by stores that wait for fills"};
+    string kinds[2] = '{"beats", "tags"};
+    for (int round = 0; round < 5; round++) begin
+      bit copy = round == 1 || round == 2;
+      bit kind = round == 3;
+      slice = round % 2 == 0 ? 4 : 0;
+      $display("repair_six: seven bad %s in copy %0d of slice %0d, %s", kinds[kind], copy, slice,
                busy[round]);
       lines.delete();
       neighbours.delete();
-      spread_pool(15, slice, 1, int'(copy));
+      spread_pool(31, slice, 1, int'(copy));
       for (int i = 0; i < 7; i++) begin
         lines.push_back(pool[i]);
         neighbours.push_back(line_at(slice, int'(pool[i][14:9]), random_tag()));
@@ -1155,23 +1226,47 @@ module l2_tb_tests (
       pool = pool[0:$ - 7];
       clear_log();
 
-      // Plant seven bad beats
+      // Plant seven bad beats or tags
+      // A store drain always writes the tag entry, so it carries a tag injection too.
       foreach (lines[i]) begin
-        inject(slice, copy, 0);
+        inject(slice, copy, kind);
         store(0, address(lines[i], i % 4), random_beat());
         wait_quiet();
         wait_injected();
       end
 
-      // Find them while the copy is busy
-      store_percent = round == 0 ? 0 : 50;
+      // Hold four of the rows with stores to missing lines, whose repairs then wait for the fills
+      if (round == 4) begin
+        fills_held = 1;
+        for (int i = 0; i < 4; i++) begin
+          store(i, address(line_at(slice, int'(lines[i][14:9]), random_tag()), i % 4),
+                random_beat());
+        end
+        for (int waited = 0; total_open() > 0 || plan_left(); waited++) begin
+          if (waited > 300) begin
+            fail("stores to missing lines were not answered ahead of their fills");
+          end
+          @(posedge clk);
+        end
+      end
+
+      // Find them together while the copy is busy, so that their repairs queue up
+      store_percent = round == 1 || round == 2 ? 50 : 0;
       partial_percent = 30;
-      traffic(1, 1, 3);
+      traffic(1);
       wait_cycles(20);
       foreach (lines[i]) begin
-        load(0, address(lines[i], i % 4));
+        load(i % PORTS, address(lines[i], i % 4));
+      end
+
+      // Store to other rows of the bad lines while their repairs wait
+      if (round == 1) begin
+        foreach (lines[i]) begin
+          store(i % PORTS, address(lines[i], (i + 1) % 4), random_beat());
+        end
       end
       wait_cycles(150);
+      fills_held = 0;
       traffic(0);
       wait_quiet();
       wait_cycles(60);
@@ -1179,9 +1274,9 @@ module l2_tb_tests (
       partial_percent = 10;
       expected.delete();
       foreach (lines[i]) begin
-        expected.push_back(report(lines[i], i % 4, copy, 0, 0));
+        expected.push_back(report(lines[i], i % 4, copy, kind, 0));
       end
-      if (round < 2) begin
+      if (round != 2) begin
         check_log(expected, 7, 7, 0, 0, ANY_ORDER);
       end else begin
         check_log(expected, 7, 1000, 0, 0, REPEATED);
@@ -1190,7 +1285,7 @@ module l2_tb_tests (
       // Read back all lines
       // A store to a row drops its waiting repair, which may leave the error for the first read
       // back to find, so after the last round only the second read back must be clean.
-      for (int pass = 0; pass < 1 + round / 2; pass++) begin
+      for (int pass = 0; pass < (round == 2 ? 2 : 1); pass++) begin
         apb_read(REG_ERR_CORRECTED, counted);
         foreach (lines[i]) begin
           for (int beat = 0; beat < 4; beat++) begin
