@@ -32,7 +32,7 @@ extraction, GDS and the late change are not done yet, and the open items are lis
 | Strip's worst vertical cut | at most 65% of M4 and M6 tracks | 60.2% (77.6% of the tracks that supply vias leave) | `make top-congestion` |
 | Equivalence of the placed slice with its RTL | proved | equivalent | `make slice-eqcheck` |
 
-All figures come from commit `COMMIT` on this machine. Timing rests on the SRAMs' typical-only
+All figures come from the RTL, constraints and flow of commit `12f833f`, run on this machine. Timing rests on the SRAMs' typical-only
 view with a 10% derate, so the slack figures of paths through the macros are estimates.
 
 ## Using it
