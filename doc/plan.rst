@@ -137,7 +137,7 @@ Top
        store-data slots, and ``coreN_req_ready`` from a flop.
      - strip, at the port's pins
    * - Request buffer (one per port)
-     - 12 entries (address, id, slice and order) and 10 store-data slots.
+     - 12 entries (address, id, slice and order) and 8 store-data slots.
        Requests leave in order to one slice and out of order across slices.
      - strip, centre
    * - Request arbiter
@@ -145,9 +145,9 @@ Top
        and the grant register of each slice, which holds the payload.
      - strip, centre
    * - Column (one per column)
-     - Arbiter between the column's two slices, one data bus and one
-       acknowledgement bus, credits for the ports' slots, and the reset
-       register of each slice.
+     - A response register for each of the column's two slices, one data bus
+       and one acknowledgement bus, credits for the ports' slots, and the reset
+       register of each slice. ``rsp_ready`` is a flop.
      - strip, below the column
    * - Response port (one per port)
      - 2 data and 2 acknowledgement slots for each column, and the port
@@ -156,8 +156,8 @@ Top
    * - Memory channel
      - Miss arbiter, fill router by ``mem_fill_tag[4:2]``, and an evict merge
        that keeps one source for the four beats of a line. Every channel has
-       a 2-entry skid with registered ready. One miss and one evict bus per
-       column.
+       a 2-entry skid with registered ready, and fills pass a second registered
+       stage in the router. One miss and one evict bus per column.
      - strip, at the memory pins
    * - APB port and registers
      - APB registers on pclk, the toggle handshake, core-domain registers,
@@ -191,7 +191,8 @@ store-data slots. A credit returns only after its entry has been granted and the
 release has run back along the strip, so an entry is held for at least four
 cycles. With four entries a port the arbiter would have no choice left. Buffers
 of 8 entries and 8 data slots gave 3.92 to 3.94 requests a cycle, and 12 entries
-and 10 data slots give 3.97.
+with 10 data slots gave 3.97. The design keeps 12 entries and 8 data slots, which
+give 3.977 and pay for the registers that the strip's timing later needed.
 
 On the way back, the slice's response queue offers its head with ``rsp_write``,
 which selects the column's data bus (loads, 137 bits) or its acknowledgement bus
@@ -763,13 +764,14 @@ A run along the strip takes 600 to 700 ps. The ninth cycle of the load-hit
 limit, first kept in reserve for a repeater register, is now taken by the match
 at the centre (R15), so the load hit has no cycle left to spare.
 
-Placement of the top, with ideal clocks, still misses 888 ps by 341 ps (TNS
--11.7 ns). The worst paths are the north slices' ``rsp_valid`` to their own
-``rsp_ready`` through the column arbiter (-341 ps) and into the column's
-response choice (-137 ps), the arbiter's pointers into the grant registers
-(-100 ps), and runs of 600 to 660 um from the centre and the fill router to the
-far slices (-44 to -95 ps). The budget above for ``rsp_valid`` and ``rsp_ready``
-is therefore not met for the north slices.
+The first placements of the top missed 888 ps by up to 341 ps, on the north
+slices' ``rsp_valid`` to their own ``rsp_ready`` through the column arbiter and on
+the fill path from the memory pins to the far columns. Each slice's response now
+waits in a register of its own below the column, the column decides a cycle ahead
+which response leaves, so ``rsp_ready`` is a flop, and fills pass two registered
+stages. The placed top then meets 888 ps with ideal clocks (+8.7 ps), and misses
+by 70 ps at global route on the runs from the grant registers to the far slices
+and from the column's bus select to the port response registers.
 
 
 Clocking
