@@ -6,7 +6,7 @@ through it: ordinary operation, limits, errors and reset, and the area, pin and
 timing budgets. Each row below is a fault that was shown with a failing case.
 All are fixed in the specification, and each is covered by a testbench run
 (``test=NAME``) or by a run of the flow with its record under ``runs/``. Rows
-R14 to R17 came later, when the workload, placed timing and synthesis of the
+R14 to R18 came later, when the workload, placed timing and synthesis of the
 built design changed its architecture, and those changes were checked in the
 same way.
 
@@ -182,6 +182,15 @@ same way.
      - medium
      - Accepted. The top stays within its limit of 54,000 synthesized cells.
      - the top's synthesis, recorded in ``runs/top-01-placed-timing``
+   * - R18
+     - A north slice's ``rsp_valid`` runs down over its south neighbour to the
+       column arbiter in the strip, and ``rsp_ready`` runs back up in the same
+       cycle: about 300 um of wire and 862 ps against 863 ps, placed at -341 ps.
+     - high
+     - Each slice's response waits in a register of its own below the column,
+       and the column decides a cycle ahead which response leaves, so
+       ``rsp_ready`` is a flop. The load hit keeps its 9 cycles.
+     - ``runs/top-02-registered-strip``, ``test=latency``, ``test=meet``
 
 The same check found these sound: the slice's macro fit (165.8 of 176 um wide,
 126 of 132 um high), the SRAM read with tag compare and way select (about
