@@ -20,12 +20,12 @@ slice_comma := ,
 # $(1) log, $(2) command
 slice_logged = $(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "slice: failed, see $(1)"; exit 1; }
 
-.PHONY: slice-synth slice-floorplan slice-place slice-eqcheck slice-flow
+.PHONY: slice-synth slice-floorplan slice-place slice-equivalence slice-flow
 
 slice-synth: $(SLICE_BUILD)/synth/l2_slice.v
 slice-floorplan: $(SLICE_BUILD)/floorplan.odb
 slice-place: $(SLICE_BUILD)/place.odb
-slice-flow: slice-place slice-eqcheck
+slice-flow: slice-place slice-equivalence
 
 # Stamp each stage's inputs by content, so that only a real change reruns it.
 SLICE_STAMPS := $(SLICE_BUILD)/stamps
@@ -70,7 +70,7 @@ $(SLICE_BUILD)/place.odb: $(SLICE_STAMPS)/place $(SLICE_BUILD)/floorplan.odb
 # folder with its inputs one level down. The synthesis stages guide its search, and they get
 # the macros' boxes appended, since the checker reads no macro without them. Where the reference
 # holds an x (listed in the findings, which the log shows), x counts as don't care.
-slice-eqcheck: $(SLICE_BUILD)/place.odb
+slice-equivalence: $(SLICE_BUILD)/place.odb
 	@echo "slice: equivalence of the placed netlist"
 	@set -e; dir=$$(realpath $(SLICE_BUILD))/eqcheck; rm -rf $$dir; mkdir -p $$dir/in; \
 	$(call slice_logged,$$dir/ref.log,$(GATESYN) ref --top l2_slice $(addprefix --lib ,$(SLICE_CELL_LIBS)) \
