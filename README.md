@@ -30,7 +30,7 @@ extraction, GDS and the late change are not done yet, and the open items are lis
 | SLVT share | at most 35% at each level | slice 25.3%, top 0% (all LVT) | `make vt-mix` |
 | Scan chains | at most 400 flops (380 before the late change) | slice 24 chains of at most 345, top 56 clk chains of at most 346 and one pclk chain of 90 | `make slice-place`, `make top-place` |
 | Strip's worst vertical cut | at most 65% of M4 and M6 tracks | 60.2% (77.6% of the tracks that supply vias leave) | `make top-congestion` |
-| Equivalence of the placed slice with its RTL | proved | equivalent | `make slice-eqcheck` |
+| Equivalence of the placed slice with its RTL | proved | equivalent | `make slice-equivalence` |
 
 All figures come from the RTL, constraints and flow of commit `12f833f`, run on this machine. Timing rests on the SRAMs' typical-only
 view with a 10% derate, so the slack figures of paths through the macros are estimates.
