@@ -96,9 +96,10 @@ listed in `signoff/pending` with its reason. Open in this revision:
   supply via stacks leave free. Whether R7's 65% should count free tracks is not settled.
 - The Murphi models check the plan's ordering rules; eight of them are kept in another form in
   the RTL, which the models have not checked (`doc/plan.rst`, Model checking).
-- Mutants: the testbench catches 22 of 30 mutants and 13 of 20 in control logic on the slice
-  (bars 26 and 14). The survivors change the victim choice, which the interface has specified
-  only since this revision, and repair-queue entries beyond the fourth, which no run yet fills.
+- Mutants: the testbench catches 22 of 30 mutants and 13 of 20 in control logic on the slice,
+  and 21 of 30 on the top, whose control mutants pass (bars 26 and 14). The survivors change the
+  victim choice, which the interface has specified only since this revision, repair-queue
+  entries beyond the fourth, which no run yet fills, and arbitration order in the top.
 - Not yet written: the scan shift simulation through every chain, the four-state reset
   simulation of the netlists, flat timing across the hierarchy, clock skew and the IR split
   between the levels. They need routed netlists and parasitics.
