@@ -293,17 +293,26 @@ class L2Model:
                 if repair.is_tag or (repair.set_number, repair.beat) != (set_number, beat)
             ]
 
-        # look up, then replay on an error
-        fault = self.check(one_slice, copy, set_number, beat)
+        # look up, then replay on an error that the request cannot pass
+        faults = self.faults(one_slice, copy, set_number, beat)
         source = copy
-        if fault:
-            self.report(slice_number, copy, fault, set_number, beat, False)
-            source = 1 - copy
-            second = self.check(one_slice, source, set_number, beat)
-            if second:
-                self.report(slice_number, source, second, set_number, beat, True)
-                return 0, True
-            self.queue_repair(one_slice, copy, source, fault, set_number, beat)
+        if faults:
+            self.report(slice_number, copy, faults[0], set_number, beat, False)
+            other = 1 - copy
+            if self.cancels(one_slice, copy, set_number, tag, faults, request.write):
+                source = other
+                second = self.faults(one_slice, source, set_number, beat)
+                if second:
+                    fatal = self.cancels(one_slice, source, set_number, tag, second, request.write)
+                    self.report(slice_number, source, second[0], set_number, beat, fatal)
+                    if fatal:
+                        return 0, True
+                else:
+                    self.queue_repair(one_slice, copy, source, faults[0], set_number, beat)
+            elif self.find(one_slice, copy, set_number, tag) is not None:
+                # an answered load reads the other copy for the repair alone
+                if not self.faults(one_slice, other, set_number, beat):
+                    self.queue_repair(one_slice, copy, other, faults[0], set_number, beat)
 
         way = self.find(one_slice, source, set_number, tag)
         if way is None:
@@ -327,19 +336,27 @@ class L2Model:
 
     # lookup and check
 
-    def check(self, one_slice, copy, set_number, beat):
-        """Return (tag_error, way) of the first error, or None."""
+    def faults(self, one_slice, copy, set_number, beat):
+        """Return every (tag_error, way) that a lookup finds, in report order."""
+        found = []
         for way in range(WAYS):
             if not tag_parity_ok(one_slice.tags[copy][set_number][way]):
-                return True, way
+                found.append((True, way))
         for way in range(WAYS):
             _, valid, _ = tag_fields(one_slice.tags[copy][set_number][way])
             if not valid:
                 continue
             stored = (one_slice.rows[copy][set_number][beat] >> (8 * way)) & 0xFF
             if data_parity(one_slice.data[copy][set_number][way][beat]) != stored:
-                return False, way
-        return None
+                found.append((False, way))
+        return found
+
+    def cancels(self, one_slice, copy, set_number, tag, faults, write):
+        """A store needs its whole parity row, a load only good tags and a good beat where it hits."""
+        if write or any(tag_error for tag_error, _ in faults):
+            return True
+        way = self.find(one_slice, copy, set_number, tag)
+        return way is not None and (False, way) in faults
 
     def find(self, one_slice, copy, set_number, tag):
         for way in range(WAYS):

@@ -156,6 +156,34 @@ def test_both_copies_bad():
     print("both copies bad: err returned, store not performed")
 
 
+def test_errors_in_different_ways():
+    model = L2Model(memory_word)
+    slice_number, set_number, beat = 3, 12, 2
+    lines = [address(slice_number, set_number, tag, beat) for tag in range(4)]
+    expected = [load(model, 0, addr).data for addr in lines]
+
+    # way 3 bad in copy A, which the even set reads, and way 1 bad in copy B
+    model.upset(slice_number, 0, set_number, 3, beat)
+    model.upset(slice_number, 1, set_number, 1, beat)
+
+    # loads of ways 0 and 1 need only their own beat in copy A
+    for way in (0, 1):
+        response = load(model, 0, lines[way])
+        assert response.data == expected[way] and not response.error
+    assert not model.slices[slice_number].repairs
+    assert model.apb_read(0x104)[0] == 2 and model.apb_read(0x108)[0] == 0
+
+    # way 3 replays from copy B, whose error in way 1 leaves way 3 good
+    response = load(model, 0, lines[3])
+    assert response.data == expected[3] and not response.error
+    assert model.apb_read(0x104)[0] == 4 and model.apb_read(0x108)[0] == 0
+
+    # a store needs the whole row, which neither copy holds intact
+    assert store(model, 0, lines[0], 7).error
+    assert model.apb_read(0x108)[0] == 1
+    print("errors in different ways of the two copies: loads answered, store refused")
+
+
 def test_registers():
     model = L2Model(memory_word)
     assert model.apb_read(0x000) == (0x4E4C3201, False)

@@ -98,6 +98,7 @@ package l2_pkg;
     logic [ID_BITS-1:0]      id;
     logic [PORT_BITS-1:0]    port;
     logic                    replay;
+    logic                    answered;
     logic                    repair_tag;
     logic [WAY_BITS-1:0]     repair_way;
   } slice_request_t;

@@ -83,8 +83,12 @@ module l2_slice
   logic evict_grant;
   logic read_a;
   logic read_b;
-  logic [SET_BITS-1:0] read_set;
-  logic [BEAT_BITS-1:0] read_beat;
+  logic issue_read_a;
+  logic issue_read_b;
+  logic [MACRO_ADDRESS_BITS-1:0] issue_address_a;
+  logic [MACRO_ADDRESS_BITS-1:0] issue_address_b;
+  logic [MACRO_ADDRESS_BITS-1:0] read_address_a;
+  logic [MACRO_ADDRESS_BITS-1:0] read_address_b;
 
   // pipeline
   logic capture_a;
@@ -114,6 +118,8 @@ module l2_slice
   logic response_error;
   logic response_write;
   logic [$clog2(RSPQ_ENTRIES+1)-1:0] response_count;
+  logic head_error;
+  logic head_write;
 
   // store buffer
   logic buffer_alloc;
@@ -315,7 +321,11 @@ module l2_slice
     .may_read          (may_read),
     .issue_valid       (issue_valid),
     .issue_request     (issue_request),
-    .issue_copy        (issue_copy)
+    .issue_copy        (issue_copy),
+    .issue_read_a      (issue_read_a),
+    .issue_read_b      (issue_read_b),
+    .issue_address_a   (issue_address_a),
+    .issue_address_b   (issue_address_b)
   );
 
   l2_check u_check (
@@ -324,6 +334,10 @@ module l2_slice
     .issue_valid       (issue_valid),
     .issue_request     (issue_request),
     .issue_copy        (issue_copy),
+    .issue_read_a      (issue_read_a),
+    .issue_read_b      (issue_read_b),
+    .issue_address_a   (issue_address_a),
+    .issue_address_b   (issue_address_b),
     .evict_grant       (evict_grant),
     .evict_kind        (evict_kind),
     .evict_set         (evict_set),
@@ -331,8 +345,8 @@ module l2_slice
     .evict_way         (evict_way),
     .read_a            (read_a),
     .read_b            (read_b),
-    .read_set          (read_set),
-    .read_beat         (read_beat),
+    .read_address_a    (read_address_a),
+    .read_address_b    (read_address_b),
     .capture_a         (capture_a),
     .capture_b         (capture_b),
     .compare_tag       (compare_tag),
@@ -415,9 +429,13 @@ module l2_slice
     .push_data  ({response_data, response_id, response_port, response_error, response_write}),
     .pop        (rsp_valid && rsp_ready),
     .head_valid (rsp_valid),
-    .head_data  ({rsp_data, rsp_id, rsp_port, rsp_err, rsp_write}),
+    .head_data  ({rsp_data, rsp_id, rsp_port, head_error, head_write}),
     .count      (response_count)
   );
+
+  // Hold the response flags at 0 while no response is offered, since the queue's payload has no reset
+  assign rsp_err = rsp_valid && head_error;
+  assign rsp_write = rsp_valid && head_write;
 
   l2_store_buffer u_store_buffer (
     .clk             (clk),
@@ -585,8 +603,7 @@ module l2_slice
     .read              (read_a),
     .may_read          (may_read[0] || evict_grant),
     .busy              (may_read[0] || evict_grant || fill_grant || walk_active),
-    .read_set          (read_set),
-    .read_beat         (read_beat),
+    .read_address      (read_address_a),
     .row_read          (fill_grant && fill_row_read),
     .walk              (walk_active),
     .walk_set          (walk_set),
@@ -721,8 +738,7 @@ module l2_slice
     .read              (read_b),
     .may_read          (may_read[1] || evict_grant),
     .busy              (may_read[1] || evict_grant || fill_grant || walk_active),
-    .read_set          (read_set),
-    .read_beat         (read_beat),
+    .read_address      (read_address_b),
     .row_read          (fill_grant && fill_row_read),
     .walk              (walk_active),
     .walk_set          (walk_set),

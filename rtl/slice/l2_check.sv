@@ -9,6 +9,10 @@ module l2_check
   input  logic                                   issue_valid,
   input  slice_request_t                         issue_request,
   input  logic                                   issue_copy,
+  input  logic                                   issue_read_a,
+  input  logic                                   issue_read_b,
+  input  logic [MACRO_ADDRESS_BITS-1:0]          issue_address_a,
+  input  logic [MACRO_ADDRESS_BITS-1:0]          issue_address_b,
   input  logic                                   evict_grant,
   input  read_kind_t                             evict_kind,
   input  logic [SET_BITS-1:0]                    evict_set,
@@ -16,8 +20,8 @@ module l2_check
   input  logic [WAY_BITS-1:0]                    evict_way,
   output logic                                   read_a,
   output logic                                   read_b,
-  output logic [SET_BITS-1:0]                    read_set,
-  output logic [BEAT_BITS-1:0]                   read_beat,
+  output logic [MACRO_ADDRESS_BITS-1:0]          read_address_a,
+  output logic [MACRO_ADDRESS_BITS-1:0]          read_address_b,
 
   // compare stage
   output logic                                   capture_a,
@@ -153,9 +157,13 @@ module l2_check
   logic [PARITY_BITS-1:0] merged_parity;
 
   logic lookup;
+  logic served;
+  logic cancel;
   logic first_error;
   logic fatal;
   logic clean;
+  logic proceed;
+  logic repair_read;
   logic open_line;
   logic hit;
   logic held;
@@ -199,10 +207,12 @@ module l2_check
       read_request.address.beat = evict_read_beat;
       read_named_way = evict_way;
     end
-    read_a = (issue_valid && !issue_copy) || evict_grant;
-    read_b = (issue_valid && issue_copy) || evict_grant;
-    read_set = read_request.address.set;
-    read_beat = read_request.address.beat;
+    read_a = issue_read_a || evict_grant;
+    read_b = issue_read_b || evict_grant;
+
+    // An evict read never meets a lookup, so its address joins each copy's address by an OR
+    read_address_a = issue_address_a | ({MACRO_ADDRESS_BITS{evict_grant}} & {evict_set, evict_read_beat});
+    read_address_b = issue_address_b | ({MACRO_ADDRESS_BITS{evict_grant}} & {evict_set, evict_read_beat});
   end
 
   always_ff @(posedge clk) begin
@@ -308,18 +318,25 @@ module l2_check
     end
   end
 
-  // Decide the outcome of a lookup. Any error sends a first lookup to the other copy, and any
-  // error in that replay ends the request with an error response.
+  // Decide the outcome of a lookup. A load needs only good tags and a good beat in the way that
+  // it hits. A store writes its whole parity row into both copies, so any error cancels it. A
+  // cancelled first lookup replays from the other copy, and a cancelled replay ends with an
+  // error response. An answered load that found an error elsewhere goes back only to read the
+  // other copy for the repair.
   always_comb begin
     lookup = check_valid && check_kind == READ_LOOKUP;
-    first_error = lookup && error && !check_request.replay;
-    fatal = lookup && error && check_request.replay;
+    served = lookup && !check_request.answered;
+    cancel = check_request.write ? error : |result.tag_bad || (result.hit && result.data_bad[result.hit_way]);
+    first_error = served && cancel && !check_request.replay;
+    fatal = served && cancel && check_request.replay;
     clean = lookup && !error;
-    open_line = clean && check_line_open;
-    hit = clean && !open_line && result.hit;
+    proceed = served && !cancel;
+    open_line = proceed && check_line_open;
+    hit = proceed && !open_line && result.hit;
     held = hit && check_held_ways[result.hit_way];
     hit_done = hit && !held;
-    miss = clean && !open_line && !result.hit;
+    repair_read = hit_done && error && !check_request.replay;
+    miss = proceed && !open_line && !result.hit;
     no_entry = miss && &miss_open;
     no_victim = miss && !no_entry && !(|candidates);
     allocate = miss && !no_entry && |candidates;
@@ -327,10 +344,12 @@ module l2_check
 
   // Send back what must replay or wait
   always_comb begin
-    return_valid = first_error || open_line || held || no_entry || no_victim || (allocate && !check_request.write);
+    return_valid = first_error || repair_read || open_line || held || no_entry || no_victim
+                   || (allocate && !check_request.write);
     return_request = check_request;
-    return_request.replay = first_error;
-    if (first_error) begin
+    return_request.replay = first_error || repair_read;
+    return_request.answered = repair_read;
+    if (first_error || repair_read) begin
       return_request.repair_tag = |result.tag_bad;
       return_request.repair_way = bad_way;
     end
@@ -382,7 +401,8 @@ module l2_check
   assign plru_update = hit_done || allocate;
   assign plru_way = hit_done ? result.hit_way : victim;
 
-  // Queue the repair of the first copy from a clean replay, unless the store itself rewrites that beat
+  // Queue the repair of the first copy from a clean replay or repair read, unless the store itself
+  // rewrites that beat
   always_comb begin
     repair_enqueue = clean && check_request.replay
                      && !(hit_done && check_request.write && !check_request.repair_tag && check_request.repair_way == result.hit_way);
@@ -422,24 +442,25 @@ module l2_check
 
   // Report one error a cycle
   always_comb begin
-    next_err_valid = lookup && error;
+    next_err_valid = served && error;
     next_err_copy = check_copy;
-    next_err_tag = |result.tag_bad;
-    next_err_fatal = check_request.replay;
+    next_err_tag = served && |result.tag_bad;
+    next_err_fatal = fatal;
     next_err_way = bad_way;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       err_valid <= 1'b0;
+      err_tag <= 1'b0;
     end else begin
       err_valid <= next_err_valid;
+      err_tag <= next_err_tag;
     end
   end
 
   always_ff @(posedge clk) begin
     err_copy <= next_err_copy;
-    err_tag <= next_err_tag;
     err_fatal <= next_err_fatal;
     err_set <= check_request.address.set;
     err_way <= next_err_way;

@@ -10,8 +10,7 @@ module l2_issue
   input  logic                                   read,
   input  logic                                   may_read,
   input  logic                                   busy,
-  input  logic [SET_BITS-1:0]                    read_set,
-  input  logic [BEAT_BITS-1:0]                   read_beat,
+  input  logic [MACRO_ADDRESS_BITS-1:0]          read_address,
   input  logic                                   row_read,
   input  logic                                   walk,
   input  logic [SET_BITS-1:0]                    walk_set,
@@ -161,9 +160,10 @@ module l2_issue
   assign inject_done = inject_data_hit || inject_tag_hit;
 
   // Steer the addresses with may_read, which is known before the lookup choice, and let the late
-  // read address pass one select only. Writes other than fills wait for a cycle without may_read,
-  // and fills and the reset walk never have it.
+  // read address pass one OR only, since it is 0 in every cycle without may_read. Writes other
+  // than fills wait for a cycle without may_read, and fills and the reset walk never have it.
   a_read_address: assert property (@(posedge clk) disable iff (!rst_n) read |-> may_read);
+  a_read_address_idle: assert property (@(posedge clk) disable iff (!rst_n) !may_read |-> read_address == '0);
   a_write_address: assert property (@(posedge clk) disable iff (!rst_n) (write_now || row_read || walk) |-> !may_read);
 
   // Drive the macros
@@ -172,7 +172,7 @@ module l2_issue
       way_select[way] = entry_way == WAY_BITS'(way);
     end
 
-    data_address = may_read ? {read_set, read_beat} : {entry_set, entry_beat};
+    data_address = read_address | ({MACRO_ADDRESS_BITS{!may_read}} & {entry_set, entry_beat});
     data_enable = {WAYS{read}} | ({WAYS{write_now && entry_data}} & way_select);
     data_write = {WAYS{write_now && entry_data}} & way_select;
     data_write_data = entry_beat_data;
@@ -184,7 +184,7 @@ module l2_issue
       parity_write_data[PARITY_BITS*entry_way] = !entry_row[PARITY_BITS*entry_way];
     end
 
-    tag_address = may_read ? read_set : walk ? walk_set : entry_set;
+    tag_address = read_address[MACRO_ADDRESS_BITS-1 -: SET_BITS] | ({SET_BITS{!may_read}} & (walk ? walk_set : entry_set));
     tag_enable = {WAYS{read || walk}} | ({WAYS{write_now && entry_tag}} & way_select);
     tag_write = {WAYS{walk}} | ({WAYS{write_now && entry_tag}} & way_select);
     tag_write_data = walk ? '0 : entry_tag_word;

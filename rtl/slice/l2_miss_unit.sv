@@ -113,6 +113,7 @@ module l2_miss_unit
   logic [BEAT_BITS:0] reads_issued;
   logic [BEAT_BITS:0] reads_done;
   logic [TAG_BITS-1:0] victim_tag;
+  logic [M-1:0] way_buffered;
   logic [M-1:0] evict_ready_entries;
   logic evict_start;
   logic [MISS_INDEX_BITS-1:0] evict_start_index;
@@ -162,13 +163,13 @@ module l2_miss_unit
   // Start an eviction once no store of the victim way is left in the store buffer
   always_comb begin
     for (int entry = 0; entry < M; entry++) begin
-      logic conflict;
-      conflict = 1'b0;
+      way_buffered[entry] = 1'b0;
       for (int other = 0; other < SB_ENTRIES; other++) begin
-        conflict = conflict || (buffer_active[other] && buffer_addresses[other].set == open_sets[entry]
-                                && buffer_ways[other] == open_ways[entry]);
+        way_buffered[entry] = way_buffered[entry]
+                              || (buffer_active[other] && buffer_addresses[other].set == open_sets[entry]
+                                  && buffer_ways[other] == open_ways[entry]);
       end
-      evict_ready_entries[entry] = state[entry] == ENTRY_ALLOCATED && !conflict;
+      evict_ready_entries[entry] = state[entry] == ENTRY_ALLOCATED && !way_buffered[entry];
     end
 
     evict_start_index = '0;
@@ -179,6 +180,13 @@ module l2_miss_unit
     end
     evict_start = evict_step == EVICT_IDLE && |evict_ready_entries;
   end
+
+  // Read a victim's tag, and refill its way, only after its stores are in both copies. A store
+  // to the way that comes later finds the way held and waits for the fill.
+  a_evict_after_drain: assert property (@(posedge clk) disable iff (!rst_n)
+                                        evict_grant && evict_step == EVICT_TAG |-> !way_buffered[evict_index]);
+  a_fill_after_drain: assert property (@(posedge clk) disable iff (!rst_n)
+                                       fill_pop |-> !way_buffered[head_entry]);
 
   // Read the victim tag, then its four beats if it is dirty
   assign evict_room = 32'(evict_count) + 32'(reads_issued) - 32'(reads_done) < EVICT_ENTRIES;
@@ -246,8 +254,9 @@ module l2_miss_unit
   end
 
   l2_shift_queue #(
-    .WIDTH (EVICT_WIDTH),
-    .DEPTH (EVICT_ENTRIES)
+    .WIDTH    (EVICT_WIDTH),
+    .DEPTH    (EVICT_ENTRIES),
+    .LATE_POP (1'b1)
   ) u_evict_queue (
     .clk        (clk),
     .rst_n      (rst_n),

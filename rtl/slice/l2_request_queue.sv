@@ -59,10 +59,14 @@ module l2_request_queue
   // copies that a lookup may take this cycle, known early enough to decide their writes
   output logic [1:0]                             may_read,
 
-  // lookup issued this cycle
+  // lookup issued this cycle, and its macro address in each copy
   output logic                                   issue_valid,
   output slice_request_t                         issue_request,
-  output logic                                   issue_copy
+  output logic                                   issue_copy,
+  output logic                                   issue_read_a,
+  output logic                                   issue_read_b,
+  output logic [MACRO_ADDRESS_BITS-1:0]          issue_address_a,
+  output logic [MACRO_ADDRESS_BITS-1:0]          issue_address_b
 );
 
   localparam int N = RQ_ENTRIES;
@@ -106,9 +110,9 @@ module l2_request_queue
   logic [N-1:0] next_hazard;
   logic [N-1:0] current_hazard;
   logic [N-1:0] waiting_hazard;
-  logic [N-1:0] hazard;
   logic [N-1:0] ready_now;
-  logic [N-1:0] eligible;
+  logic [N-1:0] settled;
+  logic [N-1:0] choose;
   logic [N-1:0] pick;
   logic [RQ_INDEX_BITS-1:0] arrival_slot;
   logic [RQ_INDEX_BITS-1:0] return_slot;
@@ -215,8 +219,7 @@ module l2_request_queue
       ready_now[entry] = valid[entry] && (fresh[entry] || !saved_hazard[entry]) && response_room
                          && !copy_blocked[copy[entry]] && (!request[entry].write || store_room)
                          && !(held_valid && held_request.address.set == request[entry].address.set);
-      hazard[entry] = fresh[entry] ? current_hazard[entry] : saved_hazard[entry];
-      eligible[entry] = ready_now[entry] && !hazard[entry];
+      settled[entry] = ready_now[entry] && !fresh[entry] && !saved_hazard[entry];
     end
 
     // A copy may read if a returned or queued request could issue into it. A new request counts
@@ -224,13 +227,18 @@ module l2_request_queue
     may_read[0] = (held_issue && !held_copy) || (queue_turn && |(ready_now & ~copy));
     may_read[1] = (held_issue && held_copy) || (queue_turn && |(ready_now & copy));
 
+    // Choose the oldest settled entry, else the fresh one before its hazard is known, and send
+    // the choice to the macros. A fresh entry is younger than every other, so it is chosen only
+    // when nothing else could issue, and its hazard then cancels the read without losing a
+    // cycle. This keeps the hazard compare off the macro address.
     for (int entry = 0; entry < N; entry++) begin
-      logic older_eligible;
-      older_eligible = 1'b0;
+      logic older_settled;
+      older_settled = 1'b0;
       for (int other = 0; other < N; other++) begin
-        older_eligible = older_eligible || (eligible[other] && older[other][entry]);
+        older_settled = older_settled || (settled[other] && older[other][entry]);
       end
-      pick[entry] = queue_turn && eligible[entry] && !older_eligible;
+      choose[entry] = queue_turn && (settled[entry] || (fresh[entry] && ready_now[entry])) && !older_settled;
+      pick[entry] = choose[entry] && !(fresh[entry] && current_hazard[entry]);
     end
 
     issue_valid = held_issue || |pick;
@@ -238,10 +246,27 @@ module l2_request_queue
     if (!held_issue) begin
       issue_request = '0;
       for (int entry = 0; entry < N; entry++) begin
-        issue_request = issue_request | (request[entry] & {$bits(slice_request_t){pick[entry]}});
+        issue_request = issue_request | (request[entry] & {$bits(slice_request_t){choose[entry]}});
       end
     end
     issue_copy = issue_request.address.set[0] ^ issue_request.replay;
+
+    // Enable the macros for the choice too. A fresh entry whose hazard cancels its issue then
+    // costs one read that nothing captures, and the hazard compare stays off the enables.
+    issue_read_a = (held_issue && !held_copy) || |(choose & ~copy);
+    issue_read_b = (held_issue && held_copy) || |(choose & copy);
+
+    // Give each copy its own read address as one AND-OR, which is 0 unless that copy may read
+    issue_address_a = {held_request.address.set, held_request.address.beat}
+                      & {MACRO_ADDRESS_BITS{held_issue && !held_copy}};
+    issue_address_b = {held_request.address.set, held_request.address.beat}
+                      & {MACRO_ADDRESS_BITS{held_issue && held_copy}};
+    for (int entry = 0; entry < N; entry++) begin
+      issue_address_a = issue_address_a | ({request[entry].address.set, request[entry].address.beat}
+                                           & {MACRO_ADDRESS_BITS{choose[entry] && !copy[entry]}});
+      issue_address_b = issue_address_b | ({request[entry].address.set, request[entry].address.beat}
+                                           & {MACRO_ADDRESS_BITS{choose[entry] && copy[entry]}});
+    end
   end
 
   // Keep the lowest free entry for an arrival and place a returned request in another one, so
@@ -337,9 +362,10 @@ module l2_request_queue
       end
     end
 
+    // Open the free arrival slot's gate every cycle, so that the late req_valid reaches no gate
     l2_clock_gate u_payload_gate (
       .clk         (clk),
-      .enable      (incoming[entry] || returning[entry]),
+      .enable      (arrival_entry || returning[entry]),
       .test_enable (scan_en),
       .gated_clk   (payload_clock)
     );
@@ -388,6 +414,11 @@ module l2_request_queue
     .head_data  (held),
     .count      (held_count)
   );
+
+  // A fresh entry is older than none
+  for (genvar entry = 0; entry < N; entry++) begin : g_fresh_youngest
+    a_fresh_youngest: assert property (@(posedge clk) disable iff (!rst_n) fresh[entry] |-> older[entry] == '0);
+  end
 
   // An arrival always finds a free entry, and a returned request room in one of the two queues
   a_arrival_room: assert property (@(posedge clk) disable iff (!rst_n) req_valid |-> !(&valid));

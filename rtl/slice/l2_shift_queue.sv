@@ -1,7 +1,8 @@
 // Shift queue with the head in flops
 module l2_shift_queue #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 2
+  parameter int DEPTH = 2,
+  parameter bit LATE_POP = 1'b0
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -44,6 +45,7 @@ module l2_shift_queue #(
     logic push_here_after_pop;
     logic take_push;
     logic load;
+    logic open;
     logic next_valid;
     logic entry_clock;
     logic stored_valid;
@@ -77,13 +79,25 @@ module l2_shift_queue #(
 
     l2_clock_gate u_gate (
       .clk         (clk),
-      .enable      (load),
+      .enable      (open),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
 
-    always_ff @(posedge entry_clock) begin
-      stored <= behind_valid ? behind_data : push_data;
+    // With a late pop, open the gate for anything that may move in and let the pop choose in the
+    // data, because a gate enable must settle well before the registers' clock edge
+    if (LATE_POP) begin : g_late
+      assign open = behind_valid || push;
+
+      always_ff @(posedge entry_clock) begin
+        stored <= load ? (behind_valid ? behind_data : push_data) : stored;
+      end
+    end else begin : g_early
+      assign open = load;
+
+      always_ff @(posedge entry_clock) begin
+        stored <= behind_valid ? behind_data : push_data;
+      end
     end
   end
 
