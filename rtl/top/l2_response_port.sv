@@ -117,15 +117,20 @@ module l2_response_port
   assign acknowledge_take = out_free && send_acknowledge ? acknowledge_pick : '0;
   assign any_take = |data_take | (|acknowledge_take);
 
-  // load the output register and return the credit of what it took
+  // Load the output register and return the credit of what it took. rsp_err is reset with the
+  // control state, so that it is never unknown at the pin.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       valid_register <= 1'b0;
       last_source <= '0;
       data_return <= '0;
       acknowledge_return <= '0;
+      rsp_err <= 1'b0;
     end else begin
       valid_register <= any_take | (valid_register & ~rsp_ready);
+      if (any_take) begin
+        rsp_err <= send_data ? picked_data.err : picked_acknowledge.err;
+      end
       for (int i = 0; i < SOURCES; i++) begin
         if (out_free && pick[i]) begin
           last_source <= SOURCE_BITS'(i);
@@ -136,28 +141,33 @@ module l2_response_port
     end
   end
 
-  // A store's response leaves rsp_data as it was.
+  // Open the output gates whenever something is offered and let the takes, which follow
+  // rsp_ready late in the cycle, choose between load and hold. A store's response leaves
+  // rsp_data as it was.
   l2_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (|data_take),
+    .enable      (|data_offered),
     .test_enable (scan_en),
     .gated_clk   (data_clock)
   );
 
   always_ff @(posedge data_clock) begin
-    rsp_data <= picked_data.data;
+    if (|data_take) begin
+      rsp_data <= picked_data.data;
+    end
   end
 
   l2_clock_gate u_tag_gate (
     .clk         (clk),
-    .enable      (any_take),
+    .enable      (|offered),
     .test_enable (scan_en),
     .gated_clk   (tag_clock)
   );
 
   always_ff @(posedge tag_clock) begin
-    rsp_id <= send_data ? picked_data.id : picked_acknowledge.id;
-    rsp_err <= send_data ? picked_data.err : picked_acknowledge.err;
+    if (any_take) begin
+      rsp_id <= send_data ? picked_data.id : picked_acknowledge.id;
+    end
   end
 
   // hold what the output register cannot take, one slot for each credit of the column

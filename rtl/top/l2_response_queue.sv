@@ -13,65 +13,60 @@ module l2_response_queue #(
   output logic [WIDTH-1:0] head
 );
 
-  logic [DEPTH-1:0]            used;
-  logic [DEPTH-1:0]            kept;
-  logic [DEPTH-1:0]            write_slot;
+  localparam int POINTER_BITS = DEPTH > 1 ? $clog2(DEPTH) : 1;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
   logic [DEPTH-1:0][WIDTH-1:0] slot;
+  logic [POINTER_BITS-1:0]     read_pointer;
+  logic [POINTER_BITS-1:0]     write_pointer;
+  logic [COUNT_BITS-1:0]       count;
   logic                        pop;
   logic                        push;
 
   // An arrival taken at once passes by the slots.
-  assign held = used[0];
-  assign head = slot[0];
-  assign pop = take & used[0];
-  assign push = arrive_valid & ~(take & ~used[0]);
+  assign held = count != '0;
+  assign head = slot[read_pointer];
+  assign pop = take & held;
+  assign push = arrive_valid & ~(take & ~held);
 
-  // shift down on a pop, then write the arrival into the first free slot
-  assign kept = pop ? (used >> 1) : used;
-
-  always_comb begin
-    write_slot = '0;
-    for (int i = DEPTH - 1; i >= 0; i--) begin
-      if (push && !kept[i]) begin
-        write_slot = '0;
-        write_slot[i] = 1'b1;
-      end
-    end
-  end
-
+  // advance the pointers
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      used <= '0;
+      read_pointer <= '0;
+      write_pointer <= '0;
+      count <= '0;
     end else begin
-      used <= kept | write_slot;
+      if (pop) begin
+        read_pointer <= read_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
+      end
+      if (push) begin
+        write_pointer <= write_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
+      end
+      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
     end
   end
 
+  // Write every arrival into the slot at the write pointer, even one taken at once, so that no
+  // gate enable waits for take, which follows coreN_rsp_ready late in the cycle. The column's
+  // credits always leave that slot free.
   for (genvar i = 0; i < DEPTH; i++) begin : slot_register
-    logic load;
-    logic slot_clock;
+    logic             slot_clock;
+    logic [WIDTH-1:0] stored;
 
     l2_clock_gate u_gate (
       .clk         (clk),
-      .enable      (load),
+      .enable      (arrive_valid && write_pointer == POINTER_BITS'(i)),
       .test_enable (scan_en),
       .gated_clk   (slot_clock)
     );
 
-    // The next slot moves down when it holds a response, else the arrival is written.
-    if (i + 1 < DEPTH) begin : shift
-      assign load = pop | write_slot[i];
-
-      always_ff @(posedge slot_clock) begin
-        slot[i] <= used[i + 1] ? slot[i + 1] : arrival;
-      end
-    end else begin : last
-      assign load = write_slot[i];
-
-      always_ff @(posedge slot_clock) begin
-        slot[i] <= arrival;
-      end
+    always_ff @(posedge slot_clock) begin
+      stored <= arrival;
     end
+
+    assign slot[i] = stored;
   end
+
+  a_arrival_room: assert property (@(posedge clk) disable iff (!reset_n) arrive_valid |-> count < COUNT_BITS'(DEPTH));
 
 endmodule
