@@ -14,7 +14,7 @@ include tools/sim.mk
 include tools/check.mk
 include model/model.mk
 
-.PHONY: all ci ci-function ci-function-slice ci-function-top ci-flow lint bench early-slice early-top check-floorplan vt-mix slice-picture
+.PHONY: all ci ci-function ci-function-slice ci-function-top ci-flow lint bench bench-build bench-open early-slice early-top check-floorplan vt-mix slice-picture
 
 all: slice-place top-place
 
@@ -23,14 +23,33 @@ lint:
 	$(VERILATOR) --lint-only -Wall -Wno-fatal --top-module l2_top $(SIM_MODELS) $(SIM_RTL)
 
 # Build the bench as the sign-off tool does and run every listed test.
-bench:
+bench-build:
 	@mkdir -p $(SIM_BUILD)/verilator
 	$(VERILATOR) --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --top-module l2_tb \
 	  --Mdir $(SIM_BUILD)/verilator -o l2_tb $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
+
+bench: bench-build
 	@$(PYTHON) scripts/design_files.py design.json --part plusargs | while read -r args; do \
 	  echo "bench: $$args"; \
 	  $(SIM_BUILD)/verilator/l2_tb $$args +period_ns=0.888 | tail -n 2; \
 	done
+
+# Run the random-load throughput test, which misses the requirement. It stays out of the
+# sign-off bench list, because a failing run there stops mutants and coverage, and it passes
+# here only while signoff/pending lists it as open.
+bench-open: bench-build
+	@$(SIM_BUILD)/verilator/l2_tb +test=loads_random +seed=10 +period_ns=0.888 > $(SIM_BUILD)/bench_open.log 2>&1 || true
+	@grep -h '^FIGURE\|^BENCH' $(SIM_BUILD)/bench_open.log || true
+	@if grep -q '^BENCH PASS' $(SIM_BUILD)/bench_open.log; then \
+	  if grep -q '^loads_random_throughput ' signoff/pending; then \
+	    echo "bench-open: loads_random passes, so its open row must leave signoff/pending"; exit 1; \
+	  fi; \
+	  echo "bench-open: loads_random passes"; \
+	elif grep -q '^BENCH FAIL' $(SIM_BUILD)/bench_open.log && grep -q '^loads_random_throughput ' signoff/pending; then \
+	  echo "bench-open: loads_random fails and stands open in signoff/pending"; \
+	else \
+	  echo "bench-open: loads_random did not finish, or fails without an open row"; exit 1; \
+	fi
 
 # Run the sign-off tool's function checks on both levels, each into its own folder.
 ci-function-slice:

@@ -54,7 +54,9 @@
       "tb/l2_tb_apb.sv",
       "tb/l2_tb_memory.sv",
       "tb/l2_tb_monitor.sv",
+      "tb/l2_tb_coverage.sv",
       "tb/l2_tb_requester.sv",
+      "tb/l2_tb_review.sv",
       "tb/l2_tb_tests.sv",
       "tb/l2_tb.sv"
     ],
@@ -64,13 +66,13 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency",
-      "+test=misses +seed=2",
-      "+test=partial +seed=3",
-      "+test=meet +seed=4",
-      "+test=errors +seed=5",
-      "+test=tag_error +seed=6",
-      "+test=core_reset +seed=7",
+      "+test=power_up_parity,latency +seed=12 +sram_random",
+      "+test=victim_store,evict_order,misses +seed=2",
+      "+test=partial,drain_merge +seed=3",
+      "+test=meet,repair_depth +seed=4",
+      "+test=errors,log_order +seed=5",
+      "+test=tag_error,two_way_errors,drain_copies +seed=6",
+      "+test=core_reset,replacement +seed=7",
       "+test=apb_reset +seed=8",
       "+test=repair_six +seed=9",
       "+test=apb +seed=10",

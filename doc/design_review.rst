@@ -4,11 +4,13 @@ Niter-L2 design review
 Before design work started, the plan was checked by working concrete cases
 through it: ordinary operation, limits, errors and reset, and the area, pin and
 timing budgets. Each row below is a fault that was shown with a failing case.
-All are fixed in the specification, and each is covered by a testbench run
+All but R24 are fixed in the specification, and each is covered by a testbench run
 (``test=NAME``) or by a run of the flow with its record under ``runs/``. Rows
 R14 to R18 came later, when the workload, placed timing and synthesis of the
 built design changed its architecture, and those changes were checked in the
-same way.
+same way. Rows R19 to R24 come from a second reading of the plan against the
+requirements. Each was run as a directed test on the built design, and four of
+them were already handled there.
 
 .. list-table::
    :header-rows: 1
@@ -191,6 +193,67 @@ same way.
        and the column decides a cycle ahead which response leaves, so
        ``rsp_ready`` is a flop. The load hit keeps its 9 cycles.
      - ``runs/top-02-registered-strip``, ``test=latency``, ``test=meet``
+   * - R19
+     - Copy A has a bad beat in way 3 and copy B one in way 1. A load that
+       hits way 0, good in both copies, is cancelled by the error in A, and
+       the replay from B is cancelled again, so it ends with ``err`` = 1.
+       With random SRAM contents at power-up, every way of a row carries
+       parity errors until it is written.
+     - high
+     - A load is cancelled only by a tag error or an error in the beat of the
+       way it hits, and the beats of invalid ways are never checked. An error
+       in another valid way is answered from the first copy and queued as a
+       repair read of the other copy. A store still needs the whole parity
+       row, so it replays on any error in a valid way.
+     - ``test=two_way_errors``, ``test=power_up_parity`` (with
+       ``+sram_random``), the reference model
+   * - R20
+     - A store to clean line X hits and is answered. Loads move the
+       pseudo-LRU to X's way and a miss takes it as victim while the store is
+       still buffered, so the store is lost or written into the new line.
+     - high
+     - Already in the design: an eviction starts only when no store-buffer
+       entry holds the victim's set and way, so the evict reads the line
+       after the store is in both copies, and a later store to the way waits
+       for the fill.
+     - ``test=victim_store``
+   * - R21
+     - A dirty evict of X waits in the top while a later miss of X reaches
+       the memory channel first and fetches stale data.
+     - high
+     - Already in the design: the slice offers no miss while it holds evict
+       beats, and the column gives a miss ready only when every evict beat of
+       that slice has transferred at ``mem_evict``.
+     - ``test=evict_order``
+   * - R22
+     - A store drains into copy B only while copy A is busy. A second store
+       to another way of that row takes its parity byte from A, so B is
+       written with an old parity byte, and a later replay from B fails.
+     - high
+     - Already in the design: the row image is the lookup row with the
+       youngest buffered byte of each way laid over it, each copy drains
+       oldest first, and a store always takes a new entry with the whole
+       merged beat.
+     - ``test=drain_copies``
+   * - R23
+     - A buffered store drains and leaves between a second store's lookup and
+       its merge, so the second store merges into the old beat and erases the
+       first store's bytes.
+     - high
+     - Already in the design: the merge base is searched in the compare
+       stage, after the read, and a load cannot issue while a lookup of its
+       set is in flight.
+     - ``test=drain_merge``
+   * - R24
+     - Loads with addresses spread at random over the slices load each
+       column's response bus to 100%, so the column queues fill and the block
+       reaches about 3.6 loads a cycle, not four.
+     - high
+     - Open. Half stores reach the target, because store acknowledgements
+       have their own bus. Eight data buses need about 560 more wires across
+       the strip's worst cut (77% of its M4 and M6 tracks against 65%), a
+       taller strip and more cells than the top's limit allows.
+     - ``test=loads_random`` (fails, listed in the open items)
 
 The same check found these sound: the slice's macro fit (165.8 of 176 um wide,
 126 of 132 um high), the SRAM read with tag compare and way select (about

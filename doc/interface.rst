@@ -142,7 +142,8 @@ are on ``clk``.
    * - ``coreN_rsp_err``
      - out
      - 1
-     - Both copies of the data or of the tag were bad.
+     - Both copies were bad where the request depends on them (see Errors,
+       replay and repair).
 
 Memory channel
 ~~~~~~~~~~~~~~
@@ -309,9 +310,11 @@ combinationally on an input.
 Each port accepts at most one request a cycle, and one slice takes at most one
 request a cycle. With the four ports always offering requests to slices chosen
 at random, about half of them stores, and taking responses at once, the block
-accepts at least 3.96 requests a cycle on average over a long run. Loads alone
-reach only about 3.6 a cycle, because the two slices of a column share one data
-response bus. Store responses travel on a narrow bus of their own.
+accepts at least 3.96 requests a cycle on average over a long run. Store
+responses travel on a narrow bus of their own. Loads alone reach only about 3.66
+a cycle (test ``loads_random``), because the two slices of a column share one
+data response bus. This misses the requirement of four requests a cycle and is
+an open item of the design (review row R24).
 
 
 Requests and responses
@@ -427,7 +430,9 @@ The block keeps the following rules in turn.
 * An evict carries the line as left by all stores that the slice performed to
   it.
 * A miss to a line is offered only after the last beat of any earlier evict of
-  that line has been transferred.
+  that line has been transferred, however long ``mem_evict_ready`` stays 0. You
+  therefore never need to compare a miss with evict beats that you have not
+  taken yet.
 * Clean lines are replaced without an evict.
 * ``mem_fill_ready`` does not depend on the requester ports, so fills are taken
   even while all four ``coreN_rsp_ready`` are held at 0.
@@ -463,18 +468,34 @@ Each copy protects its data and tags with even parity. Parity bit ``i`` of a
 beat covers data bits ``16i+15:16i``, and the parity bit of a tag entry covers
 its tag, valid and dirty bits. A lookup (the read of a load or store) reads one
 copy of a set: the four tags, the four ways' beat and the parity row of that
-beat. It checks all four tags, and the beat of each valid way.
+beat. It checks all four tags, and the beat of each valid way. The beats of
+invalid ways are never checked, and the reset walk writes tag entries with good
+parity, so the random contents of the macros at power-up cause no error.
 
-When a lookup finds an error, its result is dropped and the request is executed
+A load depends on the four tags and on the beat of the way that it hits. A store
+depends on the four tags and on the beat of every valid way, because it writes
+the whole parity row of its beat into both copies. When a lookup finds an error
+that its request depends on, its result is dropped and the request is executed
 again from the other copy. The other copy's tags give the address and state, and
 its data gives the beat. The good data, or the good tag, is then written over
 the bad copy by a repair. For the requester the only trace of this is the extra
-latency. When the replay also finds an error, the request is answered with
-``coreN_rsp_err`` = 1. The response data of such a load is unspecified, a store
-that ends this way is not performed, and the line is left as it is.
+latency. When the replay also finds an error that the request depends on, the
+request is answered with ``coreN_rsp_err`` = 1. The response data of such a load
+is unspecified, a store that ends this way is not performed, and the line is
+left as it is.
+
+A load that hits a good beat is answered from its lookup even when the beat of
+another valid way is bad. The slice then reads the other copy once more, without
+a response, to queue the repair of that way. The same holds for a load replay:
+an error in another way of the other copy does not end the load, and no repair
+is queued from a copy that has an error of its own. A store that finds one way
+bad in copy A and another way bad in copy B is therefore answered with
+``coreN_rsp_err`` = 1 and not performed, while loads of each of those ways are
+answered correctly from the copy in which that way is good.
 
 Each lookup that finds an error makes one report to the error log. A replay that
-also finds an error makes a second report with fatal = 1. When one lookup finds
+also finds an error makes a second report, with fatal = 1 when that error ends
+the request. The read that only repairs makes no report. When one lookup finds
 several errors, its report names a tag error ahead of a data error, and the
 lowest way among them. Each further lookup that reads a bad beat before its
 repair has been written makes another report, so the number of reports for one
@@ -654,7 +675,8 @@ writes. A write to a read-only register is ignored and completes without error.
      - 1 for a tag error, 0 for a data error.
    * - 16
      - fatal
-     - The report came from a replay, so both copies were bad.
+     - The report came from a replay whose error ended the request with
+       ``coreN_rsp_err`` = 1.
 
 An entry that holds no report reads 0. For a tag error the beat field holds the
 beat of the request whose lookup found it.
@@ -793,6 +815,11 @@ order is free, any outcome of the rules in Requests and responses is correct.
      - The repair is dropped. The newer tag stands in both copies.
    * - Lookup of a bad beat while its repair is pending
      - The lookup finds the error again, makes a second report and replays.
+   * - One way bad in copy A and another way of the same row bad in copy B
+     - Loads of every way of the row are answered with the good data and
+       ``coreN_rsp_err`` = 0. A store to the row is answered with
+       ``coreN_rsp_err`` = 1 and not performed, as described in Errors,
+       replay and repair.
    * - ``LOG_CLEAR`` and a report in the same cycle
      - The order is free. Counters behave the same way.
    * - Write to ``INJECT`` as the injection is made

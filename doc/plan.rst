@@ -586,6 +586,84 @@ issues strictly in order, and lets the agent take evicts at once. The message
 model takes each lookup as one step.
 
 
+Testbench runs
+--------------
+
+The top-level testbench checks every response against the rules of the Niter-L2
+interface. It keeps a reference image of memory and accepts any result that a
+serial order allowed by those rules gives. A run is chosen with the ``test``
+plusarg and repeats exactly for a given ``seed``. One run can hold several tests
+in a row, as ``test=partial,drain_merge`` does. The tests below were added for
+cases in which the copy that lookups do not read, the victim choice or the
+memory channel could lose data without a load seeing it at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 46 34
+
+   * - Test
+     - Sequence
+     - Passes when
+   * - ``power_up_parity``, with ``+sram_random``
+     - Every SRAM model starts with random bits. Lines of both copies in
+       every slice are loaded, then stored to, partly stored to and replaced
+       under random traffic, and read back.
+     - No lookup makes a report and every load returns the expected data,
+       which shows that the beats of invalid ways are not checked.
+   * - ``two_way_errors``
+     - Two fills with injection leave way 1 bad in the copy that the set does
+       not read and way 3 bad in the copy that it reads, in one row. Every way
+       of the row is then loaded, or way 0 is partly stored to.
+     - Each load returns good data with ``rsp_err`` = 0 and no fatal report.
+       The store ends with ``rsp_err`` = 1, one fatal report and no change to
+       the beat.
+   * - ``victim_store``
+     - Loads of other sets keep the set's copy busy. A store hits way 2, loads
+       hit ways 3 and 0, and a further line misses, so the replacement order
+       makes the stored line the victim while its store waits to drain.
+     - The stored beat reads back after the line has been replaced, and the
+       new line holds memory's data.
+   * - ``evict_order``
+     - Sixteen dirty lines in four slices, two of them in one column, are
+       replaced while ``mem_evict_ready`` is held at 0 for 20 to 180 cycles
+       and then is 1 in only 5 to 25% of cycles. Fills return within three
+       cycles, and the replaced lines are loaded again at once.
+     - No miss for a line is offered before its evict has been taken, and the
+       loads return the stored data.
+   * - ``drain_copies``
+     - While the set's copy is busy, stores go to three ways of one row, and
+       partial stores merge into the first two. A tag error is then planted in
+       the copy that the set reads, before each stored way is loaded.
+     - Each replay from the other copy returns the stored data with
+       ``rsp_err`` = 0 and no fatal report, so that copy holds the same data
+       and parity bytes.
+   * - ``drain_merge``
+     - Two ports walk byte stores through one beat, each fourth store followed
+       by a load one cycle behind it, while the set's copy is busy in 40 to
+       100% of cycles. Both copies are then checked as in ``drain_copies``.
+     - No store's bytes are lost when a drain falls between a later store's
+       lookup and its merge.
+   * - ``loads_random``
+     - The four ports send loads alone to random addresses over all slices,
+       counted over 4,000 cycles.
+     - ``FIGURE load_requests_per_cycle`` is at least 3.96, the rate that the
+       requirements ask of any mix of requests.
+
+Each of these tests was seen to fail on a small change of the RTL that lets its
+case happen again, kept as a patch in ``tests/cases``. With the beats of
+invalid ways checked, ``power_up_parity`` finds reports at power-up. With an
+eviction that does not wait for the stores of the victim way, ``victim_store``
+reads back a lost store. With a column that lets a miss out while its slice's
+evict beats wait in the top, ``evict_order`` sees a miss offered ahead of its
+line's evict. With a row image that leaves out older buffered stores of the other
+ways, ``drain_copies`` gets a fatal replay, and with a merge that skips an entry
+once it is in the write register of the copy that was read, ``drain_merge``
+loses a byte. ``two_way_errors`` failed on the design before loads were allowed
+to hit past a bad beat of another way. ``loads_random`` fails on the design as
+built, at 3.662 requests a cycle in the run ``test=apb,loads_random`` with seed
+10, because the two slices of a column share one data response bus.
+
+
 Floorplan
 ---------
 

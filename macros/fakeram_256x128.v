@@ -10,6 +10,17 @@ module fakeram_256x128 (
 
   reg [127:0] mem [0:255];
 
+  // Start from random bits on request
+  // Real arrays power up random, and the default all-zero start has good parity.
+  integer row;
+  initial begin
+    if ($test$plusargs("sram_random")) begin
+      for (row = 0; row < 256; row = row + 1) begin
+        mem[row] = {$random, $random, $random, $random};
+      end
+    end
+  end
+
   // Read before write, output held while disabled
   always @(posedge clk) begin
     if (ce_in) begin

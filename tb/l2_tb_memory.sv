@@ -202,7 +202,7 @@ module l2_tb_memory (
       return;
     end
     tag = choices[$urandom_range(choices.size() - 1)];
-    beat = $urandom_range(3);
+    beat = fills_in_order ? 0 : $urandom_range(3);
     while (fills[tag].sent[beat]) begin
       beat = (beat + 1) % 4;
     end

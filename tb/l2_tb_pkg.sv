@@ -71,6 +71,7 @@ package l2_tb_pkg;
   int fill_delay_min = 4;
   int fill_delay_max = 24;
   bit fills_held = 0;
+  bit fills_in_order = 0;
 
   // Lines seen since the last core reset
   bit requested_lines[bit [39:6]];

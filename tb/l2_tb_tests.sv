@@ -13,6 +13,7 @@ module l2_tb_tests (
 
   localparam int LOAD_HIT_LIMIT = 9;
   localparam int WINDOW = 2000;
+  localparam real REQUEST_RATE_LIMIT = 3.96;
 
   typedef struct {
     int slice;
@@ -25,6 +26,14 @@ module l2_tb_tests (
 
   string test = "workload";
   longint watchdog_cycles = 30000;
+
+  l2_tb_review review (
+    .clk (clk)
+  );
+
+  l2_tb_coverage coverage (
+    .clk (clk)
+  );
 
   // Addresses
 
@@ -385,6 +394,7 @@ module l2_tb_tests (
 
   // Sustained workload
   task automatic test_workload();
+    real rate;
     spread_pool(16);
     $display("workload: warming %0d lines", pool.size());
     warm_pool();
@@ -392,13 +402,16 @@ module l2_tb_tests (
     // Measure half loads and half stores, then loads alone
     store_percent = 50;
     partial_percent = 10;
-    measure("requests_per_cycle", 1);
+    measure("requests_per_cycle", 1, rate);
+    if (rate < REQUEST_RATE_LIMIT) begin
+      fail($sformatf("%0.3f requests a cycle, below %0.2f", rate, REQUEST_RATE_LIMIT));
+    end
     store_percent = 0;
-    measure("requests_per_cycle_loads", 0);
+    measure("requests_per_cycle_loads", 0, rate);
     store_percent = 40;
   endtask
 
-  task automatic measure(string figure, bit window);
+  task automatic measure(string figure, bit window, output real rate);
     longint first;
     longint last;
     traffic(1);
@@ -415,7 +428,8 @@ module l2_tb_tests (
     end
     traffic(0);
     wait_quiet();
-    $display("FIGURE %s %0.3f", figure, real'(last - first) / real'(WINDOW));
+    rate = real'(last - first) / real'(WINDOW);
+    $display("FIGURE %s %0.3f", figure, rate);
   endtask
 
   // Load-hit latency
@@ -1514,8 +1528,25 @@ module l2_tb_tests (
     end
   end
 
+  typedef string name_list_t[$];
+
+  // Split a comma-separated list of tests
+  function automatic name_list_t test_names(string list);
+    name_list_t names;
+    int start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == ",") begin
+        names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    return names;
+  endfunction
+
   initial begin
     int seed;
+    name_list_t names;
+    longint allowance;
     rst_n = 1'b0;
     presetn = 1'b0;
     image = new;
@@ -1534,28 +1565,47 @@ module l2_tb_tests (
     rst_n = 1'b1;
     wait_core_ready();
 
-    // Allow each run about twice its length
-    case (test)
-      "workload", "latency", "misses", "partial", "meet", "core_reset", "random":
-        watchdog_cycles = 15000;
-      default: watchdog_cycles = 30000;
-    endcase
+    // Allow each test about twice its length
+    names = test_names(test);
+    allowance = 0;
+    foreach (names[i]) begin
+      case (names[i])
+        "workload", "latency", "misses", "partial", "meet", "core_reset", "random":
+          allowance += 15000;
+        default: allowance += 30000;
+      endcase
+    end
+    watchdog_cycles = allowance;
 
-    case (test)
-      "workload": test_workload();
-      "latency": test_latency();
-      "misses": test_misses();
-      "partial": test_partial();
-      "meet": test_meet();
-      "errors": test_errors();
-      "tag_error": test_tag_error();
-      "core_reset": test_core_reset();
-      "apb_reset": test_apb_reset();
-      "repair_six": test_repair_six();
-      "apb": test_apb();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    // Run the tests in the order given
+    foreach (names[i]) begin
+      $display("test %s begins", names[i]);
+      case (names[i])
+        "workload": test_workload();
+        "latency": test_latency();
+        "misses": test_misses();
+        "partial": test_partial();
+        "meet": test_meet();
+        "errors": test_errors();
+        "tag_error": test_tag_error();
+        "core_reset": test_core_reset();
+        "apb_reset": test_apb_reset();
+        "repair_six": test_repair_six();
+        "apb": test_apb();
+        "random": test_random();
+        "power_up_parity": review.test_power_up_parity();
+        "two_way_errors": review.test_two_way_errors();
+        "victim_store": review.test_victim_store();
+        "evict_order": review.test_evict_order();
+        "drain_copies": review.test_drain_copies();
+        "drain_merge": review.test_drain_merge();
+        "loads_random": review.test_loads_random();
+        "replacement": coverage.test_replacement();
+        "repair_depth": coverage.test_repair_depth();
+        "log_order": coverage.test_log_order();
+        default: fail($sformatf("unknown test %s", names[i]));
+      endcase
+    end
 
     finish_run();
     $display("BENCH PASS");
