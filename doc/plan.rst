@@ -314,15 +314,22 @@ at the check stage is sent back to wait for it.
 Errors, replay and repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every lookup checks the four tags and the beat of every valid way. Any error
-sends the request back to be executed again from the other copy, whose tags give
+Every lookup checks the four tags and the beat of every valid way. A load is
+sent back by a tag error or by an error in the beat of the way it hits. A store
+is sent back by any error, because it writes the whole parity row into both
+copies. The request is then executed again from the other copy, whose tags give
 the address and state and whose data gives the beat. Only that request goes
-back, because no other lookup of its set can be in flight. Any error in the
-replay is fatal. The request is answered with ``rsp_err`` and a store is not
-performed. A lookup makes one report, naming a tag error ahead of a data error
-and the lowest way among them. Evict reads take the good copy and make no report.
+back, because no other lookup of its set can be in flight. A load whose hit beat
+is good while another valid way is bad is answered at once, and then reads the
+other copy once more as a repair read, which makes no response, report, miss or
+pseudo-LRU update. A load's replay is fatal only on a tag error or a bad hit
+beat, and a store's replay on any error. The request is then answered with
+``rsp_err`` and a store is not performed. A lookup makes one report, naming a
+tag error ahead of a data error and the lowest way among them. Evict reads take
+the good copy and make no report.
 
-A clean replay offers one repair, with the good beat or tag and the replay's row.
+A clean replay or repair read offers one repair, with the good beat or tag and
+the row it read.
 The repair is not queued when a store-buffer entry or the request's own store
 covers it, when a drain or fill wrote its target in the previous cycle, when the
 queue already holds it, or when the queue is full. A later lookup then finds the
@@ -362,7 +369,7 @@ RTL was final. You run them with ``make model``, which also runs the Python
 reference model's self-test. Each verifier is compiled from the model checker's
 C output with ``-O2 -mcx16`` and runs on two threads. Each run ends within
 three minutes, and the whole target takes about six, half of it in the C
-compiler.
+compiler. The figures below are from a ``make model`` run on one core.
 
 .. list-table::
    :header-rows: 1
@@ -376,20 +383,20 @@ compiler.
      - one beat in two copies, two ports, three requests, two upsets, two
        entries in each queue, two byte lanes
      - 586,513
-     - 10 s
+     - 13 s
    * - Pipeline
      - one set, two ways, three lines of one beat, three requests, one upset,
        four request-queue entries, two store-buffer, repair and miss entries
-     - 1,035,630
-     - 134 s
+     - 1,027,800
+     - 160 s
    * - Pipeline, two upsets
      - as above with two lines, two requests and two upsets
-     - 141,214
-     - 13 s
+     - 140,644
+     - 17 s
    * - Pipeline, later revision
      - as above with two lines, repairs ahead of lookups
-     - 245,581
-     - 26 s
+     - 244,733
+     - 37 s
 
 The message model runs loads, stores, fills, evicts, errors, replays and repairs
 on one beat held in two copies, as atomic steps in any order, against a memory
@@ -399,14 +406,22 @@ response without a request are errors.
 
 The pipeline model steps the slice one clock cycle at a time with the issue
 priority, the stalls and the bypasses above. Each cycle the environment can
-deliver a request, a fill and a parity upset.
+deliver a request, a fill and a parity upset. A load is cancelled only by a tag
+error or an error in the beat that it hits, and a store by any error. A load
+that is answered in spite of an error in another way goes back as a repair read
+of copy B. That read issues like any other request, makes no response and no
+PLRU update, and queues the repair only when copy B has no error.
 
 Both models check that a load never returns a stale beat, that requests to one
 beat retire in the order received, that once the block is idle every good copy
 and the memory hold the newest data, that the good tags of the two copies agree,
 and that every request can still be answered from every state. The pipeline
 model also checks that no parity byte is stale except through an upset, and that
-no line is held in two ways.
+no line is held in two ways. An upset in the model flips a parity bit and leaves
+the data as written, so the pipeline model checks the use of bad data directly:
+a load is never answered from a bad beat or with a tag error, a load ends with
+``err`` only on a tag error or a bad beat where it hits, no store merges into a
+row with an error, and no repair copies a bad beat or tag.
 
 The verifiers run with the model checker's deadlock detection off, because a
 finished message model has no rule left to fire and the pipeline model's clock
@@ -414,6 +429,30 @@ rule always fires. Deadlock is caught instead by the liveness property "every
 request answered", which fails when any reachable state can no longer reach one
 in which every request has been answered (a message model whose agent never
 sends a fill fails it at once).
+
+``make model-cases`` runs two patched copies of the pipeline model, each of which
+must end in a counterexample with the given assertion. It takes about two
+minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Change
+     - Run
+     - Counterexample
+   * - A load is answered when its hit beat is bad
+       (``tests/cases/murphi_load_bad_beat.patch``).
+     - Pipeline
+     - "load answered from a bad beat": a load misses, and copy A's beat of
+       the new way is upset after the fill and before the load looks up again.
+   * - Any error cancels a load, as before review case R19 of the Niter-L2
+       design review (``tests/cases/murphi_old_load_rule.patch``).
+     - Pipeline, two upsets
+     - "load refused although its beat is good": copy A has a tag error and
+       copy B a data error, both in way 0, and a load of the other line ends
+       with ``err``, although the only error in copy B is in a beat that the
+       load does not hit.
 
 Each rule below was found necessary by a counterexample when it was taken out of
 a model, and each counterexample is repeated by a testbench run.
@@ -582,8 +621,9 @@ its set, not only for a store to its beat).
 The models leave out the response queue and rsp_ready, lines of several beats
 (so the beat order of fills and evicts), the choice of copy by set, the core
 reset, the injection register and the top. The pipeline model uses one set,
-issues strictly in order, and lets the agent take evicts at once. The message
-model takes each lookup as one step.
+issues strictly in order, and lets the agent take evicts at once. Errors in both
+copies arise only in its two-upset run. The message model takes each lookup as
+one step and holds one way, so it cannot show an error in another way.
 
 
 Testbench runs

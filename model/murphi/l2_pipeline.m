@@ -46,6 +46,7 @@ type
     mask: mask_t;
     value: value_t;
     replay: boolean;
+    repair_only: boolean;
     fault_tag: boolean;
     fault_way: way_t;
   end;
@@ -57,6 +58,7 @@ type
     bad_tag: boolean;
     bad_way: way_t;
     hit: boolean;
+    hit_bad: boolean;
     way: way_t;
     data: beat_t;
     row: rows_t;
@@ -357,10 +359,11 @@ begin
   result.stale := false;
   result.request := request;
   result.bad := false;
+  result.bad_tag := false;
   result.hit := false;
+  result.hit_bad := false;
   result.row[0] := parity[copy];
   result.row[1] := parity[copy];
-  undefine result.bad_tag;
   undefine result.bad_way;
   undefine result.way;
   undefine result.data;
@@ -391,9 +394,25 @@ begin
     undefine result.row;
   end;
 
-  -- a replay also reads what the repair of copy A needs
+  if result.hit then
+    result.hit_bad := !parity_good(copy, result.way);
+  end;
+
+  -- a repair read needs nothing but the repair
+  if request.repair_only then
+    undefine result.bad_tag;
+    undefine result.bad_way;
+    undefine result.hit;
+    undefine result.hit_bad;
+    undefine result.way;
+    undefine result.data;
+  end;
+
+  -- a clean replay also reads what the repair of copy A needs
   result.repair := request.replay & !result.bad;
   if result.repair then
+    assert !tags[1][request.fault_way].flipped & (request.fault_tag | parity_good(1, request.fault_way))
+      "repair copies a bad beat or tag";
     result.repair_line := tags[1][request.fault_way].line;
     result.repair_word := tags[1][request.fault_way];
     result.repair_data := data[1][request.fault_way];
@@ -481,6 +500,7 @@ end;
 procedure retire(var cancel: boolean; var returned: request_t);
 var
   request: request_t;
+  cancelled: boolean;
   done: boolean;
   way: way_t;
   base: beat_t;
@@ -490,9 +510,25 @@ begin
   cancel := false;
   request := check.request;
 
+  -- end a repair read, which has no response
+  if request.repair_only then
+    if check.repair & sb_count = 0 & stores_in_flight() = 0 then
+      queue_repair(check);
+    end;
+    return;
+  end;
+
+  -- a load passes a data error in another way, a store needs its whole row
+  if request.store then
+    cancelled := check.bad;
+  else
+    cancelled := check.bad_tag | check.hit_bad;
+  end;
+
   -- error: replay once from copy B, then answer with err
-  if check.bad then
+  if cancelled then
     if request.replay then
+      assert request.store | check.bad_tag | check.hit_bad "load refused although its beat is good";
       retired[request.line] := request.sequence + 1;
       answered := answered + 1;
     else
@@ -539,12 +575,25 @@ begin
   -- load hit
   if !request.store then
     assert check.data = golden[request.line] "load returns a stale beat";
+    assert !check.bad_tag & !check.hit_bad "load answered from a bad beat";
     answered := answered + 1;
+
+    -- An answered load that found an error in another way goes back to read copy B
+    -- once more for the repair. A replay that found one queues no repair.
+    if check.bad & !check.request.replay then
+      request.replay := true;
+      request.repair_only := true;
+      request.fault_tag := false;
+      request.fault_way := check.bad_way;
+      returned := request;
+      cancel := true;
+    end;
     return;
   end;
 
   -- store: merge into the youngest entry of the beat, else the looked-up beat
   assert sb_count < SB_ENTRIES "store buffer overflow";
+  assert !check.bad "store merges into a bad row";
   youngest := SB_ENTRIES;
   for index := 0 to SB_ENTRIES-1 do
     if index < sb_count & sb[index].line = request.line then
@@ -807,6 +856,7 @@ begin
   if arrival > 0 then
     rq[rq_count].sequence := received;
     rq[rq_count].replay := false;
+    rq[rq_count].repair_only := false;
     undefine rq[rq_count].fault_tag;
     undefine rq[rq_count].fault_way;
     if arrival <= LINES then
