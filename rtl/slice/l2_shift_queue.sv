@@ -38,19 +38,28 @@ module l2_shift_queue #(
   // so that the pop drives a few flops instead of the select of every data flop
   if (LATE_POP) begin : g_ring
     localparam int POINTER_BITS = DEPTH > 1 ? $clog2(DEPTH) : 1;
+    localparam int BITS_PER_COPY = 20;
+    localparam int COPIES = (WIDTH + BITS_PER_COPY - 1) / BITS_PER_COPY;
 
-    logic [POINTER_BITS-1:0]     read_pointer;
-    logic [POINTER_BITS-1:0]     write_pointer;
-    logic [DEPTH-1:0]            slot_valid;
-    logic [DEPTH-1:0][WIDTH-1:0] slot;
+    logic [COPIES-1:0][POINTER_BITS-1:0] read_pointer;
+    logic [POINTER_BITS-1:0]             write_pointer;
+    logic [DEPTH-1:0]                    slot_valid;
+    logic [DEPTH-1:0][WIDTH-1:0]         slot;
 
-    // Name the entries from the head
+    // Name the entries from the head. Each group of 20 data bits has its own copy of the read
+    // pointer, so that no pointer flop drives more than a few muxes on the way to the ports.
     for (genvar entry = 0; entry < DEPTH; entry++) begin : g_order
-      logic [POINTER_BITS-1:0] position;
+      logic [COPIES-1:0][POINTER_BITS-1:0] position;
 
-      assign position = POINTER_BITS'((int'(read_pointer) + entry) % DEPTH);
-      assign valid[entry] = slot_valid[position];
-      assign data[entry] = slot[position];
+      for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+        assign position[copy] = POINTER_BITS'((int'(read_pointer[copy]) + entry) % DEPTH);
+      end
+
+      for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_bit
+        assign data[entry][bit_index] = slot[position[bit_index / BITS_PER_COPY]][bit_index];
+      end
+
+      assign valid[entry] = slot_valid[position[0]];
     end
 
     // Step both pointers around the ring
@@ -60,7 +69,9 @@ module l2_shift_queue #(
         write_pointer <= '0;
       end else begin
         if (pop) begin
-          read_pointer <= int'(read_pointer) == DEPTH - 1 ? '0 : read_pointer + 1'b1;
+          for (int copy = 0; copy < COPIES; copy++) begin
+            read_pointer[copy] <= int'(read_pointer[copy]) == DEPTH - 1 ? '0 : read_pointer[copy] + 1'b1;
+          end
         end
         if (push) begin
           write_pointer <= int'(write_pointer) == DEPTH - 1 ? '0 : write_pointer + 1'b1;
@@ -83,7 +94,7 @@ module l2_shift_queue #(
           stored_valid <= 1'b0;
         end else if (write_here) begin
           stored_valid <= 1'b1;
-        end else if (pop && read_pointer == POINTER_BITS'(entry)) begin
+        end else if (pop && read_pointer[0] == POINTER_BITS'(entry)) begin
           stored_valid <= 1'b0;
         end
       end

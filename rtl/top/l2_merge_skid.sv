@@ -56,10 +56,12 @@ module l2_merge_skid #(
     end
   end
 
-  // fill the main register, then the skid
-  assign main_load = (skid_valid & out_fire) | (any_fire & ~skid_valid & (~out_valid | out_fire));
-  assign skid_load = any_fire & out_valid & ~out_fire;
-  assign skid_valid_next = skid_load | (skid_valid & ~out_fire);
+  // Fill the main register, then the skid. The gates open on the registered ready rather than on
+  // a transfer, because in_valid arrives late from the slices and a gate enable must settle well
+  // ahead of the registers' edge. A register loaded without a transfer stays invalid.
+  assign main_load = (skid_valid & out_fire) | (|in_ready & ~skid_valid & (~out_valid | out_fire));
+  assign skid_load = |in_ready & out_valid & ~out_fire;
+  assign skid_valid_next = (any_fire & out_valid & ~out_fire) | (skid_valid & ~out_fire);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
