@@ -13,6 +13,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/check.mk
 include model/model.mk
+include scripts/checks.mk
 
 .PHONY: all ci ci-function ci-function-slice ci-function-top ci-flow lint bench bench-build bench-open early-slice early-top check-floorplan vt-mix slice-picture
 
