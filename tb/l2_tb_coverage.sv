@@ -410,6 +410,27 @@ module l2_tb_coverage (
     if (recounted != counted) begin
       fail($sformatf("%0d reports in the read back", recounted - counted));
     end
+
+    // Find one more bad beat from an idle slice, with a load that hits the partner's good way
+    // The load is answered at once and goes back only to read copy B for the repair.
+    $display("cycle %0d: repair_depth: a load beside a bad beat", cycle);
+    l2_tb.tests.inject(0, 0, 0);
+    store(0, address(bad[0], 0), random_beat());
+    wait_quiet();
+    l2_tb.tests.wait_injected();
+    load(1, address(partner[0], 0));
+    wait_quiet();
+    wait_cycles(40);
+    for (int beat = 0; beat < 4; beat++) begin
+      load(beat, address(bad[0], beat));
+      load(beat, address(partner[0], beat));
+    end
+    wait_quiet();
+    wait_cycles(40);
+    l2_tb.tests.apb_read(REG_ERR_CORRECTED, recounted);
+    if (recounted != counted + 1) begin
+      fail($sformatf("%0d reports for one bad beat found beside its row", recounted - counted));
+    end
     l2_tb.tests.clear_log();
   endtask
 
