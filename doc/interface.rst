@@ -507,7 +507,9 @@ row waits until the store has been written into both copies. A tag repair is
 dropped when anything writes its tag entry, as every store and fill into that
 way does. The newer write then leaves both copies correct, or leaves the error
 for a later lookup to find again. A load that is waiting for its replay is never overtaken by a younger
-store to its beat.
+store to its beat. A repair that finds all eight entries of the repair queue
+full is not queued, and the error stays in its copy until a later lookup finds
+it again.
 
 Only lookups check parity. Fills, evicts and repairs make no report. An error in
 the copy that lookups to a set do not read stays hidden until a replay reads it
