@@ -20,12 +20,21 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Remove the channel blockages once the global placement has kept to their density. The legalizer
+# treats a partial blockage as a full one, and would push the way select out of the channels.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # Stitch the chains now that the flops have their places.
 source $root/flow/common/scan_stitch.tcl
 
-# Buffer scan_en, which case analysis holds constant, and repair slew and load.
+# Buffer scan_en, which case analysis holds constant, and repair slew and load. The router needs
+# an option of its own from the tool folder to buffer a port under case analysis.
 estimate_parasitics -placement
-repair_design -case_ports
+set repair_design_options {}
+source_hook slice_buffering
+repair_design {*}$repair_design_options
 
 # repair setup
 estimate_parasitics -placement
