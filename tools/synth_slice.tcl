@@ -4,7 +4,7 @@ set out_dir [lindex $argv 0]
 set sources [lrange $argv 1 end]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 file mkdir $out_dir
-set_thread_count 6
+set_thread_count 4
 
 # Read LVT first, so it sets the units and the flops, then SLVT and RVT, and the SRAMs last.
 foreach vt {LVT SLVT RVT} {

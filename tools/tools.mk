@@ -11,7 +11,7 @@ SLICE_MACROS := fakeram_256x128 fakeram7_256x32 fakeram7_64x28
 SLICE_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLICE_CELL_LIBS := $(foreach vt,LVT SLVT RVT,$(SLICE_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(sort $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(SLICE_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz))))
-SLICE_LAYOUT_ENV := SLICE_BUILD=$(abspath $(SLICE_BUILD))
+SLICE_LAYOUT_ENV := SLICE_BUILD=$(abspath $(SLICE_BUILD)) SLICE_HOOKS=$(abspath tools/hooks)
 slice_empty :=
 slice_space := $(slice_empty) $(slice_empty)
 slice_comma := ,
@@ -21,11 +21,21 @@ slice_comma := ,
 slice_logged = $(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "slice: failed, see $(1)"; exit 1; }
 
 .PHONY: slice-synth slice-floorplan slice-place slice-equivalence slice-flow
+.PHONY: slice-cts slice-route slice-final slice-gds slice-views
 
 slice-synth: $(SLICE_BUILD)/synth/l2_slice.v
 slice-floorplan: $(SLICE_BUILD)/floorplan.odb
 slice-place: $(SLICE_BUILD)/place.odb
 slice-flow: slice-place slice-equivalence
+slice-cts: $(SLICE_BUILD)/cts.odb
+slice-route: $(SLICE_BUILD)/route.odb
+slice-final: $(SLICE_BUILD)/final/l2_slice.def
+slice-gds: $(SLICE_BUILD)/final/l2_slice.gds
+slice-views: $(SLICE_BUILD)/views/l2_slice.lef slice-gds
+
+# Prefix of the slice's tool runs, for example taskset -c 0-3 to pin them to as many cores as the
+# settings' thread count, so that runs repeat.
+SLICE_PIN ?=
 
 # Stamp each stage's inputs by content, so that only a real change reruns it.
 SLICE_STAMPS := $(SLICE_BUILD)/stamps
@@ -43,27 +53,100 @@ $(SLICE_STAMPS)/floorplan: slice-inputs
 
 $(SLICE_STAMPS)/place: slice-inputs
 	@$(slice_stamp) $@ flow/slice/settings.tcl flow/slice/place.tcl flow/common/checks.tcl \
-	  flow/common/scan_stitch.tcl constraints/l2_slice.func.sdc
+	  flow/common/scan_stitch.tcl constraints/l2_slice.func.sdc tools/hooks/slice_buffering.tcl
+
+$(SLICE_STAMPS)/cts: slice-inputs
+	@$(slice_stamp) $@ flow/slice/settings.tcl flow/slice/cts.tcl flow/common/checks.tcl constraints/l2_slice.func.sdc \
+	  tools/hooks/slice_cts.tcl tools/hooks/slice_repair.tcl
+
+$(SLICE_STAMPS)/route: slice-inputs
+	@$(slice_stamp) $@ flow/slice/settings.tcl flow/slice/route.tcl flow/common/checks.tcl constraints/l2_slice.func.sdc \
+	  tools/hooks/slice_repair.tcl tools/hooks/slice_buffering.tcl
+
+$(SLICE_STAMPS)/final: slice-inputs
+	@$(slice_stamp) $@ flow/slice/settings.tcl flow/slice/final.tcl flow/common/checks.tcl constraints/l2_slice.func.sdc
+
+$(SLICE_STAMPS)/gds: slice-inputs
+	@$(slice_stamp) $@ scripts/merge_gds.py
+
+$(SLICE_STAMPS)/views: slice-inputs
+	@$(slice_stamp) $@ flow/slice/settings.tcl flow/slice/views.tcl constraints/l2_slice.func.sdc scripts/check_views.py
 
 # synthesis
 $(SLICE_BUILD)/synth/l2_slice.v: $(SLICE_STAMPS)/synth
 	@echo "slice: synthesis"
 	@mkdir -p $(@D)
-	@$(call slice_logged,$(@D)/synth.log,$(GATESYN) tools/synth_slice.tcl $(@D) $(SLICE_RTL))
+	@$(call slice_logged,$(@D)/synth.log,$(SLICE_PIN) $(GATESYN) tools/synth_slice.tcl $(@D) $(SLICE_RTL))
 	@grep -h 'FLOW-040' $(@D)/synth.log
 	@sed -n 's/^cells /slice: synthesis cells /p' $(@D)/results.rpt
 
 # floorplan, grid, taps and scan flops
 $(SLICE_BUILD)/floorplan.odb: $(SLICE_STAMPS)/floorplan $(SLICE_BUILD)/synth/l2_slice.v
 	@echo "slice: floorplan"
-	@$(call slice_logged,$(SLICE_BUILD)/floorplan.log,$(SLICE_LAYOUT_ENV) $(LAYPNR) -exit flow/slice/floorplan.tcl)
+	@$(call slice_logged,$(SLICE_BUILD)/floorplan.log,$(SLICE_LAYOUT_ENV) $(SLICE_PIN) $(LAYPNR) -exit flow/slice/floorplan.tcl)
 	@grep -h '^floorplan:\|^scan swap:\|IFP-0102\|PSM-0040' $(SLICE_BUILD)/floorplan.log
 
 # placement, scan chains and repair
 $(SLICE_BUILD)/place.odb: $(SLICE_STAMPS)/place $(SLICE_BUILD)/floorplan.odb
 	@echo "slice: placement"
-	@$(call slice_logged,$(SLICE_BUILD)/place.log,$(SLICE_LAYOUT_ENV) $(LAYPNR) -exit flow/slice/place.tcl)
+	@$(call slice_logged,$(SLICE_BUILD)/place.log,$(SLICE_LAYOUT_ENV) $(SLICE_PIN) $(LAYPNR) -exit flow/slice/place.tcl)
 	@grep -h '^scan stitch:\|^place:\|^constraints:\|^wns\|^tns\|^worst slack' $(SLICE_BUILD)/place.log
+
+# clock tree, with repair of setup at SS and hold at FF
+$(SLICE_BUILD)/cts.odb: $(SLICE_STAMPS)/cts $(SLICE_BUILD)/place.odb
+	@echo "slice: clock tree"
+	@$(call slice_logged,$(SLICE_BUILD)/cts.log,$(SLICE_LAYOUT_ENV) $(SLICE_PIN) $(LAYPNR) -exit flow/slice/cts.tcl)
+	@grep -h '^clock tree: [0-9]\|CTS-0901\|^cts:\|^tns\|^worst slack' $(SLICE_BUILD)/cts.log
+
+# global route, repair on it, detailed route
+$(SLICE_BUILD)/route.odb: $(SLICE_STAMPS)/route $(SLICE_BUILD)/cts.odb
+	@echo "slice: routing"
+	@$(call slice_logged,$(SLICE_BUILD)/route.log,$(SLICE_LAYOUT_ENV) $(SLICE_PIN) $(LAYPNR) -exit flow/slice/route.tcl)
+	@grep -h 'GRT-9010\|GRT-9012\|^route:\|^tns\|^worst slack' $(SLICE_BUILD)/route.log
+
+# fill, final netlist and parasitics
+$(SLICE_BUILD)/final/l2_slice.def $(SLICE_BUILD)/final/l2_slice.odb $(SLICE_BUILD)/final/l2_slice.v \
+  $(SLICE_BUILD)/final/l2_slice.spef &: $(SLICE_STAMPS)/final $(SLICE_BUILD)/route.odb
+	@echo "slice: fill and extraction"
+	@mkdir -p $(SLICE_BUILD)/final
+	@$(call slice_logged,$(SLICE_BUILD)/final.log,$(SLICE_LAYOUT_ENV) $(SLICE_PIN) $(LAYPNR) -exit flow/slice/final.tcl)
+	@grep -h '^final:\|^tns\|^worst slack' $(SLICE_BUILD)/final.log
+
+# GDS from the final DEF with the kit's cell layouts; the SRAMs have none and stay empty cells
+SLICE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+SLICE_GDS_LEFS := $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL R,$(SLICE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(addprefix $(SLICE_PLATFORM)/lef/,$(addsuffix .lef,$(SLICE_MACROS)))
+SLICE_GDS_CELLS := $(foreach vt,L SL R,$(SLICE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE_BUILD)/final/l2_slice.gds: $(SLICE_STAMPS)/gds $(SLICE_BUILD)/final/l2_slice.def
+	@echo "slice: GDS"
+	@$(call slice_logged,$(SLICE_BUILD)/final/gds.log,$(PYTHON) scripts/merge_gds.py \
+	  --def $(SLICE_BUILD)/final/l2_slice.def --top l2_slice --tech $(SLICE_PLATFORM)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(SLICE_GDS_LEFS)) $(addprefix --gds ,$(SLICE_GDS_CELLS)) --empty 'fakeram.*' --out $@)
+	@grep -h '^merge: wrote' $(SLICE_BUILD)/final/gds.log
+
+# Abstract and one timing view a corner, each in a session of its own, then hold the views to
+# their corners.
+SLICE_VIEWS := $(SLICE_BUILD)/views
+$(SLICE_VIEWS)/l2_slice.lef $(SLICE_VIEWS)/l2_slice_slow.lib $(SLICE_VIEWS)/l2_slice_fast.lib \
+  $(SLICE_VIEWS)/l2_slice_typical.lib &: $(SLICE_STAMPS)/views $(SLICE_BUILD)/final/l2_slice.odb \
+  $(SLICE_BUILD)/final/l2_slice.spef
+	@echo "slice: views"
+	@mkdir -p $(SLICE_VIEWS)
+	@for corner in slow fast typical; do \
+	  $(call slice_logged,$(SLICE_VIEWS)/$$corner.log,SLICE_CORNER=$$corner $(SLICE_LAYOUT_ENV) $(SLICE_PIN) \
+	    $(LAYPNR) -exit flow/slice/views.tcl); \
+	done
+	@$(PYTHON) scripts/check_views.py $(SLICE_VIEWS)/l2_slice_slow.lib $(SLICE_VIEWS)/l2_slice_typical.lib \
+	  $(SLICE_VIEWS)/l2_slice_fast.lib
+	@if $(PYTHON) scripts/check_views.py $(SLICE_VIEWS)/l2_slice_slow.lib $(SLICE_VIEWS)/l2_slice_typical.lib \
+	    tests/cases/view_fast_as_slow.lib > $(SLICE_VIEWS)/check_bad.log 2>&1; then \
+	  echo "views: the fast view with slow delays passed"; exit 1; \
+	else \
+	  grep FAIL $(SLICE_VIEWS)/check_bad.log; echo "views: the fast view with slow delays fails, as it must"; \
+	fi
+	@grep -h '  SIZE' $(SLICE_VIEWS)/l2_slice.lef
 
 # Prove the placed netlist against the RTL with scan_en low and scan_out taken off both sides.
 # The checker refuses linked paths and inputs in its own folder, so it runs in the real build
@@ -93,7 +176,7 @@ slice-equivalence: $(SLICE_BUILD)/place.odb
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
-	  echo "threads: 6"; \
+	  echo "threads: 4"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; } > $$dir/job.yaml; \
