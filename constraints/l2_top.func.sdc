@@ -32,6 +32,13 @@ set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 355 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
+# addr[3:0] picks a byte within the beat, which be already selects, so these inputs have no load.
+# Count them from the clock source, because once the delays follow a register's clock pin an input
+# without load is left as an unconstrained endpoint.
+set byte_inputs [get_ports {core*_req_addr[0] core*_req_addr[1] core*_req_addr[2] core*_req_addr[3]}]
+set_input_delay -clock clk -max 355 $byte_inputs
+set_input_delay -clock clk -min 0 $byte_inputs
+
 # memory channel
 set memory_inputs [get_ports mem_* -filter "direction == input"]
 set memory_outputs [get_ports mem_* -filter "direction == output"]
@@ -82,8 +89,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # asynchronous resets
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_input_delay {*}$apb_clock 0 [get_ports presetn]
+# Count the resets from the clock source, not from the registers' mean arrival, which would charge
+# the whole tree latency against their one-period bound.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 # rst_n and presetn only reach the asynchronous clears of their reset synchronizers. Bound the wire to one
 # clk period and drop hold, since the synchronizer releases on its own clock.
 set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_n presetn}]

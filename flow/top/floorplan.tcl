@@ -7,6 +7,7 @@ file mkdir $build_dir
 # Read the kit, the slice view and the netlist
 read_lef $tech_lef
 read_lef $cell_lef
+read_lef $slvt_cell_lef
 read_lef $slice_lef
 foreach lib $slow_libs {
     read_liberty $lib
@@ -41,15 +42,15 @@ puts [format "Die %.3f x %.3f um, slice %.3f x %.3f um, strip %.3f um" \
 initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 0 $die_width $die_height" -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 
-# Place slice k south and slice k+4 north in column k
+# Place slice k south and slice k+4 north in column k, with their pins on the top's tracks
 for {set column 0} {$column < $slice_columns} {incr column} {
     set x [expr {$array_x + $column * $column_pitch}]
     foreach {index y} [list $column $south_row_y [expr {$column + $slice_columns}] [expr {$south_row_y + $row_pitch}]] {
+        place_macro -macro_name u_slice$index -location [list $x $y] -orientation R0
         set instance [$block findInst u_slice$index]
-        $instance setOrient R0
-        $instance setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
         $instance setPlacementStatus FIRM
-        puts [format "u_slice%d at %.3f %.3f" $index $x $y]
+        lassign [$instance getLocation] placed_x placed_y
+        puts [format "u_slice%d at %.3f %.3f" $index [expr {double($placed_x) / $units}] [expr {double($placed_y) / $units}]]
     }
 }
 
@@ -63,9 +64,13 @@ foreach y [list $south_row_y [expr {$south_row_y + $row_pitch}]] {
     create_blockage -region "$array_right $y $die_width $y_top"
 }
 
-# Remove the rows above the array, which would otherwise get taps
+# Remove the rows above the array, which would otherwise get taps, and those beside the south pins
+# The M5 pins block the supply via stacks of every rail under 1 um, so that cells in the lowest rows
+# hung on rails fed only from the die's corners (0.69 V of drop at the first IR analysis).
+set pin_band [expr {round(($pin_depth + $row_height / 2) * $units)}]
 foreach row [$block getRows] {
-    if {[lindex [$row getOrigin] 1] + round($row_height * $units) > round($array_top * $units)} {
+    set row_y [lindex [$row getOrigin] 1]
+    if {$row_y + round($row_height * $units) > round($array_top * $units) || $row_y < $pin_band} {
         odb::dbRow_destroy $row
     }
 }

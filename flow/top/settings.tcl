@@ -8,8 +8,20 @@ set netlist [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "$bu
 set slice_views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "$build_dir/slice_views"}]
 set slice_lef $slice_views/l2_slice.lef
 set slice_slow_lib $slice_views/l2_slice_slow.lib
+set slice_fast_lib $slice_views/l2_slice_fast.lib
+set slice_gds [expr {[info exists ::env(SLICE_GDS)] ? $::env(SLICE_GDS) : "$root/build/l2_slice/final/l2_slice.gds"}]
+set shift_sdc $root/constraints/l2_top.shift.sdc
 set func_sdc $root/constraints/l2_top.func.sdc
 set thread_count 4
+
+# Source the router's own steps for a point of a stage, where the make include names a folder of them
+set hooks_dir [expr {[info exists ::env(TOP_HOOKS)] ? $::env(TOP_HOOKS) : ""}]
+proc run_hook {name} {
+    set file [file join $::hooks_dir top_$name.tcl]
+    if {$::hooks_dir ne "" && [file exists $file]} {
+        uplevel #0 [list source $file]
+    }
+}
 
 # kit
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -19,6 +31,10 @@ set slow_libs [list $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.li
 foreach group {AO INVBUF OA SIMPLE} {
     lappend slow_libs {*}[lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_LVT_SS_nldm_2*.lib.gz]]
 }
+set slvt_cell_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+set slvt_slow_libs [string map {_LVT_ _SLVT_} $slow_libs]
+set fast_libs [string map {_SS_ _FF_} $slow_libs]
+set slvt_fast_libs [string map {_SS_ _FF_} $slvt_slow_libs]
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* ICG* DHL* DLL*}
@@ -53,12 +69,15 @@ set rail_pitch 0.54
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
 set m7_strap_offset 2.7
-set m8_strap_width 1.6
-set m8_strap_pitch 20.0
-set m8_strap_offset 5.0
-set m9_strap_width 1.6
-set m9_strap_pitch 40.0
-set m9_strap_offset 10.0
+# M8 and M9 carry supply only, so their straps sit at the 2 um width limit and twice as dense as
+# first planned. With 1.6 um straps at 20 and 40 um the worst drop was 17.5 mV at 754 mW; with these
+# and no rows under the pin band it was 11.8 mV.
+set m8_strap_width 2.0
+set m8_strap_pitch 10.0
+set m8_strap_offset 2.5
+set m9_strap_width 2.0
+set m9_strap_pitch 20.0
+set m9_strap_offset 5.0
 
 # Space the supply via cuts up to M7 78 nm apart and those of V8 114 nm apart. The default arrays
 # leave 34 nm between V6 cuts, under the deck's 45 nm, and their V8 arrays fail the GDS check.
@@ -79,6 +98,39 @@ set scan_end_exclude {*u_*sync*first*}
 set place_density 0.45
 set timing_paths 40
 
+# clock tree
+# Clock wires are estimated as M5, where the tree is routed, instead of the kit's 51 ohm/um.
+set clock_wire_layer M5
+set slice_clock_root_buffer BUFx24_ASAP7_75t_L
+set slice_clock_buffer BUFx16f_ASAP7_75t_L
+set buffer_delay 22.0
+set hold_margin 8
+
+# Free the kit's delay cells for hold repair, which the general bar on *xp* cells excludes.
+# Scan hops between registers of different clock gates need about 50 ps each at FF.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_buffer_percent 40
+
+# IR drop
+# Each slice draws 26 mW of logic, as its clock-tree layout reads at TT with an activity of 0.1,
+# and 60 mW in its SRAMs by the specification's figures.
+set power_activity 0.1
+set slice_power_mw 86.0
+set supply_volts 0.7
+set ir_share_pct 2.0
+
 # global route
 set strip_cut_layers {M4 M6}
 set strip_cut_limit 65
+
+# detailed route and fill
+set route_time_limit 3000
+# Fill with decaps where they fit, so that the strip and channels take a few hundred thousand cells
+# rather than about two million one-site fillers, which every timing session must read
+set filler_cells {}
+foreach flavour {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}

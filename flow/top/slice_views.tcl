@@ -1,12 +1,14 @@
-# Slice abstract and timing view for the top
+# Slice views from an unfinished slice
 source [file join [file dirname [info script]] .. slice settings.tcl]
-set views_dir [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "$root/build/l2_top/slice_views"}]
-set slice_database [expr {[info exists ::env(SLICE_DATABASE)] ? $::env(SLICE_DATABASE) : "$build_dir/place.odb"}]
+set views_dir $::env(SLICE_VIEWS)
+set slice_database $::env(SLICE_DATABASE)
+set corner $::env(SLICE_CORNER)
 file mkdir $views_dir
 
-# Load the slice
+# Pick the corner's cell libraries
+set corner_suffix [dict get {slow _SS_ fast _FF_ typical _TT_} $corner]
 foreach lib $liberty_files {
-    read_liberty $lib
+    read_liberty [string map [list _SS_ $corner_suffix] $lib]
 }
 read_db $slice_database
 
@@ -21,10 +23,21 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $view_sdc
+
+# Propagate the slice's own tree once it has one
+# A placed slice has its clock port wired straight to every register.
+set has_tree [expr {[llength [get_pins -quiet -of_objects [get_nets clk]]] < 16}]
+if {$has_tree} {
+    set ::clock_tree_built 1
+    set_propagated_clock [all_clocks]
+}
 read_sdc $views_dir/l2_slice_view.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
 # Write the views
-write_abstract_lef -bloat_occupied_layers $views_dir/l2_slice.lef
-write_timing_model -library_name l2_slice_slow $views_dir/l2_slice_slow.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views_dir/l2_slice.lef
+}
+write_timing_model -library_name l2_slice_$corner $views_dir/l2_slice_$corner.lib
+puts "slice view $corner from [file tail $slice_database], tree [expr {$has_tree ? "propagated" : "ideal"}]"
