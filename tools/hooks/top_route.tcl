@@ -1,0 +1,14 @@
+# Top routing, the router's own repair
+
+# Repair setup and hold on extracted parasitics, routing and extracting again after each round
+# Hold read up to 58 ps worse on extracted wires than on the global routes, at the scan inputs that
+# pass straight into the slices.
+repair_routed_timing -rounds 3 -hold_margin $::hold_margin \
+    -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules] \
+    -route_args [list -droute_time_limit 1200]
+report_stage_timing routed
+
+# Mend the markers left by the last extraction, which drops the router's patches
+# Sign-off's router check found 61 min-width, end-of-line and spacing markers on a layout saved
+# straight after this repair.
+puts "routed: [finish_route] markers left"
