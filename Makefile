@@ -15,9 +15,17 @@ include tools/check.mk
 include model/model.mk
 include scripts/checks.mk
 
-.PHONY: all ci ci-function ci-function-slice ci-function-top ci-flow lint bench bench-build bench-open early-slice early-top check-floorplan vt-mix slice-picture
+.PHONY: all signoff ci ci-checks ci-function ci-function-slice ci-function-top ci-flow lint bench bench-build bench-open early-slice early-top check-floorplan vt-mix slice-picture
 
-all: slice-place top-place
+all: slice-views top-gds
+
+# Rebuild both levels to GDS, run the whole sign-off of each level, then the project's own checks
+signoff: all
+	@failed=0; \
+	$(SIGNOFF) run signoff/l2_slice.toml --record -j 4 || failed=1; \
+	$(SIGNOFF) run signoff/l2_top.toml --record -j 4 || failed=1; \
+	$(MAKE) -k checks checks-cases bench-open || failed=1; \
+	exit $$failed
 
 # Lint every RTL file as the bench build reads it.
 lint:
@@ -54,10 +62,10 @@ bench-open: bench-build
 
 # Run the sign-off tool's function checks on both levels, each into its own folder.
 ci-function-slice:
-	$(SIGNOFF) run signoff/l2_slice.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/ci_l2_slice
+	$(SIGNOFF) run signoff/l2_slice.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/ci_l2_slice
 
 ci-function-top:
-	$(SIGNOFF) run signoff/l2_top.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/ci_l2_top
+	$(SIGNOFF) run signoff/l2_top.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/ci_l2_top
 
 ci-function: ci-function-slice ci-function-top
 
@@ -92,7 +100,11 @@ vt-mix: slice-place top-place
 
 ci-flow: slice-flow early-slice top-place early-top check-floorplan vt-mix
 
-ci: ci-function ci-flow
+# The project's own checks that need no routed layout, each with the bad input that must fail
+ci-checks: reset-sim-slice-rtl reset-sim-top-rtl reset-sim-lost-reset reset-sim-ready-high \
+  scan-shift-slice scan-shift-cut utilization utilization-crowded top-power-sources
+
+ci: ci-function bench-open ci-flow ci-checks
 
 # Draw the placed slice without the grid and the taps, and keep a copy for the README.
 slice-picture: $(SLICE_BUILD)/place.odb
