@@ -2,10 +2,14 @@ Runs
 ====
 
 Each row is a run that decided something. Times are at the slow corner (SS, 0.63 V, 100 C) with
-5% derates, 10% on the SRAMs, 25 ps of setup and 10 ps of hold uncertainty and ideal clocks,
-since no clock tree is built yet. Overflow is global-route overflow, where global routing ran.
-No run has reached detailed routing, so there is no DRC count yet. Area is standard-cell area
-without macros. The records give the paths and the fixes.
+5% derates, 10% on the SRAMs, and 25 ps of setup and 10 ps of hold uncertainty. Runs without a
+clock tree use ideal clocks, later runs use propagated clocks, and runs that reach the final stage
+are timed on the router's extraction of their routes. A sign-off figure of the same layout
+follows in parentheses. Hold is the worse of SS and FF for the slice and is at FF for the top.
+Overflow is global-route overflow. DRC counts the violations that detailed routing leaves, and
+the sign-off decks are described in the records. Area is standard-cell area without macros (the
+slices count as macros of the top). A figure on a path that starts or ends at an SRAM is an
+estimate, because the SRAM view is typical only. The records give the paths and the fixes.
 
 .. list-table::
    :header-rows: 1
@@ -73,3 +77,66 @@ without macros. The records give the paths and the fixes.
      - not run
      - 12,770
      - top-02-registered-strip
+   * - slice run 1, clock tree and routing
+     - GDS and views
+     - -97.2 (-106.6)
+     - -0.65 (-0.69)
+     - +4.6 (-4.7 at FF, estimate)
+     - none
+     - 0
+     - 6,986 (sign-off)
+     - slice-03-clock-tree-and-routing
+   * - slice run 6, RTL of commit 9909c09
+     - GDS and views
+     - -19.1 (-18.1)
+     - -1.95 (-1.53)
+     - +9.8 (+8.9)
+     - none
+     - 0
+     - 6,604 (sign-off)
+     - slice-03-clock-tree-and-routing
+   * - slice run 8, evict queue ring
+     - GDS and views
+     - -24.1 (-12.9)
+     - -3.19 (-0.03)
+     - +9.4 (+9.2)
+     - none
+     - 0
+     - 6,678 (sign-off)
+     - slice-03-clock-tree-and-routing
+   * - slice run 10, read-pointer copies
+     - GDS and views
+     - -22.6 (-23.6)
+     - -3.26 (-1.29)
+     - +8.3 (met)
+     - none
+     - 0
+     - not read
+     - slice-03-clock-tree-and-routing
+   * - slice run 11, slice of this revision
+     - GDS and views
+     - -20.2 (-3.3)
+     - -1.45 (-0.01)
+     - +9.4 (+9.1)
+     - none
+     - 0
+     - 6,620
+     - slice-03-clock-tree-and-routing
+   * - top make_real1, slice views of run 1
+     - GDS
+     - -94.6 (-36.5)
+     - -2.75
+     - -6.4 (+9.3)
+     - 2 crowded gcell edges
+     - 0
+     - 15,625
+     - top-03-clock-tree-and-routing, checks-01-own-checks
+   * - top make_real3, slice views of run 8
+     - GDS
+     - -44.8 (global route -16.7)
+     - -0.11 (global route -0.04)
+     - +8.1 (global route +8.3)
+     - none
+     - 75
+     - 14,748
+     - top-03-clock-tree-and-routing
