@@ -15,7 +15,7 @@ include tools/check.mk
 include model/model.mk
 include scripts/checks.mk
 
-.PHONY: all signoff ci ci-checks ci-function ci-function-slice ci-function-top ci-flow lint bench bench-build bench-open early-slice early-top check-floorplan vt-mix slice-picture
+.PHONY: all signoff ci ci-checks ci-function ci-function-slice ci-function-top ci-flow lint bench bench-build bench-open early-slice early-top check-floorplan vt-mix pictures
 
 all: slice-views top-gds
 
@@ -106,8 +106,12 @@ ci-checks: reset-sim-slice-rtl reset-sim-top-rtl reset-sim-lost-reset reset-sim-
 
 ci: ci-function bench-open ci-flow ci-checks
 
-# Draw the placed slice without the grid and the taps, and keep a copy for the README.
-slice-picture: $(SLICE_BUILD)/place.odb
-	SLICE_BUILD=$(abspath $(SLICE_BUILD)) SLICE_STAGE=place PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+# Draw the routed slice and top without the supply grid, and keep copies for the README
+pictures: slice-views top-gds
+	SLICE_BUILD=$(abspath $(SLICE_BUILD)) SLICE_STAGE=final/l2_slice PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/slice/picture.tcl > $(SLICE_BUILD)/picture.log 2>&1
-	cp $(SLICE_BUILD)/place.png runs/l2_slice_place.png
+	cp $(SLICE_BUILD)/final/l2_slice.png runs/l2_slice_routed.png
+	TOP_BUILD=$(abspath $(TOP_BUILD)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) PICTURE_DEF=$(abspath $(TOP_BUILD))/final/l2_top.def \
+	  PICTURE_PNG=$(abspath $(TOP_BUILD))/final/l2_top.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
+	convert $(TOP_BUILD)/final/l2_top.png -resize 1200x runs/l2_top_routed.png

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 read_lef $tech_lef
 read_lef $cell_lef
+read_lef $slvt_cell_lef
 read_lef $slice_lef
 read_def $::env(PICTURE_DEF)
 
