@@ -147,7 +147,9 @@ them were already handled there.
      - Each bump is modelled as the feed points under its 16 um pad, and the
        top grid is analysed with the slices' power once the slice has a routed
        run.
-     - not yet run (static IR drop of the top with those feed points)
+     - ``make top-ir`` and the slice's whole sign-off run. The split is not
+       met yet: the slice drops 1.45% against 1.0% and the top 1.99% against
+       2.0% (an estimate at activity 0.1).
 
    * - R14
      - With half of the requests stores at random slices, one response bus a

@@ -415,3 +415,56 @@ sources.VSS = [
   ["M9", 725.0, 312.0], ["M9", 725.0, 316.0], ["M9", 725.0, 320.0], ["M9", 725.0, 324.0], ["M9", 725.0, 328.0],
   ["M9", 725.0, 352.0], ["M9", 725.0, 356.0], ["M9", 725.0, 360.0], ["M9", 725.0, 364.0], ["M9", 725.0, 368.0],
 ]
+
+# A request addresses a whole 16-byte beat, and the byte enables choose within it
+[[allow]]
+what = "unread_input"
+names = ["core0_req_addr[0]", "core0_req_addr[1]", "core0_req_addr[2]", "core0_req_addr[3]",
+         "core1_req_addr[0]", "core1_req_addr[1]", "core1_req_addr[2]", "core1_req_addr[3]",
+         "core2_req_addr[0]", "core2_req_addr[1]", "core2_req_addr[2]", "core2_req_addr[3]",
+         "core3_req_addr[0]", "core3_req_addr[1]", "core3_req_addr[2]", "core3_req_addr[3]"]
+reason = "the byte offset within a beat is not used, since a request always addresses its whole beat"
+
+# APB to core: toggle handshake of an access, its acknowledge, and the error log's flag
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_error_log.log_not_empty", "u_registers.acknowledge"]
+reason = "each toggle or level crosses through two flops into the other clock's domain"
+
+# resets: asserted at once, released through two flops in their own domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_sync.first", "u_reset.u_core_sync.sync_rst_n"]
+reason = "rst_n is asynchronous and is released through the core domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset.u_apb_sync.first", "u_reset.u_apb_sync.sync_rst_n"]
+reason = "presetn is asynchronous and is released through the APB domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.u_apb_sync.sync_rst_n", "u_reset.u_core_sync.sync_rst_n"]
+reason = "each domain sees the other's reset only through a reset synchronizer of its own"
+
+# APB access fields and read data, held for the whole handshake
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.access_fields", "u_apb.access_word", "u_apb.access_write", "u_apb.access_slice"]
+reason = "the access is held until its acknowledge returns, and the core side takes it on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.read_data"]
+to = ["u_apb.apb_prdata"]
+reason = "read data is held until the next access, and the APB side takes it on the synchronized acknowledge"
+
+# scan input in the functional mode
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+reason = "scan_in is read only while scan_en selects the scan inputs, in the shift mode; it is held still in the functional mode"
