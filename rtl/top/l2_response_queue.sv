@@ -67,6 +67,7 @@ module l2_response_queue #(
     assign slot[i] = stored;
   end
 
-  a_arrival_room: assert property (@(posedge clk) disable iff (!reset_n) arrive_valid |-> count < COUNT_BITS'(DEPTH));
+  // Check at the falling edge, so that a random start is not judged before the first reset edge
+  a_arrival_room: assert property (@(negedge clk) disable iff (!reset_n) arrive_valid |-> count < COUNT_BITS'(DEPTH));
 
 endmodule
