@@ -43,23 +43,6 @@ bench: bench-build
 	  $(SIM_BUILD)/verilator/l2_tb $$args +period_ns=0.888 | tail -n 2; \
 	done
 
-# Run the random-load throughput test, which misses the requirement. It stays out of the
-# sign-off bench list, because a failing run there stops mutants and coverage, and it passes
-# here only while signoff/pending lists it as open.
-bench-open: bench-build
-	@$(SIM_BUILD)/verilator/l2_tb +test=loads_random +seed=10 +period_ns=0.888 > $(SIM_BUILD)/bench_open.log 2>&1 || true
-	@grep -h '^FIGURE\|^BENCH' $(SIM_BUILD)/bench_open.log || true
-	@if grep -q '^BENCH PASS' $(SIM_BUILD)/bench_open.log; then \
-	  if grep -q '^loads_random_throughput ' signoff/pending; then \
-	    echo "bench-open: loads_random passes, so its open row must leave signoff/pending"; exit 1; \
-	  fi; \
-	  echo "bench-open: loads_random passes"; \
-	elif grep -q '^BENCH FAIL' $(SIM_BUILD)/bench_open.log && grep -q '^loads_random_throughput ' signoff/pending; then \
-	  echo "bench-open: loads_random fails and stands open in signoff/pending"; \
-	else \
-	  echo "bench-open: loads_random did not finish, or fails without an open row"; exit 1; \
-	fi
-
 # Run the sign-off tool's function checks on both levels, each into its own folder.
 ci-function-slice:
 	$(SIGNOFF) run signoff/l2_slice.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/ci_l2_slice

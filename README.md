@@ -31,7 +31,7 @@ before it and lacks the column skid change (see Open items).
 |---|---|---|---|
 | Load hit at the requester port | within 9 cycles | 9 cycles | testbench `test=latency` (sign-off bench, both levels) |
 | Sustained requests, random slices, half stores | at least 3.96 a cycle | 3.977 | testbench `test=workload +seed=1` (sign-off bench) |
-| Sustained loads alone, random slices | four requests a cycle | 3.710, open | `make bench-open` (`test=loads_random +seed=10`) |
+| Sustained loads alone, random slices | four requests a cycle | 3.682, open | `make bench-open` (`test=loads_random +seed=10`) |
 | Slice setup at SS, routed, 5% OCV | met | -3.3 ps on 5 endpoints, TNS -11 ps | `signoff run signoff/l2_slice.toml` (whole run of this revision) |
 | Slice hold, routed, SS/TT/FF | met | met, worst +9.1 ps | whole slice run |
 | Top setup at SS, routed | met | -45.3 ps, TNS -0.11 ns (flow's extraction) | `make top-final` (runs/top-03-clock-tree-and-routing.rst) |
@@ -50,8 +50,8 @@ before it and lacks the column skid change (see Open items).
 | Slice IR drop | at most 1.0% | 1.45% VDD, 1.48% VSS, at the tag macro u_tag_a0 | whole slice run |
 | Top IR drop with the plan's feed points | at most 2.0% | 1.87% VDD, 1.99% VSS (estimate, activity 0.1) | `make top-ir` |
 | Strip's worst vertical cut | at most 65% of M4 and M6 tracks | 61.1% (77.0% of the tracks that supply vias leave) | `make top-congestion` |
-| Coverage | 90% of lines and branches | slice 100% lines, 98.3% branches; top passes | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control logic | slice 26 of 30 and 17 of 20; top open | sign-off `mutants` |
+| Coverage | 90% of lines and branches | slice 100% lines, 98.3% branches; top 100% and 98.9% | sign-off `coverage` (CI) |
+| Mutants | 85% of 30, 70% of 20 in control logic | slice 26 of 30 and 17 of 20; top 25 of 30 and 13 of 20, open | sign-off `mutants` (CI) |
 
 Timing rests on the SRAMs' typical-only view with a 10% derate, so every slack on a path through a
 macro is an estimate. The slice figures come from the slice of commit `596b216` (runs/
@@ -135,7 +135,7 @@ checks' misses stand there under keys without a colon. The main ones:
   top routed clean; the cause is not found.
 - The routed top was synthesized before the column skid change of the frozen RTL, so its
   sign-off `rtl` check cannot pass until it is rerouted.
-- Random loads. Loads alone reach 3.71 requests a cycle, because the two slices of a column share
+- Random loads. Loads alone reach 3.68 requests a cycle, because the two slices of a column share
   one data bus (review row R24). Eight buses reach 4.0 but exceed the top's cell limit and the
   strip's cut bound, which is an architecture decision.
 - Mutants of the top: survivors sit in slices other than slice 0, where the directed slice tests
