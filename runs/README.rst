@@ -140,3 +140,21 @@ estimate, because the SRAM view is typical only. The records give the paths and 
      - 75
      - 14,748
      - top-03-clock-tree-and-routing
+   * - slice, whole sign-off run of run 11
+     - sign-off
+     - -3.3
+     - -0.01
+     - +9.1
+     - none
+     - 0 (DRC deck clean)
+     - 6,620
+     - signoff-01-first-whole-runs
+   * - top, whole sign-off run of make_real3 with decap fill
+     - sign-off
+     - -45.5
+     - -0.19
+     - -8.0
+     - none
+     - 75 (42 shorts and 2 opens in the GDS)
+     - 14,748
+     - signoff-01-first-whole-runs
