@@ -759,9 +759,10 @@ stacked 6 um tag macros) and the area for the cells. The slice starts at 50%
 utilization, counted as cell area over the core area that the macros and their
 halos leave free. The plan was about 176 by 132 um. The first synthesis (8
 store-buffer entries, 4,861 um2 of cells) gave a slice of 177.9 by 138.8 um. With
-6 store-buffer and 6 request-queue entries the slice is 177.93 by 140.67 um,
+6 store-buffer and 6 request-queue entries the slice was 177.93 by 140.67 um,
 including its 1.08 um margin. The outline is fixed at RTL freeze from the
-synthesis of that RTL.
+synthesis of that RTL (5,181 um2 of cells): 177.93 by 140.94 um, or 25,077 um2,
+which makes the top 752.87 by 382.86 um, or 288,242 um2.
 
 Top
 ~~~
