@@ -63,7 +63,7 @@ early-top: top-place
 # check fail on a top whose pins are out of order.
 check-floorplan: slice-place top-place
 	$(PYTHON) scripts/check_floorplan.py slice $(SLICE_BUILD)/place.def
-	$(PYTHON) scripts/check_floorplan.py top $(TOP_BUILD)/2_place.def
+	$(PYTHON) scripts/check_floorplan.py top $(TOP_BUILD)/2_place.def --lef $(TOP_SLICE_VIEWS)/l2_slice.lef
 	@if $(PYTHON) scripts/check_floorplan.py top tests/cases/top_pin_order.def --settings tests/cases/top_pin_order.tcl \
 	    --lef tests/cases/l2_slice_outline.lef > build/check_floorplan_bad.log 2>&1; then \
 	  echo "check-floorplan: the bad pin order passed"; exit 1; \

@@ -469,12 +469,12 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", help="settings file (default: flow/LEVEL/settings.tcl)")
     parser.add_argument("--lef", action="append", help="LEF files beyond the kit's "
-                        "(default for the top: build/l2_top/slice_views/l2_slice.lef)")
+                        "(default for the top: build/l2_slice/views/l2_slice.lef)")
     arguments = parser.parse_args()
     if arguments.settings is None:
         arguments.settings = os.path.join("flow", arguments.level, "settings.tcl")
     if arguments.lef is None:
-        arguments.lef = ["build/l2_top/slice_views/l2_slice.lef"] if arguments.level == "top" else []
+        arguments.lef = ["build/l2_slice/views/l2_slice.lef"] if arguments.level == "top" else []
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     lefs = [os.path.join(platform, name) for name in sorted(os.listdir(platform))

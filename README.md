@@ -48,7 +48,7 @@ before it and lacks the column skid change (see Open items).
 | Scan chains | at most 380 flops before the late change | slice 24 chains of 340 to 345, top 249 chains of 90 to 347, all shift | `make scan-shift` |
 | Control outputs after reset | never unknown | none unknown, RTL and netlists of both levels | `make reset-sim` |
 | Slice IR drop | at most 1.0% | 1.45% VDD, 1.48% VSS, at the tag macro u_tag_a0 | whole slice run |
-| Top IR drop with the plan's feed points | at most 2.0% | 1.87% VDD, 1.99% VSS (estimate, activity 0.1) | `make top-ir` |
+| Top IR drop with the plan's feed points | at most 2.0% | 0.74% VDD, 0.96% VSS (slices by their Liberty power); 1.87% and 1.99% with 86 mW a slice (estimate) | whole top run; `make top-ir` |
 | Strip's worst vertical cut | at most 65% of M4 and M6 tracks | 61.1% (77.0% of the tracks that supply vias leave) | `make top-congestion` |
 | Coverage | 90% of lines and branches | slice 100% lines, 98.3% branches; top 100% and 98.9% | sign-off `coverage` (CI) |
 | Mutants | 85% of 30, 70% of 20 in control logic | slice 26 of 30 and 17 of 20; top 25 of 30 and 13 of 20, open | sign-off `mutants` (CI) |
@@ -142,8 +142,9 @@ checks' misses stand there under keys without a colon. The main ones:
   run, in the error log across rows and in the arbiter's second round.
 - A store that finds one way bad in copy A and another bad in copy B still ends with `err` = 1;
   loads in that case are answered correctly (`doc/interface.rst`, Errors, replay and repair).
-- IR drop. The slice drops 1.45% against its 1.0% share, worst at a tag macro, and the top's
-  estimate is 1.99% against 2.0%, so the rails reach about 3.4% against the 3% allowed (review
-  row R13).
+- IR drop. The slice drops 1.45% against its 1.0% share, worst at a tag macro. The top passes
+  at 0.96% in its whole run, which counts the slices only by their Liberty power; with 86 mW a
+  slice the estimate is 1.99% against 2.0%, so the rails reach about 3.4% against the 3%
+  allowed (review row R13).
 - Size. The slice has 32,421 cells against the plan's 24,000 and the top 48,684 against 18,000,
   both within the sign-off limit (review rows R16 and R17).
