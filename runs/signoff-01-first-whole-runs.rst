@@ -67,7 +67,9 @@ Top
 ---
 
 The top's run is described in the table as far as it had gone when this
-revision was cut.
+revision was cut, after 95 minutes: DRC, routing, clocks, mutants and the
+figures of the record were still running, with its two timing audits for the
+clocks check, so the top has no verdict line yet.
 
 .. list-table::
    :header-rows: 1
@@ -78,9 +80,11 @@ revision was cut.
    * - lock, placement, design, coverage, bench
      - pass
      - coverage 100% of lines and 98.9% of branches
-   * - size, equiv, grid, macros, corners, power
+   * - size, equiv, grid, macros, corners, power, ir
      - fail on stale rows
-     - each passed every item
+     - each passed every item; IR drop 0.74% on VDD and 0.96% on VSS at the
+       855 feed points of each rail, with the slices counted only by the
+       power that their Liberty views state
    * - slack
      - open
      - setup at SS -45.5 ps on 8 endpoints (``u_buffer1.grant_slice`` to
@@ -109,6 +113,12 @@ revision was cut.
      - open
      - the check's reader was killed for memory at 709 s, with the slice run
        and the CI trial beside it
+   * - gatesim
+     - open
+     - every run stopped on the slices' RTL assertions from the all-ones and
+       random starts, which judge a slice before its pipelined reset arrives;
+       meet and repair_depth on the final netlist from one random start also
+       found an error in its read back, not analysed yet
 
 Neither new entry of the top's configuration was judged by a run. The slack at
 the top is that of the slices' Liberty views, so paths inside the slices are
