@@ -9,8 +9,10 @@ request and response crossbars, the memory channel and the APB registers. The sp
 
 ![The routed top: eight slices in four columns above the strip, the north slices' wires crossing the south slices on M7](runs/l2_top_routed.png)
 
-This revision takes both levels from RTL to GDS and through a whole run of the sign-off command.
-It is not signed off: setup misses by a few picoseconds in the slice and by about 45 ps in the
+This revision takes both levels from RTL to GDS. The slice went through a whole run of the
+sign-off command; the top's whole run had judged most checks but was still in DRC, routing,
+clocks and mutants when this revision was cut (runs/signoff-01-first-whole-runs.rst). It is not
+signed off: setup misses by a few picoseconds in the slice and by about 45 ps in the
 top, the top's router leaves 75 shorts, and the other misses stand in `signoff/pending` and under
 Open items below.
 
