@@ -6,9 +6,9 @@ set_thread_count $threads
 set final_dir $build_dir/final
 file mkdir $final_dir
 
-# read the routed slice at SS and FF
+# read the routed and repaired slice at SS and FF
 read_corners
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_checked_sdc $sdc_file
 set_propagated_clock [all_clocks]
