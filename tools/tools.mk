@@ -21,7 +21,7 @@ slice_comma := ,
 slice_logged = $(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "slice: failed, see $(1)"; exit 1; }
 
 .PHONY: slice-synth slice-floorplan slice-place slice-equivalence slice-flow
-.PHONY: slice-cts slice-route slice-final slice-gds slice-views
+.PHONY: slice-cts slice-route slice-eco slice-final slice-gds slice-views
 
 slice-synth: $(SLICE_BUILD)/synth/l2_slice.v
 slice-floorplan: $(SLICE_BUILD)/floorplan.odb
@@ -29,6 +29,7 @@ slice-place: $(SLICE_BUILD)/place.odb
 slice-flow: slice-place slice-equivalence
 slice-cts: $(SLICE_BUILD)/cts.odb
 slice-route: $(SLICE_BUILD)/route.odb
+slice-eco: $(SLICE_BUILD)/eco.odb
 slice-final: $(SLICE_BUILD)/final/l2_slice.def
 slice-gds: $(SLICE_BUILD)/final/l2_slice.gds
 slice-views: $(SLICE_BUILD)/views/l2_slice.lef slice-gds
@@ -62,6 +63,10 @@ $(SLICE_STAMPS)/cts: slice-inputs
 $(SLICE_STAMPS)/route: slice-inputs
 	@$(slice_stamp) $@ flow/slice/settings.tcl flow/slice/route.tcl flow/common/checks.tcl constraints/l2_slice.func.sdc \
 	  tools/hooks/slice_repair.tcl tools/hooks/slice_buffering.tcl
+
+$(SLICE_STAMPS)/eco: slice-inputs
+	@$(slice_stamp) $@ flow/slice/settings.tcl flow/slice/eco.tcl flow/common/checks.tcl constraints/l2_slice.func.sdc \
+	  tools/hooks/slice_eco.tcl
 
 $(SLICE_STAMPS)/final: slice-inputs
 	@$(slice_stamp) $@ flow/slice/settings.tcl flow/slice/final.tcl flow/common/checks.tcl constraints/l2_slice.func.sdc
@@ -104,9 +109,15 @@ $(SLICE_BUILD)/route.odb: $(SLICE_STAMPS)/route $(SLICE_BUILD)/cts.odb
 	@$(call slice_logged,$(SLICE_BUILD)/route.log,$(SLICE_LAYOUT_ENV) $(SLICE_PIN) $(LAYPNR) -exit flow/slice/route.tcl)
 	@grep -h 'GRT-9010\|GRT-9012\|^route:\|^tns\|^worst slack' $(SLICE_BUILD)/route.log
 
+# closure on the extracted routes: repair, route again, mend the markers
+$(SLICE_BUILD)/eco.odb: $(SLICE_STAMPS)/eco $(SLICE_BUILD)/route.odb
+	@echo "slice: closure on the routed database"
+	@$(call slice_logged,$(SLICE_BUILD)/eco.log,$(SLICE_LAYOUT_ENV) $(SLICE_PIN) $(LAYPNR) -exit flow/slice/eco.tcl)
+	@grep -h '^eco:\|^routed' $(SLICE_BUILD)/eco.log
+
 # fill, final netlist and parasitics
 $(SLICE_BUILD)/final/l2_slice.def $(SLICE_BUILD)/final/l2_slice.odb $(SLICE_BUILD)/final/l2_slice.v \
-  $(SLICE_BUILD)/final/l2_slice.spef &: $(SLICE_STAMPS)/final $(SLICE_BUILD)/route.odb
+  $(SLICE_BUILD)/final/l2_slice.spef &: $(SLICE_STAMPS)/final $(SLICE_BUILD)/eco.odb
 	@echo "slice: fill and extraction"
 	@mkdir -p $(SLICE_BUILD)/final
 	@$(call slice_logged,$(SLICE_BUILD)/final.log,$(SLICE_LAYOUT_ENV) $(SLICE_PIN) $(LAYPNR) -exit flow/slice/final.tcl)
