@@ -37,6 +37,11 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_conne
 write_spef $final_dir/l2_top.spef
 read_spef -corner slow $final_dir/l2_top.spef
 read_spef -corner fast $final_dir/l2_top.spef
+
+# Read the constraints again on the extracted wires, so that the port budgets count from the
+# register at the mean clock arrival that sign-off sees
+read_checked_sdc $func_sdc
+set_propagated_clock [all_clocks]
 report_stage_timing final
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1

@@ -43,8 +43,35 @@ set strip_paths_report $build_dir/4_groute_strip_paths.rpt
 source [file join [file dirname [info script]] strip_paths.tcl]
 
 # Route in detail
-detailed_route -output_drc $build_dir/4_route_drc.rpt -droute_end_iter 64 -droute_time_limit $route_time_limit
+detailed_route -output_drc $build_dir/4_route_drc.rpt -droute_end_iter $route_end_iteration \
+    -droute_time_limit $route_time_limit
+
+# Let the router go on from its own wires while markers are left
+# Over a slice a net has only M7, so it runs on one track from edge to edge, and two nets given the
+# same track there cannot be parted within the router's local windows. With 64 rounds in one call
+# the route stalled from its fifth round on at about 760 markers, 566 of them M7 shorts of two net
+# pairs across u_slice2. Ten rounds and the call's closing repair of small windows left 32 markers,
+# one of them on M7; taking the nets of those markers up again and routing them anew from new global
+# routes brought back 771.
+proc marker_count {report} {
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
+}
+for {set call 1} {$call <= $route_more_calls && [marker_count $build_dir/4_route_drc.rpt] > 0} {incr call} {
+    puts "route: call $call goes on from [marker_count $build_dir/4_route_drc.rpt] markers"
+    detailed_route -output_drc $build_dir/4_route_drc.rpt -droute_end_iter $route_more_iterations \
+        -droute_time_limit $route_time_limit
+}
+puts "route: [marker_count $build_dir/4_route_drc.rpt] markers left before repair"
 check_antennas -report_file $build_dir/4_route_antenna.rpt
+
+# Extract, then read the constraints again, so that the port budgets count from the register at
+# the mean clock arrival on the extracted wires, as in the final stage and sign-off
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+read_checked_sdc $func_sdc
+set_propagated_clock [all_clocks]
 
 # Repair timing on the extracted routes
 run_hook route

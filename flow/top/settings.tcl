@@ -124,7 +124,10 @@ set strip_cut_layers {M4 M6}
 set strip_cut_limit 65
 
 # detailed route and fill
-set route_time_limit 3000
+set route_end_iteration 10
+set route_more_iterations 3
+set route_more_calls 2
+set route_time_limit 1800
 # Fill with decaps where they fit, so that the strip and channels take a few hundred thousand cells
 # rather than about two million one-site fillers, which every timing session must read
 set filler_cells {}
