@@ -2,9 +2,12 @@
 
 # Repair setup and hold on extracted parasitics, routing and extracting again after each round
 # Hold read up to 58 ps worse on extracted wires than on the global routes, at the scan inputs that
-# pass straight into the slices.
+# pass straight into the slices. Every net is priced exactly, as the final extraction prices it, and
+# slew and load are repaired with a tenth in hand, since sign-off of make_real3 found 63 pins over
+# the slew limit.
 repair_routed_timing -rounds 3 -hold_margin $::hold_margin \
-    -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules] \
+    -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules -exact] \
+    -design_args [list -slew_margin 10 -cap_margin 10] \
     -route_args [list -droute_time_limit 1200]
 report_stage_timing routed
 
