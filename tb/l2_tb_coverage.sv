@@ -9,6 +9,8 @@ module l2_tb_coverage (
 
   localparam int SETS = 64;
 
+  typedef int int_list_t[$];
+
   // Expected contents of every set of the slice under test
   int slice_under_test;
   bit [39:6] way_line[SETS][4];
@@ -435,8 +437,8 @@ module l2_tb_coverage (
   endtask
 
   // Order of the error log when several slices report together
-  // The lookup pipeline is the same in every slice of a row, so lookups that start together
-  // report in the same cycle, and one started a cycle later reports a cycle later.
+  // The lookup pipeline is the same in every slice, so lookups that start together report in
+  // the same cycle, and one started a cycle later reports a cycle later.
   task automatic test_log_order();
     int slices[2][4] = '{'{7, 6, 5, 4}, '{0, 2, 1, -1}};
     int gaps[2][4] = '{'{0, 0, 0, 0}, '{0, 0, 1, 0}};
@@ -465,23 +467,63 @@ module l2_tb_coverage (
       end
       wait_quiet();
       wait_cycles(30);
-      check_order(lines, order[round]);
+      check_order(lines, '{0, 1, 2, 3}, order_of(order[round], lines.size()));
+      l2_tb.tests.clear_log();
+    end
+
+    // One row reports a cycle ahead of the other, so that the log still holds three reports of
+    // the first row when the second row's four arrive
+    for (int round = 0; round < 2; round++) begin
+      int first_row = round == 0 ? 4 : 0;
+      bit [39:6] lines[$];
+      int beats[$];
+      $display("cycle %0d: log_order: slices %0d to %0d a cycle ahead of the other row", cycle,
+               first_row, first_row + 3);
+      for (int k = 0; k < 2 * PORTS; k++) begin
+        lines.push_back(line_at((first_row + k) % SLICES, $urandom_range(63), 25'($urandom)));
+        beats.push_back($urandom_range(3));
+        load(k % PORTS, address(lines[k], beats[k]));
+      end
+      wait_quiet();
+      foreach (lines[k]) begin
+        l2_tb.tests.inject(int'(lines[k][8:6]), lines[k][9], 0);
+        store(k % PORTS, address(lines[k], beats[k]), random_beat());
+        wait_quiet();
+      end
+      l2_tb.tests.wait_injected();
+
+      // Each port looks up a slice of the first row, then one of the second on the next cycle
+      foreach (lines[k]) begin
+        load(k % PORTS, address(lines[k], beats[k]));
+      end
+      wait_quiet();
+      wait_cycles(30);
+      check_order(lines, beats, '{0, 1, 2, 3, 4, 5, 6, 7});
       l2_tb.tests.clear_log();
     end
   endtask
 
+  function automatic int_list_t order_of(int order[4], int count);
+    int_list_t list;
+    for (int i = 0; i < count; i++) begin
+      list.push_back(order[i]);
+    end
+    return list;
+  endfunction
+
   // Check that the log holds one data report for each line, in the given order
-  task automatic check_order(bit [39:6] lines[$], int order[4]);
+  task automatic check_order(bit [39:6] lines[$], int_list_t beats, int_list_t order);
     bit [31:0] status;
     bit [31:0] entry;
     bit [31:0] expected;
     l2_tb.tests.apb_read(REG_LOG_STATUS, status);
-    if (status != lines.size()) begin
-      fail($sformatf("LOG_STATUS is %h after %0d reports", status, lines.size()));
+    if (status != order.size()) begin
+      fail($sformatf("LOG_STATUS is %h after %0d reports", status, order.size()));
     end
-    foreach (lines[i]) begin
+    foreach (order[i]) begin
       bit [39:6] line = lines[order[i]];
-      expected = {15'd0, 1'b0, 1'b0, line[9], line[8:6], line[14:9], 2'd0, 2'(order[i]), 1'b1};
+      expected = {15'd0, 1'b0, 1'b0, line[9], line[8:6], line[14:9], 2'd0, 2'(beats[order[i]]),
+                  1'b1};
       l2_tb.tests.apb_read(REG_LOG + 12'(4 * i), entry);
       if ((entry & ~32'h18) != expected) begin
         fail($sformatf("LOG_%0d is %h, expected the report of slice %0d (%h, way aside)", i, entry,

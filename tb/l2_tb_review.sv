@@ -203,9 +203,11 @@ module l2_tb_review (
 
   task automatic test_two_way_errors();
     bit [39:6] lines[$];
+    // Take one slice of each column, two of each row
+    int slices[4] = '{1, 6, 3, 4};
     clear_log();
     for (int round = 0; round < 4; round++) begin
-      int slice = $urandom_range(7);
+      int slice = slices[round];
       bit copy = round[0];
       split_row(slice, copy, lines);
 

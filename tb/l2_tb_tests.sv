@@ -407,28 +407,28 @@ module l2_tb_tests (
       fail($sformatf("%0.3f requests a cycle, below %0.2f", rate, REQUEST_RATE_LIMIT));
     end
     store_percent = 0;
-    measure("requests_per_cycle_loads", 0, rate);
+    measure("requests_per_cycle_loads", 0, rate, WINDOW / 2);
     store_percent = 40;
   endtask
 
-  task automatic measure(string figure, bit window, output real rate);
+  task automatic measure(string figure, bit window, output real rate, input int length = WINDOW);
     longint first;
     longint last;
     traffic(1);
     wait_cycles(300);
-    $display("workload: %s over %0d cycles", figure, WINDOW);
+    $display("workload: %s over %0d cycles", figure, length);
     if (window) begin
       $display("FIGURE window_start_ns %0.1f", $realtime);
     end
     first = total_accepted();
-    wait_cycles(WINDOW);
+    wait_cycles(length);
     last = total_accepted();
     if (window) begin
       $display("FIGURE window_end_ns %0.1f", $realtime);
     end
     traffic(0);
     wait_quiet();
-    rate = real'(last - first) / real'(WINDOW);
+    rate = real'(last - first) / real'(length);
     $display("FIGURE %s %0.3f", figure, rate);
   endtask
 
@@ -505,9 +505,9 @@ module l2_tb_tests (
     wait_quiet();
     settings();
 
-    $display("misses: five lines of one set from all ports at once");
-    for (int round = 0; round < 6; round++) begin
-      int slice = $urandom_range(7);
+    $display("misses: five lines of one set from all ports at once, in each slice");
+    for (int round = 0; round < SLICES; round++) begin
+      int slice = round;
       int set = $urandom_range(63);
       lines.delete();
       for (int i = 0; i < 5; i++) begin
@@ -707,6 +707,28 @@ module l2_tb_tests (
       wait_quiet();
       for (int port = 0; port < PORTS; port++) begin
         load(port, addr);
+      end
+      wait_quiet();
+    end
+
+    // Every port sends three requests to one slice, then one to another. The ports that lose
+    // the first slice then compete for the second, which no port's oldest request asks for.
+    $display("meet: all ports crowding one slice, with every fourth request to another");
+    spread_pool(4);
+    warm_pool();
+    for (int round = 0; round < 2 * SLICES; round++) begin
+      int first = round % SLICES;
+      int second = (first + 1 + $urandom_range(SLICES - 2)) % SLICES;
+      for (int i = 0; i < 16; i++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          int slice = i % 4 == 3 ? second : first;
+          addr = address(pool[4 * slice + (port + i) % 4], $urandom_range(3));
+          case ($urandom_range(3))
+            0: store(port, addr, random_beat());
+            1: store(port, addr, random_beat(), 16'($urandom) | 16'h0100);
+            default: load(port, addr);
+          endcase
+        end
       end
       wait_quiet();
     end
@@ -1208,6 +1230,7 @@ module l2_tb_tests (
   task automatic test_repair_six();
     bit [39:6] lines[$];
     bit [39:6] neighbours[$];
+    bit [39:6] holders[$];
     report_t expected[$];
     bit [31:0] counted;
     bit [31:0] recounted;
@@ -1223,6 +1246,7 @@ module l2_tb_tests (
                busy[round]);
       lines.delete();
       neighbours.delete();
+      holders.delete();
       spread_pool(31, slice, 1, int'(copy));
       for (int i = 0; i < 7; i++) begin
         lines.push_back(pool[i]);
@@ -1253,8 +1277,8 @@ module l2_tb_tests (
       if (round == 4) begin
         fills_held = 1;
         for (int i = 0; i < 4; i++) begin
-          store(i, address(line_at(slice, int'(lines[i][14:9]), random_tag()), i % 4),
-                random_beat());
+          holders.push_back(line_at(slice, int'(lines[i][14:9]), random_tag()));
+          store(i, address(holders[i], i % 4), random_beat());
         end
         for (int waited = 0; total_open() > 0 || plan_left(); waited++) begin
           if (waited > 300) begin
@@ -1296,7 +1320,7 @@ module l2_tb_tests (
         check_log(expected, 7, 1000, 0, 0, REPEATED);
       end
 
-      // Read back all lines
+      // Read back all lines, and the lines that the held stores brought in beside them
       // A store to a row drops its waiting repair, which may leave the error for the first read
       // back to find, so after the last round only the second read back must be clean.
       for (int pass = 0; pass < (round == 2 ? 2 : 1); pass++) begin
@@ -1305,6 +1329,11 @@ module l2_tb_tests (
           for (int beat = 0; beat < 4; beat++) begin
             load((i + beat) % PORTS, address(lines[i], beat));
             load((i + beat + 1) % PORTS, address(pool[i], beat));
+          end
+        end
+        foreach (holders[i]) begin
+          for (int beat = 0; beat < 4; beat++) begin
+            load((i + beat + 2) % PORTS, address(holders[i], beat));
           end
         end
         wait_quiet();
@@ -1547,8 +1576,13 @@ module l2_tb_tests (
     int seed;
     name_list_t names;
     longint allowance;
-    rst_n = 1'b0;
-    presetn = 1'b0;
+    // Judge the design's assertions only once the power-up reset has acted: from a random start
+    // the slices' registered reset holds its start value for the first edges, and their state is
+    // not yet defined.
+    $assertoff;
+
+    rst_n = 1'b1;
+    presetn = 1'b1;
     image = new;
     if ($value$plusargs("test=%s", test)) begin
     end
@@ -1558,11 +1592,19 @@ module l2_tb_tests (
     end
     $display("test %s", test);
 
+    // Assert the power-up resets with a falling edge
+    // The reset synchronisers clear on that edge. A reset that starts low gives none, and they
+    // would keep their start value up to the first clock edge.
+    #0.1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+
     // Release the power-up resets
-    #47.3;
+    #47.2;
     presetn = 1'b1;
     #19.9;
     rst_n = 1'b1;
+    $asserton;
     wait_core_ready();
 
     // Allow each test about twice its length
