@@ -26,6 +26,11 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 read_checked_sdc $sdc_file
 set_propagated_clock [all_clocks]
 puts "eco: port budgets count from [get_full_name [lindex [at_mean_arrival clk] 3]]"
+
+# Free scan_en from its case value, so that the repair sees the slew on its tree and hold on the
+# scan inputs, which sign-off also judges. Held at 0, the tree was left alone, and a layout with
+# denser M5 straps had 56 clock-gate SE pins over the slew limit at SS.
+unset_case_analysis [get_ports scan_en]
 report_worst_slack -max
 report_worst_slack -min
 

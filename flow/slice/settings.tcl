@@ -76,7 +76,9 @@ set max_layer M6
 
 # power grid
 set rail_width 0.018
-set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+# M5 straps every 2.7 um, twice as dense as M6. With 5.4 um the tag macros dropped 10.2 mV, most of
+# it in the two V5 cuts of each strap crossing above them, against the 7 mV (1%) share.
+set strap_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 
 # Space the V5 cuts 78 nm apart across M5, which keeps them clear of the deck's cut spacing.
