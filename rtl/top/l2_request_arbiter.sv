@@ -30,8 +30,11 @@ module l2_request_arbiter
   logic [PORTS-1:0][SLICES-1:0][SLICES-1:0] earlier;
 
   // position of index in a rotation that starts at start
+  // PORTS and SLICES are powers of two, so the rotation is taken with a mask. With the remainder
+  // operator, the sign-off RTL reader built a divider for each of the 1,536 calls and ran out of
+  // memory at 30 GB.
   function automatic int distance(input int start, input int index, input int size);
-    return (index - start % size + size) % size;
+    return (index - start) & (size - 1);
   endfunction
 
   // Register each slice's ready beside the matcher. A slice keeps room for the two requests
