@@ -17,7 +17,6 @@ read_checked_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Take the slices off the clock net while the tree is built
@@ -52,7 +51,9 @@ source [file join [file dirname [info script]] scan_order.tcl]
 # Repair setup at SS and hold at both corners, then legalize
 repair_design
 repair_timing -setup
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 check_supplies

@@ -18,7 +18,6 @@ read_checked_sdc $func_sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Route globally and stop on overflow
@@ -29,7 +28,9 @@ global_route -congestion_report_file $build_dir/4_groute_congestion.rpt
 # against crosstalk into and over the slices, which no limit asks for, and overflowed the strip.
 estimate_parasitics -global_routing
 repair_timing -setup
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

@@ -106,8 +106,14 @@ set slice_clock_buffer BUFx16f_ASAP7_75t_L
 set buffer_delay 22.0
 set hold_margin 8
 
-# Free the kit's delay cells for hold repair, which the general bar on *xp* cells excludes.
-# Scan hops between registers of different clock gates need about 50 ps each at FF.
+# Hold slack aimed for on extracted routes. With 8 ps the router read +8.0 ps at FF and sign-off
+# -3.4 ps (u_memory.pin_fill to u_memory.u_fill).
+set routed_hold_margin 15
+
+# Free the kit's delay cells for hold repair alone, which the general bar on *xp* cells excludes.
+# Scan hops between registers of different clock gates need about 50 ps each at FF. Freed for every
+# repair, they became 918 slew and length buffers, and two of them put 160 ps on the path from
+# u_slice7/rsp_valid to u_column3, 30 ps short at SS in sign-off.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 40
 
