@@ -5,7 +5,7 @@
 # pass straight into the slices. Every net is priced exactly, as the final extraction prices it, and
 # slew and load are repaired with a tenth in hand, since sign-off of make_real3 found 63 pins over
 # the slew limit.
-repair_routed_timing -rounds 3 -hold_margin $::hold_margin \
+repair_routed_timing -rounds 3 -hold_margin $::routed_hold_margin \
     -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules -exact] \
     -design_args [list -slew_margin 10 -cap_margin 10] \
     -route_args [list -droute_time_limit 1200]
