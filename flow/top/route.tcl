@@ -74,6 +74,11 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 read_checked_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
+# Free scan_en from its case value, so that the repair sees the slew on its tree and hold on the
+# scan inputs, which sign-off judges in both modes. Held at 0, the tree was left alone, and sign-off
+# found 69 column register SE pins over the slew limit at SS.
+unset_case_analysis [get_ports scan_en]
+
 # Repair timing on the extracted routes
 run_hook route
 
