@@ -346,6 +346,9 @@ module l2_tb_coverage (
     bit [39:6] busy[$];
     bit [31:0] counted;
     bit [31:0] recounted;
+    bit [31:0] entry;
+    bit [31:0] status;
+    bit refound[int];
     int count = 16;
     l2_tb.tests.spread_pool(count + 16, 0, 1, 0);
     bad = pool[0:count - 1];
@@ -401,17 +404,50 @@ module l2_tb_coverage (
       fail($sformatf("%0d reports for %0d bad beats and %0d stores over them", counted, count,
                      count / 2));
     end
-    foreach (bad[i]) begin
-      for (int beat = 0; beat < 4; beat++) begin
-        load((i + beat) % PORTS, address(bad[i], beat));
+
+    // A beat that a load found and no store covered is mended only by its repair, and a repair
+    // that finds the repair queue full is not queued, so the first read back may find such a beat
+    // once more. It must find no other beat, and the second read back must find none.
+    l2_tb.tests.clear_log();
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (bad[i]) begin
+        for (int beat = 0; beat < 4; beat++) begin
+          load((i + beat) % PORTS, address(bad[i], beat));
+        end
+      end
+      wait_quiet();
+      wait_cycles(40);
+      l2_tb.tests.apb_read(REG_ERR_CORRECTED, recounted);
+      $display("cycle %0d: repair_depth: read back %0d, %0d reports", cycle, pass, recounted);
+      if (pass == 1 && recounted != refound.size()) begin
+        fail($sformatf("%0d reports in the second read back", recounted - refound.size()));
+      end
+      if (pass == 1) begin
+        break;
+      end
+
+      // Match each report to a load-found beat that no store covered
+      l2_tb.tests.apb_read(REG_LOG_STATUS, status);
+      if (status != recounted) begin
+        fail($sformatf("LOG_STATUS is %h after %0d reports in the read back", status, recounted));
+      end
+      for (int k = 0; k < int'(recounted); k++) begin
+        int match = -1;
+        l2_tb.tests.apb_read(REG_LOG + 12'(4 * k), entry);
+        foreach (bad[i]) begin
+          if (i >= count / 2 && i % 2 == 0 && !refound.exists(i) &&
+              entry == {15'd0, 3'b000, 3'd0, 6'(bad[i][14:9]), entry[4:3], 2'(i % 4), 1'b1}) begin
+            match = i;
+          end
+        end
+        if (match < 0) begin
+          fail($sformatf("LOG_%0d is %h in the read back, which no full repair queue explains", k,
+                         entry));
+        end
+        refound[match] = 1;
       end
     end
-    wait_quiet();
-    wait_cycles(40);
-    l2_tb.tests.apb_read(REG_ERR_CORRECTED, recounted);
-    if (recounted != counted) begin
-      fail($sformatf("%0d reports in the read back", recounted - counted));
-    end
+    counted = recounted;
 
     // Find one more bad beat from an idle slice, with a load that hits the partner's good way
     // The load is answered at once and goes back only to read copy B for the repair.
