@@ -158,3 +158,48 @@ estimate, because the SRAM view is typical only. The records give the paths and 
      - 75 (42 shorts and 2 opens in the GDS)
      - 14,748
      - signoff-01-first-whole-runs
+   * - slice s2, closure stage on extracted wires
+     - GDS and views
+     - -18.6 (+2.6)
+     - -1.41 (0)
+     - +12.4 (+11.9)
+     - none
+     - 0
+     - 6,686
+     - slice-04-closure-and-grid
+   * - slice s4, M5 straps every 2.7 um, slice of this revision
+     - GDS and views
+     - -0.5 (+4.1)
+     - 0 (0)
+     - +9.4 (+10.2)
+     - none
+     - 0
+     - 6,681
+     - slice-04-closure-and-grid
+   * - top t3, short routing calls, slice views of s2
+     - GDS
+     - +2.2 (-29.7)
+     - 0 (-0.15)
+     - +8.0 (-3.4)
+     - none
+     - 0
+     - 14,507
+     - top-04-routing-calls-and-budgets
+   * - top t4, delay cells for hold alone, slice views of s4
+     - GDS
+     - +1.7
+     - 0
+     - +14.4
+     - none
+     - 0
+     - 15,817
+     - top-04-routing-calls-and-budgets
+   * - top t5, scan_en tree repaired, top of this revision
+     - GDS
+     - -2.1
+     - 0
+     - +14.3
+     - none
+     - 0
+     - 15,820
+     - top-04-routing-calls-and-budgets

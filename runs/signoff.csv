@@ -1,18 +1,18 @@
 name,figure,value
 l2_slice,bench_load_hit_cycles,9
 l2_slice,bench_requests_per_cycle,3.977
-l2_slice,bench_requests_per_cycle_loads,3.642
+l2_slice,bench_requests_per_cycle_loads,3.617
 l2_slice,bench_window_end_ns,2940.6
 l2_slice,bench_window_start_ns,1164.6
-l2_slice,cell_area_um2,6619.79
+l2_slice,cell_area_um2,6681.07
 l2_slice,core_area_um2,24393.4
 l2_slice,die_area_um2,25077.5
 l2_slice,excepted_endpoints,0
 l2_slice,exceptions,2
-l2_slice,hold_slack_ns,0.009097
+l2_slice,hold_slack_ns,0.010178
 l2_slice,period_ns,0.888
-l2_slice,power_mw,126.834
-l2_slice,setup_slack_ns,-0.003253
+l2_slice,power_mw,127.001
+l2_slice,setup_slack_ns,0.004089
 l2_slice,synth_cells,32403
 l2_slice,timed_endpoints,37078
-l2_slice,wire_length_um,523976
+l2_slice,wire_length_um,524003

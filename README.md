@@ -9,12 +9,9 @@ request and response crossbars, the memory channel and the APB registers. The sp
 
 ![The routed top: eight slices in four columns above the strip, the north slices' wires crossing the south slices on M7](runs/l2_top_routed.png)
 
-This revision takes both levels from RTL to GDS. The slice went through a whole run of the
-sign-off command; the top's whole run had judged most checks but was still in DRC, routing,
-clocks and mutants when this revision was cut (runs/signoff-01-first-whole-runs.rst). It is not
-signed off: setup misses by a few picoseconds in the slice and by about 45 ps in the
-top, the top's router leaves 75 shorts, and the other misses stand in `signoff/pending` and under
-Open items below.
+This revision takes both levels from RTL to GDS and through whole runs of the sign-off command
+(runs/signoff-02-second-whole-runs.rst). It is not signed off: the items that stay open stand in
+`signoff/pending` and under Open items below.
 
 ## RTL freeze
 
@@ -24,8 +21,11 @@ report, a review or a failing test, and comes as an ECO. The last changes before
 called for by the layout runs (clock-gate enables fed by ports, the evict queue's read pointer,
 the column skids' gates), by the four-state reset run (unknown `rsp_err`, `err_tag`,
 `rsp_write`) and by the second review of the plan (a load answered in spite of errors in other
-ways). The slice of this revision is built from that commit; the routed top was synthesized just
-before it and lacks the column skid change (see Open items).
+ways). After the freeze, one RTL change went in without changing the logic: the request
+arbiter takes its rotation distance with a mask instead of the remainder operator (commit
+`9fa596e`), because the sign-off RTL reader mapped each of the 1,536 remainders it unrolls to a
+divider and ran out of memory. The old and new arbiter were proven equal by an equivalence run of
+the module. Both levels of this revision are built from the frozen RTL with that change.
 
 ## Targets and results
 
@@ -34,32 +34,31 @@ before it and lacks the column skid change (see Open items).
 | Load hit at the requester port | within 9 cycles | 9 cycles | testbench `test=latency` (sign-off bench, both levels) |
 | Sustained requests, random slices, half stores | at least 3.96 a cycle | 3.977 | testbench `test=workload +seed=1` (sign-off bench) |
 | Sustained loads alone, random slices | four requests a cycle | 3.682, open | `make bench-open` (`test=loads_random +seed=10`) |
-| Slice setup at SS, routed, 5% OCV | met | -3.3 ps on 5 endpoints, TNS -11 ps | `signoff run signoff/l2_slice.toml` (whole run of this revision) |
-| Slice hold, routed, SS/TT/FF | met | met, worst +9.1 ps | whole slice run |
-| Top setup at SS, routed | met | -45.3 ps, TNS -0.11 ns (flow's extraction) | `make top-final` (runs/top-03-clock-tree-and-routing.rst) |
-| Top hold, routed | met | +13.0 ps SS, +8.1 ps FF (flow's extraction) | `make top-final` |
-| Flat timing across the hierarchy | met | setup -43.5 ps at SS, hold -3.7 ps at FF | `make flat-timing` |
-| Skew at the top-slice boundary | at most 60 ps | up to 81.3 ps (five slices over) | `make boundary-skew` |
-| Routing | no violation | slice 0; top 75 markers | `make slice-views`, `make top-route` |
-| Slice size | about 24,000 cells, at most 1.5 times | 32,421 synthesized (8,283 flops), 41,472 routed | `make slice-synth` |
-| Top size of its own | at most 54,000 synthesized | 48,684 synthesized (19,486 flops), 90,185 routed | `make top-synth` |
+| Slice setup at SS, routed, 5% OCV | met | met, +4.1 ps | whole slice run (runs/signoff-02-second-whole-runs.rst) |
+| Slice hold, routed, SS/TT/FF | met | met, +10.2 ps | whole slice run |
+| Top setup at SS, routed | met | -24.7 ps on 4 endpoints, TNS -33 ps | `signoff run signoff/l2_top.toml --only slack` on the top of this revision |
+| Top hold, routed | met | met, +0.02 ps | same run |
+| Flat timing across the hierarchy | met | setup -0.4 ps at SS, hold +10.8 ps at FF | `make flat-timing` |
+| Skew at the top-slice boundary | at most 60 ps | 64.4 ps at u_slice2, 60.4 ps at u_slice3, the others within | `make boundary-skew` |
+| Routing | no violation | slice 0; top 0 | `make slice-views`, `make top-route`, sign-off `routing` |
+| Slice size | about 24,000 cells, at most 1.5 times | 32,421 synthesized (8,283 flops), 42,062 routed | `make slice-synth` |
+| Top size of its own | at most 54,000 synthesized | 48,700 synthesized (19,486 flops), 99,775 routed | `make top-synth` |
 | Slice outline at the 50% start | 50% utilization | 177.93 x 140.94 um (25,077 um2), 50.0% at synthesis | `make slice-floorplan` |
 | Top outline | roughly 2:1 | 752.87 x 382.86 um (288,242 um2), strip 85.05 um | `make top-floorplan` |
 | Slice utilization, placed | within the density that routed clean | 59.8% (bound 60.1%) | `make utilization` |
-| SLVT share | at most 35% at each level | slice 21.3%, top 16.2% | `make vt-mix-final` |
-| Scan chains | at most 380 flops before the late change | slice 24 chains of 340 to 345, top 249 chains of 90 to 347, all shift | `make scan-shift` |
-| Control outputs after reset | never unknown | none unknown, RTL and netlists of both levels | `make reset-sim` |
-| Slice IR drop | at most 1.0% | 1.45% VDD, 1.48% VSS, at the tag macro u_tag_a0 | whole slice run |
-| Top IR drop with the plan's feed points | at most 2.0% | 0.74% VDD, 0.96% VSS (slices by their Liberty power); 1.87% and 1.99% with 86 mW a slice (estimate) | whole top run; `make top-ir` |
-| Strip's worst vertical cut | at most 65% of M4 and M6 tracks | 61.1% (77.0% of the tracks that supply vias leave) | `make top-congestion` |
-| Coverage | 90% of lines and branches | slice 100% lines, 98.3% branches; top 100% and 98.9% | sign-off `coverage` (CI) |
-| Mutants | 85% of 30, 70% of 20 in control logic | slice 26 of 30 and 17 of 20; top 25 of 30 and 13 of 20, open | sign-off `mutants` (CI) |
+| SLVT share | at most 35% at each level | slice 21.0%, top 14.8% | `make vt-mix-final` |
+| Scan chains | at most 380 flops before the late change | slice 24 chains of 325 to 346, top 249 chains of 90 to 347 | `make check-floorplan` |
+| Control outputs after reset | never unknown | none unknown at the top's RTL; the slice RTL and both netlists not run again | `make reset-sim` |
+| Slice IR drop | at most 1.0% | 0.95% VDD, 0.94% VSS, at the tag macro u_tag_a0 (estimate) | whole slice run |
+| Top IR drop with the plan's feed points | at most 2.0% | 0.82% VDD, 0.88% VSS, slices by their Liberty power (estimate) | whole top run (t4) |
+| Coverage | 90% of lines and branches | pass at both levels | sign-off `coverage` (CI) |
+| Mutants | 85% of 30, 70% of 20 in control logic | slice 27 of 30 and 17 of 20; top 26 of 30 and 13 of 20, open | sign-off `mutants` (CI) |
 
 Timing rests on the SRAMs' typical-only view with a 10% derate, so every slack on a path through a
-macro is an estimate. The slice figures come from the slice of commit `596b216` (runs/
-slice-03-clock-tree-and-routing.rst, run 11); the top's from its routed layout on the slice views
-of the same outline (runs/top-03-clock-tree-and-routing.rst, make_real3). The whole sign-off runs
-of both levels and their verdicts are in runs/signoff-01-first-whole-runs.rst.
+macro is an estimate, and so are power and IR drop. The slice figures come from slice run s4
+(runs/slice-04-closure-and-grid.rst), the top's from t5 (runs/top-04-routing-calls-and-budgets.rst),
+and the whole sign-off runs are in runs/signoff-02-second-whole-runs.rst. The last revision's
+figures stand in runs/signoff-01-first-whole-runs.rst.
 
 ## Using it
 
@@ -98,13 +97,13 @@ project's own checks do, and `tests/README.rst` describes them with their bad in
 
 | Check | Command | Result on this revision |
 |---|---|---|
-| Scan shift through every chain | `make scan-shift` | pass, both levels |
-| Four-state reset | `make reset-sim` | pass, RTL and netlists of both levels |
-| Flat timing, SS and FF | `make flat-timing` | fail: -43.5 ps setup, -3.7 ps hold |
-| Boundary skew | `make boundary-skew` | fail: 81.3 ps against 60 ps |
+| Scan shift through every chain | `make scan-shift` | not run on these layouts (passed on the last revision's) |
+| Four-state reset | `make reset-sim` | pass at the top's RTL; the rest not run again |
+| Flat timing, SS and FF | `make flat-timing` | fail: -0.4 ps setup at SS, hold met |
+| Boundary skew | `make boundary-skew` | fail: 64.4 ps and 60.4 ps in two slices against 60 ps |
 | Slice utilization | `make utilization` | pass, 59.8% |
 | SLVT share | `make vt-mix-final` | pass |
-| Feed points on the M9 straps | `make top-power-sources` | pass |
+| Floorplan and scan targets | `make check-floorplan` | pass, both levels |
 | Timing views per corner | part of `make slice-views` | pass |
 
 ## Layout of the repository
@@ -129,24 +128,23 @@ project's own checks do, and `tests/README.rst` describes them with their bad in
 Every miss of the sign-off command stands in `signoff/pending` with its figure, and the own
 checks' misses stand there under keys without a colon. The main ones:
 
-- Timing. The slice misses setup by 3.3 ps on five request-queue entries fed by `req_wdata`, and
-  its evict outputs sit between two 680 ps port budgets. The top misses by about 45 ps on the
-  grant runs to the far slices, and flat timing shows the same paths. Boundary skew reaches
-  81 ps, since the slices' repeater chains were balanced on the flow's estimate.
-- Routing. The top's router leaves 75 shorts of long M7 nets over the south slices. An earlier
-  top routed clean; the cause is not found.
-- The routed top was synthesized before the column skid change of the frozen RTL, so its
-  sign-off `rtl` check cannot pass until it is rerouted.
+- Top setup. Four endpoints miss by up to 24.7 ps at SS, all on the slices' error outputs into the
+  error log in the strip (`u_slice4/err_valid` to `u_error_log.log_overflow`). Those paths run
+  about 640 um and end in hold buffers that the global-route stage placed. The flow's extraction
+  reads them 25 to 30 ps better than sign-off's, so the next step is a scripted ECO on the routed
+  top against sign-off's own parasitics.
+- Flat timing misses by 0.4 ps on the same kind of path, and boundary skew reaches 64.4 ps in two
+  slices, because the slices' repeater chains are tuned in whole buffers of about 22 ps.
 - Random loads. Loads alone reach 3.68 requests a cycle, because the two slices of a column share
   one data bus (review row R24). Eight buses reach 4.0 but exceed the top's cell limit and the
   strip's cut bound, which is an architecture decision.
-- Mutants of the top: survivors sit in slices other than slice 0, where the directed slice tests
-  run, in the error log across rows and in the arbiter's second round.
+- Mutants of the top: 13 of 20 control mutants are caught against 14. The survivors sit in the
+  repair queue, check stage and request-queue hazards of slices that the directed tests do not
+  reach, and in the arbiter's second round, which only costs throughput.
 - A store that finds one way bad in copy A and another bad in copy B still ends with `err` = 1;
   loads in that case are answered correctly (`doc/interface.rst`, Errors, replay and repair).
-- IR drop. The slice drops 1.45% against its 1.0% share, worst at a tag macro. The top passes
-  at 0.96% in its whole run, which counts the slices only by their Liberty power; with 86 mW a
-  slice the estimate is 1.99% against 2.0%, so the rails reach about 3.4% against the 3%
-  allowed (review row R13).
-- Size. The slice has 32,421 cells against the plan's 24,000 and the top 48,684 against 18,000,
+- IR split. The sign-off IR figures of both levels pass their shares, but the top counts the
+  slices only by their Liberty power; the own estimate with 86 mW a slice gave 1.99% against
+  2.0% on the last revision's top and was not run again (review row R13).
+- Size. The slice has 32,421 cells against the plan's 24,000 and the top 48,700 against 18,000,
   both within the sign-off limit (review rows R16 and R17).
