@@ -9,9 +9,11 @@ request and response crossbars, the memory channel and the APB registers. The sp
 
 ![The routed top: eight slices in four columns above the strip, the north slices' wires crossing the south slices on M7](runs/l2_top_routed.png)
 
-This revision takes both levels from RTL to GDS and through whole runs of the sign-off command
-(runs/signoff-02-second-whole-runs.rst). It is not signed off: the items that stay open stand in
-`signoff/pending` and under Open items below.
+This revision takes both levels from RTL to GDS. The slice went through a whole run of the
+sign-off command and fails only clock slew at one corner; the top's whole run had judged all but
+DRC, mutants and the clock and constraint checks when this revision was cut
+(runs/signoff-02-second-whole-runs.rst). It is not signed off: the top misses setup by 24.7 ps on
+four endpoints, and the other open items stand in `signoff/pending` and under Open items below.
 
 ## RTL freeze
 
