@@ -56,9 +56,10 @@ closure stage does not resize clock buffers yet.
 Top
 ---
 
-The run was still judging DRC, mutants, clocks, sdc, constrained and exceptions when this
-revision was cut, after 130 minutes on four jobs, so the top has no verdict line yet. What it had
-judged:
+The run was stopped after 150 minutes on four jobs, still judging DRC, mutants, clocks, sdc,
+constrained and exceptions, so that this revision could be cut; the top has no verdict line yet.
+Its mutants were judged alone with ``--only mutants`` on the RTL and testbench of this revision:
+26 of 30 caught (bar 26) and 13 of 20 in control logic (bar 14). What the whole run had judged:
 
 .. list-table::
    :header-rows: 1
