@@ -54,7 +54,7 @@ the module. Both levels of this revision are built from the frozen RTL with that
 | Slice IR drop | at most 1.0% | 0.95% VDD, 0.94% VSS, at the tag macro u_tag_a0 (estimate) | whole slice run |
 | Top IR drop with the plan's feed points | at most 2.0% | 0.82% VDD, 0.88% VSS, slices by their Liberty power (estimate) | whole top run (t4) |
 | Coverage | 90% of lines and branches | pass at both levels | sign-off `coverage` (CI) |
-| Mutants | 85% of 30, 70% of 20 in control logic | slice 27 of 30 and 17 of 20; top 26 of 30 and 13 of 20, open | sign-off `mutants` (CI) |
+| Mutants | 85% of 30, 70% of 20 in control logic | slice 26 of 30 and 16 of 20; top 26 of 30 and 13 of 20, open (with the testbench of this revision; the whole slice run, before the repair_depth change, read 27 and 17) | sign-off `mutants` (CI) |
 
 Timing rests on the SRAMs' typical-only view with a 10% derate, so every slack on a path through a
 macro is an estimate, and so are power and IR drop. The slice figures come from slice run s4
