@@ -102,6 +102,11 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 30
 
+# Aim the register clock pins at 75 ps of slew at SS, where the tree is built. With the default aim,
+# one leaf buffer of the repair queue left 76 ps at SS and 62.6 ps at TT on the routed slice,
+# against the 60 ps that the clock slew limit allows at TT.
+set clock_sink_slew 75
+
 # SRAM clocks: their own buffers, and the lead that they get on the mean register arrival
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_driver BUFx12f_ASAP7_75t_L
