@@ -204,7 +204,7 @@ module l2_tb_review (
   task automatic test_two_way_errors();
     bit [39:6] lines[$];
     // Take one slice of each column, two of each row
-    int slices[4] = '{1, 6, 3, 4};
+    int slices[4] = '{3, 6, 1, 4};
     clear_log();
     for (int round = 0; round < 4; round++) begin
       int slice = slices[round];

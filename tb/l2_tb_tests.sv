@@ -467,6 +467,7 @@ module l2_tb_tests (
   // Misses and dirty victims
   task automatic test_misses();
     bit [39:6] lines[$];
+    bit [39:6] hits[$];
     pool.delete();
     for (int slice = 1; slice < SLICES; slice += 5) begin
       for (int set = 0; set < 2; set++) begin
@@ -530,23 +531,41 @@ module l2_tb_tests (
       wait_quiet();
     end
 
-    $display("misses: stores answered while their fills are held");
+    // Every slice opens four misses with stores, then loads resident lines of the same four tags
+    // in other sets, which are other lines and must not wait for the fills. Each round sends one
+    // load to each slice, so that every load finds its slice's request queue empty.
+    $display("misses: stores, and hits on their tags, answered while fills are held");
     lines.delete();
-    fills_held = 1;
-    for (int port = 0; port < PORTS; port++) begin
-      lines.push_back(line_at(4, 16 * port + $urandom_range(15), random_tag()));
-      store(port, address(lines[port], port), random_beat());
-    end
-    for (int waited = 0; total_open() > 0 || plan_left(); waited++) begin
-      if (waited > 300) begin
-        fail("stores to missing lines were not answered ahead of their fills");
+    hits.delete();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int sets[$];
+      for (int set = 0; set < 64; set++) begin
+        sets.push_back(set);
       end
-      @(posedge clk);
+      sets.shuffle();
+      for (int k = 0; k < 4; k++) begin
+        bit [24:0] tag = random_tag();
+        lines.push_back(line_at(slice, sets[k], tag));
+        hits.push_back(line_at(slice, sets[k + 4], tag));
+        load(slice % PORTS, address(hits[$], k));
+      end
+    end
+    wait_quiet();
+    fills_held = 1;
+    foreach (lines[i]) begin
+      store(i / 4 % PORTS, address(lines[i], i % 4), random_beat());
+    end
+    wait_answered("stores to missing lines");
+    for (int k = 0; k < 4; k++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        load(slice % PORTS, address(hits[4 * slice + k], (k + 1) % 4));
+      end
+      wait_answered("hits on the tags of open misses");
     end
     fills_held = 0;
     wait_quiet();
     foreach (lines[i]) begin
-      load(i, address(lines[i], i));
+      load(i % PORTS, address(lines[i], i % 4));
     end
     wait_quiet();
 
@@ -565,6 +584,16 @@ module l2_tb_tests (
     end
     settings();
     wait_quiet();
+  endtask
+
+  // Wait for every response while fills are held
+  task automatic wait_answered(string what);
+    for (int waited = 0; total_open() > 0 || plan_left(); waited++) begin
+      if (waited > 300) begin
+        fail($sformatf("%s were not answered ahead of their fills", what));
+      end
+      @(posedge clk);
+    end
   endtask
 
   function automatic int total_open();
@@ -815,6 +844,39 @@ module l2_tb_tests (
       end
       check_log(expected, 4, 4, 0, 0, IN_ORDER);
       check_distinct_ways(4);
+      clear_log();
+    end
+
+    // A store to way 2 or 3 finds a bad tag in way 0 or 1 and queues its repair, which waits for
+    // the busy copy. The store's drains write only their own way's tag entry, so the repair must
+    // still be written.
+    begin
+      bit [39:6] lines[$];
+      int set;
+      int way = $urandom_range(1);
+      int beat = $urandom_range(3);
+      review.pick_set(6, 0, 4, set, lines);
+      $display("errors: a store to way %0d of slice 6, set %0d, with a bad tag in way %0d", way + 2,
+               set, way);
+      warm_pool();
+      review.fill_ways(lines);
+      inject(6, 0, 1);
+      store(0, address(lines[way], $urandom_range(3)), random_beat());
+      wait_quiet();
+      wait_injected();
+      store_percent = 0;
+      traffic(1, 1, 3);
+      wait_cycles(20);
+      store(0, address(lines[way + 2], beat), random_beat(), 16'h0FF0);
+      wait_cycles(100);
+      traffic(0);
+      wait_quiet();
+      wait_cycles(30);
+      store_percent = 40;
+      review.read_back(lines);
+      wait_cycles(30);
+      expected = '{report(lines[way], beat, 0, 1, 0)};
+      check_log(expected, 1, 1, 0, 0, IN_ORDER);
       clear_log();
     end
 
@@ -1241,7 +1303,7 @@ module l2_tb_tests (
     for (int round = 0; round < 5; round++) begin
       bit copy = round == 1 || round == 2;
       bit kind = round == 3;
-      slice = round % 2 == 0 ? 4 : 0;
+      slice = round % 2 == 0 ? 4 : 3;
       $display("repair_six: seven bad %s in copy %0d of slice %0d, %s", kinds[kind], copy, slice,
                busy[round]);
       lines.delete();
@@ -1280,12 +1342,7 @@ module l2_tb_tests (
           holders.push_back(line_at(slice, int'(lines[i][14:9]), random_tag()));
           store(i, address(holders[i], i % 4), random_beat());
         end
-        for (int waited = 0; total_open() > 0 || plan_left(); waited++) begin
-          if (waited > 300) begin
-            fail("stores to missing lines were not answered ahead of their fills");
-          end
-          @(posedge clk);
-        end
+        wait_answered("stores to missing lines");
       end
 
       // Find them together while the copy is busy, so that their repairs queue up
