@@ -110,6 +110,18 @@ set hold_margin 8
 # -3.4 ps (u_memory.pin_fill to u_memory.u_fill).
 set routed_hold_margin 15
 
+# Setup slack aimed for on extracted routes. The router's extraction reads long nets over the slices
+# up to 10 ps faster than sign-off's: on t5, u_column1.u_evict.skid_data[138] from u_slice1 read
+# +5.8 ps in the flow and -3.8 ps at sign-off.
+set routed_setup_margin 15
+
+# Hold cells on paths with less setup slack than this are removed again after the repair on
+# extracted routes, one at a time, where the hold slack through each stays above the floor. The
+# global-route stage put two of them (100 ps at SS) on the path from u_slice4/err_valid to
+# u_error_log.log_overflow, whose hold slack at FF was 99.8 ps at sign-off of t5.
+set recover_setup_slack 20
+set recover_hold_floor 25
+
 # Free the kit's delay cells for hold repair alone, which the general bar on *xp* cells excludes.
 # Scan hops between registers of different clock gates need about 50 ps each at FF. Freed for every
 # repair, they became 918 slew and length buffers, and two of them put 160 ps on the path from
