@@ -14,7 +14,7 @@ foreach lib [concat $slow_libs $slvt_slow_libs [list $slice_slow_lib]] {
 foreach lib [concat $fast_libs $slvt_fast_libs [list $slice_fast_lib]] {
     read_liberty -corner fast $lib
 }
-read_db $build_dir/4_route.odb
+read_db $build_dir/4_eco.odb
 set ::clock_tree_built 1
 read_checked_sdc $func_sdc
 set_propagated_clock [all_clocks]
