@@ -17,7 +17,7 @@ TOP_KIT := $(FLOW_HOME)/platforms/asap7
 top_logged = $(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "top: failed, see $(1)"; exit 1; }
 top_stamp = python3 scripts/stamp.py
 
-.PHONY: top-views top-synth top-floorplan top-place top-congestion top-cts top-route top-final top-gds top-ir top-inputs \
+.PHONY: top-views top-synth top-floorplan top-place top-congestion top-cts top-route top-eco top-final top-gds top-ir top-inputs \
   top-power-sources
 
 top-views: $(TOP_LEF) $(TOP_SLOW_LIB) $(TOP_FAST_LIB)
@@ -27,6 +27,7 @@ top-place: $(TOP_BUILD)/2_place.odb
 top-congestion: $(TOP_BUILD)/3_groute_strip_cuts.rpt
 top-cts: $(TOP_BUILD)/3_cts.odb
 top-route: $(TOP_BUILD)/4_route.odb
+top-eco: $(TOP_BUILD)/4_eco.odb
 top-final: $(TOP_BUILD)/final/l2_top.def
 top-gds: $(TOP_BUILD)/final/l2_top.gds
 top-ir: $(TOP_BUILD)/6_ir.rpt
@@ -67,6 +68,10 @@ $(TOP_STAMPS)/route: top-inputs | $(TOP_SLOW_LIB) $(TOP_FAST_LIB)
 	@$(top_stamp) $@ $(TOP_SETTINGS) flow/top/route.tcl flow/top/reports.tcl flow/top/strip_paths.tcl tools/hooks/top_route.tcl \
 	  constraints/l2_top.func.sdc \
 	  $(TOP_SLOW_LIB) $(TOP_FAST_LIB)
+
+$(TOP_STAMPS)/eco: top-inputs | $(TOP_SLOW_LIB) $(TOP_FAST_LIB)
+	@$(top_stamp) $@ $(TOP_SETTINGS) flow/top/eco.tcl flow/top/reports.tcl tools/hooks/top_eco.tcl \
+	  constraints/l2_top.func.sdc $(TOP_SLOW_LIB) $(TOP_FAST_LIB)
 
 $(TOP_STAMPS)/final: top-inputs | $(TOP_SLOW_LIB) $(TOP_FAST_LIB)
 	@$(top_stamp) $@ $(TOP_SETTINGS) flow/top/final.tcl flow/top/reports.tcl flow/top/strip_paths.tcl \
@@ -116,8 +121,14 @@ $(TOP_BUILD)/4_route.odb: $(TOP_STAMPS)/route $(TOP_BUILD)/3_cts.odb
 	@$(call top_logged,$(TOP_BUILD)/4_route.log,$(TOP_LAYOUT_ENV) $(TOP_PIN) $(LAYPNR) -exit flow/top/route.tcl)
 	@grep -h 'GRT-0096\|^global_route:\|DRT-0199\|ANT-\|^tns' $(TOP_BUILD)/4_route.log
 
+# slew and load repair on the extracted routes
+$(TOP_BUILD)/4_eco.odb: $(TOP_STAMPS)/eco $(TOP_BUILD)/4_route.odb
+	@echo "top: closure"
+	@$(call top_logged,$(TOP_BUILD)/4_eco.log,$(TOP_LAYOUT_ENV) $(TOP_PIN) $(LAYPNR) -exit flow/top/eco.tcl)
+	@grep -h '^routed:\|^eco:\|^tns' $(TOP_BUILD)/4_eco.log
+
 # fill, final database, netlist and DEF, extraction and timing at both corners
-$(TOP_BUILD)/final/l2_top.def: $(TOP_STAMPS)/final $(TOP_BUILD)/4_route.odb
+$(TOP_BUILD)/final/l2_top.def: $(TOP_STAMPS)/final $(TOP_BUILD)/4_eco.odb
 	@echo "top: final"
 	@$(call top_logged,$(TOP_BUILD)/5_final.log,$(TOP_LAYOUT_ENV) $(TOP_PIN) $(LAYPNR) -exit flow/top/final.tcl)
 	@grep -h '^final:\|^tns' $(TOP_BUILD)/5_final.log
