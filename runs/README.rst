@@ -203,3 +203,30 @@ estimate, because the SRAM view is typical only. The records give the paths and 
      - 0
      - 15,820
      - top-04-routing-calls-and-budgets
+   * - slice s5, clock slew aim of 75 ps at SS, slice of this revision
+     - sign-off
+     - -7.8 (+2.9)
+     - -0.09 (0)
+     - +10.1 (+9.6)
+     - none
+     - 0 (DRC deck clean)
+     - 6,756
+     - slice-05-clock-slew, signoff-03-third-whole-runs
+   * - top t6, hold cells on late paths removed, 15 ps setup aim, slice views of s5
+     - GDS
+     - +17.0 (+7.7)
+     - 0 (0)
+     - +8.0 (+7.9)
+     - none
+     - 0
+     - 15,042
+     - top-05-hold-cells-and-closure
+   * - top t7, only hold cells with one load removed
+     - GDS
+     - +14.8
+     - 0
+     - +14.0
+     - none
+     - 0
+     - 15,493
+     - top-05-hold-cells-and-closure

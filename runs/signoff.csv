@@ -4,15 +4,15 @@ l2_slice,bench_requests_per_cycle,3.977
 l2_slice,bench_requests_per_cycle_loads,3.617
 l2_slice,bench_window_end_ns,2940.6
 l2_slice,bench_window_start_ns,1164.6
-l2_slice,cell_area_um2,6681.07
+l2_slice,cell_area_um2,6756.08
 l2_slice,core_area_um2,24393.4
 l2_slice,die_area_um2,25077.5
 l2_slice,excepted_endpoints,0
 l2_slice,exceptions,2
-l2_slice,hold_slack_ns,0.010178
+l2_slice,hold_slack_ns,0.009649
 l2_slice,period_ns,0.888
-l2_slice,power_mw,127.001
-l2_slice,setup_slack_ns,0.004089
+l2_slice,power_mw,127.102
+l2_slice,setup_slack_ns,0.002886
 l2_slice,synth_cells,32403
 l2_slice,timed_endpoints,37078
-l2_slice,wire_length_um,524003
+l2_slice,wire_length_um,526483
