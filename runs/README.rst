@@ -230,3 +230,12 @@ estimate, because the SRAM view is typical only. The records give the paths and 
      - 0
      - 15,493
      - top-05-hold-cells-and-closure
+   * - top t8, closure stage for slew and load, top of this revision
+     - sign-off
+     - +14.4 (+7.5)
+     - 0 (0)
+     - +14.1 (+10.9)
+     - none
+     - 0
+     - 15,494
+     - top-05-hold-cells-and-closure, signoff-03-third-whole-runs

@@ -54,7 +54,9 @@ The run read slice run s5 (records slice-05-clock-slew) with the files of commit
 
 The verdict line was ``SIGNOFF PASS l2_slice: 26 passed``. The testbench changed after this run
 (commit 8091f94); with it the slice's bench check passes and its mutants stay at 26 and 16
-(``signoff run signoff/l2_slice.toml --only bench,mutants``).
+(``signoff run signoff/l2_slice.toml --only bench,mutants``). The DRC deck judges a sample of
+windows, and the top's run below found markers inside a slice copy that this run did not judge,
+so the pass does not cover the slice's whole area.
 
 Top t5
 ------
@@ -84,3 +86,51 @@ machine could take the run of t8, which replaces t5.
    * - drc, clocks, sdc, constrained, exceptions
      - not finished
      - stopped
+
+Top t8
+------
+
+The run read top t8 (records top-05-hold-cells-and-closure) on the views and GDS of slice s5, with
+the files of commit 6d3187a and the pending list without the top's setup and mutants rows, on
+fourteen jobs. When this revision was cut, after 125 minutes, every check had been judged but
+clocks, sdc, constrained and exceptions, whose two audit sessions (func and shift at SS) had run
+single-threaded for 85 minutes; DRC alone took 105 minutes. The run printed no verdict line, and
+since DRC failed, it can only end in a fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure or cause
+   * - size, design, structure, placement, crossings, equiv, rtl, grid, macros, lvs, power,
+       electrical, parasitics, corners, routing
+     - pass
+     - routing clean, LVS traced to every pin with no short or open, slew and load met
+   * - slack
+     - pass
+     - setup +7.5 ps at SS (``u_slice0/evict_line[9]`` to ``u_column0.u_evict.skid_data[139]``),
+       hold +10.9 ps at FF (``scan_in[210]`` to a column register's scan input)
+   * - ir
+     - pass
+     - 0.94% on VDD and 0.85% on VSS against 2.0%, the slices by their Liberty power (estimate)
+   * - bench, gatesim, coverage
+     - pass
+     - 100% of lines and 98.9% of branches
+   * - mutants
+     - pass
+     - 28 of 30 (93.3%) and 15 of 20 in control logic (75%)
+   * - drc
+     - fail
+     - 8 markers of M4.S.2 (M4 spacing 40 nm), pairs of M4 shapes 36 nm apart every 2.304 um at
+       the pin edge of the mirrored data macro ``u_data_b1`` inside ``u_slice4``
+   * - clocks, sdc, constrained, exceptions
+     - not finished
+     - the run was stopped with the revision
+
+The deck judged 593 of the top's 2,964 windows. The
+eight markers lie inside a slice copy, where the slice's abstract keeps the top's router off M4,
+so the shapes come from the slice's own layout: four pins of ``u_data_b1``, whose pins face the
+channel to ``u_data_b0``, at slice coordinates x = 150.07 um and y = 59.3 to 66.2 um. The slice's
+own whole run also judges a sample of windows and passed, so its PASS does not cover that channel.
+A DRC run of the slice on that window, and a repair of the pin access there, are the next step.

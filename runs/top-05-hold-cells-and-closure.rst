@@ -75,3 +75,23 @@ and ended on setup. The closure stage of t8 repairs the limits alone.
      - +14.0
      - not run (SE slew open)
      - 100,811
+   * - t8
+     - closure stage: limit repair without crosstalk cures, then timing
+     - 51 of 353 (route stage of t7)
+     - +14.4
+     - +14.1
+     - +7.5 / +10.9 (whole run)
+     - 100,835
+
+The closure stage's first version kept the router's cures for crosstalk in the limit repair. They
+buffered 120 nets into and over the slices, and setup fell from +16.0 ps to -124 ps, so the stage
+stopped. Without the cures, the repair fixed 10 slew violations with 16 buffers; routing the edits
+left two SE pins at 347 and 357 ps, so the stage repairs again with a wider margin while any limit
+is left, then repairs timing without a further limit repair and mends the markers.
+
+On t8 sign-off read setup +7.5 ps at SS (``u_slice0/evict_line[9]`` to
+``u_column0.u_evict.skid_data[139]``), where the flow read +14.4 ps, and hold +10.9 ps at FF
+(``scan_in[210]`` to ``u_column1.slice_response[1].stored_response[77]/SI``). The removal of hold
+cells and the 15 ps aim were judged on t6 and t8 only. t8 was built by ``make top-gds`` in three
+calls, as the scripts changed (t6 from synthesis, t7 from the route stage, t8 from the closure
+stage), and with the committed files make finds every stage of it up to date.

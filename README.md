@@ -9,11 +9,16 @@ request and response crossbars, the memory channel and the APB registers. The sp
 
 ![The routed top: eight slices in four columns above the strip, the north slices' wires crossing the south slices on M7](runs/l2_top_routed.png)
 
-This revision takes both levels from RTL to GDS. The slice went through a whole run of the
-sign-off command and fails only clock slew at one corner; the top's whole run had judged all but
-DRC, mutants and the clock and constraint checks when this revision was cut
-(runs/signoff-02-second-whole-runs.rst). It is not signed off: the top misses setup by 24.7 ps on
-four endpoints, and the other open items stand in `signoff/pending` and under Open items below.
+This revision takes both levels from RTL to GDS and through whole runs of the sign-off command.
+The slice's whole run (slice run s5) ended `SIGNOFF PASS l2_slice: 26 passed`. The top's run (t8)
+passes timing, electrical, IR, LVS, routing and the function checks, and fails DRC on eight
+markers of one M4 spacing rule at the pins of one SRAM inside a slice copy; its clock and
+constraint audits were still running when this revision was cut, so it printed no verdict line.
+Those shapes come from the slice's layout, in a window that the slice's sampled DRC did not
+judge, so neither level is signed off yet. The own checks that the command does not make stand
+under Own checks; flat hold at FF and the boundary skew miss narrowly, and they and the other
+open items stand in `signoff/pending` and under Open items below
+(runs/signoff-03-third-whole-runs.rst).
 
 ## RTL freeze
 
@@ -36,31 +41,31 @@ the module. Both levels of this revision are built from the frozen RTL with that
 | Load hit at the requester port | within 9 cycles | 9 cycles | testbench `test=latency` (sign-off bench, both levels) |
 | Sustained requests, random slices, half stores | at least 3.96 a cycle | 3.977 | testbench `test=workload +seed=1` (sign-off bench) |
 | Sustained loads alone, random slices | four requests a cycle | 3.682, open | `make bench-open` (`test=loads_random +seed=10`) |
-| Slice setup at SS, routed, 5% OCV | met | met, +4.1 ps | whole slice run (runs/signoff-02-second-whole-runs.rst) |
-| Slice hold, routed, SS/TT/FF | met | met, +10.2 ps | whole slice run |
-| Top setup at SS, routed | met | -24.7 ps on 4 endpoints, TNS -33 ps | `signoff run signoff/l2_top.toml --only slack` on the top of this revision |
-| Top hold, routed | met | met, +0.02 ps | same run |
-| Flat timing across the hierarchy | met | setup -0.4 ps at SS, hold +10.8 ps at FF | `make flat-timing` |
-| Skew at the top-slice boundary | at most 60 ps | 64.4 ps at u_slice2, 60.4 ps at u_slice3, the others within | `make boundary-skew` |
-| Routing | no violation | slice 0; top 0 | `make slice-views`, `make top-route`, sign-off `routing` |
-| Slice size | about 24,000 cells, at most 1.5 times | 32,421 synthesized (8,283 flops), 42,062 routed | `make slice-synth` |
-| Top size of its own | at most 54,000 synthesized | 48,700 synthesized (19,486 flops), 99,775 routed | `make top-synth` |
+| Slice setup at SS, routed, 5% OCV | met | met, +2.9 ps | whole slice run of s5 (runs/signoff-03-third-whole-runs.rst) |
+| Slice hold, routed, SS/TT/FF | met | met, +9.6 ps at FF | whole slice run of s5 |
+| Top setup at SS, routed | met | met, +7.5 ps (SS) | whole top run of t8 |
+| Top hold, routed | met | met, +10.9 ps (FF) | whole top run of t8 |
+| Flat timing across the hierarchy | met | setup +14.4 ps at SS; hold +10.4 ps at SS, -23.9 ps at FF on the top's output ports, whose budgets count from a slice register in the flat netlist | `make flat-timing` on s5 and t8 |
+| Skew at the top-slice boundary | at most 60 ps | 60.4 ps at u_slice3 at SS, the others within 54.5 ps | `make boundary-skew` on s5 and t8 |
+| Routing | no violation | slice 0; top 0 | `make slice-views`, `make top-eco`, sign-off `routing` |
+| Slice size | about 24,000 cells, at most 1.5 times | 32,403 synthesized (8,283 flops), 42,796 routed | `make slice-synth` |
+| Top size of its own | at most 54,000 synthesized | 49,915 synthesized (19,486 flops), 100,835 routed | `make top-synth` |
 | Slice outline at the 50% start | 50% utilization | 177.93 x 140.94 um (25,077 um2), 50.0% at synthesis | `make slice-floorplan` |
 | Top outline | roughly 2:1 | 752.87 x 382.86 um (288,242 um2), strip 85.05 um | `make top-floorplan` |
 | Slice utilization, placed | within the density that routed clean | 59.8% (bound 60.1%) | `make utilization` |
-| SLVT share | at most 35% at each level | slice 21.0%, top 14.8% | `make vt-mix-final` |
+| SLVT share | at most 35% at each level | slice 21.3%, top 14.9% | `make vt-mix-final` |
 | Scan chains | at most 380 flops before the late change | slice 24 chains of 325 to 346, top 249 chains of 90 to 347 | `make check-floorplan` |
-| Control outputs after reset | never unknown | none unknown at the top's RTL; the slice RTL and both netlists not run again | `make reset-sim` |
-| Slice IR drop | at most 1.0% | 0.95% VDD, 0.94% VSS, at the tag macro u_tag_a0 (estimate) | whole slice run |
-| Top IR drop with the plan's feed points | at most 2.0% | 0.82% VDD, 0.88% VSS, slices by their Liberty power (estimate) | whole top run (t4) |
+| Control outputs after reset | never unknown | none unknown at the RTL and the final netlists of both levels | `make reset-sim` |
+| Slice IR drop | at most 1.0% | 0.95% VDD, 0.95% VSS, at the tag macro u_tag_a0 (estimate) | whole slice run of s5 |
+| Top IR drop with the plan's feed points | at most 2.0% | 0.94% VDD, 0.85% VSS with the slices by their Liberty power; 1.51% VDD, 1.59% VSS with 86 mW a slice (`make top-ir`), so at most 2.54% with the slice's 0.95% (estimates) | whole top run of t8 |
 | Coverage | 90% of lines and branches | pass at both levels | sign-off `coverage` (CI) |
-| Mutants | 85% of 30, 70% of 20 in control logic | slice 26 of 30 and 16 of 20; top 26 of 30 and 13 of 20, open (with the testbench of this revision; the whole slice run, before the repair_depth change, read 27 and 17) | sign-off `mutants` (CI) |
+| Mutants | 85% of 30, 70% of 20 in control logic | slice 26 of 30 and 16 of 20; top 28 of 30 and 15 of 20 | sign-off `mutants` (CI; whole runs) |
 
 Timing rests on the SRAMs' typical-only view with a 10% derate, so every slack on a path through a
-macro is an estimate, and so are power and IR drop. The slice figures come from slice run s4
-(runs/slice-04-closure-and-grid.rst), the top's from t5 (runs/top-04-routing-calls-and-budgets.rst),
-and the whole sign-off runs are in runs/signoff-02-second-whole-runs.rst. The last revision's
-figures stand in runs/signoff-01-first-whole-runs.rst.
+macro is an estimate, and so are power and IR drop. The slice figures come from slice run s5
+(runs/slice-05-clock-slew.rst), the top's from t8 (runs/top-05-hold-cells-and-closure.rst), and
+the whole sign-off runs are in runs/signoff-03-third-whole-runs.rst. Earlier figures stand in the
+first and second whole-run records.
 
 ## Using it
 
@@ -99,12 +104,12 @@ project's own checks do, and `tests/README.rst` describes them with their bad in
 
 | Check | Command | Result on this revision |
 |---|---|---|
-| Scan shift through every chain | `make scan-shift` | not run on these layouts (passed on the last revision's) |
-| Four-state reset | `make reset-sim` | pass at the top's RTL; the rest not run again |
-| Flat timing, SS and FF | `make flat-timing` | fail: -0.4 ps setup at SS, hold met |
-| Boundary skew | `make boundary-skew` | fail: 64.4 ps and 60.4 ps in two slices against 60 ps |
-| Slice utilization | `make utilization` | pass, 59.8% |
-| SLVT share | `make vt-mix-final` | pass |
+| Scan shift through every chain | `make scan-shift` | pass: 24 slice chains and 249 top chains, each after exactly its own length (s5, t8) |
+| Four-state reset | `make reset-sim` | pass at the RTL and the final netlists of both levels (s5, t8) |
+| Flat timing, SS and FF | `make flat-timing` | fail: hold -23.9 ps at FF on the top's output ports (see Open items); setup and hold met elsewhere |
+| Boundary skew | `make boundary-skew` | fail: 60.4 ps at u_slice3 against 60 ps |
+| Slice utilization | `make utilization` | pass, 59.8% placed; 65.2% routed, reported |
+| SLVT share | `make vt-mix-final` | pass, 21.3% and 14.9% |
 | Floorplan and scan targets | `make check-floorplan` | pass, both levels |
 | Timing views per corner | part of `make slice-views` | pass |
 
@@ -130,23 +135,32 @@ project's own checks do, and `tests/README.rst` describes them with their bad in
 Every miss of the sign-off command stands in `signoff/pending` with its figure, and the own
 checks' misses stand there under keys without a colon. The main ones:
 
-- Top setup. Four endpoints miss by up to 24.7 ps at SS, all on the slices' error outputs into the
-  error log in the strip (`u_slice4/err_valid` to `u_error_log.log_overflow`). Those paths run
-  about 640 um and end in hold buffers that the global-route stage placed. The flow's extraction
-  reads them 25 to 30 ps better than sign-off's, so the next step is a scripted ECO on the routed
-  top against sign-off's own parasitics.
-- Flat timing misses by 0.4 ps on the same kind of path, and boundary skew reaches 64.4 ps in two
-  slices, because the slices' repeater chains are tuned in whole buffers of about 22 ps.
+- DRC. The top's whole run found 8 markers of rule M4.S.2 (M4 spacing 40 nm): pairs of M4 shapes
+  36 nm apart at four pins of the mirrored data macro `u_data_b1` inside `u_slice4`. The top's
+  router has no M4 there, so the shapes come from the slice's layout. The deck judges a sample of
+  windows at each level, and the slice's own run, which passed, did not cover that pin channel,
+  so the slice's pass does not yet cover it either.
+- The top's whole run printed no verdict line: its clock and constraint audits, one session a
+  mode, had run single-threaded for 85 minutes when this revision was cut, after 105 minutes of
+  DRC. A top run needs three to four hours on this machine.
+- Flat hold at FF misses by 23.9 ps at the top's output ports. In the flat netlist the constraints
+  count the port budgets from the register nearest the mean clock arrival of all registers, most
+  of them inside the slices, whose FF clock arrives 77 ps after that of the top's output
+  registers; the top's sign-off counts from a top register and meets hold there. Every path
+  through a slice's pins meets hold at FF by 28.8 ps or more. Boundary skew is 60.4 ps at
+  `u_slice3` against 60 ps, because the slices' repeater chains are tuned in whole buffers of
+  about 22 ps.
 - Random loads. Loads alone reach 3.68 requests a cycle, because the two slices of a column share
   one data bus (review row R24). Eight buses reach 4.0 but exceed the top's cell limit and the
   strip's cut bound, which is an architecture decision.
-- Mutants of the top: 13 of 20 control mutants are caught against 14. The survivors sit in the
-  repair queue, check stage and request-queue hazards of slices that the directed tests do not
-  reach, and in the arbiter's second round, which only costs throughput.
+- Mutants: the top's all-mutant figure (28 of 30) and the slice's (26 of 30, exactly the bar)
+  leave little margin. Of the control survivors, the arbiter's second round and a request-queue
+  hazard cost only throughput, and one evict and one replacement mutant look equivalent by
+  reasoning, which no proof has confirmed. A repair queue row gate and `row_busy` of `u_slice4`
+  are reached by no test. The fault patch `tests/cases/repair_entry_never_ready.patch` (row_busy
+  of entry 4) passes `repair_depth` with seeds 1 to 3 and `repair_six` with seed 1, so the deep
+  repair queue tests do not see that fault.
 - A store that finds one way bad in copy A and another bad in copy B still ends with `err` = 1;
   loads in that case are answered correctly (`doc/interface.rst`, Errors, replay and repair).
-- IR split. The sign-off IR figures of both levels pass their shares, but the top counts the
-  slices only by their Liberty power; the own estimate with 86 mW a slice gave 1.99% against
-  2.0% on the last revision's top and was not run again (review row R13).
-- Size. The slice has 32,421 cells against the plan's 24,000 and the top 48,700 against 18,000,
+- Size. The slice has 32,403 cells against the plan's 24,000 and the top 49,915 against 18,000,
   both within the sign-off limit (review rows R16 and R17).
