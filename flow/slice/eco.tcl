@@ -41,6 +41,87 @@ set eco_route_time_limit 1200
 # Repair setup and hold on the extracted routes, and route the changed nets again
 set eco_markers -1
 source_hook slice_eco
+
+# Each SRAM has its signal pins on M4 at one edge, in line with its M4 supply bars, which stop
+# 24 nm short of the pins. The SRAMs have no layout, so only the grid's M4-M5 vias on the bars and
+# the routed wires into the pins are drawn. Where an M5 strap crosses the bars right at the pin
+# edge (the mirrored data macro u_data_b1), the via's M4 cover ended 36 nm from the wire of the pin
+# on the same track, under the 40 nm line-end spacing of the deck (M4.S.2, found at sign-off of
+# the top). Remove the grid vias whose M4 cover comes within via_pin_clearance of a macro's signal
+# pins: the bars stay fed by the other straps over the macro.
+# Grid vias on the SRAM supply bars stay this far from the SRAM signal pins (the deck's line-end
+# spacing on M4 is 40 nm, and a pin's wire may end at the pin's inner edge).
+set via_pin_clearance 0.1
+
+proc macro_pin_band {inst} {
+  set lo {}
+  set hi {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {$lo eq "" || [$box xMin] < $lo} { set lo [$box xMin] }
+    if {$hi eq "" || [$box xMax] > $hi} { set hi [$box xMax] }
+  }
+  return [list $lo $hi]
+}
+
+proc remove_pin_edge_vias {clearance} {
+  set block [ord::get_db_block]
+  set gap [expr {round($clearance * [$block getDbUnitsPerMicron])}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set band [macro_pin_band $inst]
+      if {[lindex $band 1] - [lindex $band 0] > 0.1 * [$block getDbUnitsPerMicron]} {
+        error "eco: signal pins of [$inst getName] are not at one edge"
+      }
+      lappend macros [list $inst $band [$inst getBBox]]
+    }
+  }
+  set removed 0
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] ne "M4"} {
+          continue
+        }
+        lassign [$sbox getViaXY] vx vy
+        foreach cut [$via getBoxes] {
+          if {[[$cut getTechLayer] getName] ne "M4"} {
+            continue
+          }
+          set x0 [expr {$vx + [$cut xMin]}]
+          set x1 [expr {$vx + [$cut xMax]}]
+          foreach macro $macros {
+            lassign $macro inst band box
+            if {$vy < [$box yMin] || $vy > [$box yMax]} {
+              continue
+            }
+            lassign $band lo hi
+            if {max($lo - $x1, $x0 - $hi) < $gap} {
+              odb::dbSBox_destroy $sbox
+              incr removed
+              break
+            }
+          }
+          break
+        }
+      }
+    }
+  }
+  puts "eco: removed $removed grid vias within $clearance um of a macro's signal pins"
+}
+remove_pin_edge_vias $via_pin_clearance
+
 report_utilization eco
 check_placement -verbose
 check_antennas -report_file $build_dir/eco.antenna.rpt
