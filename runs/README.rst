@@ -203,7 +203,7 @@ estimate, because the SRAM view is typical only. The records give the paths and 
      - 0
      - 15,820
      - top-04-routing-calls-and-budgets
-   * - slice s5, clock slew aim of 75 ps at SS, slice of this revision
+   * - slice s5, clock slew aim of 75 ps at SS
      - sign-off
      - -7.8 (+2.9)
      - -0.09 (0)
@@ -230,7 +230,7 @@ estimate, because the SRAM view is typical only. The records give the paths and 
      - 0
      - 15,493
      - top-05-hold-cells-and-closure
-   * - top t8, closure stage for slew and load, top of this revision
+   * - top t8, closure stage for slew and load
      - sign-off
      - +14.4 (+7.5)
      - 0 (0)
@@ -239,3 +239,12 @@ estimate, because the SRAM view is typical only. The records give the paths and 
      - 0
      - 15,494
      - top-05-hold-cells-and-closure, signoff-03-third-whole-runs
+   * - slice s6, grid vias at the SRAM pin edge removed, slice of this revision
+     - sign-off
+     - -7.8 (+2.9)
+     - -0.09 (0)
+     - +10.1 (+9.6)
+     - none
+     - 0 (DRC deck clean)
+     - 6,756
+     - slice-06-pin-edge-vias, signoff-04-fourth-whole-runs
