@@ -472,6 +472,116 @@ module l2_tb_coverage (
     l2_tb.tests.clear_log();
   endtask
 
+  // Beat with a parity byte of zero and a one in each parity group
+  function automatic bit [127:0] planted_beat();
+    bit [127:0] value = random_beat();
+    for (int group = 0; group < 8; group++) begin
+      value[16 * group + 1] = 1'b1;
+      value[16 * group + 15] = ^value[16 * group +: 15];
+    end
+    return value;
+  endfunction
+
+  // Five repairs queued at once in every slice
+  // Four bad rows of copy A are found by stores to their second way while loads keep copy B busy.
+  // The stores cannot drain into copy B, so the repairs of their rows wait in the queue, and copy
+  // B's write register holds a drain. A load then finds a bad row of copy B, whose repair has to
+  // wait for that register and is the only write that can mend the row. The queue never fills,
+  // so every repair must be written once the traffic stops.
+  task automatic test_repair_burst();
+    localparam int HELD = 4;
+    bit [39:6] bad[SLICES][$];
+    bit [39:6] partner[SLICES][$];
+    bit [39:6] busy[SLICES][$];
+    bit [31:0] found;
+    bit [31:0] recounted;
+
+    // Take fresh sets, so that each bad line lands in way 0 and its partner in way 1
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int sets[2][$];
+      for (int set = 0; set < SETS; set++) begin
+        if (l2_tb.tests.review.untouched(slice, set)) begin
+          sets[set % 2].push_back(set);
+        end
+      end
+      if (sets[0].size() < HELD || sets[1].size() < 17) begin
+        fail($sformatf("repair_burst: too few fresh sets in slice %0d", slice));
+      end
+      sets[0].shuffle();
+      sets[1].shuffle();
+      for (int i = 0; i <= HELD; i++) begin
+        int set = i < HELD ? sets[0][i] : sets[1][0];
+        bad[slice].push_back(line_at(slice, set, 25'($urandom)));
+        partner[slice].push_back(line_at(slice, set, 25'($urandom)));
+      end
+      for (int i = 1; i <= 16; i++) begin
+        busy[slice].push_back(line_at(slice, sets[1][i], 25'($urandom)));
+      end
+    end
+    pool.delete();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      pool = {pool, bad[slice]};
+    end
+    l2_tb.tests.warm_pool();
+    pool.delete();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      pool = {pool, partner[slice], busy[slice]};
+    end
+    l2_tb.tests.warm_pool();
+
+    // Plant the bad beats, with data that lets a wrong data or parity bit of a repair show
+    $display("cycle %0d: repair_burst: planting %0d bad beats in each slice", cycle, HELD + 1);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      foreach (bad[slice][i]) begin
+        l2_tb.tests.inject(slice, i == HELD, 0);
+        store(0, address(bad[slice][i], i % 4), planted_beat());
+        wait_quiet();
+      end
+    end
+    l2_tb.tests.wait_injected();
+    l2_tb.tests.clear_log();
+
+    // Find four rows with stores and the fifth with a load, one slice at a time
+    store_percent = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      $display("cycle %0d: repair_burst: slice %0d", cycle, slice);
+      pool = busy[slice];
+      l2_tb.tests.traffic(1, 1, 3);
+      wait_cycles(20);
+      for (int i = 0; i < HELD; i++) begin
+        store(0, address(partner[slice][i], i), random_beat(), 16'hFFFF, 2);
+      end
+      load(0, address(bad[slice][HELD], 0), 20);
+      wait_cycles(100);
+      l2_tb.tests.traffic(0);
+      wait_quiet();
+    end
+    store_percent = 40;
+    wait_cycles(40);
+
+    // Expect one report for each bad row, then a clean read back
+    l2_tb.tests.apb_read(REG_ERR_CORRECTED, found);
+    $display("cycle %0d: repair_burst: %0d reports, reading back", cycle, found);
+    if (found != SLICES * (HELD + 1)) begin
+      fail($sformatf("%0d reports for %0d bad beats", found, SLICES * (HELD + 1)));
+    end
+    l2_tb.tests.clear_log();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      foreach (bad[slice][i]) begin
+        load((slice + i) % PORTS, address(bad[slice][i], i % 4));
+        load((slice + i + 1) % PORTS, address(partner[slice][i], i % 4));
+      end
+    end
+    wait_quiet();
+    wait_cycles(40);
+    l2_tb.tests.apb_read(REG_ERR_CORRECTED, recounted);
+    if (recounted != 0) begin
+      fail($sformatf("%0d reports in the read back, so an accepted repair was not written",
+                     recounted));
+    end
+    l2_tb.tests.clear_log();
+  endtask
+
   // Order of the error log when several slices report together
   // The lookup pipeline is the same in every slice, so lookups that start together report in
   // the same cycle, and one started a cycle later reports a cycle later.

@@ -1701,6 +1701,7 @@ module l2_tb_tests (
         "loads_random": review.test_loads_random();
         "replacement": coverage.test_replacement();
         "repair_depth": coverage.test_repair_depth();
+        "repair_burst": coverage.test_repair_burst();
         "log_order": coverage.test_log_order();
         default: fail($sformatf("unknown test %s", names[i]));
       endcase

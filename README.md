@@ -158,9 +158,9 @@ checks' misses stand there under keys without a colon. The main ones:
   hazard cost only throughput, and one evict and one replacement mutant look equivalent by
   reasoning, which no proof has confirmed. A repair queue row gate and `row_busy` of `u_slice4`
   are reached by no test. The fault patch `tests/cases/repair_entry_never_ready.patch` (row_busy
-  of entry 4) passes `repair_depth` with seeds 1 to 3 and `repair_six` with seed 1, so the deep
-  repair queue tests do not see that fault.
+  of entry 4) passes `repair_depth` and `repair_six`, whose repairs are mended by other writes or
+  taken in their first cycle, and fails `repair_burst` (Project checks, Testbench runs).
 - A store that finds one way bad in copy A and another bad in copy B still ends with `err` = 1;
-  loads in that case are answered correctly (`doc/interface.rst`, Errors, replay and repair).
+  loads in that case are answered correctly (Niter-L2 interface, Errors, replay and repair).
 - Size. The slice has 32,403 cells against the plan's 24,000 and the top 49,915 against 18,000,
   both within the sign-off limit (review rows R16 and R17).
