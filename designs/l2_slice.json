@@ -74,7 +74,8 @@
       "+test=tag_error,two_way_errors,drain_copies +seed=6",
       "+test=core_reset,replacement +seed=7",
       "+test=apb_reset +seed=8",
-      "+test=repair_burst,repair_six +seed=9",
+      "+test=repair_six +seed=9",
+      "+test=repair_burst +seed=9",
       "+test=apb +seed=10",
       "+test=random +seed=11"
     ],
