@@ -86,8 +86,7 @@
       "+test=core_reset,replacement +seed=7",
       "+test=apb_reset +seed=8",
       "+test=repair_six +seed=9",
-      "+test=repair_burst +seed=9",
-      "+test=apb +seed=10",
+      "+test=apb,repair_burst +seed=10",
       "+test=random +seed=11"
     ],
     "timescale": "1ns/1ps"
