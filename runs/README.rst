@@ -248,3 +248,12 @@ estimate, because the SRAM view is typical only. The records give the paths and 
      - 0 (DRC deck clean)
      - 6,756
      - slice-06-pin-edge-vias, signoff-04-fourth-whole-runs
+   * - top t9, top t8 with the GDS of slice s6, top of this revision
+     - sign-off
+     - +14.4 (+7.5)
+     - 0 (0)
+     - +14.1 (+10.9)
+     - none
+     - 0 (DRC deck clean)
+     - 15,494
+     - slice-06-pin-edge-vias, signoff-04-fourth-whole-runs

@@ -16,3 +16,21 @@ l2_slice,setup_slack_ns,0.002886
 l2_slice,synth_cells,32403
 l2_slice,timed_endpoints,37078
 l2_slice,wire_length_um,526483
+l2_top,bench_load_hit_cycles,9
+l2_top,bench_requests_per_cycle,3.977
+l2_top,bench_requests_per_cycle_loads,3.617
+l2_top,bench_window_end_ns,2940.6
+l2_top,bench_window_start_ns,1164.6
+l2_top,cell_area_um2,15493.6
+l2_top,core_area_um2,176036
+l2_top,die_area_um2,288243
+l2_top,excepted_endpoints,1166
+l2_top,exceptions,16
+l2_top,hold_slack_ns,0.010893
+l2_top,max_delays_ns,0.888
+l2_top,period_ns,0.888
+l2_top,power_mw,38.7839
+l2_top,setup_slack_ns,0.007491
+l2_top,synth_cells,49907
+l2_top,timed_endpoints,85494
+l2_top,wire_length_um,2.13034e+06

@@ -9,16 +9,15 @@ request and response crossbars, the memory channel and the APB registers. The sp
 
 ![The routed top: eight slices in four columns above the strip, the north slices' wires crossing the south slices on M7](runs/l2_top_routed.png)
 
-This revision takes both levels from RTL to GDS and through whole runs of the sign-off command.
-The slice's whole run (slice run s5) ended `SIGNOFF PASS l2_slice: 26 passed`. The top's run (t8)
-passes timing, electrical, IR, LVS, routing and the function checks, and fails DRC on eight
-markers of one M4 spacing rule at the pins of one SRAM inside a slice copy; its clock and
-constraint audits were still running when this revision was cut, so it printed no verdict line.
-Those shapes come from the slice's layout, in a window that the slice's sampled DRC did not
-judge, so neither level is signed off yet. The own checks that the command does not make stand
-under Own checks; flat hold at FF and the boundary skew miss narrowly, and they and the other
-open items stand in `signoff/pending` and under Open items below
-(runs/signoff-03-third-whole-runs.rst).
+This revision takes both levels from RTL to GDS and through whole runs of the sign-off command
+(runs/signoff-04-fourth-whole-runs.rst). The slice's whole run (slice run s6) ended
+`SIGNOFF PASS l2_slice: 26 passed`. The top's whole run (t9) printed
+`SIGNOFF FAIL l2_top (not signed off): 27 passed; failed: levels`: every check of the design
+passed, DRC included, and the levels check found no run of the slice beside it, because the two
+runs were written to separate folders; with the slice's report in place, `--only levels` passes.
+So neither this revision's top nor the pair is signed off yet. The own checks that the command
+does not make stand under Own checks; flat hold at FF and the boundary skew miss narrowly, and
+they and the other open items stand in `signoff/pending` and under Open items below.
 
 ## RTL freeze
 
@@ -41,13 +40,13 @@ the module. Both levels of this revision are built from the frozen RTL with that
 | Load hit at the requester port | within 9 cycles | 9 cycles | testbench `test=latency` (sign-off bench, both levels) |
 | Sustained requests, random slices, half stores | at least 3.96 a cycle | 3.977 | testbench `test=workload +seed=1` (sign-off bench) |
 | Sustained loads alone, random slices | four requests a cycle | 3.682, open | `make bench-open` (`test=loads_random +seed=10`) |
-| Slice setup at SS, routed, 5% OCV | met | met, +2.9 ps | whole slice run of s5 (runs/signoff-03-third-whole-runs.rst) |
-| Slice hold, routed, SS/TT/FF | met | met, +9.6 ps at FF | whole slice run of s5 |
-| Top setup at SS, routed | met | met, +7.5 ps (SS) | whole top run of t8 |
-| Top hold, routed | met | met, +10.9 ps (FF) | whole top run of t8 |
-| Flat timing across the hierarchy | met | setup +14.4 ps at SS; hold +10.4 ps at SS, -23.9 ps at FF on the top's output ports, whose budgets count from a slice register in the flat netlist | `make flat-timing` on s5 and t8 |
-| Skew at the top-slice boundary | at most 60 ps | 60.4 ps at u_slice3 at SS, the others within 54.5 ps | `make boundary-skew` on s5 and t8 |
-| Routing | no violation | slice 0; top 0 | `make slice-views`, `make top-eco`, sign-off `routing` |
+| Slice setup at SS, routed, 5% OCV | met | met, +2.9 ps | whole slice run of s6 (runs/signoff-04-fourth-whole-runs.rst) |
+| Slice hold, routed, SS/TT/FF | met | met, +9.6 ps at FF | whole slice run of s6 |
+| Top setup at SS, routed | met | met, +7.5 ps (SS) | whole top run of t9 |
+| Top hold, routed | met | met, +10.9 ps (FF) | whole top run of t9 |
+| Flat timing across the hierarchy | met | setup +14.4 ps at SS; hold +10.4 ps at SS, -23.9 ps at FF on the top's output ports, whose budgets count from a slice register in the flat netlist | `make flat-timing` on s6 and t9 |
+| Skew at the top-slice boundary | at most 60 ps | 60.4 ps at u_slice3 at SS, the others within 54.5 ps | `make boundary-skew` on s6 and t9 |
+| Routing and DRC | no violation | slice 0; top 0; DRC deck clean on the judged windows of both levels | `make slice-views`, `make top-eco`, sign-off `routing` and `drc` (s6, t9) |
 | Slice size | about 24,000 cells, at most 1.5 times | 32,403 synthesized (8,283 flops), 42,796 routed | `make slice-synth` |
 | Top size of its own | at most 54,000 synthesized | 49,915 synthesized (19,486 flops), 100,835 routed | `make top-synth` |
 | Slice outline at the 50% start | 50% utilization | 177.93 x 140.94 um (25,077 um2), 50.0% at synthesis | `make slice-floorplan` |
@@ -56,16 +55,18 @@ the module. Both levels of this revision are built from the frozen RTL with that
 | SLVT share | at most 35% at each level | slice 21.3%, top 14.9% | `make vt-mix-final` |
 | Scan chains | at most 380 flops before the late change | slice 24 chains of 325 to 346, top 249 chains of 90 to 347 | `make check-floorplan` |
 | Control outputs after reset | never unknown | none unknown at the RTL and the final netlists of both levels | `make reset-sim` |
-| Slice IR drop | at most 1.0% | 0.95% VDD, 0.95% VSS, at the tag macro u_tag_a0 (estimate) | whole slice run of s5 |
-| Top IR drop with the plan's feed points | at most 2.0% | 0.94% VDD, 0.85% VSS with the slices by their Liberty power; 1.51% VDD, 1.59% VSS with 86 mW a slice (`make top-ir`), so at most 2.54% with the slice's 0.95% (estimates) | whole top run of t8 |
+| Slice IR drop | at most 1.0% | 0.95% VDD, 0.95% VSS, at the tag macro u_tag_a0 (estimate) | whole slice run of s6 |
+| Top IR drop with the plan's feed points | at most 2.0% | 0.94% VDD, 0.85% VSS with the slices by their Liberty power; 1.51% VDD, 1.59% VSS with 86 mW a slice (`make top-ir`), so at most 2.54% with the slice's 0.95% (estimates) | whole top run of t9, `make top-ir` on t8 |
 | Coverage | 90% of lines and branches | pass at both levels | sign-off `coverage` (CI) |
-| Mutants | 85% of 30, 70% of 20 in control logic | slice 26 of 30 and 16 of 20; top 28 of 30 and 15 of 20 | sign-off `mutants` (CI; whole runs) |
+| Mutants | 85% of 30, 70% of 20 in control logic | slice 26 of 30 and 16 of 20; top 28 of 30 and 15 of 20 | sign-off `mutants` (whole runs of s6 and t9; CI on this revision's testbench) |
 
 Timing rests on the SRAMs' typical-only view with a 10% derate, so every slack on a path through a
-macro is an estimate, and so are power and IR drop. The slice figures come from slice run s5
-(runs/slice-05-clock-slew.rst), the top's from t8 (runs/top-05-hold-cells-and-closure.rst), and
-the whole sign-off runs are in runs/signoff-03-third-whole-runs.rst. Earlier figures stand in the
-first and second whole-run records.
+macro is an estimate, and so are power and IR drop. The slice figures come from slice run s6
+(runs/slice-06-pin-edge-vias.rst), which is slice run s5 (runs/slice-05-clock-slew.rst) without
+109 grid vias at one SRAM's pin edge, and the top's from t9, which is top t8
+(runs/top-05-hold-cells-and-closure.rst) with the GDS of s6. The whole sign-off runs are in
+runs/signoff-04-fourth-whole-runs.rst, and earlier figures stand in the first three whole-run
+records.
 
 ## Using it
 
@@ -104,8 +105,8 @@ project's own checks do, and `tests/README.rst` describes them with their bad in
 
 | Check | Command | Result on this revision |
 |---|---|---|
-| Scan shift through every chain | `make scan-shift` | pass: 24 slice chains and 249 top chains, each after exactly its own length (s5, t8) |
-| Four-state reset | `make reset-sim` | pass at the RTL and the final netlists of both levels (s5, t8) |
+| Scan shift through every chain | `make scan-shift` | pass: 24 slice chains and 249 top chains, each after exactly its own length (s6, t9) |
+| Four-state reset | `make reset-sim` | pass at the RTL and the final netlists of both levels (s6, t9) |
 | Flat timing, SS and FF | `make flat-timing` | fail: hold -23.9 ps at FF on the top's output ports (see Open items); setup and hold met elsewhere |
 | Boundary skew | `make boundary-skew` | fail: 60.4 ps at u_slice3 against 60 ps |
 | Slice utilization | `make utilization` | pass, 59.8% placed; 65.2% routed, reported |
@@ -135,31 +136,43 @@ project's own checks do, and `tests/README.rst` describes them with their bad in
 Every miss of the sign-off command stands in `signoff/pending` with its figure, and the own
 checks' misses stand there under keys without a colon. The main ones:
 
-- DRC. The top's whole run found 8 markers of rule M4.S.2 (M4 spacing 40 nm): pairs of M4 shapes
-  36 nm apart at four pins of the mirrored data macro `u_data_b1` inside `u_slice4`. The top's
-  router has no M4 there, so the shapes come from the slice's layout. The deck judges a sample of
-  windows at each level, and the slice's own run, which passed, did not cover that pin channel,
-  so the slice's pass does not yet cover it either.
-- The top's whole run printed no verdict line: its clock and constraint audits, one session a
-  mode, had run single-threaded for 85 minutes when this revision was cut, after 105 minutes of
-  DRC. A top run needs three to four hours on this machine.
+- Levels. The top's whole run failed only its levels check, which looks for the slice's own
+  passing run under `build/signoff`; that run had been written to another folder. The row stays in
+  `signoff/pending` until both levels are run whole into one folder, as `make signoff` does. A top
+  run takes about five and a half hours on this machine, most of it the two single-threaded clock
+  and constraint audits.
 - Flat hold at FF misses by 23.9 ps at the top's output ports. In the flat netlist the constraints
   count the port budgets from the register nearest the mean clock arrival of all registers, most
   of them inside the slices, whose FF clock arrives 77 ps after that of the top's output
   registers; the top's sign-off counts from a top register and meets hold there. Every path
-  through a slice's pins meets hold at FF by 28.8 ps or more. Boundary skew is 60.4 ps at
-  `u_slice3` against 60 ps, because the slices' repeater chains are tuned in whole buffers of
-  about 22 ps.
+  through a slice's pins meets hold at FF by 28.8 ps or more. The misses lie on the response,
+  ready and miss-address outputs of the north columns (`core2_*`, `core3_*`, `mem_miss_addr`).
+  Boundary skew is 60.4 ps at `u_slice3` against 60 ps, because the slices' repeater chains are
+  tuned in whole buffers of about 22 ps. Split by direction, slices 0 to 3 are clocked up to
+  60 ps before the centre buffers that send them requests and up to 48 ps after the column
+  registers that take their outputs; a buffer more on each of their chains would bring every
+  slice within about 38 ps, but costs the slice-to-column paths 22 ps of setup, on which the
+  top's worst setup path (+7.5 ps) lies. A trial top with one buffer more (about 20 ps) on the
+  clocks of slices 0 to 3 and 5 read -36.8 ps of setup after its tree and +17.5 ps after routing
+  and repair (hold +7.9 ps at FF, flow figures), and its closure stage stopped on three slew
+  misses, so it is not part of this revision. Both items need that new top layout.
 - Random loads. Loads alone reach 3.68 requests a cycle, because the two slices of a column share
   one data bus (review row R24). Eight buses reach 4.0 but exceed the top's cell limit and the
   strip's cut bound, which is an architecture decision.
-- Mutants: the top's all-mutant figure (28 of 30) and the slice's (26 of 30, exactly the bar)
-  leave little margin. Of the control survivors, the arbiter's second round and a request-queue
+- Mutants: the top's all-mutant figure (28 of 30) and the slice's (26 of 30, the least that
+  meets 85%) leave little margin. Three of the slice's survivors (a bit of entry 5's row image,
+  entry 7's kill, the kill of a dropped repair write) need six to eight repairs queued at once or
+  a rare reuse of a queue index, which the testbench does not reach, because the queue drains as
+  it fills (`repair_burst` holds five). Of the control survivors, the arbiter's second round and a
+  request-queue
   hazard cost only throughput, and one evict and one replacement mutant look equivalent by
   reasoning, which no proof has confirmed. A repair queue row gate and `row_busy` of `u_slice4`
   are reached by no test. The fault patch `tests/cases/repair_entry_never_ready.patch` (row_busy
   of entry 4) passes `repair_depth` and `repair_six`, whose repairs are mended by other writes or
   taken in their first cycle, and fails `repair_burst` (Project checks, Testbench runs).
+- Bench time. The twelve runs take 46 s of CPU in the whole runs and up to 54 s under CI's load,
+  against the 40 s that the sign-off command advises for its gatesim and mutants checks; this is
+  a note of the command, not a miss.
 - A store that finds one way bad in copy A and another bad in copy B still ends with `err` = 1;
   loads in that case are answered correctly (Niter-L2 interface, Errors, replay and repair).
 - Size. The slice has 32,403 cells against the plan's 24,000 and the top 49,915 against 18,000,
