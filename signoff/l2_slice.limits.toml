@@ -26,3 +26,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.025]
+
+# Outline from the 50% utilization start: 177.93 x 140.94 um
+[[goal]]
+figure = "die_area_um2"
+max = 25080

@@ -1,7 +1,10 @@
 # Niter-L2 top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 36000
+# Planned size of the top's own logic: 57,000 cells with the 8x4 response crossbar and the
+# credit buffers that the strip's latency needs, taken twice, because synthesis settings alone
+# move the count by half
+cells = 114000
 
 [limits]
 ir_drop_pct = 2.0
@@ -77,3 +80,8 @@ min = 3.96
 [[goal]]
 figure = "bench_max_load_hit_cycles"
 max = 9
+
+# Sustained loads alone, addresses spread over the slices: four requests a cycle
+[[goal]]
+figure = "bench_requests_per_cycle_loads"
+min = 3.96
