@@ -282,13 +282,13 @@ Scan ports
      - Scan shift enable. Hold it at 0 in functional operation.
    * - ``scan_in``
      - in
-     - 249
+     - 261
      - Chain inputs. Bits ``24k+23:24k`` feed the 24 chains of slice ``k``
-       (k = 0 to 7), bits 247:192 the top's 56 chains on ``clk`` and bit 248
+       (k = 0 to 7), bits 259:192 the top's 68 chains on ``clk`` and bit 260
        its chain on ``pclk``.
    * - ``scan_out``
      - out
-     - 249
+     - 261
      - Chain outputs, numbered as ``scan_in``.
 
 The chains are stitched after synthesis. In the RTL all ``scan_out`` bits are 0
@@ -310,11 +310,10 @@ combinationally on an input.
 Each port accepts at most one request a cycle, and one slice takes at most one
 request a cycle. With the four ports always offering requests to slices chosen
 at random, about half of them stores, and taking responses at once, the block
-accepts at least 3.96 requests a cycle on average over a long run. Store
-responses travel on a narrow bus of their own. Loads alone reach only about 3.66
-a cycle (test ``loads_random``), because the two slices of a column share one
-data response bus. This misses the requirement of four requests a cycle and is
-an open item of the design (review row R24).
+accepts at least 3.96 requests a cycle on average over a long run. The same
+holds for loads alone, because every slice has its own response path to every
+port. Full-beat stores alone reach about 3.6 a cycle, because the two slices of
+a column return their store responses over one shared path.
 
 
 Requests and responses
@@ -350,12 +349,47 @@ keeps each port's order to each beat and the rule on answered stores.
 A line is written to memory only when it is dirty and is replaced by another
 line. No request forces a write-back.
 
+Responses at a port
+~~~~~~~~~~~~~~~~~~~
+
+Every slice has its own path to every port, so the slices can answer different
+ports in the same cycle, and several slices can have responses for one port in
+the same cycle. A port sends at most one response a cycle. It holds the others
+and takes them in turn from twelve sources in a fixed cyclic order:
+
+#. the load responses of slices 0 to 7,
+#. the store responses of columns 0 to 3, where column k carries those of
+   slices k and k+4.
+
+After a response from one source, the port takes the next from the first source
+after it in this order that holds one, wrapping from column 3 to slice 0. After
+a core reset the turn starts at slice 0. The two slices of a column take the
+column's store bus in turn. Responses of one source to one port leave in the
+order in which that source sent them.
+
+This gives a bound that you can check. While a source holds a response for a
+port, each other source can send at most one response on that port before it, so
+at most 11 responses of that port leave ahead of it. For example, if you hold
+``coreN_rsp_ready`` at 0 until slices 0 to 7 each have a load response for port
+N, the port then sends them in slice order, starting with the first slice after
+the source of the response that it offered while ``coreN_rsp_ready`` was 0.
+
+A slice sends its responses for all ports through one register, in the order in
+which it makes them. Port N holds at most one response in its output register,
+two load responses of each slice and two store responses of each column. When a
+slice's share of these is full because ``coreN_rsp_ready`` is 0, the slice's
+next response for port N waits in that register, and every later response of the
+slice waits behind it, whatever its port. Once the slice's queues are full, the
+slice takes no request from any port. A port that holds ``coreN_rsp_ready`` at 0
+can therefore hold back the responses of other ports from the same slice, until
+it takes responses again.
+
 Load-hit timing
 ~~~~~~~~~~~~~~~
 
 Edges are counted from the rising ``clk`` edge at which the port accepts the
 request (edge 0). A load that hits is taken by the requester at edge 9 when its
-slice, the slice's column and the port carry no other traffic and
+slice and the port carry no other traffic and
 ``coreN_rsp_ready`` is 1. ``coreN_rsp_valid`` is then 1 in the cycle after
 edge 8. The limit is 9 edges, so this path has no cycle to spare.
 
@@ -388,11 +422,11 @@ edge 8. The limit is 9 edges, so this path has no cycle to spare.
      - slice response queue
      - parity check
    * - 7
-     - column response register
-     - choice between the column's two slices
+     - slice response register, below the slice's column
+     - response queue head to the top
    * - 8
      - port response register
-     - run along the top to the port
+     - run along the top to the port, turn among the slices
    * - 9
      -
      - the requester takes the response
@@ -515,15 +549,104 @@ Only lookups check parity. Fills, evicts and repairs make no report. An error in
 the copy that lookups to a set do not read stays hidden until a replay reads it
 or a write to the same parity row of that copy replaces it.
 
-Revisions
-~~~~~~~~~
+Revision B
+~~~~~~~~~~
 
-The block is delivered in two revisions that behave the same at the ports and
-differ only in when a repair is written. In the base revision a repair write
-waits for a cycle in which its copy has no lookup. In the revised one, once a
-slice's repair queue holds six entries, the next repair takes its copy ahead of
-lookups, and the slice takes no request for one cycle. The rules of this
-document hold for both.
+The block is delivered in two revisions, which differ only in when a repair is
+written. In the base revision, revision A, a repair write waits for a cycle in
+which no lookup reads its copy. Revision B gives repairs priority over lookups
+once six of them are outstanding in a slice. Every other rule of this document
+holds for both revisions.
+
+A repair is outstanding from the cycle after it enters its slice's repair queue
+until the cycle in which it is written, or up to the end of the cycle in which
+it is dropped. A copy is held for a repair in cycle t+1 when, at the end of
+cycle t, six or more repairs of the slice are outstanding and one of them is
+due in that copy: the copy's write register holds a repair that it has not
+written yet, or the oldest repair that is ready to be written (the one that the
+queue offers next) belongs to that copy. A copy is not held while its write
+register is empty, nor in the cycle after a fill beat has loaded the write
+registers.
+
+While a copy is held, no lookup issues into it, and its write register writes
+what it holds. That is normally the repair. If a store-buffer drain still holds
+the register, the drain is written and the repair follows in the next cycle,
+provided that six repairs are still outstanding. Fill beats and the reads of an
+eviction take the copy ahead of the repair, as they take it ahead of lookups.
+Repairs are therefore written in the order in which the queue offers them, at
+most one a cycle in each copy, until five are left.
+
+The slice's ``req_ready`` (a port of ``l2_slice``) is 0 in the cycle after each
+cycle in which a held copy writes a repair, whether or not a lookup was waiting
+for that copy, and otherwise follows the base rule. A drain written ahead of a
+repair does not lower it.
+
+.. list-table:: A repair written ahead of lookups in copy A
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Cycle
+     - Copy A
+     - Slice ``req_ready``
+   * - t
+     - a lookup, and six repairs are outstanding at the end of the cycle
+     - base rule
+   * - t+1
+     - the oldest repair is written, and the lookup that was due waits
+     - base rule
+   * - t+2
+     - the waiting lookup issues
+     - 0
+   * - t+3
+     - lookups as usual
+     - base rule
+
+The lookup that loses its cycle is the one that the slice would have issued
+into the held copy. That is the returned request at the head of the return
+queue (a replay, or a request that waited for a fill) if it belongs to that
+copy, and otherwise the oldest queued request that is free to issue, if it
+belongs to that copy. It keeps its place and issues in the first cycle in which its copy is
+not held and its hazards allow, which is the next cycle unless another repair
+is written ahead. In the held cycle a lookup into the other copy can issue
+instead, except when a returned request waits for the held copy, which stops
+all issue for that cycle. No request is lost, because the top sends a slice
+only what its request queue can hold, and requests to one beat keep their
+order, because they read the same copy and a younger one never issues before an
+older one. At the ports of ``l2_top`` the low ``req_ready`` keeps the request
+arbiter from granting that slice for one cycle, so a request to the slice waits
+one cycle longer in its port's request buffer for each repair written ahead.
+
+A repair written ahead keeps the ordering rules of revision A. It is dropped by
+a newer store or fill of its beat and way, a data repair waits while a store of
+its row is in the store buffer and a tag repair while a store of its way is, and
+the writes into one copy leave its write register in the order in which they
+entered it. A fill beat goes ahead of it. A store that arrives in the cycle in
+which a repair of its beat is written ahead is performed after the repair. A
+repair therefore never undoes a store or a fill, and every load returns the
+same data in both revisions.
+
+The revisions differ at the ports only as follows:
+
+* Requests to a slice with six or more outstanding repairs can take one cycle
+  longer for each repair written ahead.
+* A bad beat or tag whose repair has been written ahead is not found again, so
+  in the same run revision B can make fewer error reports, with lower counts,
+  than revision A.
+* A repair that found the queue full in revision A can find room in revision B,
+  and an upset of the good copy is less likely to meet an unrepaired bad one,
+  so a request that ends with ``coreN_rsp_err`` = 1 in revision A can be
+  answered correctly in revision B.
+
+Six outstanding repairs are rare. Every lookup that finds an error is replayed
+from the other copy, which leaves the bad copy without a lookup for a cycle, so
+repairs found one at a time are written as they are found in both revisions.
+Repairs pile up while they cannot be written, mainly while a store to another
+way of their row waits in the store buffer until it has drained into both
+copies. To reach six, plant bad beats in sixteen rows of one copy of one slice,
+keep that copy busy with loads to its other sets, and find half of the bad beats
+with stores to another line of their row, whose repairs then wait for those
+stores, and the other half with loads. The testbench's ``repair_depth`` test
+works this way.
 
 Error log
 ~~~~~~~~~
@@ -780,6 +903,12 @@ order is free, any outcome of the rules in Requests and responses is correct.
 
    * - Meeting
      - Outcome
+   * - Several slices have responses for one port in the same cycle
+     - The port sends one a cycle, in the turn given in Responses at a port.
+   * - Port N holds ``coreN_rsp_ready`` at 0 while a slice has more responses
+       for it than port N can hold
+     - The slice's later responses, for every port, wait until port N takes
+       responses again, as described in Responses at a port.
    * - Two ports send requests to one beat in the same cycle
      - The order is free. Each store is applied whole, and a load returns the
        beat before or after each store.
@@ -817,6 +946,9 @@ order is free, any outcome of the rules in Requests and responses is correct.
      - The repair is dropped. The newer tag stands in both copies.
    * - Lookup of a bad beat while its repair is pending
      - The lookup finds the error again, makes a second report and replays.
+   * - Revision B: a repair is written ahead of a lookup into its copy
+     - The lookup issues in a later cycle and keeps its order to its beat. If
+       it reads the repaired beat, it finds no error there.
    * - One way bad in copy A and another way of the same row bad in copy B
      - Loads of every way of the row are answered with the good data and
        ``coreN_rsp_err`` = 0. A store to the row is answered with

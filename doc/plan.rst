@@ -40,19 +40,22 @@ Targets
      - 9 cycles
    * - Sustained requests across slices
      - 4 a cycle
-     - at least 3.96 a cycle with half stores at random slices (3.975
-       measured), about 3.6 with loads alone
+     - at least 3.96 a cycle at random slices, with half stores (3.993)
+       and with loads alone (3.999), both in ``test=workload`` with seed 1.
+       Full-beat stores alone reach 3.629 (``test=stores_random`` with
+       seed 10), which is open (R26).
    * - Slice size
      - about 24,000 cells, 18 SRAMs
      - about 32,000 cells and 8,260 flops at 6 store-buffer and 6
        request-queue entries
    * - Top size of its own
      - about 18,000 cells
-     - about 52,000 cells and 19,600 flops, within the limit of 54,000
-       synthesized cells
+     - about 57,000 cells and 24,000 flops, within the limit of 114,000
+       synthesized cells (58,001 cells and 23,918 flops in the synthesis
+       of top run x1)
    * - Outline
      - about 2:1, long edge south
-     - 752.9 x 382.3 um
+     - 752.9 x 408.0 um
    * - Scan chains
      - at most 400 flops
      - at most 380 flops before the late change
@@ -73,9 +76,16 @@ was therefore set to 6 entries, the lowest value that the architects accept.
 The request queue later grew from 4 to 6 entries to keep the workload at 3.96
 (R16 in the design review), which left the slice near 32,000 cells.
 
-The top was planned at about 5,000 flops. It holds about 19,600, nearly all in
+The top was planned at about 5,000 flops. It held about 19,600, nearly all in
 the request buffers at the centre and the response slots at the ports, which the
-credit loops of the top pipeline need (R17).
+credit loops of the top pipeline need (R17). The 8x4 response crossbar gives
+every slice its own slots at every port (R24), which adds about 4,400 flops and
+7,100 cells (counted under Response crossbar), so the top is planned at about
+57,000 cells and 24,000 flops. The synthesis of top run x1 gave 58,001 cells and
+23,918 flops, against 49,915 and 19,486 without the crossbar. The top is then
+more than three times the 18,000 cells that the requirements give it. With eight
+slices of 32,403 synthesized cells, the block comes to about 317,000 synthesized
+cells, against the requirements' 210,000 placed cells.
 
 
 Units
@@ -145,13 +155,14 @@ Top
        and the grant register of each slice, which holds the payload.
      - strip, centre
    * - Column (one per column)
-     - A response register for each of the column's two slices, one data bus
-       and one acknowledgement bus, credits for the ports' slots, and the reset
-       register of each slice. ``rsp_ready`` is a flop.
+     - A response register for each of the column's two slices, which drives
+       that slice's own data bus to the four ports, one acknowledgement bus
+       for both slices, credits for the ports' slots, and the reset register
+       of each slice. ``rsp_ready`` is a flop.
      - strip, below the column
    * - Response port (one per port)
-     - 2 data and 2 acknowledgement slots for each column, and the port
-       response register.
+     - 2 data slots for each slice, 2 acknowledgement slots for each column,
+       the turn among them and the port response register.
      - strip, at the port's pins
    * - Memory channel
      - Miss arbiter, fill router by ``mem_fill_tag[4:2]``, and an evict merge
@@ -195,14 +206,101 @@ with 10 data slots gave 3.97. The design keeps 12 entries and 8 data slots, whic
 give 3.977 and pay for the registers that the strip's timing later needed.
 
 On the way back, the slice's response queue offers its head with ``rsp_write``,
-which selects the column's data bus (loads, 137 bits) or its acknowledgement bus
-(valid, id, port and err of a store). The column sends at most one response on each
-bus a cycle, into the column response register (edge 7), and only against a
-credit for a slot at the response port. Each port keeps 2 data and 2
-acknowledgement slots for each column, which covers the three-cycle credit loop,
-and sends one response a cycle to the requester (edge 8). Loads alone are held to
-about 3.6 a cycle by the four data buses. Before stores had a bus of their own, a
-mixed workload settled near 3.5 (R14).
+which selects the slice's own data bus (loads) or the column's acknowledgement
+bus (id and err of a store). The head moves into the slice's response register
+below the column (edge 7). A load leaves on the slice's data bus, which carries
+the 135 bits of the response and a valid for each port, and only against a
+credit for one of the slice's 2 slots at that port. A store waits for the
+column's acknowledgement bus, which the two slices take in turn, and for a
+credit for one of the column's 2 acknowledgement slots at the port. Each port
+takes one response a cycle into its response register (edge 8), in the turn
+given in the Niter-L2 interface (Responses at a port). Before stores had a bus
+of their own, a mixed workload settled near 3.5 requests a cycle (R14), and
+while the two slices of a column shared one data bus, loads alone settled near
+3.6 (R24). Full-beat stores alone still share the acknowledgement bus of their
+column, and they settle near 3.6 (R26).
+
+Response crossbar
+~~~~~~~~~~~~~~~~~
+
+Every slice must be able to answer every port, and each port takes at most one
+response a cycle. Two layouts of the select were weighed.
+
+In the first, each slice's response register drives a bus of its own along the
+strip, with a one-hot valid for the port that the response is for, and the
+select sits at each port's pins. Each port keeps slots for each slice, and the
+credits for those slots are counted beside the slice's register. Nothing is
+decided across the strip: the register leaves against its own credits, and the
+port chooses among arrivals and slots at its own pins. From the slice register
+to the port register the path is one run along the strip (600 to 700 ps), the
+turn and an 8:1 select. Compared with one bus a column, the 2:1 select below the
+column is gone, but that select was set from a register a cycle ahead. The turn
+at the port now chooses among 12 sources instead of 8, on valids that arrive
+with the data, so the path is longer than before. Its budget and the fallback
+if it misses are given under Timing across the boundaries.
+
+In the second, each port has one bus along the strip, and each column puts its
+response on the bus as the bus passes it. Which column drives a port's bus in a
+cycle must then be settled among the four columns. Settled within the cycle,
+the offers must reach one place and the choice must run back to the columns,
+which is the loop across the strip that R5 rules out (about 878 ps against
+863 ps for a grant, before any data moves). Settled by a register at each
+column's tap, the bus becomes a pipeline, and a response from column 3 to port 0
+passes up to three more registers. The load hit has no cycle to spare, so
+even one more register breaks the limit of 9 cycles.
+
+The first layout is built, and it pays in wires across the strip (see the
+floorplan) and in slots at the ports. Each port keeps 2 slots for each slice
+because a credit takes two cycles to come back: the port empties a slot in the
+cycle in which the response arrives or later, registers the credit, and the
+column counts it in the next cycle. With one slot, a slice could answer a port
+only every second cycle, and the four beats of a line, which all lie in one
+slice, would return at half rate. Each port goes from 8 data slots to 16, of
+135 bits each. The cells that this adds are counted below, with one cell for each
+flop and each 2:1 select bit, and one AO22 a bit for each pair of new select
+inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 34 20
+
+   * - Item
+     - Count
+     - Cells
+   * - New data slots with their pointers
+     - 4 ports x 8 slots x 135 bits, and pointers
+     - about 4,400
+   * - 2:1 head select of the two slots of each new slice
+     - 4 ports x 4 slices x 135 bits
+     - 2,160
+   * - Port select widened from 4 to 8 data sources
+     - 4 ports x 2 pairs x 135 bits
+     - 1,080
+   * - 2:1 bus selects of the columns, removed
+     - 4 columns x 135 bits
+     - -540
+   * - Total
+     -
+     - about 7,100
+
+From the 49,915 cells synthesized without the crossbar, this gives about 57,000.
+The synthesis of top run x1 gave 58,001 cells and 23,918 flops, about 1,000
+cells more than the count, which leaves out the credit counters, the valids for
+each port and the turn among 12 sources.
+
+Store acknowledgements keep one bus a column, which the column's two slices take
+in turn. With full-beat stores alone at random slices, each such bus carries on
+average one acknowledgement a cycle, its whole capacity, and the block reaches
+3.629 requests a cycle (``test=stores_random`` with seed 10) against 3.96. The
+fix is to send a store's acknowledgement on its slice's own bus into that slice's
+data slots. That removes the acknowledgement buses, the 8 acknowledgement slots
+at each port and 56 wires from the worst cut, and the turn then has 8 sources.
+It is not taken in this revision, because the top layout with the crossbar (top
+run x1) is built from the present RTL (R26).
+
+The Python reference model gives each response's contents and accepts any order
+of a port's responses across beats, so the crossbar leaves it unchanged. The
+Murphi models do not model the top.
 
 
 Slice operation
@@ -699,9 +797,25 @@ line's evict. With a row image that leaves out older buffered stores of the othe
 ways, ``drain_copies`` gets a fatal replay, and with a merge that skips an entry
 once it is in the write register of the copy that was read, ``drain_merge``
 loses a byte. ``two_way_errors`` failed on the design before loads were allowed
-to hit past a bad beat of another way. ``loads_random`` fails on the design as
-built, at 3.662 requests a cycle in the run ``test=apb,loads_random`` with seed
-10, because the two slices of a column share one data response bus.
+to hit past a bad beat of another way. ``loads_random`` failed at 3.662
+requests a cycle in the run ``test=apb,loads_random`` with seed 10 while the two
+slices of a column shared one data response bus, and passes at 3.993 with the
+8x4 response crossbar (``make bench-open``, seed 10).
+
+Two more tests cover the response crossbar. ``crossbar`` runs after ``random``
+in the sign-off run with seed 11. It holds ``coreN_rsp_ready`` of each port at 0
+in turn until all eight slices hold a load response for that port, and then
+releases it. The eight responses must leave in slice order, starting after the
+slice whose response was offered during the hold, and the monitor checks at
+every port that no held response sees more than 11 others of its port leave
+ahead of it (R31). ``stores_random`` sends full-beat stores alone from the four
+ports to random slices, counted over 4,000 cycles, and reports ``FIGURE
+store_requests_per_cycle`` without judging it. In the four-state simulator it
+gives 3.629 with seed 10, and 3.574 to 3.592 with seeds 1, 2, 3 and 11, and in
+Verilator 3.558 with seed 10, below the 3.96 that the requirements ask (R26).
+Every store passes one column's acknowledgement bus, so at 3.629 the four buses
+are busy in 91% of cycles. You run it with ``make sim TEST=stores_random
+SEED=10``.
 
 
 Floorplan
@@ -762,7 +876,7 @@ store-buffer entries, 4,861 um2 of cells) gave a slice of 177.9 by 138.8 um. Wit
 6 store-buffer and 6 request-queue entries the slice was 177.93 by 140.67 um,
 including its 1.08 um margin. The outline is fixed at RTL freeze from the
 synthesis of that RTL (5,181 um2 of cells): 177.93 by 140.94 um, or 25,077 um2,
-which makes the top 752.87 by 382.86 um, or 288,242 um2.
+which makes the top 752.87 by 407.97 um, or 307,148 um2, with the 110 um strip.
 
 Top
 ~~~
@@ -776,20 +890,28 @@ north edge. The north slices' wires cross the south slices on M7, the only signa
 layer that the top has over a slice.
 
 The outline is derived from the slice (width w, height h), 10 um channels, the
-85 um strip and a 5.5 um edge margin:
+strip of height H and a 5.5 um edge margin:
 
 * width = 4w + 3 x 10 + 2 x 5.5, which is 745 um for the planned slice and
   752.7 um for the present one,
-* height = 85 + 2h + 10 + 5.5, which is 364.5 um for the planned slice and
-  381.8 um for the present one.
+* height = H + 2h + 10 + 5.5, which with the 110 um strip derived below is
+  389.5 um for the planned slice and 407.4 um for the present one.
 
-The floorplan rounds the strip and the channels up to the row and track grid,
-which gives an outline of 752.9 by 382.3 um.
+The floorplan rounds the strip and the channels up to the row and track grid.
+With the present slice (177.93 by 140.94 um) and the 110 um strip, the strip
+becomes 110.16 um, the columns stand 187.97 um apart and the rows 151.2 um, and
+the outline is 752.87 by 407.97 um (307,148 um2), about 1.85:1 with the long
+edge south, as the floorplan of top run x1 gives it. The width is unchanged, and
+the channels stay at 10.04 um between columns and 10.26 um between rows. With
+the 85 um strip of one data bus a column, the outline was 752.87 by 382.86 um.
 
 The strip is sized by its worst vertical cut, between columns 1 and 2, where the
 wires must use at most 65% of the horizontal M4 (48 nm pitch) and M6 (64 nm
-pitch) tracks. An 85 um strip has 1,770 M4 and 1,328 M6 tracks, 3,098 in all,
-so 2,013 wires fit.
+pitch) tracks. Each micrometre of strip height gives 20.8 M4 and 15.6 M6
+tracks, 36.5 in all. The south pins are spread evenly from about 41 um to
+712 um, so the response pins of ports 0 and 1 lie west of the cut, those of
+port 3 east of it, and those of port 2 astride it. Every slice's data bus
+therefore crosses the cut.
 
 .. list-table:: Wires across the cut between columns 1 and 2
    :header-rows: 1
@@ -803,10 +925,10 @@ so 2,013 wires fit.
      - 187
      - 4
      - 748
-   * - Column data response (to the ports on the other side)
-     - 138
-     - 4
-     - 552
+   * - Data response of each slice, with a valid for each port
+     - 139
+     - 8
+     - 1,112
    * - Column store acknowledge
      - 10
      - 4
@@ -830,20 +952,30 @@ so 2,013 wires fit.
    * - Readies, grants, credits and injection
      -
      -
-     - 48
+     - 64
    * - Total
      -
      -
-     - 1,976
+     - 2,552
 
-That is 64% of the tracks, an estimate made when each port's request buffer
-stood at its pins. With one response, miss and evict bus for each slice instead
-of each column the cut needs about 2,884 wires, more than the strip holds. With
-the buffers at the centre, global route of the top finds the worst cut at 61.1%
-of the M4 and M6 tracks. The supply via stacks at each M7 strap column take about
-28% of the tracks there, and of the tracks that they leave free the worst cut
-uses 79.3%. The top has not been routed yet, so whether the strip routes at that
-density is still open.
+The data credits now come back to each slice instead of each column, which adds
+up to 16 wires to the last row. The cut needs 2,552 / 0.65 = 3,926 tracks, or
+107.7 um of strip. The strip is made 110 um tall, 110.16 um on the row grid,
+which has 2,295 M4 and 1,721 M6 tracks, 4,016 in all, so 2,610 wires fit and the
+cut uses 63.5%. The 85 um strip of one data bus a column had 3,098 tracks for
+1,976 wires (64%), and the eight data buses would have taken it to 82%. Miss and
+evict buses stay one a column, because one a slice would add another 396 wires.
+
+The table is an estimate that counts every valid and credit as crossing. The
+supply via stacks at each M7 strap column take about 28% of the M4 and M6 tracks
+there, so the 65% limit, which is taken over all tracks, leaves less room at a
+strap column than it seems. The 85 um strip of one data bus a column, estimated
+at 64% of all tracks, routed with no overflow and no DRC violation (top t9). Its
+worst cut used 61.1% of all M4 and M6 tracks, and 79.3% of the tracks that the
+stacks leave free. The 110 um strip is estimated at 63.5% of all tracks, the
+same ratio, so the strip stays at 110 um. The run that decides is the top's
+global route with no overflow (top run x1). Holding the free tracks to 65%
+instead would need about 150 um of strip and an outline near 1.7:1.
 
 Timing across the boundaries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -878,6 +1010,9 @@ uncertainty.
    * - Slice reset register to the slice's registers
      - 400 ps
      - 463 ps
+   * - Slice response register below a column to the port response register
+     - 680 ps along the strip
+     - 183 ps at the port, for the turn and the select
 
 A run along the strip takes 600 to 700 ps. The ninth cycle of the load-hit
 limit, first kept in reserve for a repeater register, is now taken by the match
@@ -891,6 +1026,27 @@ which response leaves, so ``rsp_ready`` is a flop, and fills pass two registered
 stages. The placed top then meets 888 ps with ideal clocks (+8.7 ps), and misses
 by 70 ps at global route on the runs from the grant registers to the far slices
 and from the column's bus select to the port response registers.
+
+With the 8x4 response crossbar, each slice's response register drives its own
+bus without a select, and the select at the port's response register grows from
+four data sources to eight. A slice register decides whether its response leaves
+from its own credits alone, so the column's choice between its two slices is now
+made only for store acknowledgements, on the narrow bus.
+
+A response that reaches an idle port goes straight into the port response
+register, which is edge 8 of the load hit. The longest such path runs from the
+register of slice 7, below column 3, to the register of port 0, about 550 um
+away. After the run along the strip, the same cycle holds the turn among the
+port's 12 sources, whose valids arrive with the data, the fan-out of its choice
+to the 135 select bits, and the 8:1 select (12:1 for id and err). The load hit
+has no cycle in which a register could be added. The path is kept as built, and
+the placement and global route of top run x1 judge it against the budget in the
+table. If it misses, an arrival will go straight into the port register only when
+it is the port's only candidate, with the port's slots empty and one valid
+arriving, which is the case of a load hit without contention. Arrivals that
+compete then go into their slots, where the turn works from registers. This adds
+a cycle when several responses reach an idle port together, so ``loads_random``
+and ``workload`` must then be run again.
 
 
 Clocking
@@ -954,9 +1110,11 @@ Scan
 Every register but the reset synchronizers is a scan flop. Each chain stays in
 one clock domain and holds at most 380 flops at sign-off of the base revision,
 so that the late change can add its two flops without passing 400. The slice has
-24 chains, 344 flops a chain for its 8,260 flops. The top has 56 chains on clk,
-349 flops a chain for its 19,538 clk flops, and one chain on pclk. The top
-brings each slice's chains to scan ports of their own, 249 in each direction.
+24 chains, 344 flops a chain for its 8,260 flops. The top had 56 chains on clk
+for its 19,538 clk flops, 349 flops a chain. The response crossbar takes it to
+about 23,820 scan flops on clk of its 23,918 flops, so it has 68 chains on clk,
+at most 351 flops a chain, and one chain on pclk. The top brings each slice's
+chains to scan ports of their own, 261 in each direction.
 
 
 Power
@@ -1015,20 +1173,105 @@ power as soon as the slice has a routed run.
 Late change
 -----------
 
-The block is delivered in two revisions. The second changes the repair priority
-and is made after sign-off of the first, as a change to the routed slice.
+The block is delivered in two revisions. The second, revision B, changes the
+repair priority and is made after sign-off of the first, as a change to the
+routed slice. What it changes at the ports is given in the Niter-L2 interface,
+section Revision B.
 
-In the base revision a repair write waits for a cycle in which its copy has no
-read. In the revised one, once the repair queue holds six entries, the next
-repair takes its copy ahead of reads, and the slice deasserts req_ready for one
-cycle so that the request queue does not overflow. A repair write is one cycle in
-each copy, because the entry carries its row. The change lies in the issue logic
-beside the data macros, where the queue count is already available, and needs
-under 100 gates and two flops.
+In revision A a repair write waits for a cycle in which its copy has no read. In
+revision B, once six repairs are outstanding in a slice, the next repair takes
+its copy ahead of reads, and the slice deasserts ``req_ready`` for one cycle. A
+repair write is one cycle in each copy, because the entry carries its row. The
+request queue cannot overflow in either revision, because the ready rule
+already assumes that nothing issues after the current cycle. The low cycle of
+``req_ready`` is kept because the requirements ask for it.
+
+Revision A already holds the lookups of a copy whose write register must empty,
+while a fill waits for the register or the store buffer is full, and the copy's
+register then writes in that cycle. Revision B adds a third reason for that
+hold, so a repair written ahead takes a path through the issue logic and the
+macro address and write-enable select that revision A already takes. The repair
+queue had no count, so the change adds one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Change
+   * - ``l2_repair_queue``
+     - ``crowded`` is 1 when six or more repairs will still be outstanding
+       after the cycle: the valid entries that no write register has taken,
+       plus the write registers that hold a repair (``queued``), less those
+       that write theirs in this cycle (``writing``). The count and its
+       compares with six, seven and eight read registers only, and
+       ``writing``, which waits on the lookup's choice, picks among the
+       compares at the end.
+   * - ``l2_issue``, one for each copy
+     - The flop ``repair_first`` is set for the next cycle when ``crowded`` is
+       1 and the register keeps a repair (``repair_held``) or the queue offers
+       a repair to this copy, and not when a fill beat loads the register.
+       ``repair_ahead`` marks a repair written while ``repair_first`` is set.
+   * - ``l2_request_queue``
+     - ``repair_first`` joins ``fill_hold`` and ``buffer_full`` in
+       ``copy_blocked``, and ``repair_ahead`` clears ``req_ready`` and its copy
+       ``ready_held`` at the next edge.
+
+The count's six is ``REPAIR_AHEAD_AT`` in ``l2_pkg``. The count and the
+decision for the next cycle feed only the two new flops. The count first took
+the registers that keep a repair past the cycle, which wait on the lookup's
+choice. Patched into the routed slice, that put the popcount behind the lookup's
+choice, and the path into ``repair_first`` missed by 560 ps at SS, so the writes
+of the cycle now only choose among compares of a count of registers. The two
+forms give the same ``crowded`` in every cycle, because a register that writes
+its repair in the cycle is one that holds a repair. On the path from the
+holds to the macro address, each copy gains one more input, which comes from a
+flop like ``pending_a`` does. The timing of the patched layout has not been run
+yet.
+
+The slice synthesis of both revisions, with the same script and tool, gives
+32,453 cells and 8,285 registers for revision B against 32,421 and 8,283 for
+revision A. The two new registers are ``u_issue_a.repair_first`` and
+``u_issue_b.repair_first``, and every register of revision A keeps its name.
+The added logic alone, synthesized without the rest of the slice, takes about
+50 cells, two of them the flops.
+
+Six outstanding repairs are rare. Every lookup that finds an error is replayed
+from the other copy, and the replay leaves the bad copy without a lookup for a
+cycle, in which revision A writes a waiting repair. Repairs pile up only while
+they cannot be written. A data repair waits while a store of its row is in the
+store buffer, and a tag repair while a store of its way is, until the store has
+drained into both copies, which in a busy copy also waits for free cycles. The
+queue offers one repair at a time, so a ready repair whose copy's register is
+taken holds back repairs of the other copy as well. In the testbench,
+``repair_depth`` reaches six by finding half of sixteen bad rows in one copy
+with stores to another line of the row while loads keep that copy busy. In the
+run ``test=meet,repair_depth +seed=4`` on revision B, six repairs of slice 0
+were written ahead of lookups. ``repair_six`` and ``repair_burst`` stay below
+six outstanding repairs, so among the current runs only ``repair_depth`` takes
+the new path.
 
 Macro placement, partition pins, the clock tree and the top are frozen. The
 change may add at most 150 cells and move at most 300, and its two flops join
 existing clock leaves and scan chains. It is applied by a script to the routed
 slice, proved equivalent to the patched RTL, and the top is signed off again
-around it. The pipeline model's later-revision run checks that the ordering rules
-hold with repairs ahead of lookups.
+around it. The pipeline model's later-revision run checks that the ordering
+rules hold with repairs ahead of lookups. At that model's size of two repair
+entries it puts a repair ahead as soon as one is queued. The Python reference
+model takes revision B as an option (``L2Model(revision_b=True)``), in which a
+slice writes its oldest repairs after any request that leaves six or more
+queued, until five are left, and its self-test runs the same traffic through
+both revisions and compares the responses.
+
+The RTL of revision B is the patch ``eco/rtl.patch``. ``make eco-rtl`` copies
+``rtl/`` to ``build/eco/rtl`` and applies it, again whenever either changes,
+and ``make eco-tb`` does the same for the testbench once ``eco/tb.patch``
+exists. The design descriptions ``design_eco.json`` and
+``designs/l2_slice_eco.json`` are written from revision A's by
+``scripts/eco_designs.py`` (``make eco-designs``) and point at those copies, so
+you must write them again and commit them after a change to revision A's.
+``make eco-lint`` and ``make eco-bench`` lint the patched RTL and run the
+testbench on it as ``make lint`` and ``make bench`` do for revision A. After
+``make eco-rtl``, ``make slice-synth SLICE_BUILD=DIR SLICE_RTL='$(ECO_SLICE_RTL)'``
+synthesizes the slice of revision B into its own folder, which is how the
+figures above were made.

@@ -14,6 +14,7 @@ COPY_B = 1
 ID_VALUE = 0x4E4C3201
 COUNT_MAX = 0xFFFFFFFF
 BEAT_MASK = (1 << 128) - 1
+REPAIR_AHEAD_AT = 6
 
 
 def data_parity(beat):
@@ -119,6 +120,7 @@ class Slice:
     tags: list = field(default_factory=list)
     lru: list = field(default_factory=list)
     repairs: list = field(default_factory=list)
+    ahead_writes: int = 0
 
     def clear(self):
         self.data = [[[[0] * BEATS for _ in range(WAYS)] for _ in range(SETS)] for _ in range(2)]
@@ -126,6 +128,7 @@ class Slice:
         self.tags = [[[0] * WAYS for _ in range(SETS)] for _ in range(2)]
         self.lru = [0] * SETS
         self.repairs = []
+        self.ahead_writes = 0
 
 
 class Registers:
@@ -226,7 +229,8 @@ class Registers:
 
 class L2Model:
 
-    def __init__(self, memory_word=None):
+    def __init__(self, memory_word=None, revision_b=False):
+        self.revision_b = revision_b
         self.memory = {}
         self.memory_word = memory_word or (lambda line, beat: 0)
         self.slices = [Slice() for _ in range(SLICES)]
@@ -279,6 +283,8 @@ class L2Model:
 
         del queue[index]
         data, error = self.access(request)
+        if self.revision_b:
+            self.write_repairs_ahead(split_address(request.address)[0])
         return Response(port, request.identifier, data, error)
 
     def access(self, request):
@@ -471,10 +477,11 @@ class L2Model:
     def queue_repair(self, one_slice, bad, good, fault, set_number, beat):
         tag_error, way = fault
         target = (bad, set_number, way, None if tag_error else beat)
-        one_slice.repairs = [
-            repair for repair in one_slice.repairs
-            if (repair.copy, repair.set_number, repair.way, repair.beat) != target
-        ]
+
+        # a repair already queued keeps its place
+        for repair in one_slice.repairs:
+            if (repair.copy, repair.set_number, repair.way, repair.beat) == target:
+                return
         if tag_error:
             word = one_slice.tags[good][set_number][way]
             one_slice.repairs.append(Repair(bad, set_number, way, None, word=word))
@@ -483,16 +490,25 @@ class L2Model:
         row = one_slice.rows[good][set_number][beat]
         one_slice.repairs.append(Repair(bad, set_number, way, beat, data, row))
 
+    def write_repair(self, slice_number, repair):
+        if repair.is_tag:
+            self.write_tag(slice_number, repair.copy, repair.set_number, repair.way, repair.word)
+        else:
+            self.write_data(slice_number, repair.copy, repair.set_number, repair.way,
+                            repair.beat, repair.data, repair.row, newer=False)
+
     def write_repairs(self):
         """Write every queued repair, as idle cycles would."""
         for slice_number, one_slice in enumerate(self.slices):
             while one_slice.repairs:
-                repair = one_slice.repairs.pop(0)
-                if repair.is_tag:
-                    self.write_tag(slice_number, repair.copy, repair.set_number, repair.way, repair.word)
-                else:
-                    self.write_data(slice_number, repair.copy, repair.set_number, repair.way,
-                                    repair.beat, repair.data, repair.row, newer=False)
+                self.write_repair(slice_number, one_slice.repairs.pop(0))
+
+    def write_repairs_ahead(self, slice_number):
+        """Revision B: the oldest repairs go ahead of lookups until five are left."""
+        one_slice = self.slices[slice_number]
+        while len(one_slice.repairs) >= REPAIR_AHEAD_AT:
+            self.write_repair(slice_number, one_slice.repairs.pop(0))
+            one_slice.ahead_writes += 1
 
     # upset of one parity bit, as a particle strike would leave it
 

@@ -247,6 +247,84 @@ def test_port_order_to_one_beat():
     print("port order: overtaking within one beat refused")
 
 
+def test_revision_b_writes_repairs_ahead():
+    slice_number = 2
+    lines = [address(slice_number, 2 * index, 5, index % 4) for index in range(7)]
+    found = {}
+    for revision_b in (False, True):
+        model = L2Model(memory_word, revision_b=revision_b)
+        for addr in lines:
+            load(model, 0, addr)
+
+        # seven bad beats in copy A, found with no idle cycle between
+        for addr in lines:
+            _, set_number, beat, _ = split_address(addr)
+            model.upset(slice_number, 0, set_number, 0, beat)
+        for addr in lines:
+            assert load(model, 1, addr).data == memory_word(addr >> 6, (addr >> 4) & 3)
+        one_slice = model.slices[slice_number]
+        queued = [repair.set_number for repair in one_slice.repairs]
+        if revision_b:
+            assert queued == [4, 6, 8, 10, 12], queued
+            assert one_slice.ahead_writes == 2
+        else:
+            assert len(queued) == 7 and one_slice.ahead_writes == 0
+
+        # look them up again before any idle cycle
+        for addr in lines:
+            assert load(model, 2, addr).data == memory_word(addr >> 6, (addr >> 4) & 3)
+        found[revision_b] = model.apb_read(0x104)[0]
+        model.write_repairs()
+        for addr in lines:
+            load(model, 3, addr)
+        assert model.apb_read(0x104)[0] == found[revision_b]
+    assert found == {False: 14, True: 12}, found
+    print("revision B: the two oldest of seven repairs written ahead, two reports fewer")
+
+
+def test_revision_b_keeps_results():
+    generator = random.Random(5)
+    pool = [address(generator.randrange(2), generator.randrange(8), generator.randrange(6),
+                    generator.randrange(4)) for _ in range(40)]
+    steps = []
+    for step in range(3000):
+        draw = generator.random()
+        if draw < 0.01:
+            steps.append(("idle",))
+        elif draw < 0.15:
+            slice_number, set_number, beat, _ = split_address(generator.choice(pool))
+            kind = None if generator.random() < 0.2 else beat
+            steps.append(("upset", slice_number, set_number & 1, set_number, generator.randrange(4), kind))
+        elif draw < 0.5:
+            steps.append(("store", generator.randrange(4), generator.choice(pool), generator.getrandbits(128),
+                          generator.choice([0xFFFF, generator.getrandbits(16)])))
+        else:
+            steps.append(("load", generator.randrange(4), generator.choice(pool)))
+
+    # run the same steps through both revisions
+    results = {}
+    for revision_b in (False, True):
+        model = L2Model(memory_word, revision_b=revision_b)
+        responses = []
+        for step in steps:
+            if step[0] == "idle":
+                model.write_repairs()
+            elif step[0] == "upset":
+                model.upset(*step[1:])
+            elif step[0] == "store":
+                responses.append(store(model, step[1], step[2], step[3], step[4]))
+            else:
+                responses.append(load(model, step[1], step[2]))
+            assert not revision_b or all(len(one.repairs) < 6 for one in model.slices)
+        ahead = sum(one.ahead_writes for one in model.slices)
+        results[revision_b] = (responses, model.apb_read(0x104)[0], ahead)
+    assert results[False][0] == results[True][0], "responses differ between the revisions"
+    assert results[True][1] <= results[False][1]
+    assert results[True][2] > 0 and results[False][2] == 0
+    print(f"revision B: same {len(results[True][0])} responses, {results[True][1]} reports against "
+          f"{results[False][1]}, {results[True][2]} repairs written ahead")
+
+
 def main():
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
     failed = 0
