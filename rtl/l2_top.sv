@@ -1,6 +1,12 @@
 // Niter-L2 top level
 module l2_top
   import l2_pkg::*;
+#(
+  // The top's own scan chains on clk, sized for its flops with the response crossbar at under
+  // 380 a chain. The slices keep their own chains.
+  parameter int TOP_CHAINS = 68,
+  parameter int SCAN_PORTS = SLICES * SLICE_CHAINS + TOP_CHAINS + TOP_PCLK_CHAINS
+)
 // Address bits 3:0 select a byte within the beat and are not used. The top's own scan inputs are
 // read only once the chains have been stitched.
 /* verilator lint_off UNUSEDSIGNAL */
@@ -96,8 +102,8 @@ module l2_top
 
   // scan
   input  logic                      scan_en,
-  input  logic [SCAN_CHAINS-1:0]    scan_in,
-  output logic [SCAN_CHAINS-1:0]    scan_out
+  input  logic [SCAN_PORTS-1:0]     scan_in,
+  output logic [SCAN_PORTS-1:0]     scan_out
 );
 /* verilator lint_on UNUSEDSIGNAL */
 
@@ -122,17 +128,18 @@ module l2_top
   request_t [PORTS-1:0]               grant_request;
   logic [COLUMNS-1:0][1:0][PORTS-1:0] column_grant;
 
-  // column response buses and credits
-  logic [COLUMNS-1:0][PORTS-1:0] column_data_valid;
-  response_t [COLUMNS-1:0]       column_data;
-  logic [COLUMNS-1:0][PORTS-1:0] column_data_return;
-  logic [COLUMNS-1:0][PORTS-1:0] column_acknowledge_valid;
-  acknowledge_t [COLUMNS-1:0]    column_acknowledge;
-  logic [COLUMNS-1:0][PORTS-1:0] column_acknowledge_return;
-  logic [PORTS-1:0][COLUMNS-1:0] port_data_valid;
-  logic [PORTS-1:0][COLUMNS-1:0] port_data_return;
-  logic [PORTS-1:0][COLUMNS-1:0] port_acknowledge_valid;
-  logic [PORTS-1:0][COLUMNS-1:0] port_acknowledge_return;
+  // slice data buses, column acknowledgement buses and their credits
+  logic [COLUMNS-1:0][1:0][PORTS-1:0] column_data_valid;
+  response_t [COLUMNS-1:0][1:0]       column_data;
+  logic [COLUMNS-1:0][1:0][PORTS-1:0] column_data_return;
+  logic [COLUMNS-1:0][PORTS-1:0]      column_acknowledge_valid;
+  acknowledge_t [COLUMNS-1:0]         column_acknowledge;
+  logic [COLUMNS-1:0][PORTS-1:0]      column_acknowledge_return;
+  response_t [SLICES-1:0]             slice_data;
+  logic [PORTS-1:0][SLICES-1:0]       port_data_valid;
+  logic [PORTS-1:0][SLICES-1:0]       port_data_return;
+  logic [PORTS-1:0][COLUMNS-1:0]      port_acknowledge_valid;
+  logic [PORTS-1:0][COLUMNS-1:0]      port_acknowledge_return;
 
   // column miss and evict buses
   logic [COLUMNS-1:0]                          column_miss_valid;
@@ -370,14 +377,18 @@ module l2_top
     .slice_ready     (slice_ready)
   );
 
-  // route grants, column responses and credits
+  // route grants, responses and credits, slice k south and slice k+4 north in column k
   for (genvar c = 0; c < COLUMNS; c++) begin : route
+    assign slice_data[c] = column_data[c][0];
+    assign slice_data[c + COLUMNS] = column_data[c][1];
     for (genvar p = 0; p < PORTS; p++) begin : port
       assign column_grant[c][0][p] = grant_slice[p][c];
       assign column_grant[c][1][p] = grant_slice[p][c + COLUMNS];
-      assign port_data_valid[p][c] = column_data_valid[c][p];
+      assign port_data_valid[p][c] = column_data_valid[c][0][p];
+      assign port_data_valid[p][c + COLUMNS] = column_data_valid[c][1][p];
+      assign column_data_return[c][0][p] = port_data_return[p][c];
+      assign column_data_return[c][1][p] = port_data_return[p][c + COLUMNS];
       assign port_acknowledge_valid[p][c] = column_acknowledge_valid[c][p];
-      assign column_data_return[c][p] = port_data_return[p][c];
       assign column_acknowledge_return[c][p] = port_acknowledge_return[p][c];
     end
   end
@@ -543,7 +554,7 @@ module l2_top
     .reset_n             (core_reset_n),
     .scan_en             (scan_en),
     .data_valid          (port_data_valid[0]),
-    .data_arrival        (column_data),
+    .data_arrival        (slice_data),
     .data_return         (port_data_return[0]),
     .acknowledge_valid   (port_acknowledge_valid[0]),
     .acknowledge_arrival (column_acknowledge),
@@ -560,7 +571,7 @@ module l2_top
     .reset_n             (core_reset_n),
     .scan_en             (scan_en),
     .data_valid          (port_data_valid[1]),
-    .data_arrival        (column_data),
+    .data_arrival        (slice_data),
     .data_return         (port_data_return[1]),
     .acknowledge_valid   (port_acknowledge_valid[1]),
     .acknowledge_arrival (column_acknowledge),
@@ -577,7 +588,7 @@ module l2_top
     .reset_n             (core_reset_n),
     .scan_en             (scan_en),
     .data_valid          (port_data_valid[2]),
-    .data_arrival        (column_data),
+    .data_arrival        (slice_data),
     .data_return         (port_data_return[2]),
     .acknowledge_valid   (port_acknowledge_valid[2]),
     .acknowledge_arrival (column_acknowledge),
@@ -594,7 +605,7 @@ module l2_top
     .reset_n             (core_reset_n),
     .scan_en             (scan_en),
     .data_valid          (port_data_valid[3]),
-    .data_arrival        (column_data),
+    .data_arrival        (slice_data),
     .data_return         (port_data_return[3]),
     .acknowledge_valid   (port_acknowledge_valid[3]),
     .acknowledge_arrival (column_acknowledge),
@@ -1111,6 +1122,6 @@ module l2_top
   );
 
   // The top's own chains are stitched after synthesis.
-  assign scan_out[SCAN_CHAINS-1:SLICES*SLICE_CHAINS] = '0;
+  assign scan_out[SCAN_PORTS-1:SLICES*SLICE_CHAINS] = '0;
 
 endmodule

@@ -18,9 +18,9 @@ module l2_column
   input  logic [1:0]                           rsp_write,
   input  response_t [1:0]                      response,
   input  logic [1:0][PORT_BITS-1:0]            rsp_port,
-  output logic [PORTS-1:0]                     data_valid,
-  output response_t                            data_response,
-  input  logic [PORTS-1:0]                     data_return,
+  output logic [1:0][PORTS-1:0]                data_valid,
+  output response_t [1:0]                      data_response,
+  input  logic [1:0][PORTS-1:0]                data_return,
   output logic [PORTS-1:0]                     acknowledge_valid,
   output acknowledge_t                         acknowledge_response,
   input  logic [PORTS-1:0]                     acknowledge_return,
@@ -46,12 +46,10 @@ module l2_column
 
   localparam int DATA_CREDIT_BITS = $clog2(RESPONSE_CREDITS + 1);
   localparam int ACKNOWLEDGE_CREDIT_BITS = $clog2(ACKNOWLEDGE_CREDITS + 1);
-  localparam int SELECT_COPIES = 4;
-  localparam int SELECT_SPAN = ($bits(response_t) + SELECT_COPIES - 1) / SELECT_COPIES;
 
-  logic [PORTS-1:0][DATA_CREDIT_BITS-1:0]        data_credit;
-  logic [PORTS-1:0][DATA_CREDIT_BITS-1:0]        data_credit_next;
-  logic [PORTS-1:0]                              data_available;
+  logic [1:0][PORTS-1:0][DATA_CREDIT_BITS-1:0]   data_credit;
+  logic [1:0][PORTS-1:0][DATA_CREDIT_BITS-1:0]   data_credit_next;
+  logic [1:0][PORTS-1:0]                         data_available;
   logic [PORTS-1:0][ACKNOWLEDGE_CREDIT_BITS-1:0] acknowledge_credit;
   logic [PORTS-1:0][ACKNOWLEDGE_CREDIT_BITS-1:0] acknowledge_credit_next;
   logic [PORTS-1:0]                              acknowledge_available;
@@ -63,16 +61,12 @@ module l2_column
   response_t [1:0]                               held_response;
   logic [1:0]                                    next_write;
   logic [1:0][PORTS-1:0]                         next_port;
-  logic [1:0]                                    data_eligible;
+  logic [1:0]                                    data_leave;
+  logic [1:0]                                    data_sent;
   logic [1:0]                                    acknowledge_eligible;
-  logic [1:0]                                    data_choice;
-  logic [1:0]                                    data_choice_next;
   logic [1:0]                                    acknowledge_choice;
   logic [1:0]                                    acknowledge_choice_next;
-  logic                                          data_last_north;
-  logic [SELECT_COPIES-1:0]                      data_north;
   logic                                          acknowledge_last_north;
-  logic [PORTS-1:0]                              data_port;
   logic [PORTS-1:0]                              acknowledge_port;
   logic [1:0][LINE_BITS+2:0]                     miss_in;
   logic [1:0][LINE_BITS+DATA_BITS+2:0]           evict_in;
@@ -103,11 +97,11 @@ module l2_column
     assign req_port[s][0] = port_grant[s][1] | port_grant[s][3];
   end
 
-  // Each slice has one response register below the column, which also drives the column's
-  // buses. The choice of the registers that leave next cycle is made a cycle ahead, so that
-  // rsp_ready can be a flop that promises room whenever it is 1.
+  // Each slice has one response register below the column, which drives the slice's own data bus
+  // and the column's acknowledgement bus. Whether a register leaves next cycle is decided a cycle
+  // ahead, so that rsp_ready can be a flop that promises room whenever it is 1.
   assign arrive = rsp_valid & rsp_ready;
-  assign held_next = arrive | (held & ~(data_choice | acknowledge_choice));
+  assign held_next = arrive | (held & ~(data_sent | acknowledge_choice));
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
@@ -118,31 +112,31 @@ module l2_column
     end
   end
 
-  // count credits for each port on both buses
+  // count each slice's data credits and the column's acknowledgement credits for each port
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      data_credit_next[p] = data_credit[p] - DATA_CREDIT_BITS'(data_valid[p]) + DATA_CREDIT_BITS'(data_return[p]);
+      for (int j = 0; j < 2; j++) begin
+        data_credit_next[j][p] = data_credit[j][p] - DATA_CREDIT_BITS'(data_valid[j][p]) +
+                                 DATA_CREDIT_BITS'(data_return[j][p]);
+        data_available[j][p] = data_credit_next[j][p] != '0;
+      end
       acknowledge_credit_next[p] = acknowledge_credit[p] - ACKNOWLEDGE_CREDIT_BITS'(acknowledge_valid[p]) +
                                    ACKNOWLEDGE_CREDIT_BITS'(acknowledge_return[p]);
-      data_available[p] = data_credit_next[p] != '0;
       acknowledge_available[p] = acknowledge_credit_next[p] != '0;
     end
   end
 
-  // A register may leave only while the column holds a credit for its port on its bus.
+  // A load leaves on its slice's own bus whenever that slice holds a credit for its port. A store
+  // needs a credit of the column and the shared acknowledgement bus.
   always_comb begin
     for (int j = 0; j < 2; j++) begin
-      data_eligible[j] = held_next[j] & ~next_write[j] & |(next_port[j] & data_available);
+      data_leave[j] = held_next[j] & ~next_write[j] & |(next_port[j] & data_available[j]);
       acknowledge_eligible[j] = held_next[j] & next_write[j] & |(next_port[j] & acknowledge_available);
     end
   end
 
-  // alternate when both registers want the same bus
+  // alternate when both registers want the acknowledgement bus
   always_comb begin
-    data_choice_next = data_eligible;
-    if (&data_eligible) begin
-      data_choice_next = data_last_north ? 2'b01 : 2'b10;
-    end
     acknowledge_choice_next = acknowledge_eligible;
     if (&acknowledge_eligible) begin
       acknowledge_choice_next = acknowledge_last_north ? 2'b01 : 2'b10;
@@ -150,12 +144,8 @@ module l2_column
   end
 
   always_comb begin
-    data_port = '0;
     acknowledge_port = '0;
     for (int j = 0; j < 2; j++) begin
-      if (data_choice_next[j]) begin
-        data_port = data_port | next_port[j];
-      end
       if (acknowledge_choice_next[j]) begin
         acknowledge_port = acknowledge_port | next_port[j];
       end
@@ -166,28 +156,25 @@ module l2_column
     if (!reset_n) begin
       held <= '0;
       rsp_ready <= '0;
-      data_choice <= '0;
-      data_north <= '0;
+      data_sent <= '0;
       acknowledge_choice <= '0;
       data_valid <= '0;
       acknowledge_valid <= '0;
-      data_last_north <= 1'b0;
       acknowledge_last_north <= 1'b0;
       for (int p = 0; p < PORTS; p++) begin
-        data_credit[p] <= DATA_CREDIT_BITS'(RESPONSE_CREDITS);
+        data_credit[0][p] <= DATA_CREDIT_BITS'(RESPONSE_CREDITS);
+        data_credit[1][p] <= DATA_CREDIT_BITS'(RESPONSE_CREDITS);
         acknowledge_credit[p] <= ACKNOWLEDGE_CREDIT_BITS'(ACKNOWLEDGE_CREDITS);
       end
     end else begin
       held <= held_next;
-      rsp_ready <= ~held_next | data_choice_next | acknowledge_choice_next;
-      data_choice <= data_choice_next;
-      data_north <= {SELECT_COPIES{data_choice_next[1]}};
+      rsp_ready <= ~held_next | data_leave | acknowledge_choice_next;
+      data_sent <= data_leave;
       acknowledge_choice <= acknowledge_choice_next;
-      data_valid <= data_port;
-      acknowledge_valid <= acknowledge_port;
-      if (|data_choice_next) begin
-        data_last_north <= data_choice_next[1];
+      for (int j = 0; j < 2; j++) begin
+        data_valid[j] <= data_leave[j] ? next_port[j] : '0;
       end
+      acknowledge_valid <= acknowledge_port;
       if (|acknowledge_choice_next) begin
         acknowledge_last_north <= acknowledge_choice_next[1];
       end
@@ -221,11 +208,8 @@ module l2_column
     assign held_response[j] = stored_response;
   end
 
-  // The data bus select is kept in several copies, each driving a part of the bus, because one
-  // flop driving all of it was too slow once the wires to the ports were routed.
-  for (genvar b = 0; b < $bits(response_t); b++) begin : data_bit
-    assign data_response[b] = data_north[b / SELECT_SPAN] ? held_response[1][b] : held_response[0][b];
-  end
+  // each response register drives its slice's data bus directly
+  assign data_response = held_response;
 
   // drive the acknowledgement bus from the chosen register
   assign acknowledge_response.id = acknowledge_choice[1] ? held_response[1].id : held_response[0].id;

@@ -5,10 +5,10 @@ module l2_response_port
   input  logic                         clk,
   input  logic                         reset_n,
   input  logic                         scan_en,
-  // column registers
-  input  logic [COLUMNS-1:0]           data_valid,
-  input  response_t [COLUMNS-1:0]      data_arrival,
-  output logic [COLUMNS-1:0]           data_return,
+  // slice response registers and column acknowledgement buses
+  input  logic [SLICES-1:0]            data_valid,
+  input  response_t [SLICES-1:0]       data_arrival,
+  output logic [SLICES-1:0]            data_return,
   input  logic [COLUMNS-1:0]           acknowledge_valid,
   input  acknowledge_t [COLUMNS-1:0]   acknowledge_arrival,
   output logic [COLUMNS-1:0]           acknowledge_return,
@@ -20,27 +20,29 @@ module l2_response_port
   output logic                         rsp_err
 );
 
-  localparam int COLUMN_BITS = $clog2(COLUMNS);
-  localparam int SOURCES = 2 * COLUMNS;
+  localparam int SOURCES = SLICES + COLUMNS;
   localparam int SOURCE_BITS = $clog2(SOURCES);
 
-  logic [COLUMNS-1:0]         data_held;
-  response_t [COLUMNS-1:0]    data_head;
+  logic [SLICES-1:0]          data_held;
+  response_t [SLICES-1:0]     data_head;
   logic [COLUMNS-1:0]         acknowledge_held;
   acknowledge_t [COLUMNS-1:0] acknowledge_head;
-  logic [COLUMNS-1:0]         data_offered;
+  logic [SLICES-1:0]          data_offered;
   logic [COLUMNS-1:0]         acknowledge_offered;
-  logic [COLUMNS-1:0]         data_pick;
+  logic [SOURCES-1:0]         after_last;
+  logic [SLICES-1:0]          data_later;
+  logic [COLUMNS-1:0]         acknowledge_later;
+  logic [SLICES-1:0]          data_candidates;
+  logic [COLUMNS-1:0]         acknowledge_candidates;
+  logic [SLICES-1:0]          data_pick;
   logic [COLUMNS-1:0]         acknowledge_pick;
-  logic [SOURCES-1:0]         offered;
   logic [SOURCES-1:0]         pick;
   logic [SOURCE_BITS-1:0]     last_source;
-  logic [SOURCE_BITS-1:0]     source;
-  logic [COLUMN_BITS-1:0]     data_last;
-  logic [COLUMN_BITS-1:0]     acknowledge_last;
   logic                       send_data;
   logic                       send_acknowledge;
-  logic [COLUMNS-1:0]         data_take;
+  logic                       data_load;
+  logic                       acknowledge_load;
+  logic [SLICES-1:0]          data_take;
   logic [COLUMNS-1:0]         acknowledge_take;
   logic                       valid_register;
   logic                       out_free;
@@ -50,59 +52,47 @@ module l2_response_port
   logic                       data_clock;
   logic                       tag_clock;
 
-  // next column in turn after last that offers something
-  function automatic logic [COLUMNS-1:0] next_in_turn(input logic [COLUMNS-1:0] wanting,
-                                                      input logic [COLUMN_BITS-1:0] last);
-    logic [COLUMN_BITS-1:0] turn;
-    next_in_turn = '0;
-    for (int offset = COLUMNS; offset > 0; offset--) begin
-      turn = last + COLUMN_BITS'(offset);
-      if (wanting[turn]) begin
-        next_in_turn = '0;
-        next_in_turn[turn] = 1'b1;
-      end
-    end
-  endfunction
-
-  // Each column offers the oldest response held on each bus, or the arriving one when it holds none.
+  // Each source offers the oldest response that it holds, or the arriving one when it holds none.
   always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      data_offered[s] = data_held[s] | data_valid[s];
+    end
     for (int c = 0; c < COLUMNS; c++) begin
-      data_offered[c] = data_held[c] | data_valid[c];
       acknowledge_offered[c] = acknowledge_held[c] | acknowledge_valid[c];
     end
   end
 
-  // The sources take turns, data columns first and then acknowledgement columns. The column on
-  // each bus that the turn would reach is found apart from the bus, so that the wide rsp_data
-  // path from the column registers passes a four-way choice only.
+  // The sources take turns in the order slices 0 to 7, then the acknowledgement buses of columns
+  // 0 to 3. The turn starts after the last source taken, and wraps to the lowest source that
+  // offers. Loads and acknowledgements are picked apart, so that the wide rsp_data path from the
+  // slice registers passes an eight-way choice only.
   always_comb begin
-    offered = {acknowledge_offered, data_offered};
-    pick = '0;
-    source = '0;
-    for (int offset = SOURCES; offset > 0; offset--) begin
-      source = last_source + SOURCE_BITS'(offset);
-      if (offered[source]) begin
-        pick = '0;
-        pick[source] = 1'b1;
-      end
+    for (int i = 0; i < SOURCES; i++) begin
+      after_last[i] = SOURCE_BITS'(i) > last_source;
     end
   end
 
-  // After an acknowledgement the data turn restarts at column 0, and the other way round.
-  assign data_last = last_source[SOURCE_BITS-1] ? COLUMN_BITS'(COLUMNS - 1) : last_source[COLUMN_BITS-1:0];
-  assign acknowledge_last = last_source[SOURCE_BITS-1] ? last_source[COLUMN_BITS-1:0] : COLUMN_BITS'(COLUMNS - 1);
-  assign data_pick = next_in_turn(data_offered, data_last);
-  assign acknowledge_pick = next_in_turn(acknowledge_offered, acknowledge_last);
-  assign send_data = |pick[COLUMNS-1:0];
-  assign send_acknowledge = |pick[SOURCES-1:COLUMNS];
+  assign data_later = data_offered & after_last[SLICES-1:0];
+  assign acknowledge_later = acknowledge_offered & after_last[SOURCES-1:SLICES];
+  assign send_data = |data_later | (~|acknowledge_later & |data_offered);
+  assign send_acknowledge = ~send_data & |acknowledge_offered;
+
+  // keep the lowest candidate of each kind
+  assign data_candidates = |data_later ? data_later : data_offered;
+  assign acknowledge_candidates = |acknowledge_later ? acknowledge_later : acknowledge_offered;
+  assign data_pick = data_candidates & (~data_candidates + 1'b1);
+  assign acknowledge_pick = acknowledge_candidates & (~acknowledge_candidates + 1'b1);
+  assign pick = {acknowledge_pick & {COLUMNS{send_acknowledge}}, data_pick & {SLICES{send_data}}};
 
   always_comb begin
     picked_data = '0;
     picked_acknowledge = '0;
-    for (int c = 0; c < COLUMNS; c++) begin
-      if (data_pick[c]) begin
-        picked_data = picked_data | (data_held[c] ? data_head[c] : data_arrival[c]);
+    for (int s = 0; s < SLICES; s++) begin
+      if (data_pick[s]) begin
+        picked_data = picked_data | (data_held[s] ? data_head[s] : data_arrival[s]);
       end
+    end
+    for (int c = 0; c < COLUMNS; c++) begin
       if (acknowledge_pick[c]) begin
         picked_acknowledge = picked_acknowledge |
                              (acknowledge_held[c] ? acknowledge_head[c] : acknowledge_arrival[c]);
@@ -110,19 +100,22 @@ module l2_response_port
     end
   end
 
-  // rsp_ready arrives late in the cycle, so it only gates the takes and the clock enables
+  // rsp_ready arrives late in the cycle, so it only gates the takes, and the loads of the output
+  // register follow it through one gate each
   assign rsp_valid = valid_register & reset_n;
   assign out_free = ~valid_register | rsp_ready;
-  assign data_take = out_free && send_data ? data_pick : '0;
-  assign acknowledge_take = out_free && send_acknowledge ? acknowledge_pick : '0;
-  assign any_take = |data_take | (|acknowledge_take);
+  assign data_load = out_free & send_data;
+  assign acknowledge_load = out_free & send_acknowledge;
+  assign data_take = data_pick & {SLICES{data_load}};
+  assign acknowledge_take = acknowledge_pick & {COLUMNS{acknowledge_load}};
+  assign any_take = data_load | acknowledge_load;
 
   // Load the output register and return the credit of what it took. rsp_err is reset with the
-  // control state, so that it is never unknown at the pin.
+  // control state, so that it is never unknown at the pin. The turn starts at slice 0 after reset.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       valid_register <= 1'b0;
-      last_source <= '0;
+      last_source <= SOURCE_BITS'(SOURCES - 1);
       data_return <= '0;
       acknowledge_return <= '0;
       rsp_err <= 1'b0;
@@ -152,14 +145,14 @@ module l2_response_port
   );
 
   always_ff @(posedge data_clock) begin
-    if (|data_take) begin
+    if (data_load) begin
       rsp_data <= picked_data.data;
     end
   end
 
   l2_clock_gate u_tag_gate (
     .clk         (clk),
-    .enable      (|offered),
+    .enable      (|data_offered | (|acknowledge_offered)),
     .test_enable (scan_en),
     .gated_clk   (tag_clock)
   );
@@ -170,8 +163,8 @@ module l2_response_port
     end
   end
 
-  // hold what the output register cannot take, one slot for each credit of the column
-  for (genvar c = 0; c < COLUMNS; c++) begin : column
+  // hold what the output register cannot take, one slot for each credit of the slice
+  for (genvar s = 0; s < SLICES; s++) begin : slice
     l2_response_queue #(
       .DEPTH (RESPONSE_CREDITS),
       .WIDTH ($bits(response_t))
@@ -179,13 +172,16 @@ module l2_response_port
       .clk          (clk),
       .reset_n      (reset_n),
       .scan_en      (scan_en),
-      .arrive_valid (data_valid[c]),
-      .arrival      (data_arrival[c]),
-      .take         (data_take[c]),
-      .held         (data_held[c]),
-      .head         (data_head[c])
+      .arrive_valid (data_valid[s]),
+      .arrival      (data_arrival[s]),
+      .take         (data_take[s]),
+      .held         (data_held[s]),
+      .head         (data_head[s])
     );
+  end
 
+  // hold acknowledgements, one slot for each credit of the column
+  for (genvar c = 0; c < COLUMNS; c++) begin : column
     l2_response_queue #(
       .DEPTH (ACKNOWLEDGE_CREDITS),
       .WIDTH ($bits(acknowledge_t))
