@@ -51,8 +51,6 @@ module l2_tb;
   logic         apb_pslverr;
   logic         apb_irq;
 
-  logic [l2_pkg::SCAN_CHAINS-1:0] scan_out;
-
   // Generate clk and pclk
   initial begin
     real period_ns;
@@ -149,7 +147,7 @@ module l2_tb;
     .apb_irq          (apb_irq),
     .scan_en          (1'b0),
     .scan_in          ('0),
-    .scan_out         (scan_out)
+    .scan_out         ()
   );
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port

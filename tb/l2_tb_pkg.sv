@@ -6,6 +6,10 @@ package l2_tb_pkg;
   localparam int SLICES = 8;
   localparam int IDS = 64;
 
+  // Response sources at a port: the load responses of the slices, then the columns' stores
+  localparam int COLUMNS = 4;
+  localparam int SOURCES = SLICES + COLUMNS;
+
   // APB register map
   localparam bit [11:0] REG_ID = 12'h000;
   localparam bit [11:0] REG_SCRATCH = 12'h004;
@@ -86,6 +90,17 @@ package l2_tb_pkg;
 
   function automatic bit chance(int percent);
     return $urandom_range(99) < percent;
+  endfunction
+
+  function automatic int response_source(bit write, bit [39:0] addr);
+    return write ? SLICES + int'(addr[7:6]) : int'(addr[8:6]);
+  endfunction
+
+  function automatic string source_name(int source);
+    if (source < SLICES) begin
+      return $sformatf("slice %0d", source);
+    end
+    return $sformatf("column %0d", source - SLICES);
   endfunction
 
   function automatic bit [127:0] random_beat();

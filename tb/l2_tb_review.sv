@@ -9,6 +9,7 @@ module l2_tb_review (
 
   localparam real LOADS_PER_CYCLE_LIMIT = 3.96;
   localparam int LOADS_WINDOW = 4000;
+  localparam int STORES_WINDOW = 4000;
 
   // Shared steps of the test sequences
 
@@ -453,6 +454,32 @@ module l2_tb_review (
       fail($sformatf("loads alone reach %0.3f requests a cycle, below %0.2f", rate,
                      LOADS_PER_CYCLE_LIMIT));
     end
+  endtask
+
+  // Full-beat stores alone at random slices
+  // Report the rate without judging it, because the column acknowledgement buses hold stores alone
+  // below 3.96.
+  task automatic test_stores_random();
+    longint first;
+    longint last;
+    real rate;
+    l2_tb.tests.spread_pool(16);
+    $display("stores_random: warming %0d lines", pool.size());
+    l2_tb.tests.warm_pool();
+    store_percent = 100;
+    partial_percent = 0;
+    l2_tb.tests.traffic(1);
+    wait_cycles(300);
+    $display("stores_random: stores over %0d cycles", STORES_WINDOW);
+    first = l2_tb.tests.total_accepted();
+    wait_cycles(STORES_WINDOW);
+    last = l2_tb.tests.total_accepted();
+    l2_tb.tests.traffic(0);
+    wait_quiet();
+    store_percent = 40;
+    partial_percent = 10;
+    rate = real'(last - first) / real'(STORES_WINDOW);
+    $display("FIGURE store_requests_per_cycle %0.3f", rate);
   endtask
 
 endmodule

@@ -35,6 +35,10 @@ module l2_tb_tests (
     .clk (clk)
   );
 
+  l2_tb_crossbar crossbar (
+    .clk (clk)
+  );
+
   // Addresses
 
   function automatic bit [39:6] line_at(int slice, int set, bit [24:0] tag);
@@ -1699,10 +1703,13 @@ module l2_tb_tests (
         "drain_copies": review.test_drain_copies();
         "drain_merge": review.test_drain_merge();
         "loads_random": review.test_loads_random();
+        "stores_random": review.test_stores_random();
         "replacement": coverage.test_replacement();
         "repair_depth": coverage.test_repair_depth();
         "repair_burst": coverage.test_repair_burst();
         "log_order": coverage.test_log_order();
+        "crossbar": crossbar.test_crossbar();
+        "column_pairs": crossbar.test_column_pairs();
         default: fail($sformatf("unknown test %s", names[i]));
       endcase
     end
