@@ -8,16 +8,16 @@ SIM_BENCH = $(shell python3 scripts/design_files.py design.json --part bench)
 TEST ?= workload
 SEED ?= 1
 
-.PHONY: sim bench-open
+.PHONY: sim bench-open eco-bench-cases
 
 # Run one bench test in the four-state simulator.
 sim:
 	@mkdir -p $(SIM_BUILD)
 	$(POPPY) sim --timescale 1ns/1ps --top l2_tb $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) +test=$(TEST) +seed=$(SEED) +period_ns=0.888
 
-# Run the random-load throughput test in the simulator. It misses the requirement, stays out of
-# the sign-off bench list, because a failing run there stops mutants and coverage, and passes
-# here only while signoff/pending lists it as open.
+# Run the random-load throughput test in the simulator. It stays out of the sign-off bench list,
+# which holds twelve runs at most. While it fails, it passes here only as long as signoff/pending
+# lists it as open, and once it passes, that row must be gone.
 bench-open:
 	@mkdir -p $(SIM_BUILD)/open
 	@$(POPPY) sim --timescale 1ns/1ps --top l2_tb $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) +test=loads_random +seed=10 \
@@ -33,3 +33,26 @@ bench-open:
 	else \
 	  echo "bench-open: loads_random did not finish, or fails without an open row"; exit 1; \
 	fi
+
+# Run revision B's repair_ahead test on its bad inputs: revision A's RTL, and a copy of revision
+# B's RTL with each deliberate bug of tests/cases/eco_*.patch. Every one must end in BENCH FAIL.
+# Revision A's RTL must pass the same test under its own rule (+revision=a).
+ECO_CASES = $(basename $(notdir $(wildcard tests/cases/eco_*.patch)))
+ECO_CASE_RUN := +test=repair_ahead +seed=4 +period_ns=0.888
+
+eco-bench-cases: eco-rtl eco-tb design_eco.json
+	@failed=0; \
+	for name in revision_a $(ECO_CASES); do \
+	  folder=$(ECO_BUILD)/cases/$$name; rm -rf $$folder; mkdir -p $$folder; \
+	  if [ $$name = revision_a ]; then cp -r rtl $$folder/rtl; \
+	  else cp -r $(ECO_RTL) $$folder/rtl; patch -p1 -d $$folder --fuzz=0 -s < tests/cases/$$name.patch || exit 1; fi; \
+	  $(POPPY) sim --timescale 1ns/1ps --top l2_tb $(SIM_MODELS) $(patsubst $(ECO_RTL)/%,$$folder/rtl/%,$(ECO_SIM_RTL)) \
+	    $(ECO_SIM_BENCH) $(ECO_CASE_RUN) > $$folder/run.log 2>&1; \
+	  if grep -q '^BENCH FAIL' $$folder/run.log; then echo "eco-bench-cases: $$name: $$(grep -m1 '^BENCH FAIL' $$folder/run.log)"; \
+	  else echo "eco-bench-cases: $$name did not fail (see $$folder/run.log)"; failed=1; fi; \
+	done; \
+	$(POPPY) sim --timescale 1ns/1ps --top l2_tb $(SIM_MODELS) $(patsubst $(ECO_RTL)/%,$(ECO_BUILD)/cases/revision_a/rtl/%,$(ECO_SIM_RTL)) \
+	  $(ECO_SIM_BENCH) $(ECO_CASE_RUN) +revision=a > $(ECO_BUILD)/cases/revision_a/own_rule.log 2>&1; \
+	if grep -q '^BENCH PASS' $(ECO_BUILD)/cases/revision_a/own_rule.log; then echo "eco-bench-cases: revision_a passes under its own rule"; \
+	else echo "eco-bench-cases: revision_a fails under its own rule"; failed=1; fi; \
+	exit $$failed

@@ -103,11 +103,34 @@ $(SLICE_BUILD)/cts.odb: $(SLICE_STAMPS)/cts $(SLICE_BUILD)/place.odb
 	@$(call slice_logged,$(SLICE_BUILD)/cts.log,$(SLICE_LAYOUT_ENV) $(SLICE_PIN) $(LAYPNR) -exit flow/slice/cts.tcl)
 	@grep -h '^clock tree: [0-9]\|CTS-0901\|^cts:\|^tns\|^worst slack' $(SLICE_BUILD)/cts.log
 
+# A later revision of the slice names the build folder of the routed revision that it patches.
+SLICE_PATCH_FROM ?=
+
+ifeq ($(SLICE_PATCH_FROM),)
 # global route, repair on it, detailed route
 $(SLICE_BUILD)/route.odb: $(SLICE_STAMPS)/route $(SLICE_BUILD)/cts.odb
 	@echo "slice: routing"
 	@$(call slice_logged,$(SLICE_BUILD)/route.log,$(SLICE_LAYOUT_ENV) $(SLICE_PIN) $(LAYPNR) -exit flow/slice/route.tcl)
 	@grep -h 'GRT-9010\|GRT-9012\|^route:\|^tns\|^worst slack' $(SLICE_BUILD)/route.log
+else
+$(SLICE_STAMPS)/patch: slice-inputs
+	@$(slice_stamp) $@ flow/slice/settings.tcl flow/slice/patch.tcl flow/common/checks.tcl constraints/l2_slice.func.sdc \
+	  scripts/eco_patch.py scripts/netlist.py
+
+# The patch takes the routed revision's closed database and final netlist, and the new synthesis.
+SLICE_TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLICE_CELL_LIBS))
+$(SLICE_BUILD)/route.odb: $(SLICE_STAMPS)/patch $(SLICE_BUILD)/synth/l2_slice.v $(SLICE_PATCH_FROM)/eco.odb \
+  $(SLICE_PATCH_FROM)/final/l2_slice.v $(SLICE_PATCH_FROM)/final/l2_slice.def
+	@echo "slice: functional patch on $(SLICE_PATCH_FROM)/eco.odb"
+	@$(call slice_logged,$(SLICE_BUILD)/patch_netlist.log,$(PYTHON) scripts/eco_patch.py \
+	  --routed $(SLICE_PATCH_FROM)/final/l2_slice.v --target $(SLICE_BUILD)/synth/l2_slice.v \
+	  --def $(SLICE_PATCH_FROM)/final/l2_slice.def --liberty $(SLICE_TYPICAL_LIBS) --hold scan_en=0 \
+	  --skip '/(SI|SE)$$' --skip 'port:scan_out' --out $(SLICE_BUILD)/patch.json)
+	@grep -h '^eco patch: [0-9]' $(SLICE_BUILD)/patch_netlist.log
+	@$(call slice_logged,$(SLICE_BUILD)/patch.log,PATCH_START=$(abspath $(SLICE_PATCH_FROM))/eco.odb \
+	  PATCH_FILE=$(abspath $(SLICE_BUILD))/patch.tcl $(SLICE_LAYOUT_ENV) $(SLICE_PIN) $(LAYPNR) -exit flow/slice/patch.tcl)
+	@grep -h '^patch:\|^tns\|^worst slack' $(SLICE_BUILD)/patch.log
+endif
 
 # closure on the extracted routes: repair, route again, mend the markers
 $(SLICE_BUILD)/eco.odb: $(SLICE_STAMPS)/eco $(SLICE_BUILD)/route.odb
