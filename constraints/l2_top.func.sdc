@@ -21,7 +21,14 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk]
+# The cluster interconnect's budgets count from the clock at the top's own registers. Sign-off of the
+# top sees only those, since the slices are macros there. A flat session of both levels also sees the
+# slices' registers, so it names the top register nearest their mean arrival instead.
+if {[info exists ::top_reference_pin]} {
+    set core_clock [list -clock clk -reference_pin [get_pins $::top_reference_pin]]
+} else {
+    set core_clock [at_mean_arrival clk]
+}
 set apb_clock [at_mean_arrival pclk]
 
 # requester ports

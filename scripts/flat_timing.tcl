@@ -44,6 +44,47 @@ foreach slice $slices {
   read_spef -path $slice $::env(FLAT_SLICE_SPEF)
 }
 read_spef $::env(FLAT_TOP_SPEF)
+
+# Count the port budgets from the top register nearest the mean clock arrival of the top's own
+# registers, the point that the top's sign-off takes, and read the constraints and wires again.
+if {$propagated} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[llength [split $name /]] > 2} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} {
+      continue
+    }
+    lappend arrivals [list $name [expr {($early + $late) / 2.0}]]
+  }
+  if {![llength $arrivals]} {
+    error "flat: no top register on clk"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 1}]] / [llength $arrivals]}]
+  set ::top_reference_pin [lindex [lindex [lsort -real -index 1 [lmap item $arrivals \
+    {list [lindex $item 0] [expr {abs([lindex $item 1] - $mean)}]}]] 0] 0]
+  puts [format "flat: port budgets count from %s, nearest the mean %.1f ps of %d top registers" \
+    $::top_reference_pin $mean [llength $arrivals]]
+  read_sdc $::env(FLAT_SDC)
+  set_propagated_clock [all_clocks]
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells $macro_masters]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells $macro_masters]
+  foreach extra [split [string trim $::env(FLAT_EXTRA_SDC)]] {
+    source $extra
+  }
+  foreach slice $slices {
+    read_spef -path $slice $::env(FLAT_SLICE_SPEF)
+  }
+  read_spef $::env(FLAT_TOP_SPEF)
+}
 report_parasitic_annotation -report_unannotated > $report_dir/unannotated.rpt
 puts "flat: parasitics [file tail $::env(FLAT_SLICE_SPEF)] in each slice, [file tail $::env(FLAT_TOP_SPEF)] at the top, clocks $::env(FLAT_CLOCKS)"
 
@@ -70,7 +111,7 @@ proc clock_arrival {data_pin} {
 # boundary. Skew counts only paths between two registers on one clock, as the capture register's clock
 # arrival less the launch register's.
 set table [open $report_dir/boundary.tsv w]
-puts $table "slice\tcheck\tpaths\tworst_slack_ps\tworst_from\tworst_to\tregister_pairs\tlargest_skew_ps\tskew_from\tskew_to"
+puts $table "slice\tcheck\tpaths\tworst_slack_ps\tworst_from\tworst_to\tregister_pairs\tlargest_skew_ps\tskew_from\tskew_to\tin_skew_range_ps\tout_skew_range_ps"
 foreach slice $slices {
   set pins [get_pins $slice/*]
   foreach check {setup hold} delay {max min} {
@@ -79,6 +120,8 @@ foreach slice $slices {
     set ends [find_timing_paths -through $pins -path_delay $delay -group_path_count 100000 -endpoint_path_count 1]
     set worst {}
     set skew {}
+    set range_in {}
+    set range_out {}
     set pairs 0
     foreach end $ends {
       set slack [sta::time_sta_ui [$end slack]]
@@ -116,6 +159,15 @@ foreach slice $slices {
       if {$skew eq {} || abs($difference) > abs([lindex $skew 0])} {
         set skew [list $difference $from $to]
       }
+      # Keep the range of skews into the slice and out of it apart: a later slice clock raises the
+      # first and lowers the second.
+      if {[string match $slice/* $to]} {
+        set range_in [expr {$range_in eq {} ? [list $difference $difference] :
+          [list [expr {min([lindex $range_in 0], $difference)}] [expr {max([lindex $range_in 1], $difference)}]]}]
+      } else {
+        set range_out [expr {$range_out eq {} ? [list $difference $difference] :
+          [list [expr {min([lindex $range_out 0], $difference)}] [expr {max([lindex $range_out 1], $difference)}]]}]
+      }
     }
     if {$worst eq {}} {
       set worst {{} {} {}}
@@ -127,7 +179,9 @@ foreach slice $slices {
     } else {
       lset skew 0 [format %.1f [lindex $skew 0]]
     }
-    puts $table [join [list $slice $check [llength $ends] {*}$worst $pairs {*}$skew] "\t"]
+    set range_in [join [lmap value $range_in {format %.1f $value}] ..]
+    set range_out [join [lmap value $range_out {format %.1f $value}] ..]
+    puts $table [join [list $slice $check [llength $ends] {*}$worst $pairs {*}$skew $range_in $range_out] "\t"]
     puts "flat: $slice $check, [llength $ends] paths, worst slack [lindex $worst 0] ps, $pairs register pairs,\
       largest skew [lindex $skew 0] ps"
   }

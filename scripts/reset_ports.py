@@ -5,6 +5,7 @@ import re
 import sys
 
 PORT = re.compile(r"^\s*(input|output)\s+logic\s*(\[[^\]]+\])?\s*(\w+)\s*,?\s*(//.*)?$")
+PARAMETER = re.compile(r"^\s*parameter\s+int\s+(\w+)\s*=\s*(.+?)\s*,?\s*$")
 DOC_ROW = re.compile(r"^\s*\* - ``(\w+)(?:\[[^\]]*\])?``\s*\n\s*- (in|out)\s*\n\s*- (\d+)\s*$", re.M)
 DRIVEN_BY_BENCH = {"clk", "pclk", "rst_n", "presetn"}
 
@@ -15,11 +16,15 @@ def read_ports(path, module):
     if not start:
         raise ValueError(f"no module {module} in {path}")
     ports = []
+    parameters = []
     for line in text[start.end():text.index(");", start.end())].splitlines():
         match = PORT.match(line)
         if match:
             ports.append((match.group(1), match.group(2) or "", match.group(3)))
-    return ports
+        match = PARAMETER.match(line)
+        if match:
+            parameters.append((match.group(1), match.group(2)))
+    return ports, parameters
 
 
 def doc_outputs(path):
@@ -44,7 +49,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        ports = read_ports(args.rtl, args.module)
+        ports, parameters = read_ports(args.rtl, args.module)
         outputs = {name for direction, width, name in ports if direction == "output" and not width}
         if args.doc:
             listed = doc_outputs(args.doc)
@@ -63,6 +68,9 @@ def main():
 
     # declare every port, inputs held at 0, and check each control output
     with open(args.output, "w") as out:
+        # The module's own parameters size some ports, so the bench declares them with their defaults.
+        for name, value in parameters:
+            out.write(f"localparam int {name} = {value};\n")
         for direction, width, name in ports:
             if name in DRIVEN_BY_BENCH:
                 continue

@@ -79,6 +79,7 @@ sources.VDD = [
   ["M9", 15.0, 252.0], ["M9", 15.0, 256.0], ["M9", 15.0, 260.0], ["M9", 15.0, 264.0], ["M9", 15.0, 268.0],
   ["M9", 15.0, 292.0], ["M9", 15.0, 296.0], ["M9", 15.0, 300.0], ["M9", 15.0, 304.0], ["M9", 15.0, 308.0],
   ["M9", 15.0, 332.0], ["M9", 15.0, 336.0], ["M9", 15.0, 340.0], ["M9", 15.0, 344.0], ["M9", 15.0, 348.0],
+  ["M9", 15.0, 372.0], ["M9", 15.0, 376.0], ["M9", 15.0, 380.0], ["M9", 15.0, 384.0], ["M9", 15.0, 388.0],
   ["M9", 55.0, 12.0], ["M9", 55.0, 16.0], ["M9", 55.0, 20.0], ["M9", 55.0, 24.0], ["M9", 55.0, 28.0],
   ["M9", 55.0, 52.0], ["M9", 55.0, 56.0], ["M9", 55.0, 60.0], ["M9", 55.0, 64.0], ["M9", 55.0, 68.0],
   ["M9", 55.0, 92.0], ["M9", 55.0, 96.0], ["M9", 55.0, 100.0], ["M9", 55.0, 104.0], ["M9", 55.0, 108.0],
@@ -88,6 +89,7 @@ sources.VDD = [
   ["M9", 55.0, 252.0], ["M9", 55.0, 256.0], ["M9", 55.0, 260.0], ["M9", 55.0, 264.0], ["M9", 55.0, 268.0],
   ["M9", 55.0, 292.0], ["M9", 55.0, 296.0], ["M9", 55.0, 300.0], ["M9", 55.0, 304.0], ["M9", 55.0, 308.0],
   ["M9", 55.0, 332.0], ["M9", 55.0, 336.0], ["M9", 55.0, 340.0], ["M9", 55.0, 344.0], ["M9", 55.0, 348.0],
+  ["M9", 55.0, 372.0], ["M9", 55.0, 376.0], ["M9", 55.0, 380.0], ["M9", 55.0, 384.0], ["M9", 55.0, 388.0],
   ["M9", 95.0, 12.0], ["M9", 95.0, 16.0], ["M9", 95.0, 20.0], ["M9", 95.0, 24.0], ["M9", 95.0, 28.0],
   ["M9", 95.0, 52.0], ["M9", 95.0, 56.0], ["M9", 95.0, 60.0], ["M9", 95.0, 64.0], ["M9", 95.0, 68.0],
   ["M9", 95.0, 92.0], ["M9", 95.0, 96.0], ["M9", 95.0, 100.0], ["M9", 95.0, 104.0], ["M9", 95.0, 108.0],
@@ -97,6 +99,7 @@ sources.VDD = [
   ["M9", 95.0, 252.0], ["M9", 95.0, 256.0], ["M9", 95.0, 260.0], ["M9", 95.0, 264.0], ["M9", 95.0, 268.0],
   ["M9", 95.0, 292.0], ["M9", 95.0, 296.0], ["M9", 95.0, 300.0], ["M9", 95.0, 304.0], ["M9", 95.0, 308.0],
   ["M9", 95.0, 332.0], ["M9", 95.0, 336.0], ["M9", 95.0, 340.0], ["M9", 95.0, 344.0], ["M9", 95.0, 348.0],
+  ["M9", 95.0, 372.0], ["M9", 95.0, 376.0], ["M9", 95.0, 380.0], ["M9", 95.0, 384.0], ["M9", 95.0, 388.0],
   ["M9", 135.0, 12.0], ["M9", 135.0, 16.0], ["M9", 135.0, 20.0], ["M9", 135.0, 24.0], ["M9", 135.0, 28.0],
   ["M9", 135.0, 52.0], ["M9", 135.0, 56.0], ["M9", 135.0, 60.0], ["M9", 135.0, 64.0], ["M9", 135.0, 68.0],
   ["M9", 135.0, 92.0], ["M9", 135.0, 96.0], ["M9", 135.0, 100.0], ["M9", 135.0, 104.0], ["M9", 135.0, 108.0],
@@ -106,6 +109,7 @@ sources.VDD = [
   ["M9", 135.0, 252.0], ["M9", 135.0, 256.0], ["M9", 135.0, 260.0], ["M9", 135.0, 264.0], ["M9", 135.0, 268.0],
   ["M9", 135.0, 292.0], ["M9", 135.0, 296.0], ["M9", 135.0, 300.0], ["M9", 135.0, 304.0], ["M9", 135.0, 308.0],
   ["M9", 135.0, 332.0], ["M9", 135.0, 336.0], ["M9", 135.0, 340.0], ["M9", 135.0, 344.0], ["M9", 135.0, 348.0],
+  ["M9", 135.0, 372.0], ["M9", 135.0, 376.0], ["M9", 135.0, 380.0], ["M9", 135.0, 384.0], ["M9", 135.0, 388.0],
   ["M9", 175.0, 12.0], ["M9", 175.0, 16.0], ["M9", 175.0, 20.0], ["M9", 175.0, 24.0], ["M9", 175.0, 28.0],
   ["M9", 175.0, 52.0], ["M9", 175.0, 56.0], ["M9", 175.0, 60.0], ["M9", 175.0, 64.0], ["M9", 175.0, 68.0],
   ["M9", 175.0, 92.0], ["M9", 175.0, 96.0], ["M9", 175.0, 100.0], ["M9", 175.0, 104.0], ["M9", 175.0, 108.0],
@@ -115,6 +119,7 @@ sources.VDD = [
   ["M9", 175.0, 252.0], ["M9", 175.0, 256.0], ["M9", 175.0, 260.0], ["M9", 175.0, 264.0], ["M9", 175.0, 268.0],
   ["M9", 175.0, 292.0], ["M9", 175.0, 296.0], ["M9", 175.0, 300.0], ["M9", 175.0, 304.0], ["M9", 175.0, 308.0],
   ["M9", 175.0, 332.0], ["M9", 175.0, 336.0], ["M9", 175.0, 340.0], ["M9", 175.0, 344.0], ["M9", 175.0, 348.0],
+  ["M9", 175.0, 372.0], ["M9", 175.0, 376.0], ["M9", 175.0, 380.0], ["M9", 175.0, 384.0], ["M9", 175.0, 388.0],
   ["M9", 215.0, 12.0], ["M9", 215.0, 16.0], ["M9", 215.0, 20.0], ["M9", 215.0, 24.0], ["M9", 215.0, 28.0],
   ["M9", 215.0, 52.0], ["M9", 215.0, 56.0], ["M9", 215.0, 60.0], ["M9", 215.0, 64.0], ["M9", 215.0, 68.0],
   ["M9", 215.0, 92.0], ["M9", 215.0, 96.0], ["M9", 215.0, 100.0], ["M9", 215.0, 104.0], ["M9", 215.0, 108.0],
@@ -124,6 +129,7 @@ sources.VDD = [
   ["M9", 215.0, 252.0], ["M9", 215.0, 256.0], ["M9", 215.0, 260.0], ["M9", 215.0, 264.0], ["M9", 215.0, 268.0],
   ["M9", 215.0, 292.0], ["M9", 215.0, 296.0], ["M9", 215.0, 300.0], ["M9", 215.0, 304.0], ["M9", 215.0, 308.0],
   ["M9", 215.0, 332.0], ["M9", 215.0, 336.0], ["M9", 215.0, 340.0], ["M9", 215.0, 344.0], ["M9", 215.0, 348.0],
+  ["M9", 215.0, 372.0], ["M9", 215.0, 376.0], ["M9", 215.0, 380.0], ["M9", 215.0, 384.0], ["M9", 215.0, 388.0],
   ["M9", 255.0, 12.0], ["M9", 255.0, 16.0], ["M9", 255.0, 20.0], ["M9", 255.0, 24.0], ["M9", 255.0, 28.0],
   ["M9", 255.0, 52.0], ["M9", 255.0, 56.0], ["M9", 255.0, 60.0], ["M9", 255.0, 64.0], ["M9", 255.0, 68.0],
   ["M9", 255.0, 92.0], ["M9", 255.0, 96.0], ["M9", 255.0, 100.0], ["M9", 255.0, 104.0], ["M9", 255.0, 108.0],
@@ -133,6 +139,7 @@ sources.VDD = [
   ["M9", 255.0, 252.0], ["M9", 255.0, 256.0], ["M9", 255.0, 260.0], ["M9", 255.0, 264.0], ["M9", 255.0, 268.0],
   ["M9", 255.0, 292.0], ["M9", 255.0, 296.0], ["M9", 255.0, 300.0], ["M9", 255.0, 304.0], ["M9", 255.0, 308.0],
   ["M9", 255.0, 332.0], ["M9", 255.0, 336.0], ["M9", 255.0, 340.0], ["M9", 255.0, 344.0], ["M9", 255.0, 348.0],
+  ["M9", 255.0, 372.0], ["M9", 255.0, 376.0], ["M9", 255.0, 380.0], ["M9", 255.0, 384.0], ["M9", 255.0, 388.0],
   ["M9", 295.0, 12.0], ["M9", 295.0, 16.0], ["M9", 295.0, 20.0], ["M9", 295.0, 24.0], ["M9", 295.0, 28.0],
   ["M9", 295.0, 52.0], ["M9", 295.0, 56.0], ["M9", 295.0, 60.0], ["M9", 295.0, 64.0], ["M9", 295.0, 68.0],
   ["M9", 295.0, 92.0], ["M9", 295.0, 96.0], ["M9", 295.0, 100.0], ["M9", 295.0, 104.0], ["M9", 295.0, 108.0],
@@ -142,6 +149,7 @@ sources.VDD = [
   ["M9", 295.0, 252.0], ["M9", 295.0, 256.0], ["M9", 295.0, 260.0], ["M9", 295.0, 264.0], ["M9", 295.0, 268.0],
   ["M9", 295.0, 292.0], ["M9", 295.0, 296.0], ["M9", 295.0, 300.0], ["M9", 295.0, 304.0], ["M9", 295.0, 308.0],
   ["M9", 295.0, 332.0], ["M9", 295.0, 336.0], ["M9", 295.0, 340.0], ["M9", 295.0, 344.0], ["M9", 295.0, 348.0],
+  ["M9", 295.0, 372.0], ["M9", 295.0, 376.0], ["M9", 295.0, 380.0], ["M9", 295.0, 384.0], ["M9", 295.0, 388.0],
   ["M9", 335.0, 12.0], ["M9", 335.0, 16.0], ["M9", 335.0, 20.0], ["M9", 335.0, 24.0], ["M9", 335.0, 28.0],
   ["M9", 335.0, 52.0], ["M9", 335.0, 56.0], ["M9", 335.0, 60.0], ["M9", 335.0, 64.0], ["M9", 335.0, 68.0],
   ["M9", 335.0, 92.0], ["M9", 335.0, 96.0], ["M9", 335.0, 100.0], ["M9", 335.0, 104.0], ["M9", 335.0, 108.0],
@@ -151,6 +159,7 @@ sources.VDD = [
   ["M9", 335.0, 252.0], ["M9", 335.0, 256.0], ["M9", 335.0, 260.0], ["M9", 335.0, 264.0], ["M9", 335.0, 268.0],
   ["M9", 335.0, 292.0], ["M9", 335.0, 296.0], ["M9", 335.0, 300.0], ["M9", 335.0, 304.0], ["M9", 335.0, 308.0],
   ["M9", 335.0, 332.0], ["M9", 335.0, 336.0], ["M9", 335.0, 340.0], ["M9", 335.0, 344.0], ["M9", 335.0, 348.0],
+  ["M9", 335.0, 372.0], ["M9", 335.0, 376.0], ["M9", 335.0, 380.0], ["M9", 335.0, 384.0], ["M9", 335.0, 388.0],
   ["M9", 375.0, 12.0], ["M9", 375.0, 16.0], ["M9", 375.0, 20.0], ["M9", 375.0, 24.0], ["M9", 375.0, 28.0],
   ["M9", 375.0, 52.0], ["M9", 375.0, 56.0], ["M9", 375.0, 60.0], ["M9", 375.0, 64.0], ["M9", 375.0, 68.0],
   ["M9", 375.0, 92.0], ["M9", 375.0, 96.0], ["M9", 375.0, 100.0], ["M9", 375.0, 104.0], ["M9", 375.0, 108.0],
@@ -160,6 +169,7 @@ sources.VDD = [
   ["M9", 375.0, 252.0], ["M9", 375.0, 256.0], ["M9", 375.0, 260.0], ["M9", 375.0, 264.0], ["M9", 375.0, 268.0],
   ["M9", 375.0, 292.0], ["M9", 375.0, 296.0], ["M9", 375.0, 300.0], ["M9", 375.0, 304.0], ["M9", 375.0, 308.0],
   ["M9", 375.0, 332.0], ["M9", 375.0, 336.0], ["M9", 375.0, 340.0], ["M9", 375.0, 344.0], ["M9", 375.0, 348.0],
+  ["M9", 375.0, 372.0], ["M9", 375.0, 376.0], ["M9", 375.0, 380.0], ["M9", 375.0, 384.0], ["M9", 375.0, 388.0],
   ["M9", 415.0, 12.0], ["M9", 415.0, 16.0], ["M9", 415.0, 20.0], ["M9", 415.0, 24.0], ["M9", 415.0, 28.0],
   ["M9", 415.0, 52.0], ["M9", 415.0, 56.0], ["M9", 415.0, 60.0], ["M9", 415.0, 64.0], ["M9", 415.0, 68.0],
   ["M9", 415.0, 92.0], ["M9", 415.0, 96.0], ["M9", 415.0, 100.0], ["M9", 415.0, 104.0], ["M9", 415.0, 108.0],
@@ -169,6 +179,7 @@ sources.VDD = [
   ["M9", 415.0, 252.0], ["M9", 415.0, 256.0], ["M9", 415.0, 260.0], ["M9", 415.0, 264.0], ["M9", 415.0, 268.0],
   ["M9", 415.0, 292.0], ["M9", 415.0, 296.0], ["M9", 415.0, 300.0], ["M9", 415.0, 304.0], ["M9", 415.0, 308.0],
   ["M9", 415.0, 332.0], ["M9", 415.0, 336.0], ["M9", 415.0, 340.0], ["M9", 415.0, 344.0], ["M9", 415.0, 348.0],
+  ["M9", 415.0, 372.0], ["M9", 415.0, 376.0], ["M9", 415.0, 380.0], ["M9", 415.0, 384.0], ["M9", 415.0, 388.0],
   ["M9", 455.0, 12.0], ["M9", 455.0, 16.0], ["M9", 455.0, 20.0], ["M9", 455.0, 24.0], ["M9", 455.0, 28.0],
   ["M9", 455.0, 52.0], ["M9", 455.0, 56.0], ["M9", 455.0, 60.0], ["M9", 455.0, 64.0], ["M9", 455.0, 68.0],
   ["M9", 455.0, 92.0], ["M9", 455.0, 96.0], ["M9", 455.0, 100.0], ["M9", 455.0, 104.0], ["M9", 455.0, 108.0],
@@ -178,6 +189,7 @@ sources.VDD = [
   ["M9", 455.0, 252.0], ["M9", 455.0, 256.0], ["M9", 455.0, 260.0], ["M9", 455.0, 264.0], ["M9", 455.0, 268.0],
   ["M9", 455.0, 292.0], ["M9", 455.0, 296.0], ["M9", 455.0, 300.0], ["M9", 455.0, 304.0], ["M9", 455.0, 308.0],
   ["M9", 455.0, 332.0], ["M9", 455.0, 336.0], ["M9", 455.0, 340.0], ["M9", 455.0, 344.0], ["M9", 455.0, 348.0],
+  ["M9", 455.0, 372.0], ["M9", 455.0, 376.0], ["M9", 455.0, 380.0], ["M9", 455.0, 384.0], ["M9", 455.0, 388.0],
   ["M9", 495.0, 12.0], ["M9", 495.0, 16.0], ["M9", 495.0, 20.0], ["M9", 495.0, 24.0], ["M9", 495.0, 28.0],
   ["M9", 495.0, 52.0], ["M9", 495.0, 56.0], ["M9", 495.0, 60.0], ["M9", 495.0, 64.0], ["M9", 495.0, 68.0],
   ["M9", 495.0, 92.0], ["M9", 495.0, 96.0], ["M9", 495.0, 100.0], ["M9", 495.0, 104.0], ["M9", 495.0, 108.0],
@@ -187,6 +199,7 @@ sources.VDD = [
   ["M9", 495.0, 252.0], ["M9", 495.0, 256.0], ["M9", 495.0, 260.0], ["M9", 495.0, 264.0], ["M9", 495.0, 268.0],
   ["M9", 495.0, 292.0], ["M9", 495.0, 296.0], ["M9", 495.0, 300.0], ["M9", 495.0, 304.0], ["M9", 495.0, 308.0],
   ["M9", 495.0, 332.0], ["M9", 495.0, 336.0], ["M9", 495.0, 340.0], ["M9", 495.0, 344.0], ["M9", 495.0, 348.0],
+  ["M9", 495.0, 372.0], ["M9", 495.0, 376.0], ["M9", 495.0, 380.0], ["M9", 495.0, 384.0], ["M9", 495.0, 388.0],
   ["M9", 535.0, 12.0], ["M9", 535.0, 16.0], ["M9", 535.0, 20.0], ["M9", 535.0, 24.0], ["M9", 535.0, 28.0],
   ["M9", 535.0, 52.0], ["M9", 535.0, 56.0], ["M9", 535.0, 60.0], ["M9", 535.0, 64.0], ["M9", 535.0, 68.0],
   ["M9", 535.0, 92.0], ["M9", 535.0, 96.0], ["M9", 535.0, 100.0], ["M9", 535.0, 104.0], ["M9", 535.0, 108.0],
@@ -196,6 +209,7 @@ sources.VDD = [
   ["M9", 535.0, 252.0], ["M9", 535.0, 256.0], ["M9", 535.0, 260.0], ["M9", 535.0, 264.0], ["M9", 535.0, 268.0],
   ["M9", 535.0, 292.0], ["M9", 535.0, 296.0], ["M9", 535.0, 300.0], ["M9", 535.0, 304.0], ["M9", 535.0, 308.0],
   ["M9", 535.0, 332.0], ["M9", 535.0, 336.0], ["M9", 535.0, 340.0], ["M9", 535.0, 344.0], ["M9", 535.0, 348.0],
+  ["M9", 535.0, 372.0], ["M9", 535.0, 376.0], ["M9", 535.0, 380.0], ["M9", 535.0, 384.0], ["M9", 535.0, 388.0],
   ["M9", 575.0, 12.0], ["M9", 575.0, 16.0], ["M9", 575.0, 20.0], ["M9", 575.0, 24.0], ["M9", 575.0, 28.0],
   ["M9", 575.0, 52.0], ["M9", 575.0, 56.0], ["M9", 575.0, 60.0], ["M9", 575.0, 64.0], ["M9", 575.0, 68.0],
   ["M9", 575.0, 92.0], ["M9", 575.0, 96.0], ["M9", 575.0, 100.0], ["M9", 575.0, 104.0], ["M9", 575.0, 108.0],
@@ -205,6 +219,7 @@ sources.VDD = [
   ["M9", 575.0, 252.0], ["M9", 575.0, 256.0], ["M9", 575.0, 260.0], ["M9", 575.0, 264.0], ["M9", 575.0, 268.0],
   ["M9", 575.0, 292.0], ["M9", 575.0, 296.0], ["M9", 575.0, 300.0], ["M9", 575.0, 304.0], ["M9", 575.0, 308.0],
   ["M9", 575.0, 332.0], ["M9", 575.0, 336.0], ["M9", 575.0, 340.0], ["M9", 575.0, 344.0], ["M9", 575.0, 348.0],
+  ["M9", 575.0, 372.0], ["M9", 575.0, 376.0], ["M9", 575.0, 380.0], ["M9", 575.0, 384.0], ["M9", 575.0, 388.0],
   ["M9", 615.0, 12.0], ["M9", 615.0, 16.0], ["M9", 615.0, 20.0], ["M9", 615.0, 24.0], ["M9", 615.0, 28.0],
   ["M9", 615.0, 52.0], ["M9", 615.0, 56.0], ["M9", 615.0, 60.0], ["M9", 615.0, 64.0], ["M9", 615.0, 68.0],
   ["M9", 615.0, 92.0], ["M9", 615.0, 96.0], ["M9", 615.0, 100.0], ["M9", 615.0, 104.0], ["M9", 615.0, 108.0],
@@ -214,6 +229,7 @@ sources.VDD = [
   ["M9", 615.0, 252.0], ["M9", 615.0, 256.0], ["M9", 615.0, 260.0], ["M9", 615.0, 264.0], ["M9", 615.0, 268.0],
   ["M9", 615.0, 292.0], ["M9", 615.0, 296.0], ["M9", 615.0, 300.0], ["M9", 615.0, 304.0], ["M9", 615.0, 308.0],
   ["M9", 615.0, 332.0], ["M9", 615.0, 336.0], ["M9", 615.0, 340.0], ["M9", 615.0, 344.0], ["M9", 615.0, 348.0],
+  ["M9", 615.0, 372.0], ["M9", 615.0, 376.0], ["M9", 615.0, 380.0], ["M9", 615.0, 384.0], ["M9", 615.0, 388.0],
   ["M9", 655.0, 12.0], ["M9", 655.0, 16.0], ["M9", 655.0, 20.0], ["M9", 655.0, 24.0], ["M9", 655.0, 28.0],
   ["M9", 655.0, 52.0], ["M9", 655.0, 56.0], ["M9", 655.0, 60.0], ["M9", 655.0, 64.0], ["M9", 655.0, 68.0],
   ["M9", 655.0, 92.0], ["M9", 655.0, 96.0], ["M9", 655.0, 100.0], ["M9", 655.0, 104.0], ["M9", 655.0, 108.0],
@@ -223,6 +239,7 @@ sources.VDD = [
   ["M9", 655.0, 252.0], ["M9", 655.0, 256.0], ["M9", 655.0, 260.0], ["M9", 655.0, 264.0], ["M9", 655.0, 268.0],
   ["M9", 655.0, 292.0], ["M9", 655.0, 296.0], ["M9", 655.0, 300.0], ["M9", 655.0, 304.0], ["M9", 655.0, 308.0],
   ["M9", 655.0, 332.0], ["M9", 655.0, 336.0], ["M9", 655.0, 340.0], ["M9", 655.0, 344.0], ["M9", 655.0, 348.0],
+  ["M9", 655.0, 372.0], ["M9", 655.0, 376.0], ["M9", 655.0, 380.0], ["M9", 655.0, 384.0], ["M9", 655.0, 388.0],
   ["M9", 695.0, 12.0], ["M9", 695.0, 16.0], ["M9", 695.0, 20.0], ["M9", 695.0, 24.0], ["M9", 695.0, 28.0],
   ["M9", 695.0, 52.0], ["M9", 695.0, 56.0], ["M9", 695.0, 60.0], ["M9", 695.0, 64.0], ["M9", 695.0, 68.0],
   ["M9", 695.0, 92.0], ["M9", 695.0, 96.0], ["M9", 695.0, 100.0], ["M9", 695.0, 104.0], ["M9", 695.0, 108.0],
@@ -232,6 +249,7 @@ sources.VDD = [
   ["M9", 695.0, 252.0], ["M9", 695.0, 256.0], ["M9", 695.0, 260.0], ["M9", 695.0, 264.0], ["M9", 695.0, 268.0],
   ["M9", 695.0, 292.0], ["M9", 695.0, 296.0], ["M9", 695.0, 300.0], ["M9", 695.0, 304.0], ["M9", 695.0, 308.0],
   ["M9", 695.0, 332.0], ["M9", 695.0, 336.0], ["M9", 695.0, 340.0], ["M9", 695.0, 344.0], ["M9", 695.0, 348.0],
+  ["M9", 695.0, 372.0], ["M9", 695.0, 376.0], ["M9", 695.0, 380.0], ["M9", 695.0, 384.0], ["M9", 695.0, 388.0],
   ["M9", 735.0, 12.0], ["M9", 735.0, 16.0], ["M9", 735.0, 20.0], ["M9", 735.0, 24.0], ["M9", 735.0, 28.0],
   ["M9", 735.0, 52.0], ["M9", 735.0, 56.0], ["M9", 735.0, 60.0], ["M9", 735.0, 64.0], ["M9", 735.0, 68.0],
   ["M9", 735.0, 92.0], ["M9", 735.0, 96.0], ["M9", 735.0, 100.0], ["M9", 735.0, 104.0], ["M9", 735.0, 108.0],
@@ -241,6 +259,7 @@ sources.VDD = [
   ["M9", 735.0, 252.0], ["M9", 735.0, 256.0], ["M9", 735.0, 260.0], ["M9", 735.0, 264.0], ["M9", 735.0, 268.0],
   ["M9", 735.0, 292.0], ["M9", 735.0, 296.0], ["M9", 735.0, 300.0], ["M9", 735.0, 304.0], ["M9", 735.0, 308.0],
   ["M9", 735.0, 332.0], ["M9", 735.0, 336.0], ["M9", 735.0, 340.0], ["M9", 735.0, 344.0], ["M9", 735.0, 348.0],
+  ["M9", 735.0, 372.0], ["M9", 735.0, 376.0], ["M9", 735.0, 380.0], ["M9", 735.0, 384.0], ["M9", 735.0, 388.0],
 ]
 sources.VSS = [
   ["M9", 5.0, 32.0], ["M9", 5.0, 36.0], ["M9", 5.0, 40.0], ["M9", 5.0, 44.0], ["M9", 5.0, 48.0],

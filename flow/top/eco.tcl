@@ -26,6 +26,15 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing 
 read_checked_sdc $func_sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
+
+# The router's extraction reads the long nets into the slices, which cross the south slices on M7,
+# faster than sign-off's: on top x4 the flow read +15.3 ps where sign-off found -7.3 ps on
+# u_buffer1.grant_request[173] to u_slice7/req_tag[15]. Derate the late delay of the nets within
+# three cells of a slice's inputs by a further fifth, so that the repair keeps that time in hand.
+set slice_inputs [get_pins -of_objects [get_cells -filter "ref_name == $slice_master"] -filter "direction == input"]
+set slice_input_nets [get_nets -of_objects [get_fanin -to $slice_inputs -flat -levels 3]]
+set_timing_derate -late -net_delay 1.25 $slice_input_nets
+puts "eco: late net derate of 1.25 on [llength $slice_input_nets] nets into the slices"
 report_stage_timing routed
 report_check_types -max_slew -max_capacitance -violators > $build_dir/4_eco_before.rpt
 

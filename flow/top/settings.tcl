@@ -43,7 +43,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* ICG* DHL* DLL*}
 set slice_master l2_slice
 set slice_columns 4
 set channel_width 10.0
-set strip_height 85.0
+set strip_height 110.0
 set edge_margin 5.5
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -119,7 +119,9 @@ set routed_setup_margin 15
 # extracted routes, one at a time, where the hold slack through each stays above the floor. The
 # global-route stage put two of them (100 ps at SS) on the path from u_slice4/err_valid to
 # u_error_log.log_overflow, whose hold slack at FF was 99.8 ps at sign-off of t5.
-set recover_setup_slack 20
+# The census of t9's hold cells found 17,354 of 27,123 that kept more than 15 ps of hold slack at FF
+# without their own delay, so every hold cell is now a candidate, not only those on late paths.
+set recover_setup_slack 1000
 set recover_hold_floor 25
 
 # Free the kit's delay cells for hold repair alone, which the general bar on *xp* cells excludes.

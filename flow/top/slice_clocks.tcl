@@ -76,25 +76,126 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# Delay the top's tree by whole buffers until the latest slice can be met
-set register_latency [mean_clock_arrival clk slow]
-set latest 0.0
-foreach slice $slices {
-    set latest [expr {max($latest, [late_arrival [$slice getName]/clk] + $slice_latency)}]
+# Find the earliest and latest arrival at the top's registers that send to a slice or take from it.
+# These registers, not the mean of all the top's registers, set the skew across that slice's
+# boundary, and the largest skew is least with the slice's registers midway between the two. Aimed
+# at their mean instead, in run x2, the north slices met the grant registers at the centre but
+# came up to 86.5 ps after the column registers below them.
+proc neighbour_arrival {slice} {
+    set inputs {}
+    set outputs {}
+    foreach iterm [$slice getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] eq "clk"} {
+            continue
+        }
+        set pin [get_pins [$slice getName]/[[$iterm getMTerm] getName]]
+        if {[$iterm isInputSignal]} {
+            lappend inputs $pin
+        } else {
+            lappend outputs $pin
+        }
+    }
+    set clock_pins {}
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+        if {[get_property $start is_port] || ![get_property $start is_register_clock]} {
+            continue
+        }
+        lappend clock_pins $start
+    }
+    foreach end [get_fanout -from $outputs -endpoints_only -flat] {
+        if {[get_property $end is_port]} {
+            continue
+        }
+        set cell [get_cells -of_objects $end]
+        if {[get_property $cell is_macro]} {
+            continue
+        }
+        lappend clock_pins {*}[get_pins -of_objects $cell -filter "is_register_clock == 1"]
+    }
+    set arrivals {}
+    foreach pin [lsort -unique $clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne ""} {
+            lappend arrivals $arrival
+        }
+    }
+    if {![llength $arrivals]} {
+        error "slice clocks: no top register sends to or takes from [$slice getName]"
+    }
+    set arrivals [lsort -real $arrivals]
+    return [list [lindex $arrivals 0] [lindex $arrivals end] [llength $arrivals]]
 }
-set lag [expr {$latest - $register_latency}]
-set added [delay_pin [$root findITerm A] top_clock_delay [expr {max(0, int(ceil($lag / $buffer_delay)))}]]
-estimate_parasitics -placement
-set register_latency [mean_clock_arrival clk slow]
-set target [expr {$register_latency - $slice_latency}]
-puts [format "slice clocks: %d buffers ahead of the top's tree, registers at %.1f ps, slice tree %.1f ps, pin target %.1f ps" \
-    $added $register_latency $slice_latency $target]
 
-# Delay each slice that comes early by whole buffers at the head of its chain
+# The placement's estimate of the clock wires and the view's mid latency leave each slice later
+# than the registers it meets. The flat check of run x2 (make boundary-skew, ranges into and out of
+# each slice at SS and FF) found the least largest skew with these shifts of each slice's target,
+# about 25 ps for the south row and 48 ps for the north row, whose clocks cross the south slices on
+# M7.
+set slice_clock_shift {u_slice0 -27 u_slice1 -28 u_slice2 -19 u_slice3 -25 u_slice4 -49 u_slice5 -44 u_slice6 -48 u_slice7 -52}
+
+# Delay the top's tree by whole buffers until every slice can be met, each against the registers
+# that it meets
+set lag 0.0
 foreach slice $slices {
     set name [$slice getName]
-    set early [expr {$target - [late_arrival $name/clk]}]
-    delay_pin [[$block findInst ${name}_clock_0] findITerm A] ${name}_clock_delay [expr {max(0, int(round($early / $buffer_delay)))}]
+    lassign [neighbour_arrival $slice] earliest latest
+    set reach [expr {[late_arrival $name/clk] + $slice_latency - ($earliest + $latest) / 2 - [dict get $slice_clock_shift $name]}]
+    set lag [expr {max($lag, $reach)}]
+}
+set added [delay_pin [$root findITerm A] top_clock_delay [expr {max(0, int(ceil($lag / $buffer_delay)))}]]
+estimate_parasitics -placement
+puts [format "slice clocks: %d buffers ahead of the top's tree, mean register arrival %.1f ps, slice tree %.1f ps" \
+    $added [mean_clock_arrival clk slow] $slice_latency]
+
+# Trim a slice's arrival by the size of its chain's first buffer, which drives the longest wire:
+# a weaker one adds up to about one buffer's delay in steps of a few ps.
+set trim_masters {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+    BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+proc trim_slice {name target} {
+    set head [$::block findInst ${name}_clock_0]
+    set best {}
+    foreach master $::trim_masters {
+        $head swapMaster [[ord::get_db] findMaster $master]
+        set miss [expr {abs([late_arrival $name/clk] - $target)}]
+        if {$best eq {} || $miss < [lindex $best 0]} {
+            set best [list $miss $master]
+        }
+    }
+    $head swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    return [lindex $best 1]
+}
+
+# Delay each slice by whole buffers at the head of its chain and trim the rest. Legalizing the
+# buffers moves them, so each slice is measured again on the legal places, given another whole
+# buffer where it still comes early by more than half of one, and trimmed again. On the first
+# layout of the crossbar top, u_slice5 came out 33 ps early after a single pass.
+set slice_targets {}
+foreach slice $slices {
+    set name [$slice getName]
+    lassign [neighbour_arrival $slice] earliest latest count
+    set slice_target [expr {($earliest + $latest) / 2 - $slice_latency + [dict get $slice_clock_shift $name]}]
+    dict set slice_targets $name $slice_target
+    set early [expr {$slice_target - [late_arrival $name/clk]}]
+    set whole [expr {max(0, int(floor($early / $buffer_delay)))}]
+    delay_pin [[$block findInst ${name}_clock_0] findITerm A] ${name}_clock_delay $whole
+    set first [trim_slice $name $slice_target]
+    puts [format "slice clocks: %s aimed at %.1f ps from %d neighbour registers at %.1f to %.1f ps, %d delay buffers, first buffer %s" \
+        $name $slice_target $count $earliest $latest $whole $first]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+foreach slice $slices {
+    set name [$slice getName]
+    set slice_target [dict get $slice_targets $name]
+    set early [expr {$slice_target - [late_arrival $name/clk]}]
+    if {$early > $buffer_delay / 2} {
+        set extra [expr {int(round($early / $buffer_delay))}]
+        delay_pin [[$block findInst ${name}_clock_0] findITerm A] ${name}_clock_more $extra
+        puts [format "slice clocks: %s %.1f ps early on legal places, %d more delay buffers" $name $early $extra]
+    }
+    trim_slice $name $slice_target
 }
 global_connect
 detailed_placement
@@ -103,6 +204,6 @@ detailed_placement
 estimate_parasitics -placement
 foreach slice $slices {
     set name [$slice getName]
-    puts [format "slice clocks: %s/clk at %.1f ps, %+.1f ps from target" $name \
-        [late_arrival $name/clk] [expr {[late_arrival $name/clk] - $target}]]
+    puts [format "slice clocks: %s/clk at %.1f ps, %+.1f ps from its target" $name \
+        [late_arrival $name/clk] [expr {[late_arrival $name/clk] - [dict get $slice_targets $name]}]]
 }
