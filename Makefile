@@ -14,17 +14,37 @@ include tools/sim.mk
 include tools/check.mk
 include model/model.mk
 include scripts/checks.mk
+include scripts/handoff.mk
+include tools/handoff.mk
+include eco/eco.mk
+include eco/layout.mk
 
-.PHONY: all signoff ci ci-checks ci-function ci-function-slice ci-function-top ci-flow lint bench bench-build bench-open early-slice early-top check-floorplan vt-mix pictures
+.PHONY: all signoff ci ci-checks ci-function ci-function-slice ci-function-top ci-revision ci-flow lint bench bench-build bench-open early-slice early-top check-floorplan check-floorplan-slice vt-mix pictures
 
-all: slice-views top-gds
+all: slice-views top-gds eco-layouts
 
-# Rebuild both levels to GDS, run the whole sign-off of each level, then the project's own checks
+# Rebuild both levels of both revisions to GDS, run the whole sign-off of each side by side into
+# one folder, each with a pinned job count, then the project's own checks. A top's levels check
+# reads its slice's report only at its end, long after the slice's run has finished. The two tops
+# take about 10 GB each, so nothing else large may run beside them.
+SIGNOFF_JOBS_SLICE ?= 3
+SIGNOFF_JOBS_TOP ?= 5
+SIGNOFF_JOBS_SLICE_ECO ?= 2
+SIGNOFF_JOBS_TOP_ECO ?= 4
+SIGNOFF_LOGS := build/signoff_logs
+
 signoff: all
-	@failed=0; \
-	$(SIGNOFF) run signoff/l2_slice.toml --record -j 4 || failed=1; \
-	$(SIGNOFF) run signoff/l2_top.toml --record -j 4 || failed=1; \
-	$(MAKE) -k checks checks-cases bench-open || failed=1; \
+	@mkdir -p $(SIGNOFF_LOGS); failed=0; \
+	for level in l2_slice:$(SIGNOFF_JOBS_SLICE) l2_top:$(SIGNOFF_JOBS_TOP) \
+	    l2_slice_eco:$(SIGNOFF_JOBS_SLICE_ECO) l2_top_eco:$(SIGNOFF_JOBS_TOP_ECO); do \
+	  name=$${level%%:*}; jobs=$${level##*:}; \
+	  ( t0=$$(date +%s); $(SIGNOFF) run signoff/$$name.toml --record -j $$jobs > $(SIGNOFF_LOGS)/$$name.log 2>&1; rc=$$?; \
+	    tail -n 3 $(SIGNOFF_LOGS)/$$name.log; echo "signoff $$name: exit $$rc after $$(( $$(date +%s) - t0 )) s"; exit $$rc ) & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	t0=$$(date +%s); $(MAKE) -k checks checks-cases check-floorplan vt-mix top-power-sources bench-open || failed=1; \
+	echo "own checks: after $$(( $$(date +%s) - t0 )) s"; \
 	exit $$failed
 
 # Lint every RTL file as the bench build reads it.
@@ -38,17 +58,27 @@ bench-build:
 	  --Mdir $(SIM_BUILD)/verilator -o l2_tb $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
 
 bench: bench-build
-	@$(PYTHON) scripts/design_files.py design.json --part plusargs | while read -r args; do \
+	@$(PYTHON) scripts/design_files.py design.json --part plusargs | { failed=0; while read -r args; do \
 	  echo "bench: $$args"; \
-	  $(SIM_BUILD)/verilator/l2_tb $$args +period_ns=0.888 | tail -n 2; \
-	done
+	  result=$$($(SIM_BUILD)/verilator/l2_tb $$args +period_ns=0.888 | grep '^BENCH '); \
+	  echo "$${result:-BENCH FAIL no verdict printed}"; \
+	  case "$$result" in "BENCH PASS"*) ;; *) failed=1 ;; esac; \
+	done; exit $$failed; }
 
 # Run the sign-off tool's function checks on both levels, each into its own folder.
+CI_JOBS ?= 4
+
 ci-function-slice:
-	$(SIGNOFF) run signoff/l2_slice.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/ci_l2_slice
+	$(SIGNOFF) run signoff/l2_slice.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(SIGNOFF_OUT)/ci_l2_slice
 
 ci-function-top:
-	$(SIGNOFF) run signoff/l2_top.toml --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/ci_l2_top
+	$(SIGNOFF) run signoff/l2_top.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(SIGNOFF_OUT)/ci_l2_top
+
+# Lock, design and bench of a configuration of revision B, on its patched copy of the sources:
+# make ci-revision CONFIG=signoff/NAME.toml
+ci-revision: eco-rtl eco-tb
+	@test -f "$(CONFIG)" || { echo "ci-revision: no configuration $(CONFIG)"; exit 1; }
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(CI_JOBS) --out $(SIGNOFF_OUT)/ci_$(basename $(notdir $(CONFIG)))
 
 ci-function: ci-function-slice ci-function-top
 
@@ -56,14 +86,17 @@ ci-function: ci-function-slice ci-function-top
 early-slice: slice-place
 	$(SIGNOFF) run signoff/l2_slice.toml --early $(SLICE_BUILD)/place.def --out $(SIGNOFF_OUT)/early_l2_slice
 
-early-top: top-place
-	$(SIGNOFF) run signoff/l2_top.toml --early $(TOP_BUILD)/2_place.def --out $(SIGNOFF_OUT)/early_l2_top
+# The top is judged on its synthesized netlist, since CI does not place it.
+early-top: top-synth
+	$(SIGNOFF) run signoff/l2_top.toml --early $(TOP_BUILD)/synth/l2_top.v --out $(SIGNOFF_OUT)/early_l2_top
 
-# Hold both placed levels and their settings to the floorplan and scan targets, and see the
-# check fail on a top whose pins are out of order.
-check-floorplan: slice-place top-place
-	$(PYTHON) scripts/check_floorplan.py slice $(SLICE_BUILD)/place.def
+# Hold both placed levels and their settings to the floorplan and scan targets. The slice's part,
+# which CI runs, also sees the check fail on a top whose pins are out of order.
+check-floorplan: check-floorplan-slice top-place
 	$(PYTHON) scripts/check_floorplan.py top $(TOP_BUILD)/2_place.def --lef $(TOP_SLICE_VIEWS)/l2_slice.lef
+
+check-floorplan-slice: slice-place
+	$(PYTHON) scripts/check_floorplan.py slice $(SLICE_BUILD)/place.def
 	@if $(PYTHON) scripts/check_floorplan.py top tests/cases/top_pin_order.def --settings tests/cases/top_pin_order.tcl \
 	    --lef tests/cases/l2_slice_outline.lef > build/check_floorplan_bad.log 2>&1; then \
 	  echo "check-floorplan: the bad pin order passed"; exit 1; \
@@ -81,13 +114,13 @@ vt-mix: slice-place top-place
 	  grep FAIL build/vt_mix_bad.log; echo "vt-mix: the heavy-SLVT case fails, as it must"; \
 	fi
 
-ci-flow: slice-flow early-slice top-place early-top check-floorplan vt-mix
+ci-flow: slice-flow early-slice early-top check-floorplan-slice
 
 # The project's own checks that need no routed layout, each with the bad input that must fail
 ci-checks: reset-sim-slice-rtl reset-sim-top-rtl reset-sim-lost-reset reset-sim-ready-high \
-  scan-shift-slice scan-shift-cut utilization utilization-crowded top-power-sources
+  scan-shift-slice scan-shift-cut utilization utilization-crowded
 
-ci: ci-function bench-open ci-flow ci-checks
+ci: ci-function ci-flow ci-checks
 
 # Draw the routed slice and top without the supply grid, and keep copies for the README
 pictures: slice-views top-gds
