@@ -1,12 +1,12 @@
 Niter-L2 integration notes
 ==========================
 
-Niter-L2 is delivered as one hard block, ``l2_top``, 752.9 by 382.3 um in
+Niter-L2 is delivered as one hard block, ``l2_top``, 752.9 by 408.0 um in
 ASAP7, with eight instances of the hardened slice ``l2_slice`` inside it. Both
 revisions (the base and the late change to the repair priority) have the same
-outline, pins and timing views, so you can place either one. The behaviour at
-the pins is given in the Niter-L2 interface, and this note covers what you need
-to place, connect and supply the block.
+outline and pins, so you can place either one, and each comes with its own
+views. The behaviour at the pins is given in the Niter-L2 interface, and this
+note covers what you need to place, connect and supply the block.
 
 Pins
 ----
@@ -43,14 +43,17 @@ the cluster interconnect. From west to east the groups are:
      - ``pclk``, ``presetn``
      - 2
 
-Within a group the signals follow the order of the ``l2_top`` port list, and
-the bits of a bus run from bit 0 at the west end. The 1,748 south pins are
-placed at a pitch of 0.384 um (eight M5 tracks).
+Within a group the signals are in order of their names (``addr``, ``be``,
+``id``, ``ready``, ``valid``, ``wdata``, ``write`` in a request group), and the
+bits of a bus run from bit 0 at the west end. The 1,748 south pins are
+placed at a pitch of 0.384 um (eight M5 tracks). The pin order file of the
+hand-off (``l2_top.pins.csv``) gives the edge, order, layer and coordinates of
+every pin as the layout has them.
 
-The north edge holds 501 pins: ``clk``, ``rst_n`` and ``scan_en`` at its
-centre together with the top's own 57 scan inputs and 57 scan outputs, and the
+The north edge holds 525 pins: ``clk``, ``rst_n`` and ``scan_en`` at its
+centre together with the top's own 69 scan inputs and 69 scan outputs, and the
 24 scan inputs and 24 scan outputs of each slice above the slice's column. The block therefore
-has 2,249 signal pins.
+has 2,273 signal pins.
 
 Clocks and timing
 -----------------
@@ -72,9 +75,15 @@ Clocks and timing
      - 10 ns
      - asynchronous to clk, drives the APB port only
 
-The port budgets below are the delays outside the block, measured from the mean
-arrival of the clock at the block's port registers. Every port was timed with a
-BUFx4_ASAP7_75t_L driver and a 4 fF load, 10 fF on memory channel outputs.
+The port budgets below are the delays outside the block. They count from the
+clock at the top level's own registers, which hold every port: the register
+whose clock arrival is nearest the mean arrival over the top's registers, at
+each corner. The slices' registers do not take part, because no port reaches
+them directly and their clocks arrive up to 77 ps later at FF. The top's sign-off
+sees only the top's registers (the slices are macros there), and the flat timing
+check of both levels (``make flat-timing``) names the same register, so both
+judge the ports from one point. Every port was timed with a BUFx4_ASAP7_75t_L
+driver and a 4 fF load, 10 fF on memory channel outputs.
 
 .. list-table::
    :header-rows: 1
@@ -97,6 +106,46 @@ Place the memory agent so that its side of the channel fits 445 ps. Every port
 is registered inside the block, and no output depends combinationally on an
 input, so you can place registers on either side without changing the timing
 of the other.
+
+The top's clock tree reaches each slice's ``clk`` pin through a repeater chain
+of its own, and the slice's tree then takes the clock to its registers. The
+table gives the arrival from the block's ``clk`` pin, midway between the early
+and late arrival of the 5% derate. Use it with the slices' timing views, which
+count from their ``clk`` pins.
+
+.. list-table:: Clock arrival on the routed layout of revision A (ps)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Point
+     - SS
+     - TT
+     - FF
+   * - ``u_slice0`` to ``u_slice3`` ``clk`` pins (south row)
+     - 230 to 237
+     - 192 to 195
+     - 169 to 173
+   * - ``u_slice4`` to ``u_slice7`` ``clk`` pins (north row)
+     - 259 to 277
+     - 205 to 222
+     - 174 to 190
+   * - slice registers, from the slice's ``clk`` pin (mean)
+     - 228
+     - 170
+     - 138
+   * - top registers on ``clk``, from the block's pin (mean)
+     - 539
+     - 411
+     - 338
+   * - top registers on ``pclk``, from the block's pin (mean)
+     - 130
+     - 96
+     - 76
+
+The slice pins' figures come from the hand-off's view sessions on top t9, the
+means from the whole sign-off runs of slice s6 and top t9. Top x5, which
+replaces t9, aims each slice's clock pin at its own neighbour registers, so
+these figures are not yet those of x5.
 
 Resets
 ------
@@ -129,6 +178,33 @@ Static IR drop was analysed for at most 2.0% in the top and 1.0% in each slice,
 cluster's bumps, one rail's bumps 40 um apart, and that each bump feeds the M9
 straps at all points under its 16 um pad. If your bump plan is sparser or feeds
 through fewer points, the drop in the top rises and must be analysed again.
+
+The feed points are listed under ``power.sources`` in ``signoff/l2_top.toml``.
+VDD bumps are centred at x = 15 + 40i um and y = 20 + 40j um, and VSS bumps
+10 um west and 20 um north of them. Each bump feeds five points 4 um apart
+along the M9 strap of its rail under its pad.
+
+.. list-table:: Static IR drop by level (estimates, since the SRAMs have typical views only)
+   :header-rows: 1
+   :widths: 12 10 48 30
+
+   * - Level
+     - Share
+     - Worst drop
+     - Run
+   * - Slice
+     - 1.0%
+     - 0.95% on VDD and VSS, at the tag macro ``u_tag_a0``
+     - whole sign-off run of slice s6
+   * - Top
+     - 2.0%
+     - 1.79% on VDD and 1.69% on VSS with 86 mW in each slice (top x5);
+       0.94% and 0.85% with the slices drawing their Liberty power (t9)
+     - ``make top-ir`` on top x5, whole sign-off run of top t9
+   * - Both
+     - 3%
+     - at most 2.74%, the sum of the worst figures above
+     -
 
 The analysis adds the following power to each SRAM macro. Use the same figures
 for the chip's power plan.
@@ -163,7 +239,7 @@ Scan
 
 Every flop but the two reset synchronizers is on a scan chain, and each chain
 stays in one clock domain and holds at most 400 flops. ``scan_in`` and
-``scan_out`` are 249 bits wide, numbered alike.
+``scan_out`` are 261 bits wide, numbered alike.
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +264,128 @@ north row, so the ports of slices k and k+4 sit above column k. ``scan_en`` is
 shared by both clocks and also forces every clock gate open. To shift, hold
 ``scan_en`` high and run both clocks at 10 ns. In functional operation hold
 ``scan_en`` and every ``scan_in`` bit low.
+
+
+Hand-off
+--------
+
+``make handoff`` gathers one revision into ``build/handoff/REVISION/``, with a
+folder for each level (``l2_slice``, ``l2_top``). It takes both levels as they
+are built and starts no layout stage, so run ``make`` first. A missing file
+stops it. It copies what the layout flow wrote and writes only what the flow
+does not: the constraints by mode, the top's abstract and timing views, the
+pin order and the power table. ``MANIFEST.csv`` lists every file with its size,
+SHA-256 and the file or script that it came from.
+
+.. list-table:: Files of each level (``LEVEL`` is ``l2_slice`` or ``l2_top``)
+   :header-rows: 1
+   :widths: 28 47 25
+
+   * - File
+     - Content
+     - Written by
+   * - ``LEVEL.gds``
+     - layout with the kit's cells; the top's holds the slice's. The SRAMs
+       are empty cells, because the kit has no layout for them.
+     - the GDS merge of the flow
+   * - ``LEVEL.lef``
+     - abstract with pins and obstructions
+     - slice: its views stage; top: the hand-off
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing views at SS, TT and FF on the extracted wires, without the port
+       drivers, one corner a session
+     - slice: its views stage; top: the hand-off, with the slice's view of the
+       same corner
+   * - ``LEVEL.v``
+     - routed netlist. The slice's leaves out taps and fill, and the top's keeps
+       its decap and fill cells as instances without connections.
+     - the final stage
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - the router's extraction of the final layout. The kit's extraction rules
+       have one corner, so the three names are links to one file.
+     - the final stage
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints of each mode, read on the final layout with its
+       parasitics at SS and FF and written out whole. Each port delay names the
+       register whose clock it counts from (``-reference_pin``), and the
+       driving cell names no library, so one file serves every corner.
+     - the hand-off
+   * - ``LEVEL.pins.csv``
+     - edge, order along the edge, layer and coordinates of every signal pin,
+       then the shapes of the supply pins
+     - ``scripts/pin_order.py``, from the DEF
+
+Beside the levels stand ``power.csv`` and ``runs/``, which holds the runs table
+(``README.rst``) and the sign-off figures (``signoff.csv``). ``power.csv``
+gives the SRAM power of each level by the specification's figures (6, 2 and
+1 mW for each 256x128, 256x32 and 64x28 macro), with the macros counted in the
+DEF: 60 mW in a slice and 480 mW in the block. It also gives each level's power
+from its sign-off run under ``build/signoff``, marked ``not run`` where that run
+left no report, and the last figure recorded in ``runs/signoff.csv``. A slice's
+sign-off power is that of one instance in the testbench's workload at TT. The
+top's counts its own cells alone, since the slices' views carry no power.
+
+Revisions
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - Revision
+     - Repair priority
+     - Layouts
+   * - A
+     - base: a repair write waits for a cycle in which its copy has no lookup
+     - slice run s6 (its whole sign-off runs in ``runs/signoff-04-fourth-whole-runs.rst``
+       and ``runs/signoff-05-fifth-whole-runs.rst``) and top run x5
+       (``runs/top-06-crossbar-layouts.rst``), which has had no whole run
+   * - B
+     - late change: once a slice's repair queue holds six entries, the next
+       repair takes its copy ahead of lookups and the slice takes no request
+       for one cycle
+     - the change applied to the routed slice of A, with the top of A signed
+       off again around it; not built yet
+
+Revision A is made with the defaults. For revision B, name its layouts and
+reports on the command line, for example ``make handoff HANDOFF_REVISION=B
+HANDOFF_SLICE_DATABASE=...``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Variable
+     - Default (revision A)
+   * - ``HANDOFF_REVISION``
+     - ``A``
+   * - ``HANDOFF_SLICE_DATABASE``
+     - ``build/l2_slice/final/l2_slice.odb``; its DEF, netlist, SPEF and GDS
+       are taken from beside it, under the same name
+   * - ``HANDOFF_SLICE_VIEWS``
+     - ``build/l2_slice/views``, the slice's LEF and Liberty
+   * - ``HANDOFF_TOP_DATABASE``
+     - ``build/l2_top/final/l2_top.odb``, with its files beside it
+   * - ``HANDOFF_SLICE_REPORT``, ``HANDOFF_TOP_REPORT``
+     - ``build/signoff/l2_slice/report.json``, ``build/signoff/l2_top/report.json``
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+* The pair is not signed off. The slice's whole run of s6 passed. The top with
+  the 8x4 response crossbar, top x5, has had no whole sign-off run; its slack
+  and electrical checks pass, and its flat timing and boundary skew checks pass
+  (41.0 ps at SS against 60 ps).
+* Revision B's slice is not within its limit of 150 added cells, and its
+  layout misses setup at SS, so revision B's views are not for use yet.
+* The SRAMs have a typical view only, derated by 10%, so every slack through a
+  macro, the power and the IR drop are estimates. Their layout is not in the
+  GDS, so DRC and LVS inside them are not checked.
+* The sign-off command does not compare a timing view with its layout. The
+  top's views and both levels' constraint files were written for the hand-off
+  and were read by no sign-off run. The view writer also leaves out exceptions
+  with ``-through`` or ``-to``, so a view can be tighter than the layout.
+* The hand-off of revision A was made without sign-off reports under
+  ``build/signoff``, so its ``power.csv`` gives the sign-off power as
+  ``not run`` and the recorded figures of ``runs/signoff.csv``.
+* Revision B has not been built or handed off.

@@ -239,7 +239,7 @@ estimate, because the SRAM view is typical only. The records give the paths and 
      - 0
      - 15,494
      - top-05-hold-cells-and-closure, signoff-03-third-whole-runs
-   * - slice s6, grid vias at the SRAM pin edge removed, slice of this revision
+   * - slice s6, grid vias at the SRAM pin edge removed, slice of revision A
      - sign-off
      - -7.8 (+2.9)
      - -0.09 (0)
@@ -248,7 +248,7 @@ estimate, because the SRAM view is typical only. The records give the paths and 
      - 0 (DRC deck clean)
      - 6,756
      - slice-06-pin-edge-vias, signoff-04-fourth-whole-runs
-   * - top t9, top t8 with the GDS of slice s6, top of this revision
+   * - top t9, top t8 with the GDS of slice s6, before the crossbar
      - sign-off
      - +14.4 (+7.5)
      - 0 (0)
@@ -257,3 +257,66 @@ estimate, because the SRAM view is typical only. The records give the paths and 
      - 0 (DRC deck clean)
      - 15,494
      - slice-06-pin-edge-vias, signoff-04-fourth-whole-runs
+   * - slice s6, fifth whole run, into one folder with the top
+     - sign-off
+     - (+2.9)
+     - (0)
+     - (+9.6)
+     - none
+     - (DRC deck clean)
+     - 6,756
+     - signoff-05-fifth-whole-runs
+   * - top x1, first crossbar RTL, 110 um strip, stopped in routing
+     - detailed route
+     - -77.6 at placement, ideal clocks
+     - not read
+     - not read
+     - none
+     - not finished
+     - not read
+     - top-06-crossbar-layouts
+   * - top x2, final crossbar RTL, slices aimed at their neighbours' mean
+     - GDS
+     - +20.9 (+16.9)
+     - 0
+     - +15.3 (+14.5)
+     - none
+     - 0
+     - 17,863
+     - top-06-crossbar-layouts
+   * - top x4, slice targets shifted by the flat check
+     - GDS
+     - +15.3 (-7.3)
+     - 0
+     - +8.1 (+7.9)
+     - none
+     - 0
+     - 16,777
+     - top-06-crossbar-layouts
+   * - top x5, x4 with a margin on the nets into the slices, top of this revision
+     - GDS
+     - +15.8 (+0.8)
+     - 0
+     - +4.1 (+3.6)
+     - none
+     - 0
+     - 16,644
+     - top-06-crossbar-layouts
+   * - slice, revision B, first patch (popcount after the lookup's choice)
+     - route
+     - -560.4
+     - not read
+     - +7.0
+     - none
+     - 0
+     - not read
+     - eco-01-revision-b-patch
+   * - slice, revision B, count of registers only
+     - GDS
+     - -345.4
+     - -178.3
+     - +10.2
+     - none
+     - 0
+     - 6,810
+     - eco-01-revision-b-patch

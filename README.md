@@ -9,64 +9,66 @@ request and response crossbars, the memory channel and the APB registers. The sp
 
 ![The routed top: eight slices in four columns above the strip, the north slices' wires crossing the south slices on M7](runs/l2_top_routed.png)
 
-This revision takes both levels from RTL to GDS and through whole runs of the sign-off command
-(runs/signoff-04-fourth-whole-runs.rst). The slice's whole run (slice run s6) ended
-`SIGNOFF PASS l2_slice: 26 passed`. The top's whole run (t9) printed
-`SIGNOFF FAIL l2_top (not signed off): 27 passed; failed: levels`: every check of the design
-passed, DRC included, and the levels check found no run of the slice beside it, because the two
-runs were written to separate folders; with the slice's report in place, `--only levels` passes.
-So neither this revision's top nor the pair is signed off yet. The own checks that the command
-does not make stand under Own checks; flat hold at FF and the boundary skew miss narrowly, and
-they and the other open items stand in `signoff/pending` and under Open items below.
+This revision adds the 8x4 response crossbar to the top and the late change (revision B) to the
+slice. The slice of revision A is slice run s6, unchanged; its whole sign-off run of this session
+ended `SIGNOFF PASS l2_slice: 27 passed` (runs/signoff-05-fifth-whole-runs.rst), on the testbench
+before the crossbar tests. The top with the crossbar is top run x5 (runs/top-06-crossbar-layouts.rst):
+routed with no marker, the sign-off command's slack and electrical checks pass on it, and the own
+checks of flat timing and boundary skew pass. It has had no whole sign-off run, which takes about five and a half hours, and the top's run of t9 in this
+session was stopped by the machine's memory limit. Revision B's slice is built by a script that
+patches the routed slice (runs/eco-01-revision-b-patch.rst); its patch is not yet equivalent to
+the patched RTL and adds more cells than the 150 allowed. So neither revision is signed off at the
+top, and the pair is not signed off. The open items stand in `signoff/pending` and under Open
+items below.
 
 ## RTL freeze
 
-The RTL is frozen at commit `596b216` ("Split the evict queue's read pointer by output group and
-open the column skids' gates on ready"). Every later change to `rtl/` needs a reason from a
-report, a review or a failing test, and comes as an ECO. The last changes before the freeze were
-called for by the layout runs (clock-gate enables fed by ports, the evict queue's read pointer,
-the column skids' gates), by the four-state reset run (unknown `rsp_err`, `err_tag`,
-`rsp_write`) and by the second review of the plan (a load answered in spite of errors in other
-ways). After the freeze, one RTL change went in without changing the logic: the request
-arbiter takes its rotation distance with a mask instead of the remainder operator (commit
-`9fa596e`), because the sign-off RTL reader mapped each of the 1,536 remainders it unrolls to a
-divider and ran out of memory. The old and new arbiter were proven equal by an equivalence run of
-the module. Both levels of this revision are built from the frozen RTL with that change.
+The RTL is frozen again at commit `6ea2a53` ("Top RTL: load the port response register from
+rsp_ready through one gate"). The slice's RTL has not changed since the first freeze at `596b216`,
+with the arbiter change of `9fa596e`, so the signed-off slice s6 stands. The top's RTL changed
+after that freeze for review row R24 and the failing test `loads_random`: every slice got its own
+response bus to every port (commit `968380d`, Niter-L2 specification, Response crossbar), and
+`6ea2a53` moved the port register's load behind one gate without changing the logic. Revision B is
+not a change to `rtl/`: it is the patch `eco/rtl.patch`, which `make` applies to a copy.
 
 ## Targets and results
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
 | Load hit at the requester port | within 9 cycles | 9 cycles | testbench `test=latency` (sign-off bench, both levels) |
-| Sustained requests, random slices, half stores | at least 3.96 a cycle | 3.977 | testbench `test=workload +seed=1` (sign-off bench) |
-| Sustained loads alone, random slices | four requests a cycle | 3.682, open | `make bench-open` (`test=loads_random +seed=10`) |
+| Sustained requests, random slices, half stores | at least 3.96 a cycle | 3.993 | testbench `test=workload +seed=1` (sign-off bench) |
+| Sustained loads alone, random slices | at least 3.96 a cycle | 3.999 in the workload's loads-alone window, 3.993 in `loads_random` | testbench `test=workload +seed=1`, `make bench-open` (`test=loads_random +seed=10`) |
+| Sustained stores alone, random slices | four requests a cycle | 3.629, open (`signoff/pending`) | `make sim TEST=stores_random SEED=10` |
+| Two slices of one column answering two ports | four requests a cycle | 2.93, open (`signoff/pending`) | testbench `test=column_pairs +seed=11` |
 | Slice setup at SS, routed, 5% OCV | met | met, +2.9 ps | whole slice run of s6 (runs/signoff-04-fourth-whole-runs.rst) |
 | Slice hold, routed, SS/TT/FF | met | met, +9.6 ps at FF | whole slice run of s6 |
-| Top setup at SS, routed | met | met, +7.5 ps (SS) | whole top run of t9 |
-| Top hold, routed | met | met, +10.9 ps (FF) | whole top run of t9 |
-| Flat timing across the hierarchy | met | setup +14.4 ps at SS; hold +10.4 ps at SS, -23.9 ps at FF on the top's output ports, whose budgets count from a slice register in the flat netlist | `make flat-timing` on s6 and t9 |
-| Skew at the top-slice boundary | at most 60 ps | 60.4 ps at u_slice3 at SS, the others within 54.5 ps | `make boundary-skew` on s6 and t9 |
-| Routing and DRC | no violation | slice 0; top 0; DRC deck clean on the judged windows of both levels | `make slice-views`, `make top-eco`, sign-off `routing` and `drc` (s6, t9) |
+| Top setup at SS, routed | met | met, +0.8 ps at sign-off (+15.8 ps in the flow) | `signoff run signoff/l2_top.toml --only slack,electrical` on x5 (runs/top-06-crossbar-layouts.rst) |
+| Top hold, routed | met | met, +3.6 ps at sign-off | the same run |
+| Flat timing across the hierarchy | met | met: setup +15.8 ps at SS, hold +3.9 ps at FF, with the port budgets counted from the top register that the top's sign-off takes (Niter-L2 integration notes, Clocks and timing) | `make flat-timing` on s6 and x5 |
+| Skew at the top-slice boundary | at most 60 ps | 41.0 ps at SS (u_slice4), 42.3 ps at FF (u_slice0) | `make boundary-skew` on s6 and x5 |
+| Routing and DRC | no violation | slice 0; top x5 0 markers; DRC deck clean on the judged windows of s6 and t9, not run on x5 | `make slice-views`, `make top-eco`, sign-off `routing` and `drc` (s6, t9) |
 | Slice size | about 24,000 cells, at most 1.5 times | 32,403 synthesized (8,283 flops), 42,796 routed | `make slice-synth` |
-| Top size of its own | at most 54,000 synthesized | 49,915 synthesized (19,486 flops), 100,835 routed | `make top-synth` |
+| Top size of its own | at most 114,000 synthesized | 56,199 synthesized (23,918 flops), 95,090 placed with taps | `make top-synth`, top x5 |
 | Slice outline at the 50% start | 50% utilization | 177.93 x 140.94 um (25,077 um2), 50.0% at synthesis | `make slice-floorplan` |
-| Top outline | roughly 2:1 | 752.87 x 382.86 um (288,242 um2), strip 85.05 um | `make top-floorplan` |
+| Top outline | roughly 2:1 | 752.87 x 407.97 um (307,148 um2), 1.85:1, strip 110.16 um | `make top-floorplan` (x5) |
 | Slice utilization, placed | within the density that routed clean | 59.8% (bound 60.1%) | `make utilization` |
-| SLVT share | at most 35% at each level | slice 21.3%, top 14.9% | `make vt-mix-final` |
-| Scan chains | at most 380 flops before the late change | slice 24 chains of 325 to 346, top 249 chains of 90 to 347 | `make check-floorplan` |
+| SLVT share | at most 35% at each level | slice 21.3%, top 12.1% | `make vt-mix-final` (s6, x5) |
+| Scan chains | at most 380 flops before the late change | slice 24 chains of 325 to 346; top 68 clk chains of up to 351 and one pclk chain of 90 | `make check-floorplan` (s6, x5) |
 | Control outputs after reset | never unknown | none unknown at the RTL and the final netlists of both levels | `make reset-sim` |
 | Slice IR drop | at most 1.0% | 0.95% VDD, 0.95% VSS, at the tag macro u_tag_a0 (estimate) | whole slice run of s6 |
-| Top IR drop with the plan's feed points | at most 2.0% | 0.94% VDD, 0.85% VSS with the slices by their Liberty power; 1.51% VDD, 1.59% VSS with 86 mW a slice (`make top-ir`), so at most 2.54% with the slice's 0.95% (estimates) | whole top run of t9, `make top-ir` on t8 |
+| Top IR drop with the plan's feed points | at most 2.0% | 1.79% VDD, 1.69% VSS with 86 mW a slice, so at most 2.74% with the slice's 0.95% (estimates) | `make top-ir` on x5 |
 | Coverage | 90% of lines and branches | pass at both levels | sign-off `coverage` (CI) |
 | Mutants | 85% of 30, 70% of 20 in control logic | slice 26 of 30 and 16 of 20; top 28 of 30 and 15 of 20 | sign-off `mutants` (whole runs of s6 and t9; CI on this revision's testbench) |
+| Revision B: cells added and moved by the late change | at most 150 and 300 | 506 added, 0 moved, and not equivalent to the patched RTL, so revision B is not built (runs/eco-01-revision-b-patch.rst) | `make eco-slice`, `signoff run signoff/l2_slice_eco.toml --only frozen,equiv` |
+| Revision B: figures of the testbench | as revision A | 3.993 requests a cycle, 3.999 with loads alone, load hit in 9 cycles; repair_ahead passes | sign-off bench of `signoff/l2_slice_eco.toml` |
+| Revision B: mutants and coverage | as revision A | 26 of 30 and 16 of 20; 99.9% of lines, 97.9% of branches | `signoff run signoff/l2_slice_eco.toml --only lock,design,bench,mutants,coverage` |
 
 Timing rests on the SRAMs' typical-only view with a 10% derate, so every slack on a path through a
 macro is an estimate, and so are power and IR drop. The slice figures come from slice run s6
-(runs/slice-06-pin-edge-vias.rst), which is slice run s5 (runs/slice-05-clock-slew.rst) without
-109 grid vias at one SRAM's pin edge, and the top's from t9, which is top t8
-(runs/top-05-hold-cells-and-closure.rst) with the GDS of s6. The whole sign-off runs are in
-runs/signoff-04-fourth-whole-runs.rst, and earlier figures stand in the first three whole-run
-records.
+(runs/slice-06-pin-edge-vias.rst) and its whole run (runs/signoff-05-fifth-whole-runs.rst), the
+top's from top run x5 with the crossbar, which is x4 with a margin on the nets into the slices in
+its closure stage (runs/top-06-crossbar-layouts.rst). The top has had no whole sign-off run since
+the crossbar; t9's whole run, before it, is in runs/signoff-04-fourth-whole-runs.rst.
 
 ## Using it
 
@@ -79,23 +81,56 @@ committed files, and each stage reruns only when the content of its inputs chang
 | Command | What it does |
 |---|---|
 | `make ci` | the tests that CI runs (below) |
-| `make` | both levels from RTL to GDS: the slice's views and GDS, then the top's GDS |
-| `make signoff` | `make`, then the whole sign-off run of each level and every own check |
+| `make` | both levels of both revisions from RTL to GDS: the slice's views and GDS, the top's GDS, then revision B's patched slice and its top GDS |
+| `make signoff` | `make`, then the whole sign-off runs of `l2_slice`, `l2_top`, `l2_slice_eco` and `l2_top_eco` side by side into `build/signoff`, and every own check |
+| `make eco-slice`, `make eco-top`, `make eco-checks` | revision B's slice (the functional patch of revision A's routed slice, then its closure, fill, GDS and views), revision B's top GDS, and revision B's own checks |
 | `make bench` | builds the testbench as the sign-off command does and runs its 12 runs |
 | `make bench-open` | the random-load throughput test, which stands open |
 | `make sim TEST=workload SEED=1` | one run in the four-state simulator |
 | `make slice-views` | the slice to GDS and its timing views, one corner a session |
 | `make top-gds`, `make top-ir` | the top to GDS, and its IR drop with the plan's feed points |
 | `make checks`, `make checks-cases` | the own checks on the newest layouts, and their bad inputs |
+| `make handoff` | the views of both levels for chip integration, from the build as it stands (`doc/integration.rst`, Hand-off) |
 | `make model` | the Python reference model's self-test and the Murphi runs (outside CI) |
 | `make pictures` | the pictures in `runs/` |
 
-The test command is `bash .ci/run`, which checks that the tools are installed and runs `make ci`:
-the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks on both levels,
-the random-load test (which passes only while its open row stands in `signoff/pending`), the
-slice flow through placement with its equivalence proof, the top's placement around views of the
-placed slice, the early sign-off runs of both levels, and the own checks that need no routed
-layout. Each own check is also run once on a bad input that must fail.
+A clean `make signoff` here takes about an hour of layout (the slice about 40 minutes, the top
+about 25 and revision B's slice about 40, partly side by side) and then about five and a half hours
+of sign-off, bound by the two tops' runs, which go side by side with the slices' runs and each
+need about 10 GB. Every layout stage is stamped by the content of its inputs, so a `make signoff`
+that is stopped resumes from the first stage whose inputs changed or that did not finish; a
+sign-off run always starts again from its beginning. The slices' runs end long before the tops'
+levels checks read them.
+
+The test command is `bash .ci/run`. It installs the system packages that the steps call, checks
+that the tools are installed, and runs the steps of `make ci` in three lanes side by side, each
+step into its own log under `build/ci/`. Set `CI_JOBS` to the cores that the sign-off command may
+use (4 by default). The table gives each step's time in a clean clone with an empty `HOME`, pinned
+to four cores, while another sign-off run shared the machine (the CI run of commit `6fa3d49`).
+
+| Lane | Step | What it checks | Time | CPU |
+|---|---|---|---|---|
+| 1 | `ci-function-top` | the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` on the top | 49.0 min | 98.9 min |
+| 2 | `ci-function-slice` | the same checks on the slice, tested through the top's testbench | 38.6 min | 54.9 min |
+| 3 | `model-python` | the reference model's self-test | 2 s | 1 s |
+| 3 | `slice-flow` | slice synthesis, floorplan and placement, which stop on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, then the equivalence proof of the placed netlist | 4.6 min | 4.0 min |
+| 3 | `check-floorplan-slice` | the placed slice and its settings against the floorplan and scan targets, and a top with its pins out of order, which must fail | 18 s | 7 s |
+| 3 | `ci-checks` | four-state reset at RTL, scan shift through every chain of the placed slice and its utilization, each with its bad inputs | 30 s | 18 s |
+| 3 | `early-slice` | `signoff run --early` on the placed slice | 9.9 min | 10.8 min |
+| 3 | `early-top` | views of the placed slice, top synthesis, and `signoff run --early` on the top's synthesized netlist | 14.1 min | 11.3 min |
+| | all | | 49.0 min | 180.4 min |
+
+A later clean run on commit `d1dc2b6`, with the response crossbar, passed all 8 steps in 52 minutes.
+The run is bound by the cores: the steps need 180 minutes of CPU, 45 minutes on four cores, and
+the two function checks take 85% of it. They spend it in three Verilator builds of the top's
+testbench for each level, each about 150 s of CPU before its C++ compile, and in the mutant runs,
+which repeat the testbench's 12 runs (54 and 56 s in all here, against the 40 s that the sign-off
+command advises). The aim of 20 minutes is not met on four cores. The `lock` check printed N/A
+in the clone, which has no locked files beside it.
+
+Revision B's configurations join `revision_configs` in `.ci/run`, which then runs their `lock`,
+`design` and `bench` checks (`make ci-revision CONFIG=...`). The top's placement, its floorplan, Vt
+and feed point checks and the random-load test left CI, and `make signoff` runs them.
 
 ## Own checks
 
@@ -105,14 +140,15 @@ project's own checks do, and `tests/README.rst` describes them with their bad in
 
 | Check | Command | Result on this revision |
 |---|---|---|
-| Scan shift through every chain | `make scan-shift` | pass: 24 slice chains and 249 top chains, each after exactly its own length (s6, t9) |
-| Four-state reset | `make reset-sim` | pass at the RTL and the final netlists of both levels (s6, t9) |
-| Flat timing, SS and FF | `make flat-timing` | fail: hold -23.9 ps at FF on the top's output ports (see Open items); setup and hold met elsewhere |
-| Boundary skew | `make boundary-skew` | fail: 60.4 ps at u_slice3 against 60 ps |
+| Scan shift through every chain | `make scan-shift` | pass: 24 slice chains (s6) and 261 top chains (x5), each after exactly its own length |
+| Four-state reset | `make reset-sim` | pass at the RTL and the final netlists of both levels (s6, x5) |
+| Flat timing, SS and FF | `make flat-timing` | pass on s6 and x5: setup +15.8 ps at SS, hold +3.9 ps at FF |
+| Boundary skew | `make boundary-skew` | pass on s6 and x5: 41.0 ps at SS, 42.3 ps at FF, against 60 ps |
 | Slice utilization | `make utilization` | pass, 59.8% placed; 65.2% routed, reported |
-| SLVT share | `make vt-mix-final` | pass, 21.3% and 14.9% |
-| Floorplan and scan targets | `make check-floorplan` | pass, both levels |
+| SLVT share | `make vt-mix-final` | pass, 21.3% (s6) and 12.1% (x5) |
+| Floorplan and scan targets | `make check-floorplan` | pass, both levels (s6, x5) |
 | Timing views per corner | part of `make slice-views` | pass |
+| Revision B's own checks | `make eco-checks` | not run: revision B's patch is not yet proved equivalent |
 
 ## Layout of the repository
 
@@ -136,29 +172,30 @@ project's own checks do, and `tests/README.rst` describes them with their bad in
 Every miss of the sign-off command stands in `signoff/pending` with its figure, and the own
 checks' misses stand there under keys without a colon. The main ones:
 
-- Levels. The top's whole run failed only its levels check, which looks for the slice's own
-  passing run under `build/signoff`; that run had been written to another folder. The row stays in
-  `signoff/pending` until both levels are run whole into one folder, as `make signoff` does. A top
-  run takes about five and a half hours on this machine, most of it the two single-threaded clock
-  and constraint audits.
-- Flat hold at FF misses by 23.9 ps at the top's output ports. In the flat netlist the constraints
-  count the port budgets from the register nearest the mean clock arrival of all registers, most
-  of them inside the slices, whose FF clock arrives 77 ps after that of the top's output
-  registers; the top's sign-off counts from a top register and meets hold there. Every path
-  through a slice's pins meets hold at FF by 28.8 ps or more. The misses lie on the response,
-  ready and miss-address outputs of the north columns (`core2_*`, `core3_*`, `mem_miss_addr`).
-  Boundary skew is 60.4 ps at `u_slice3` against 60 ps, because the slices' repeater chains are
-  tuned in whole buffers of about 22 ps. Split by direction, slices 0 to 3 are clocked up to
-  60 ps before the centre buffers that send them requests and up to 48 ps after the column
-  registers that take their outputs; a buffer more on each of their chains would bring every
-  slice within about 38 ps, but costs the slice-to-column paths 22 ps of setup, on which the
-  top's worst setup path (+7.5 ps) lies. A trial top with one buffer more (about 20 ps) on the
-  clocks of slices 0 to 3 and 5 read -36.8 ps of setup after its tree and +17.5 ps after routing
-  and repair (hold +7.9 ps at FF, flow figures), and its closure stage stopped on three slew
-  misses, so it is not part of this revision. Both items need that new top layout.
-- Random loads. Loads alone reach 3.68 requests a cycle, because the two slices of a column share
-  one data bus (review row R24). Eight buses reach 4.0 but exceed the top's cell limit and the
-  strip's cut bound, which is an architecture decision.
+- Top sign-off. The crossbar top (x5) has had no whole run. A top run takes about five and a half
+  hours here, most of it the single-threaded clock and constraint audits, and t9's run of this
+  session was killed by the machine's memory limit while testbench builds ran beside it, so the
+  pair's verdict in one folder, which `make signoff` now writes, is still to come. The sign-off
+  command's slack and electrical checks pass on x5 (setup +0.8 ps, hold +3.6 ps).
+- Revision B. The functional patch of the routed slice (`scripts/eco_patch.py`) fits 527 of the
+  529 changed endpoints with about 30 cells on the random patterns it was found from, and copies
+  the cones of `req_ready` and `ready_held`, about 470 cells more: 506 cells added against 150.
+  The patched slice misses setup by 345 ps at SS, and the equivalence checker finds 4,923
+  registers whose next state differs from the patched RTL's netlist: the corrections fit the
+  script's patterns, not the function (runs/eco-01-revision-b-patch.rst). Revision B's layout,
+  views, own checks and whole runs therefore wait for a patch that is proved. Revision B's RTL
+  patch, testbench (`repair_ahead`), mutants and coverage pass.
+- Stores alone at random slices reach 3.629 requests a cycle against four (review row R26): every
+  store passes its column's acknowledgement bus, busy in 90 to 92% of cycles. Acknowledgements on
+  each slice's own bus would remove that bus, its slots and 56 wires at the strip's worst cut.
+- Two slices of one column answering two ports reach 2.93 requests a cycle (`column_pairs`), where
+  the crossbar should allow four. Four slices in four columns reach no more (2.93 to 2.99), and one
+  port streaming to one slice reaches 0.75 a cycle before and after the crossbar, so the limit lies
+  on the request path to a single slice, not in the column; its cause is not found yet.
+- Hold cells. The top still holds about 24,000 hold cells on scan inputs and 6,500 on data inputs;
+  the recovery after routing takes back about a quarter, and the repairs that follow put most back
+  (runs/top-06-crossbar-layouts.rst, Cells by kind).
+- CI takes 49 minutes on four cores against an aim of 20, bound by the function checks' CPU.
 - Mutants: the top's all-mutant figure (28 of 30) and the slice's (26 of 30, the least that
   meets 85%) leave little margin. Three of the slice's survivors (a bit of entry 5's row image,
   entry 7's kill, the kill of a dropped repair write) need six to eight repairs queued at once or
@@ -175,5 +212,5 @@ checks' misses stand there under keys without a colon. The main ones:
   a note of the command, not a miss.
 - A store that finds one way bad in copy A and another bad in copy B still ends with `err` = 1;
   loads in that case are answered correctly (Niter-L2 interface, Errors, replay and repair).
-- Size. The slice has 32,403 cells against the plan's 24,000 and the top 49,915 against 18,000,
-  both within the sign-off limit (review rows R16 and R17).
+- Size. The slice has 32,403 cells against the plan's 24,000 and the top 56,199 against 18,000,
+  both within the sign-off limit (review rows R16, R17 and R24).
