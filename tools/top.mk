@@ -77,7 +77,7 @@ $(TOP_STAMPS)/final: top-inputs | $(TOP_SLOW_LIB) $(TOP_FAST_LIB)
 	@$(top_stamp) $@ $(TOP_SETTINGS) flow/top/final.tcl flow/top/reports.tcl flow/top/strip_paths.tcl \
 	  constraints/l2_top.func.sdc $(TOP_SLOW_LIB) $(TOP_FAST_LIB)
 
-$(TOP_STAMPS)/gds: top-inputs | $(TOP_SLICE_GDS)
+$(TOP_STAMPS)/gds: top-inputs | $(TOP_SLICE_GDS) $(TOP_LEF)
 	@$(top_stamp) $@ scripts/merge_gds.py $(TOP_LEF) $(TOP_SLICE_GDS)
 
 $(TOP_STAMPS)/ir: top-inputs
