@@ -113,20 +113,39 @@ $(SLICE_BUILD)/route.odb: $(SLICE_STAMPS)/route $(SLICE_BUILD)/cts.odb
 	@$(call slice_logged,$(SLICE_BUILD)/route.log,$(SLICE_LAYOUT_ENV) $(SLICE_PIN) $(LAYPNR) -exit flow/slice/route.tcl)
 	@grep -h 'GRT-9010\|GRT-9012\|^route:\|^tns\|^worst slack' $(SLICE_BUILD)/route.log
 else
+# The probe netlist (revision A's RTL with the conditions that the change reads brought out to
+# ports) and the change's own logic, synthesized alone.
+SLICE_PROBE ?=
+SLICE_CHANGE_RTL ?= eco/repair_priority.sv
+SLICE_CHANGE_TOP ?= l2_eco_repair_priority
+SLICE_CHANGE_SDC ?= eco/repair_priority.sdc
+SLICE_SPLICE ?= eco/splice.json
+
+$(SLICE_STAMPS)/change: slice-inputs
+	@$(slice_stamp) $@ tools/synth_change.tcl $(SLICE_CHANGE_RTL) $(SLICE_CHANGE_SDC)
+
+$(SLICE_BUILD)/change/change.v: $(SLICE_STAMPS)/change
+	@echo "slice: synthesis of the change"
+	@mkdir -p $(@D)
+	@$(call slice_logged,$(@D)/synth.log,$(SLICE_PIN) $(GATESYN) tools/synth_change.tcl $(@D) $(SLICE_CHANGE_TOP) $(SLICE_CHANGE_SDC) $(SLICE_CHANGE_RTL))
+	@sed -n 's/^cells /slice: change cells /p' $(@D)/results.rpt
+
 $(SLICE_STAMPS)/patch: slice-inputs
 	@$(slice_stamp) $@ flow/slice/settings.tcl flow/slice/patch.tcl flow/common/checks.tcl constraints/l2_slice.func.sdc \
-	  scripts/eco_patch.py scripts/netlist.py
+	  scripts/eco_splice.py scripts/eco_patch.py scripts/netlist.py $(SLICE_SPLICE)
 
-# The patch takes the routed revision's closed database and final netlist, and the new synthesis.
+# The patch takes the routed revision's closed database and final netlist, finds the nets that the
+# change joins, and checks the patched netlist against the new synthesis on random patterns.
 SLICE_TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLICE_CELL_LIBS))
-$(SLICE_BUILD)/route.odb: $(SLICE_STAMPS)/patch $(SLICE_BUILD)/synth/l2_slice.v $(SLICE_PATCH_FROM)/eco.odb \
-  $(SLICE_PATCH_FROM)/final/l2_slice.v $(SLICE_PATCH_FROM)/final/l2_slice.def
+$(SLICE_BUILD)/route.odb: $(SLICE_STAMPS)/patch $(SLICE_BUILD)/synth/l2_slice.v $(SLICE_PROBE)/synth/l2_slice.v \
+  $(SLICE_BUILD)/change/change.v $(SLICE_PATCH_FROM)/eco.odb $(SLICE_PATCH_FROM)/final/l2_slice.v
 	@echo "slice: functional patch on $(SLICE_PATCH_FROM)/eco.odb"
-	@$(call slice_logged,$(SLICE_BUILD)/patch_netlist.log,$(PYTHON) scripts/eco_patch.py \
-	  --routed $(SLICE_PATCH_FROM)/final/l2_slice.v --target $(SLICE_BUILD)/synth/l2_slice.v \
-	  --def $(SLICE_PATCH_FROM)/final/l2_slice.def --liberty $(SLICE_TYPICAL_LIBS) --hold scan_en=0 \
-	  --skip '/(SI|SE)$$' --skip 'port:scan_out' --out $(SLICE_BUILD)/patch.json)
-	@grep -h '^eco patch: [0-9]' $(SLICE_BUILD)/patch_netlist.log
+	@$(call slice_logged,$(SLICE_BUILD)/patch_netlist.log,$(PYTHON) scripts/eco_splice.py \
+	  --routed $(SLICE_PATCH_FROM)/final/l2_slice.v --probe $(SLICE_PROBE)/synth/l2_slice.v \
+	  --change $(SLICE_BUILD)/change/change.v --splice $(SLICE_SPLICE) --liberty $(SLICE_TYPICAL_LIBS) \
+	  --hold scan_en=0 --target $(SLICE_BUILD)/synth/l2_slice.v --skip '/(SI|SE)$$' --skip 'port:scan_out' \
+	  --out $(SLICE_BUILD)/patch.json)
+	@grep -h '^eco splice: [0-9]\|^eco splice: seed\|equal nets\|substitution' $(SLICE_BUILD)/patch_netlist.log
 	@$(call slice_logged,$(SLICE_BUILD)/patch.log,PATCH_START=$(abspath $(SLICE_PATCH_FROM))/eco.odb \
 	  PATCH_FILE=$(abspath $(SLICE_BUILD))/patch.tcl $(SLICE_LAYOUT_ENV) $(SLICE_PIN) $(LAYPNR) -exit flow/slice/patch.tcl)
 	@grep -h '^patch:\|^tns\|^worst slack' $(SLICE_BUILD)/patch.log
