@@ -18,15 +18,24 @@ ECO_SLICE_RTL := $(ECO_RTL)/l2_pkg.sv \
   $(patsubst rtl/%,$(ECO_RTL)/%,$(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/slice/*.sv))) \
   $(ECO_RTL)/l2_slice.sv
 
+# Revision A's RTL with the conditions that the change reads brought out to ports (eco/probe.patch),
+# synthesized only to find their nets in revision A's routed netlist
+ECO_PROBE_RTL := $(ECO_BUILD)/probe/rtl
+ECO_PROBE_SLICE_RTL := $(ECO_PROBE_RTL)/l2_pkg.sv \
+  $(patsubst rtl/%,$(ECO_PROBE_RTL)/%,$(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/slice/*.sv))) \
+  $(ECO_PROBE_RTL)/l2_slice.sv
+
 ECO_SIM_RTL = $(shell $(PYTHON) scripts/design_files.py design_eco.json --part rtl)
 ECO_SIM_BENCH = $(shell $(PYTHON) scripts/design_files.py design_eco.json --part bench)
 ECO_BENCH_JOBS ?= 4
 
-.PHONY: eco-inputs eco-rtl eco-tb eco-designs eco-lint eco-bench-build eco-bench
+.PHONY: eco-probe-rtl eco-inputs eco-rtl eco-tb eco-designs eco-lint eco-bench-build eco-bench
 
 eco-inputs:
 
 eco-rtl: $(ECO_BUILD)/rtl.done
+
+eco-probe-rtl: $(ECO_BUILD)/probe.done
 
 eco-tb: $(ECO_BUILD)/tb.done
 
@@ -41,6 +50,17 @@ $(ECO_BUILD)/rtl.done: $(ECO_STAMPS)/rtl
 	@rm -rf $@ $(ECO_RTL)
 	@cp -r rtl $(ECO_RTL)
 	patch -p1 -d $(ECO_BUILD) --fuzz=0 --no-backup-if-mismatch < eco/rtl.patch
+	@touch $@
+
+$(ECO_STAMPS)/probe: eco-inputs
+	@$(PYTHON) scripts/stamp.py $@ $(sort $(wildcard rtl/*.sv rtl/*/*.sv)) eco/probe.patch
+
+$(ECO_BUILD)/probe.done: $(ECO_STAMPS)/probe
+	@echo "eco: probing a copy of rtl/"
+	@rm -rf $@ $(ECO_BUILD)/probe
+	@mkdir -p $(ECO_BUILD)/probe
+	@cp -r rtl $(ECO_PROBE_RTL)
+	patch -p1 -d $(ECO_BUILD)/probe --fuzz=0 --no-backup-if-mismatch < eco/probe.patch
 	@touch $@
 
 # Copy the testbench, and patch it once eco/tb.patch exists

@@ -4,12 +4,16 @@
 # same closure, fill, GDS and timing views as revision A.
 ECO_SLICE_BUILD := build/l2_slice_eco
 ECO_TOP_BUILD := build/l2_top_eco
+ECO_PROBE_BUILD := build/l2_slice_probe
 
 .PHONY: eco-slice eco-top eco-layouts eco-checks
 
-eco-slice: eco-rtl slice-views
+eco-slice: eco-rtl eco-probe-rtl slice-views
+	@$(MAKE) --no-print-directory SLICE_BUILD=$(ECO_PROBE_BUILD) SLICE_RTL="$(ECO_PROBE_SLICE_RTL)" \
+	  $(ECO_PROBE_BUILD)/synth/l2_slice.v
 	@$(MAKE) --no-print-directory SLICE_BUILD=$(ECO_SLICE_BUILD) SLICE_RTL="$(ECO_SLICE_RTL)" \
-	  SLICE_PATCH_FROM=$(SLICE_BUILD) $(ECO_SLICE_BUILD)/views/l2_slice.lef $(ECO_SLICE_BUILD)/final/l2_slice.gds
+	  SLICE_PATCH_FROM=$(SLICE_BUILD) SLICE_PROBE=$(ECO_PROBE_BUILD) \
+	  $(ECO_SLICE_BUILD)/views/l2_slice.lef $(ECO_SLICE_BUILD)/final/l2_slice.gds
 
 # The top of revision B is revision A's top as it stands; only its GDS takes revision B's slice.
 eco-top: $(ECO_TOP_BUILD)/l2_top.gds

@@ -112,14 +112,24 @@ foreach net [$block getNets] {
   }
 }
 
-# Place each new cell at the centre of the cells that it connects to.
+# Place each new cell at the centre of the cells that it connects to, each net counted with its
+# weight: the nets of the change's late paths count more, so that their cells gather near the
+# late nets and the registers they end at, and the early terms take the long wires.
+if {![info exists patch_weights]} {
+  set patch_weights [dict create]
+}
 proc connected_centre {inst} {
-  set xs {}
-  set ys {}
+  set sx 0.0
+  set sy 0.0
+  set sw 0.0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
       continue
+    }
+    set weight 1.0
+    if {[dict exists $::patch_weights [$net getName]]} {
+      set weight [dict get $::patch_weights [$net getName]]
     }
     foreach other [$net getITerms] {
       set neighbour [$other getInst]
@@ -127,15 +137,15 @@ proc connected_centre {inst} {
         continue
       }
       lassign [$neighbour getLocation] x y
-      lappend xs $x
-      lappend ys $y
+      set sx [expr {$sx + $weight * $x}]
+      set sy [expr {$sy + $weight * $y}]
+      set sw [expr {$sw + $weight}]
     }
   }
-  if {![llength $xs]} {
+  if {$sw == 0.0} {
     return {}
   }
-  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+  return [list [expr {round($sx / $sw)}] [expr {round($sy / $sw)}]]
 }
 set new_insts {}
 foreach cell $patch_cells {
@@ -144,8 +154,9 @@ foreach cell $patch_cells {
 foreach register $patch_registers {
   lappend new_insts [find_inst [lindex $register 0]]
 }
-# Cells fed only by other new cells take their place from a second pass.
-for {set pass 0} {$pass < 4} {incr pass} {
+# Cells fed only by other new cells take their place from a later pass; chains of new cells settle
+# over the passes.
+for {set pass 0} {$pass < 30} {incr pass} {
   foreach inst $new_insts {
     set centre [connected_centre $inst]
     if {[llength $centre]} {
