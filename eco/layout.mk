@@ -38,3 +38,9 @@ eco-checks: eco-slice
 	@$(MAKE) --no-print-directory -k SLICE_BUILD=$(ECO_SLICE_BUILD) CHECK_BUILD=build/checks_eco CHECK_RTL=$(ECO_RTL) \
 	  scan-shift reset-sim-slice-rtl reset-sim-slice-netlist reset-sim-top-netlist flat-timing boundary-skew vt-mix-final
 	@python3 scripts/slice_utilization.py $(ECO_SLICE_BUILD)/final/l2_slice.def --stage routed --lef $(CHECK_LEF)
+	@python3 scripts/macros_kept.py $(SLICE_BUILD)/final/l2_slice.def $(ECO_SLICE_BUILD)/final/l2_slice.def
+	@mkdir -p build/checks_eco
+	@sed '0,/fakeram_256x128 + FIXED ( \([0-9]*\) /s//fakeram_256x128 + FIXED ( 1\1 /' $(ECO_SLICE_BUILD)/final/l2_slice.def \
+	  > build/checks_eco/moved_macro.def
+	@if python3 scripts/macros_kept.py $(SLICE_BUILD)/final/l2_slice.def build/checks_eco/moved_macro.def; then \
+	  echo "macros kept: a moved macro passed"; exit 1; else echo "macros kept: a moved macro fails, as it must"; fi

@@ -87,11 +87,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# The late change is a patch on revision A's routed slice: macros, pins, outline and the clock
-# tree stay, and no cell of revision A moves but those that the patch names.
+# The late change is a patch on revision A's routed slice: ports, pins, outline and the clock tree
+# stay. Revision A's cells may move a little where the closure stage resizes a neighbour; the goal
+# cells_moved bounds them, and make eco-checks compares the macros' places with revision A's.
+# The two registers that the change adds are the clock tree's only new sinks.
 [frozen]
 start = "build/l2_slice/final/l2_slice.def"
-keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+except = ["u_issue_a.repair_first$_SDFF_PP0_", "u_issue_b.repair_first$_SDFF_PP0_"]
+reason = "the late change's two registers (repair_first of each copy, Niter-L2 specification, Late change) join an existing clock leaf of ungated registers beside them; no clock tree cell is added, moved or resized"
+
 
 [[goal]]
 figure = "cells_added"
