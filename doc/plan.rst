@@ -1275,3 +1275,33 @@ testbench on it as ``make lint`` and ``make bench`` do for revision A. After
 ``make eco-rtl``, ``make slice-synth SLICE_BUILD=DIR SLICE_RTL='$(ECO_SLICE_RTL)'``
 synthesizes the slice of revision B into its own folder, which is how the
 figures above were made.
+
+The layout of revision B is a patch of revision A's closed routed slice
+(``make eco-slice``). What revision B adds is written once as logic between
+nets that revision A already has, ``eco/repair_priority.sv``: the count of
+outstanding repairs from the repair queue's registers, the write registers'
+held repairs, the two new ``repair_first`` registers, ``repair_ahead`` and the
+one-cycle fall of ``req_ready`` and ``ready_held``. Synthesis maps it alone to
+budgets read from revision A's routed timing (``eco/repair_priority.sdc``).
+``eco/splice.json`` names the net of each of its ports: registers by name, and
+the conditions that revision A computes in unnamed gates (each copy's
+``write_now`` and ``repair_valid``, ``fill_load`` and the lookup stall
+``fill_hold || buffer_full``) through a probe netlist, revision A's RTL with
+those conditions brought out to ports (``eco/probe.patch``).
+``scripts/eco_splice.py`` finds the revision A net whose simulated value equals
+each probe port's on two independent sets of random patterns. Revision A's
+lookup hold ``pending_x && stall`` has no net of its own: synthesis folded it
+into the 16 gates that select each queue entry's copy. The splice moves the
+pins on the stall's nets in those gates to ``stall || repair_first_a ||
+repair_first_b`` and those on copy x's pending nets to ``pending_x && (stall ||
+repair_first_x)``, whose product is revision B's hold. Before the layout stage,
+the script compares every endpoint of the patched netlist with the changed
+RTL's synthesis on two more pattern sets, and stops on any difference; sign-off
+then proves the final netlist equal to that synthesis. The layout stage
+(``flow/slice/patch.tcl``) places each new cell at the weighted centre of the
+cells it connects to, the nets of the late paths weighted eight times, so that
+those cells stay near ``write_now`` and the new registers while the count's
+early compares take the long wires. It legalizes the new cells alone, clocks
+each new register from the leaf of its nearest ungated register and splices it
+into that register's scan chain, and routes the touched nets; revision A's
+closure, fill, GDS and view stages follow (runs/eco-02-revision-b-splice.rst).
