@@ -23,27 +23,29 @@ include eco/layout.mk
 
 all: slice-views top-gds eco-layouts
 
-# Rebuild both levels of both revisions to GDS, run the whole sign-off of each side by side into
-# one folder, each with a pinned job count, then the project's own checks. A top's levels check
-# reads its slice's report only at its end, long after the slice's run has finished. The two tops
-# take about 10 GB each, so nothing else large may run beside them.
+# Rebuild both levels of both revisions to GDS, run the whole sign-off of each into one folder,
+# each with a pinned job count, then the project's own checks. The two tops run side by side and
+# the two slices one after the other beside them: a top's levels check reads its slice's report
+# only at its end, long after the slices' runs have finished. Four runs at once took the machine's
+# 47 GB to 2 GB free; each top takes about 10 GB, so nothing else large may run beside them.
 SIGNOFF_JOBS_SLICE ?= 3
 SIGNOFF_JOBS_TOP ?= 5
-SIGNOFF_JOBS_SLICE_ECO ?= 2
+SIGNOFF_JOBS_SLICE_ECO ?= 3
 SIGNOFF_JOBS_TOP_ECO ?= 4
 SIGNOFF_LOGS := build/signoff_logs
 
+# $(1) configuration name, $(2) job count: run it whole into build/signoff, print its verdict and time
+signoff_one = t0=$$(date +%s); $(SIGNOFF) run signoff/$(1).toml --record -j $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+  rc=$$?; tail -n 3 $(SIGNOFF_LOGS)/$(1).log; echo "signoff $(1): exit $$rc after $$(( $$(date +%s) - t0 )) s"; exit $$rc
+
 signoff: all
 	@mkdir -p $(SIGNOFF_LOGS); failed=0; \
-	for level in l2_slice:$(SIGNOFF_JOBS_SLICE) l2_top:$(SIGNOFF_JOBS_TOP) \
-	    l2_slice_eco:$(SIGNOFF_JOBS_SLICE_ECO) l2_top_eco:$(SIGNOFF_JOBS_TOP_ECO); do \
-	  name=$${level%%:*}; jobs=$${level##*:}; \
-	  ( t0=$$(date +%s); $(SIGNOFF) run signoff/$$name.toml --record -j $$jobs > $(SIGNOFF_LOGS)/$$name.log 2>&1; rc=$$?; \
-	    tail -n 3 $(SIGNOFF_LOGS)/$$name.log; echo "signoff $$name: exit $$rc after $$(( $$(date +%s) - t0 )) s"; exit $$rc ) & \
-	  pids="$$pids $$!"; \
-	done; \
+	( $(call signoff_one,l2_top,$(SIGNOFF_JOBS_TOP)) ) & pids="$$!"; \
+	( $(call signoff_one,l2_top_eco,$(SIGNOFF_JOBS_TOP_ECO)) ) & pids="$$pids $$!"; \
+	( ( $(call signoff_one,l2_slice,$(SIGNOFF_JOBS_SLICE)) ); slice=$$?; \
+	  ( $(call signoff_one,l2_slice_eco,$(SIGNOFF_JOBS_SLICE_ECO)) ) && exit $$slice ) & pids="$$pids $$!"; \
 	for pid in $$pids; do wait $$pid || failed=1; done; \
-	t0=$$(date +%s); $(MAKE) -k checks checks-cases check-floorplan vt-mix top-power-sources bench-open || failed=1; \
+	t0=$$(date +%s); $(MAKE) -k checks checks-cases check-floorplan vt-mix top-power-sources bench-open eco-checks || failed=1; \
 	echo "own checks: after $$(( $$(date +%s) - t0 )) s"; \
 	exit $$failed
 

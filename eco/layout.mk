@@ -16,7 +16,13 @@ eco-slice: eco-rtl eco-probe-rtl slice-views
 	  $(ECO_SLICE_BUILD)/views/l2_slice.lef $(ECO_SLICE_BUILD)/final/l2_slice.gds
 
 # The top of revision B is revision A's top as it stands; only its GDS takes revision B's slice.
-eco-top: $(ECO_TOP_BUILD)/l2_top.gds
+# Its DEF is a copy of revision A's, so that the sign-off of revision B holds it against revision
+# A's as its frozen start.
+eco-top: $(ECO_TOP_BUILD)/l2_top.gds $(ECO_TOP_BUILD)/l2_top.def
+
+$(ECO_TOP_BUILD)/l2_top.def: $(TOP_BUILD)/final/l2_top.def
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(ECO_TOP_BUILD)/l2_top.gds: $(TOP_BUILD)/final/l2_top.def $(ECO_SLICE_BUILD)/final/l2_slice.gds \
   $(ECO_SLICE_BUILD)/views/l2_slice.lef scripts/merge_gds.py

@@ -7,6 +7,7 @@ HANDOFF_REVISION ?= A
 HANDOFF_SLICE_DATABASE ?= $(SLICE_BUILD)/final/l2_slice.odb
 HANDOFF_SLICE_VIEWS ?= $(SLICE_BUILD)/views
 HANDOFF_TOP_DATABASE ?= $(TOP_BUILD)/final/l2_top.odb
+HANDOFF_TOP_GDS ?= $(basename $(HANDOFF_TOP_DATABASE)).gds
 HANDOFF_SLICE_REPORT ?= $(SIGNOFF_OUT)/l2_slice/report.json
 HANDOFF_TOP_REPORT ?= $(SIGNOFF_OUT)/l2_top/report.json
 
@@ -27,9 +28,18 @@ HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/l2_top,.gds .lef .v .pins.csv \
 HANDOFF_FILES := $(HANDOFF_SLICE_FILES) $(HANDOFF_TOP_FILES) $(HANDOFF_DIR)/power.csv \
   $(HANDOFF_DIR)/runs/signoff.csv $(HANDOFF_DIR)/runs/README.rst
 
-.PHONY: handoff handoff-inputs
+.PHONY: handoff handoff-revision handoff-inputs
 
-handoff: $(HANDOFF_FILES)
+# Both revisions: A with the defaults, B with its own slice, views, top GDS and sign-off reports.
+# The top's database, netlist and parasitics are the same in both.
+handoff:
+	@$(MAKE) --no-print-directory handoff-revision
+	@$(MAKE) --no-print-directory handoff-revision HANDOFF_REVISION=B \
+	  HANDOFF_SLICE_DATABASE=build/l2_slice_eco/final/l2_slice.odb HANDOFF_SLICE_VIEWS=build/l2_slice_eco/views \
+	  HANDOFF_TOP_GDS=build/l2_top_eco/l2_top.gds HANDOFF_SLICE_REPORT=$(SIGNOFF_OUT)/l2_slice_eco/report.json \
+	  HANDOFF_TOP_REPORT=$(SIGNOFF_OUT)/l2_top_eco/report.json
+
+handoff-revision: $(HANDOFF_FILES)
 	@$(handoff_note) manifest
 	@echo "handoff: revision $(HANDOFF_REVISION) in $(HANDOFF_DIR)"
 
@@ -39,7 +49,7 @@ handoff: $(HANDOFF_FILES)
 HANDOFF_STAMPS := $(HANDOFF_WORK)/stamps
 HANDOFF_SLICE_BUILT := $(addprefix $(handoff_slice_stem),.odb .def .v .spef .gds) \
   $(HANDOFF_SLICE_VIEWS)/l2_slice.lef $(HANDOFF_CORNERS:%=$(HANDOFF_SLICE_VIEWS)/l2_slice_%.lib)
-HANDOFF_TOP_BUILT := $(addprefix $(handoff_top_stem),.odb .def .v .spef .gds)
+HANDOFF_TOP_BUILT := $(addprefix $(handoff_top_stem),.odb .def .v .spef) $(HANDOFF_TOP_GDS)
 
 handoff-inputs:
 
@@ -68,7 +78,7 @@ $(HANDOFF_CORNERS:%=$(HANDOFF_SLICE)/l2_slice_%.spef) &: $(HANDOFF_STAMPS)/slice
 
 # top: layout, netlist and parasitics as built
 $(HANDOFF_TOP)/l2_top.gds: $(HANDOFF_STAMPS)/top
-	@$(handoff_note) copy $(handoff_top_stem).gds $@
+	@$(handoff_note) copy $(HANDOFF_TOP_GDS) $@
 
 $(HANDOFF_TOP)/l2_top.v: $(HANDOFF_STAMPS)/top
 	@$(handoff_note) copy $(handoff_top_stem).v $@
@@ -89,7 +99,7 @@ $(HANDOFF_TOP)/l2_top.pins.csv: $(HANDOFF_STAMPS)/top scripts/pin_order.py
 $(HANDOFF_DIR)/power.csv: $(HANDOFF_STAMPS)/slice $(HANDOFF_STAMPS)/top scripts/handoff.py runs/signoff.csv \
   $(wildcard $(HANDOFF_SLICE_REPORT) $(HANDOFF_TOP_REPORT))
 	@$(handoff_note) power --slice-def $(handoff_slice_stem).def --top-def $(handoff_top_stem).def \
-	  --slice-gds $(handoff_slice_stem).gds --top-gds $(handoff_top_stem).gds \
+	  --slice-gds $(handoff_slice_stem).gds --top-gds $(HANDOFF_TOP_GDS) \
 	  --slice-report $(HANDOFF_SLICE_REPORT) --top-report $(HANDOFF_TOP_REPORT) \
 	  --runs-table runs/signoff.csv --output $@
 
