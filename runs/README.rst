@@ -320,3 +320,39 @@ estimate, because the SRAM view is typical only. The records give the paths and 
      - 0
      - 6,810
      - eco-01-revision-b-patch
+   * - top x6, x5's committed flow rebuilt from an empty build on another machine
+     - GDS
+     - +19.7
+     - 0
+     - +2.6
+     - none
+     - 0
+     - 16,590
+     - signoff-06-sixth-whole-runs
+   * - slice, revision B, splice try 1 (change synthesized for area, unweighted placement)
+     - route
+     - -429.8
+     - -17.0
+     - +9.2
+     - none
+     - 0
+     - not read
+     - eco-02-revision-b-splice
+   * - slice, revision B, splice try 2 (the change synthesized to budgets)
+     - GDS
+     - -226.8
+     - -0.54
+     - +10.2
+     - none
+     - 0
+     - 6,763
+     - eco-02-revision-b-splice
+   * - slice, revision B, splice try 3 (late nets weighted in placement), revision B of this revision
+     - GDS
+     - -7.8
+     - -0.10
+     - +10.1
+     - none
+     - 0
+     - 6,763
+     - eco-02-revision-b-splice
