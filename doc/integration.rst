@@ -122,13 +122,13 @@ count from their ``clk`` pins.
      - TT
      - FF
    * - ``u_slice0`` to ``u_slice3`` ``clk`` pins (south row)
-     - 230 to 237
-     - 192 to 195
-     - 169 to 173
+     - 234 to 246
+     - 187 to 204
+     - 160 to 180
    * - ``u_slice4`` to ``u_slice7`` ``clk`` pins (north row)
-     - 259 to 277
-     - 205 to 222
-     - 174 to 190
+     - 259 to 269
+     - 203 to 211
+     - 170 to 179
    * - slice registers, from the slice's ``clk`` pin (mean)
      - 228
      - 170
@@ -142,10 +142,11 @@ count from their ``clk`` pins.
      - 96
      - 76
 
-The slice pins' figures come from the hand-off's view sessions on top t9, the
-means from the whole sign-off runs of slice s6 and top t9. Top x5, which
-replaces t9, aims each slice's clock pin at its own neighbour registers, so
-these figures are not yet those of x5.
+The slice pins' figures come from the hand-off's view sessions on top x6 (the
+top of this revision), the means from the whole sign-off runs of slice s6 and
+top t9; x6's flow reads the top registers' mean arrival on ``clk`` at 531 ps at
+SS. Top x6 aims each slice's clock pin at the mean arrival of that slice's own
+neighbour registers, less the slice's own latency to its registers.
 
 Resets
 ------

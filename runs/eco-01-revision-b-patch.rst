@@ -65,14 +65,14 @@ Applied and routed (no routing marker, no cell of revision A moved), try 4 misse
 The RTL counted the write registers that keep a repair past the cycle, and whether a register
 writes in the cycle waits on the lookup's choice, so the ten-input count and its compare came
 after that choice. The count now takes the registers that hold a repair, and the cycle's writes
-only choose among its compares with six, seven and eight at the end (``eco/rtl.patch``, commit
-da4b7ae). ``crowded`` is the same in every cycle, because a register that writes its repair holds
+only choose among its compares with six, seven and eight at the end (``eco/rtl.patch``, as committed
+in 5118b13). ``crowded`` is the same in every cycle, because a register that writes its repair holds
 one.
 
 Revision B's slice with the count of registers only
 ---------------------------------------------------
 
-On the patched RTL of commit da4b7ae, 529 endpoints change. The rounds fix 527 of them, on the
+On that patched RTL, 529 endpoints change. The rounds fix 527 of them, on the
 patterns that they were found from, with 25 inner nets and about 30 cells. ``req_ready`` and its
 copy ``ready_held`` are left: they fall in the cycle after a repair is written ahead, and the
 condition "this copy writes a repair now" has no single net in revision A, while the patterns

@@ -1,8 +1,9 @@
 Fifth whole sign-off runs
 =========================
 
-``make signoff`` ran both levels side by side into one ``build/signoff``, on a copy of commit
-77abbfa (the newly locked limits, with slice run s6 and top t9, before the 8x4 response crossbar).
+``make signoff`` ran both levels side by side into one ``build/signoff``, on a copy of the project
+with the newly locked limits (commit cd6bd24), slice run s6 and top t9, before the 8x4 response
+crossbar.
 The slice's run had four jobs and the top's seven.
 
 Slice s6

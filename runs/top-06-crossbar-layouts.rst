@@ -1,7 +1,7 @@
 Top: layouts of the 8x4 response crossbar
 =========================================
 
-These runs take the top with the 8x4 response crossbar (RTL of commits 968380d and 6ea2a53) to GDS
+These runs take the top with the 8x4 response crossbar (the RTL of commit 0278375) to GDS
 around the views of slice run s6. Times are at SS with 5% derates and propagated clocks, hold at
 FF unless SS is named, and come from the flow's own extraction unless a sign-off run is named. Paths
 into the slices rest on their views, whose SRAM arcs are typical only, and are estimates.
@@ -26,8 +26,8 @@ rounds in t9 and x1. Those shorts are pairs of nets that the router gives one M7
 Runs
 ----
 
-x1 used the first crossbar RTL (968380d) and was stopped in detailed routing once 6ea2a53 changed
-the port's output register. It showed the placement's worst path, the column's miss skid
+x1 used a first state of that RTL, before the port's output register took its load behind one
+gate, and was stopped in detailed routing once that change came. It showed the placement's worst path, the column's miss skid
 (u_column0.u_miss.in_ready to out_data, -77.6 ps with the placement's estimates), which the later
 stages repair; the response arrival path that review row R25 feared reads +34.5 ps there.
 

@@ -1,0 +1,77 @@
+Sixth whole runs: both revisions, and the machine's memory
+==========================================================
+
+This revision's layouts were built from an empty build on another machine: slice s6 (the same
+netlist, cells and slack as before), top x6 (x5's committed flow, below) and revision B's slice
+(runs/eco-02-revision-b-splice.rst). ``make signoff`` then ran on a copy of commit 2c3cd99.
+
+Top x6
+------
+
+The committed flow of x5 from synthesis to GDS took 44 minutes. Detailed routing again met
+about 13,900 M7 shorts for its first five rounds, pairs of nets given one M7 track over a slice,
+and ended with none in the sixth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow, router's extraction)
+     - x6
+     - x5
+   * - setup at SS, hold at SS and FF after global route
+     - +3.0, +17.9, +8.1 ps
+     - not kept
+   * - setup at SS, hold at SS and FF, final
+     - +19.7, +20.7, +2.6 ps
+     - +15.8 ps, +4.1 ps at FF
+   * - cells, final (taps, fill and decaps included)
+     - 93,332
+     - 95,090
+   * - standard-cell area, final
+     - 16,590 um2
+     - 16,644 um2
+
+Four runs side by side
+----------------------
+
+``make signoff`` started the four configurations at once (slice 3 jobs, top 5, revision B's slice
+2, revision B's top 4), with the flat timing check beside them. Ten minutes in, the machine's free
+memory fell to 2 GB: the tops' own processes held 7.8 and 10.8 GB and each had several timing
+sessions of 1 to 3.5 GB. The flat timing check and revision B's slice run were stopped, but the
+kernel killed revision B's top run and then revision A's top run for want of memory. A dry run of
+``make signoff`` (``make -n``) then ran the recipe, which calls ``make`` and so runs even under
+``-n``, and started fresh runs that emptied the tops' folders before they were stopped.
+
+So ``make signoff`` now runs the two tops beside each other and the two slices one after the
+other beside them. A top's own process alone grew past 11 GB in the run below, so two tops and
+their timing sessions need most of the 47 GB: nothing else may run beside them.
+
+Slice, revision A
+-----------------
+
+Whole run on the present testbench, about 77 minutes with 3 jobs: ``SIGNOFF PASS l2_slice: 28
+passed``. Setup +2.9 ps at SS, hold +9.6 ps at FF, IR 0.95% (estimate), mutants 26 of 30 and 17
+of 20, coverage 100% of lines and 98.3% of branches, power 126.9 mW at TT on the workload
+(estimate), DRC clean on 54 of 270 windows.
+
+Top, revision A (x6), run alone
+-------------------------------
+
+Started again alone at 15:29 with 5 jobs, beside the slices' runs. It could not end within this
+revision's session; the checks that finished:
+
+::
+
+    PASS  lock, size, structure, placement, design, crossings, equiv, grid, lvs, coverage,
+          power, bench, macros, ir, parasitics, slack, corners
+    FAIL  electrical   7 of 13 items passed, 2984 s
+            fail slew/func/SS: 1 pins over; worst u_slice6/req_port[1] 0.3084 ns (at most 0.2792)
+
+Slack at sign-off: setup +26.7 ps at SS (``u_column0.u_evict.out_data[69]``), hold +4.5 ps at FF
+(``u_slice4/scan_in[10]``). The one slew miss is at the same pin in every mode and corner: a
+BUFx3 drives ``req_port[1]`` of ``u_slice6`` from the strip across the south slice, where the
+router's extraction read the net under the slice view's 279 ps and so the closure stage repaired
+nothing (the same reading that the closure stage's late net derate answers for setup).
+
+The fix is in the closure stage: its first slew and load repair now works to a 20% margin whether
+or not a pin is over the limit itself (``repair_limits`` in the closure hook). That is top x7.

@@ -9,27 +9,33 @@ request and response crossbars, the memory channel and the APB registers. The sp
 
 ![The routed top: eight slices in four columns above the strip, the north slices' wires crossing the south slices on M7](runs/l2_top_routed.png)
 
-This revision adds the 8x4 response crossbar to the top and the late change (revision B) to the
-slice. The slice of revision A is slice run s6, unchanged; its whole sign-off run of this session
-ended `SIGNOFF PASS l2_slice: 27 passed` (runs/signoff-05-fifth-whole-runs.rst), on the testbench
-before the crossbar tests. The top with the crossbar is top run x5 (runs/top-06-crossbar-layouts.rst):
-routed with no marker, the sign-off command's slack and electrical checks pass on it, and the own
-checks of flat timing and boundary skew pass. It has had no whole sign-off run, which takes about five and a half hours, and the top's run of t9 in this
-session was stopped by the machine's memory limit. Revision B's slice is built by a script that
-patches the routed slice (runs/eco-01-revision-b-patch.rst); its patch is not yet equivalent to
-the patched RTL and adds more cells than the 150 allowed. So neither revision is signed off at the
-top, and the pair is not signed off. The open items stand in `signoff/pending` and under Open
-items below.
+## Status
+
+**The design is not signed off.** The slice of revision A passes its whole sign-off run
+(`SIGNOFF PASS l2_slice: 28 passed`, on the present testbench) and revision B's slice is built,
+proved equal to revision B's RTL and within its limits of 150 added and 300 moved cells. Neither top
+has had a whole run of this revision: a top's run takes five and a half hours, and two of them at
+once with the slices' runs ran the machine's 47 GB out of memory (runs/signoff-06-sixth-whole-runs.rst).
+What stands:
+
+| Level | Layout | Sign-off |
+|---|---|---|
+| `l2_slice`, revision A | slice run s6, rebuilt identically from an empty build | whole run: PASS, 28 passed |
+| `l2_top`, revision A | top run x6 (x5's committed flow from an empty build): routed with no marker, setup +19.7 ps and hold +2.6 ps in the flow | whole run started, not finished in this revision (below) |
+| `l2_slice_eco`, revision B | s6 with the late change spliced in (runs/eco-02-revision-b-splice.rst): 62 cells added, 33 moved, setup and hold as revision A in the flow | whole run: see runs/signoff-06-sixth-whole-runs.rst |
+| `l2_top_eco`, revision B | x6 around revision B's slice | not run; `frozen` passes |
+
+The open items stand in `signoff/pending` and under Open items below.
 
 ## RTL freeze
 
-The RTL is frozen again at commit `6ea2a53` ("Top RTL: load the port response register from
-rsp_ready through one gate"). The slice's RTL has not changed since the first freeze at `596b216`,
-with the arbiter change of `9fa596e`, so the signed-off slice s6 stands. The top's RTL changed
-after that freeze for review row R24 and the failing test `loads_random`: every slice got its own
-response bus to every port (commit `968380d`, Niter-L2 specification, Response crossbar), and
-`6ea2a53` moved the port register's load behind one gate without changing the logic. Revision B is
-not a change to `rtl/`: it is the patch `eco/rtl.patch`, which `make` applies to a copy.
+The RTL is frozen again at commit `0278375` ("RTL: 8x4 response crossbar ..."). The slice's RTL
+has not changed since the first freeze at `596b216`, with the arbiter change of `9fa596e`, so the
+signed-off slice s6 stands. The top's RTL changed after that freeze for review row R24 and the
+failing test `loads_random`: every slice got its own response bus to every port (Niter-L2
+specification, Response crossbar), and the port register takes its load from `rsp_ready` through
+one gate. Revision B is not a change to `rtl/`: it is the patch `eco/rtl.patch`, which `make`
+applies to a copy.
 
 ## Targets and results
 
