@@ -38,6 +38,70 @@ puts "eco: late net derate of 1.25 on [llength $slice_input_nets] nets into the 
 report_stage_timing routed
 report_check_types -max_slew -max_capacitance -violators > $build_dir/4_eco_before.rpt
 
+# A slice input whose slew the router's extraction reads above a fraction of the slice view's
+# limit gets a buffer beside its pin, on the side of its driver, in the channel between the slice
+# rows or at the strip's edge. On top x6, sign-off read u_slice6/req_port[1] at 308 ps against
+# the view's 279 ps: a BUFx24 at the strip drives it over 153 um of wire across the south slice,
+# the router's extraction read 269 ps (96% of the limit), and the repairs left it. The next
+# slice input read 59%.
+set slice_input_slew_fraction 0.75
+set slice_input_buffer BUFx12f_ASAP7_75t_SL
+set slice_input_buffer_offset 2.0
+
+# Each input pin's limit in the slow slice view, by pin name
+proc slice_pin_limits {view} {
+    set limits [dict create]
+    set stream [open $view]
+    set pin {}
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+            set pin $name
+        } elseif {$pin ne {} && [regexp {^\s*max_transition\s*:\s*([0-9.eE+-]+)} $line -> limit]} {
+            dict set limits $pin $limit
+            set pin {}
+        }
+    }
+    close $stream
+    return $limits
+}
+
+# Buffer every slice input over the fraction of its limit, and return how many were buffered
+proc buffer_slow_slice_inputs {} {
+    set limits [slice_pin_limits $::slice_slow_lib]
+    if {[dict size $limits] == 0} {
+        error "eco: no input limits in $::slice_slow_lib"
+    }
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set made 0
+    foreach pin $::slice_inputs {
+        set port [get_property $pin name]
+        if {![dict exists $limits $port]} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        set limit [dict get $limits $port]
+        if {$slew <= $::slice_input_slew_fraction * $limit} {
+            continue
+        }
+        set inst [$block findInst [get_property [get_property $pin instance] full_name]]
+        set iterm [$inst findITerm $port]
+        set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+        set driver_inst [$block findInst [get_property [get_property $driver instance] full_name]]
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+        lassign [$driver_inst getLocation] dx dy
+        set step [expr {$dy / double($units) < $y ? -$::slice_input_buffer_offset : $::slice_input_buffer_offset}]
+        set buffer [insert_buffer -buffer_cell $::slice_input_buffer -load_pins [list $pin] \
+            -location [list $x [expr {$y + $step}]] -buffer_name slice_input_buf -net_name slice_input_net]
+        puts [format "eco: %s read %.1f ps against %.1f ps, buffered by %s" [get_full_name $pin] $slew $limit \
+            [get_full_name $buffer]]
+        incr made
+    }
+    return $made
+}
+
 # Repair slew and load on the extracted routes, route the edits, and repair timing again
 # The route stage's repair on extracted routes spent its rounds on setup once it aimed for 15 ps,
 # and left a BUFx5 driving 32 SE pins of the scan_en tree across the strip at 1.1 ns of slew.
