@@ -4,17 +4,12 @@
 # with a wider margin while a violation is left. With the cures the repair also buffered 120 nets
 # into and over the slices, and setup fell from +16.0 ps to -124 ps. With a tenth in hand, two SE
 # pins came out of routing at 347 and 357 ps.
-# The router's extraction reads the long nets into the slices faster than sign-off's: on top x6
-# it saw no violation where sign-off found u_slice6/req_port[1] at 308 ps against the slice view's
-# 279 ps, behind a BUFx3 across the south slices. With always set, the first margin is repaired
-# whether or not a pin is over the limits themselves.
-proc repair_limits {margins {always 0}} {
+proc repair_limits {margins} {
     foreach margin $margins {
         report_check_types -max_slew -max_capacitance -violators > $::build_dir/4_eco_limits.rpt
-        if {!$always && [file size $::build_dir/4_eco_limits.rpt] == 0} {
+        if {[file size $::build_dir/4_eco_limits.rpt] == 0} {
             return
         }
-        set always 0
         follow_edits
         set_signoff_parts -noise_cures 0
         repair_design -slew_margin $margin -cap_margin $margin
@@ -24,7 +19,14 @@ proc repair_limits {margins {always 0}} {
         set_signoff_parts -reset
     }
 }
-repair_limits {20 30} 1
+# Buffer the slice inputs that read near their limit (flow/top/eco.tcl), and route those edits
+follow_edits
+buffer_slow_slice_inputs
+follow_edits -detailed -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules -exact] \
+    -route_args [list -droute_time_limit 1200]
+global_route -end_incremental
+
+repair_limits {20 30}
 
 # Win back setup and hold that the repair cost, then mend any limit that this repair broke
 repair_routed_timing -rounds 2 -setup_margin $::routed_setup_margin -hold_margin $::routed_hold_margin -skip_design \
