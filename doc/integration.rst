@@ -199,9 +199,9 @@ along the M9 strap of its rail under its pad.
      - whole sign-off run of slice s6
    * - Top
      - 2.0%
-     - 1.79% on VDD and 1.69% on VSS with 86 mW in each slice (top x5);
+     - 1.79% on VDD and 1.69% on VSS with 86 mW in each slice (top x6; x7 adds one buffer);
        0.94% and 0.85% with the slices drawing their Liberty power (t9)
-     - ``make top-ir`` on top x5, whole sign-off run of top t9
+     - ``make top-ir`` on top x6, whole sign-off run of top t9
    * - Both
      - 3%
      - at most 2.74%, the sum of the worst figures above
@@ -338,19 +338,23 @@ Revisions
      - Layouts
    * - A
      - base: a repair write waits for a cycle in which its copy has no lookup
-     - slice run s6 (its whole sign-off runs in ``runs/signoff-04-fourth-whole-runs.rst``
-       and ``runs/signoff-05-fifth-whole-runs.rst``) and top run x5
-       (``runs/top-06-crossbar-layouts.rst``), which has had no whole run
+     - slice run s6 (its whole sign-off run passes:
+       ``runs/signoff-06-sixth-whole-runs.rst``) and top run x7, which has had
+       no whole run
    * - B
      - late change: once a slice's repair queue holds six entries, the next
        repair takes its copy ahead of lookups and the slice takes no request
        for one cycle
-     - the change applied to the routed slice of A, with the top of A signed
-       off again around it; not built yet
+     - the change spliced into the routed slice of A
+       (``runs/eco-02-revision-b-splice.rst``: 62 cells added, 33 moved, proved
+       equal to revision B's RTL), inside the top of A; the top's whole run
+       of revision B has not been made
 
-Revision A is made with the defaults. For revision B, name its layouts and
-reports on the command line, for example ``make handoff HANDOFF_REVISION=B
-HANDOFF_SLICE_DATABASE=...``.
+``make handoff`` writes both revisions: revision A with the defaults below,
+then revision B into ``build/handoff/B`` with its own slice database, views,
+top GDS and sign-off reports. The top's database, netlist and parasitics are
+the same in both. One revision alone is ``make handoff-revision`` with the
+variables on the command line.
 
 .. list-table::
    :header-rows: 1
@@ -367,18 +371,19 @@ HANDOFF_SLICE_DATABASE=...``.
      - ``build/l2_slice/views``, the slice's LEF and Liberty
    * - ``HANDOFF_TOP_DATABASE``
      - ``build/l2_top/final/l2_top.odb``, with its files beside it
+   * - ``HANDOFF_TOP_GDS``
+     - the GDS beside the top's database; revision B's is
+       ``build/l2_top_eco/l2_top.gds``, the top of A around revision B's slice
    * - ``HANDOFF_SLICE_REPORT``, ``HANDOFF_TOP_REPORT``
      - ``build/signoff/l2_slice/report.json``, ``build/signoff/l2_top/report.json``
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-* The pair is not signed off. The slice's whole run of s6 passed. The top with
-  the 8x4 response crossbar, top x5, has had no whole sign-off run; its slack
-  and electrical checks pass, and its flat timing and boundary skew checks pass
-  (41.0 ps at SS against 60 ps).
-* Revision B's slice is not within its limit of 150 added cells, and its
-  layout misses setup at SS, so revision B's views are not for use yet.
+* Neither pair is signed off. The slice's whole run of s6 passes. Top x7 has
+  had no whole sign-off run: x6, one cell less, passed every check that its
+  run reached but electrical, which x7 mends (``runs/signoff-06-sixth-whole-runs.rst``).
+  Revision B's top has had no whole run; its frozen check passes.
 * The SRAMs have a typical view only, derated by 10%, so every slack through a
   macro, the power and the IR drop are estimates. Their layout is not in the
   GDS, so DRC and LVS inside them are not checked.
@@ -386,7 +391,6 @@ What was not checked
   top's views and both levels' constraint files were written for the hand-off
   and were read by no sign-off run. The view writer also leaves out exceptions
   with ``-through`` or ``-to``, so a view can be tighter than the layout.
-* The hand-off of revision A was made without sign-off reports under
-  ``build/signoff``, so its ``power.csv`` gives the sign-off power as
-  ``not run`` and the recorded figures of ``runs/signoff.csv``.
-* Revision B has not been built or handed off.
+* Where a level's whole run left no report under ``build/signoff``, the
+  hand-off's ``power.csv`` gives its sign-off power as ``not run``, beside the
+  figure recorded in ``runs/signoff.csv``.

@@ -356,3 +356,12 @@ estimate, because the SRAM view is typical only. The records give the paths and 
      - 0
      - 6,763
      - eco-02-revision-b-splice
+   * - top x7, x6 with the slow slice input buffered in the closure stage, top of this revision
+     - GDS
+     - +19.1
+     - 0
+     - +2.7
+     - none
+     - 0
+     - 16,590
+     - signoff-06-sixth-whole-runs

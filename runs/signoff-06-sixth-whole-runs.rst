@@ -69,9 +69,17 @@ revision's session; the checks that finished:
 
 Slack at sign-off: setup +26.7 ps at SS (``u_column0.u_evict.out_data[69]``), hold +4.5 ps at FF
 (``u_slice4/scan_in[10]``). The one slew miss is at the same pin in every mode and corner: a
-BUFx3 drives ``req_port[1]`` of ``u_slice6`` from the strip across the south slice, where the
-router's extraction read the net under the slice view's 279 ps and so the closure stage repaired
-nothing (the same reading that the closure stage's late net derate answers for setup).
+BUFx24 at the strip drives ``req_port[1]`` of ``u_slice6`` over 153 um of wire (39 fF) across the
+south slice, where the router's extraction read 269 ps, under the slice view's 279 ps, so the
+closure stage repaired nothing; sign-off's extraction reads such nets slower, as the closure
+stage's late net derate already allows for setup.
 
-The fix is in the closure stage: its first slew and load repair now works to a 20% margin whether
-or not a pin is over the limit itself (``repair_limits`` in the closure hook). That is top x7.
+A first fix, repairing slew and load to a 20% margin in the closure stage's first pass even where no
+pin is over the limit, changed nothing: that pass had run on x6 too, since other pins were over,
+and it does not reach this pin. The closure stage now reads every slice input's slew against the
+limit that the slow slice view gives that pin, and a pin above 75% of it gets a BUFx12f beside the
+pin, toward its driver, before the other repairs (``flow/top/eco.tcl``). On x6's routed database
+only ``u_slice6/req_port[1]`` qualified (the router's extraction read it at 301 ps with the
+closure's late derate; the next slice input at 59%). That is top x7: one cell more, setup +19.1 ps
+at SS, hold +2.7 ps at FF in the flow. Its whole run started at 16:40 and could not end within
+this revision's session either; what it showed by the end is in the last section.

@@ -46,35 +46,36 @@ applies to a copy.
 | Sustained loads alone, random slices | at least 3.96 a cycle | 3.999 in the workload's loads-alone window, 3.993 in `loads_random` | testbench `test=workload +seed=1`, `make bench-open` (`test=loads_random +seed=10`) |
 | Sustained stores alone, random slices | four requests a cycle | 3.629, open (`signoff/pending`) | `make sim TEST=stores_random SEED=10` |
 | Two slices of one column answering two ports | four requests a cycle | 2.93, open (`signoff/pending`) | testbench `test=column_pairs +seed=11` |
-| Slice setup at SS, routed, 5% OCV | met | met, +2.9 ps | whole slice run of s6 (runs/signoff-04-fourth-whole-runs.rst) |
+| Slice setup at SS, routed, 5% OCV | met | met, +2.9 ps | whole slice run of s6 (runs/signoff-06-sixth-whole-runs.rst) |
 | Slice hold, routed, SS/TT/FF | met | met, +9.6 ps at FF | whole slice run of s6 |
-| Top setup at SS, routed | met | met, +0.8 ps at sign-off (+15.8 ps in the flow) | `signoff run signoff/l2_top.toml --only slack,electrical` on x5 (runs/top-06-crossbar-layouts.rst) |
-| Top hold, routed | met | met, +3.6 ps at sign-off | the same run |
-| Flat timing across the hierarchy | met | met: setup +15.8 ps at SS, hold +3.9 ps at FF, with the port budgets counted from the top register that the top's sign-off takes (Niter-L2 integration notes, Clocks and timing) | `make flat-timing` on s6 and x5 |
-| Skew at the top-slice boundary | at most 60 ps | 41.0 ps at SS (u_slice4), 42.3 ps at FF (u_slice0) | `make boundary-skew` on s6 and x5 |
-| Routing and DRC | no violation | slice 0; top x5 0 markers; DRC deck clean on the judged windows of s6 and t9, not run on x5 | `make slice-views`, `make top-eco`, sign-off `routing` and `drc` (s6, t9) |
+| Top setup at SS, routed | met | met, +26.7 ps at sign-off on x6 (+19.1 ps in the flow on x7) | the slack check of x6's whole run (runs/signoff-06-sixth-whole-runs.rst) |
+| Top hold, routed | met | met, +4.5 ps at FF at sign-off on x6 (+2.7 ps in the flow on x7) | the same run |
+| Flat timing across the hierarchy | met | met: setup +19.7 ps at SS, hold +1.9 ps at FF, with the port budgets counted from the top register that the top's sign-off takes (Niter-L2 integration notes, Clocks and timing) | `make flat-timing` on s6 and x6 |
+| Skew at the top-slice boundary | at most 60 ps | 40.9 ps at SS (u_slice4), 42.4 ps at FF (u_slice0) | `make boundary-skew` on s6 and x6 |
+| Routing and DRC | no violation | slice 0; top x7 0 markers; DRC deck clean on the judged windows of s6 and t9, not run on x6 or x7 | `make slice-views`, `make top-eco`, sign-off `routing` and `drc` (s6, t9) |
 | Slice size | about 24,000 cells, at most 1.5 times | 32,403 synthesized (8,283 flops), 42,796 routed | `make slice-synth` |
-| Top size of its own | at most 114,000 synthesized | 56,199 synthesized (23,918 flops), 95,090 placed with taps | `make top-synth`, top x5 |
+| Top size of its own | at most 114,000 synthesized | 56,199 synthesized (23,918 flops), 93,333 routed with taps, fill and decaps | `make top-synth`, top x7 |
 | Slice outline at the 50% start | 50% utilization | 177.93 x 140.94 um (25,077 um2), 50.0% at synthesis | `make slice-floorplan` |
-| Top outline | roughly 2:1 | 752.87 x 407.97 um (307,148 um2), 1.85:1, strip 110.16 um | `make top-floorplan` (x5) |
+| Top outline | roughly 2:1 | 752.87 x 407.97 um (307,148 um2), 1.85:1, strip 110.16 um | `make top-floorplan` (x5 to x7) |
 | Slice utilization, placed | within the density that routed clean | 59.8% (bound 60.1%) | `make utilization` |
-| SLVT share | at most 35% at each level | slice 21.3%, top 12.1% | `make vt-mix-final` (s6, x5) |
-| Scan chains | at most 380 flops before the late change | slice 24 chains of 325 to 346; top 68 clk chains of up to 351 and one pclk chain of 90 | `make check-floorplan` (s6, x5) |
+| SLVT share | at most 35% at each level | slice 21.3%, top 12.6% | `make vt-mix-final` (s6, x6) |
+| Scan chains | at most 380 flops before the late change, 400 after | slice 24 chains of 325 to 346 (revision B 325 to 348); top 68 clk chains of up to 351 and one pclk chain of 90 | `make check-floorplan` (s6, x6), `make eco-checks` |
 | Control outputs after reset | never unknown | none unknown at the RTL and the final netlists of both levels | `make reset-sim` |
 | Slice IR drop | at most 1.0% | 0.95% VDD, 0.95% VSS, at the tag macro u_tag_a0 (estimate) | whole slice run of s6 |
-| Top IR drop with the plan's feed points | at most 2.0% | 1.79% VDD, 1.69% VSS with 86 mW a slice, so at most 2.74% with the slice's 0.95% (estimates) | `make top-ir` on x5 |
+| Top IR drop with the plan's feed points | at most 2.0% | 1.79% VDD, 1.69% VSS with 86 mW a slice, so at most 2.74% with the slice's 0.95% (estimates) | `make top-ir` on x6 |
 | Coverage | 90% of lines and branches | pass at both levels | sign-off `coverage` (CI) |
-| Mutants | 85% of 30, 70% of 20 in control logic | slice 26 of 30 and 16 of 20; top 28 of 30 and 15 of 20 | sign-off `mutants` (whole runs of s6 and t9; CI on this revision's testbench) |
-| Revision B: cells added and moved by the late change | at most 150 and 300 | 506 added, 0 moved, and not equivalent to the patched RTL, so revision B is not built (runs/eco-01-revision-b-patch.rst) | `make eco-slice`, `signoff run signoff/l2_slice_eco.toml --only frozen,equiv` |
+| Mutants | 85% of 30, 70% of 20 in control logic | slice 26 of 30 and 17 of 20; top 28 of 30 and 15 of 20 | sign-off `mutants` (whole slice run of s6 in this revision; top: CI on this revision's testbench) |
+| Revision B: cells added and moved by the late change | at most 150 and 300 | 62 added, 33 moved, 0 removed; proved equal to revision B's RTL; setup and hold as revision A (runs/eco-02-revision-b-splice.rst) | `make eco-slice`, sign-off `frozen`, `equiv` and `goals` of `signoff/l2_slice_eco.toml` |
 | Revision B: figures of the testbench | as revision A | 3.993 requests a cycle, 3.999 with loads alone, load hit in 9 cycles; repair_ahead passes | sign-off bench of `signoff/l2_slice_eco.toml` |
 | Revision B: mutants and coverage | as revision A | 26 of 30 and 16 of 20; 99.9% of lines, 97.9% of branches | `signoff run signoff/l2_slice_eco.toml --only lock,design,bench,mutants,coverage` |
 
 Timing rests on the SRAMs' typical-only view with a 10% derate, so every slack on a path through a
 macro is an estimate, and so are power and IR drop. The slice figures come from slice run s6
 (runs/slice-06-pin-edge-vias.rst) and its whole run (runs/signoff-05-fifth-whole-runs.rst), the
-top's from top run x5 with the crossbar, which is x4 with a margin on the nets into the slices in
-its closure stage (runs/top-06-crossbar-layouts.rst). The top has had no whole sign-off run since
-the crossbar; t9's whole run, before it, is in runs/signoff-04-fourth-whole-runs.rst.
+top's from the crossbar top of x5, which is x4 with a margin on the nets into the slices in
+its closure stage (runs/top-06-crossbar-layouts.rst), rebuilt in this revision as x6 and mended at
+one slice input as x7 (runs/signoff-06-sixth-whole-runs.rst). The top has had no whole sign-off
+run since the crossbar; t9's whole run, before it, is in runs/signoff-04-fourth-whole-runs.rst.
 
 ## Using it
 
