@@ -24,26 +24,38 @@ include eco/layout.mk
 all: slice-views top-gds eco-layouts
 
 # Rebuild both levels of both revisions to GDS, run the whole sign-off of each into one folder,
-# each with a pinned job count, then the project's own checks. The two tops run side by side and
-# the two slices one after the other beside them: a top's levels check reads its slice's report
-# only at its end, long after the slices' runs have finished. Four runs at once took the machine's
-# 47 GB to 2 GB free; each top takes about 10 GB, so nothing else large may run beside them.
+# each with a pinned job count, then the project's own checks. Two lanes run side by side: the
+# slices one after the other, and the tops one after the other. A top's levels check reads its
+# slice's report only at its end, hours after the slices' runs have finished. A top's run holds
+# 11 to 12 GB in its own process and up to 3.5 GB in each timing session: four runs at once took the
+# machine's 47 GB to 2 GB free and lost both tops, so two tops never run at once.
+# A run that passed is kept while scripts/signoff_inputs.py gives the same key for its sources and
+# build files, so that a stopped make signoff goes on with the runs that had not passed.
 SIGNOFF_JOBS_SLICE ?= 3
 SIGNOFF_JOBS_TOP ?= 5
 SIGNOFF_JOBS_SLICE_ECO ?= 3
-SIGNOFF_JOBS_TOP_ECO ?= 4
+SIGNOFF_JOBS_TOP_ECO ?= 5
 SIGNOFF_LOGS := build/signoff_logs
+SIGNOFF_KEYS := build/signoff_keys
 
-# $(1) configuration name, $(2) job count: run it whole into build/signoff, print its verdict and time
-signoff_one = t0=$$(date +%s); $(SIGNOFF) run signoff/$(1).toml --record -j $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
-  rc=$$?; tail -n 3 $(SIGNOFF_LOGS)/$(1).log; echo "signoff $(1): exit $$rc after $$(( $$(date +%s) - t0 )) s"; exit $$rc
+# $(1) configuration name, $(2) job count: run it whole into build/signoff unless it passed on the
+# same inputs, print its verdict and time, and keep its key once it passes
+signoff_one = t0=$$(date +%s); key=$$($(PYTHON) scripts/signoff_inputs.py signoff/$(1).toml) || exit 1; \
+  if [ -f $(SIGNOFF_KEYS)/$(1) ] && [ "$$(cat $(SIGNOFF_KEYS)/$(1))" = "$$key" ] \
+    && grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/$(1)/report.json 2>/dev/null; then \
+    echo "signoff $(1): kept, its whole run passed on the same inputs ($(SIGNOFF_OUT)/$(1)/report.json)"; exit 0; fi; \
+  rm -f $(SIGNOFF_KEYS)/$(1); \
+  $(SIGNOFF) run signoff/$(1).toml --record -j $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; rc=$$?; \
+  tail -n 3 $(SIGNOFF_LOGS)/$(1).log; echo "signoff $(1): exit $$rc after $$(( $$(date +%s) - t0 )) s"; \
+  if [ $$rc -eq 0 ] && grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/$(1)/report.json; then \
+    mkdir -p $(SIGNOFF_KEYS); echo "$$key" > $(SIGNOFF_KEYS)/$(1); fi; exit $$rc
 
 signoff: all
 	@mkdir -p $(SIGNOFF_LOGS); failed=0; \
-	( $(call signoff_one,l2_top,$(SIGNOFF_JOBS_TOP)) ) & pids="$$!"; \
-	( $(call signoff_one,l2_top_eco,$(SIGNOFF_JOBS_TOP_ECO)) ) & pids="$$pids $$!"; \
-	( ( $(call signoff_one,l2_slice,$(SIGNOFF_JOBS_SLICE)) ); slice=$$?; \
-	  ( $(call signoff_one,l2_slice_eco,$(SIGNOFF_JOBS_SLICE_ECO)) ) && exit $$slice ) & pids="$$pids $$!"; \
+	( ( $(call signoff_one,l2_slice,$(SIGNOFF_JOBS_SLICE)) ); first=$$?; \
+	  ( $(call signoff_one,l2_slice_eco,$(SIGNOFF_JOBS_SLICE_ECO)) ) && exit $$first ) & pids="$$!"; \
+	( ( $(call signoff_one,l2_top,$(SIGNOFF_JOBS_TOP)) ); first=$$?; \
+	  ( $(call signoff_one,l2_top_eco,$(SIGNOFF_JOBS_TOP_ECO)) ) && exit $$first ) & pids="$$pids $$!"; \
 	for pid in $$pids; do wait $$pid || failed=1; done; \
 	t0=$$(date +%s); $(MAKE) -k checks checks-cases check-floorplan vt-mix top-power-sources bench-open eco-checks || failed=1; \
 	echo "own checks: after $$(( $$(date +%s) - t0 )) s"; \
