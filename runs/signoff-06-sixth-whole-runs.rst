@@ -54,6 +54,17 @@ passed``. Setup +2.9 ps at SS, hold +9.6 ps at FF, IR 0.95% (estimate), mutants 
 of 20, coverage 100% of lines and 98.3% of branches, power 126.9 mW at TT on the workload
 (estimate), DRC clean on 54 of 270 windows.
 
+Slice, revision B
+-----------------
+
+Whole run, started alone at 15:34 with 3 jobs beside the top's run, about 90 minutes:
+``SIGNOFF PASS l2_slice_eco: 29 passed``. Setup +2.2 ps at SS, hold +9.6 ps at FF, IR 0.95%
+(estimate), frozen with 62 cells added, 33 moved, 26 resized and none removed (goals at most 150
+and 300), equivalence of the final netlist with revision B's synthesis, mutants 26 of 30 and 16 of
+20, coverage 99.9% of lines and 97.9% of branches, power 126.9 mW at TT (estimate), the testbench's
+figures as revision A's (3.993 requests a cycle, 3.999 with loads alone, load hit in 9 cycles) and
+DRC clean on the sampled windows.
+
 Top, revision A (x6), run alone
 -------------------------------
 

@@ -77,6 +77,14 @@ its closure stage (runs/top-06-crossbar-layouts.rst), rebuilt in this revision a
 one slice input as x7 (runs/signoff-06-sixth-whole-runs.rst). The top has had no whole sign-off
 run since the crossbar; t9's whole run, before it, is in runs/signoff-04-fourth-whole-runs.rst.
 
+## Sizes
+
+| Part | Requirements' estimate | Corrected plan | This revision |
+|---|---|---|---|
+| Slice | about 24,000 cells | 32,400 synthesized, within the limit of 1.5 times | 32,403 synthesized (8,283 flops), 42,796 placed and routed with taps, repeaters and hold cells (s6) |
+| Top of its own | about 18,000 cells | about 57,000 for the 8x4 crossbar and the credit buffers (limit 114,000) | 56,199 synthesized (23,918 flops), 93,333 routed with taps, fill and decaps (x7) |
+| Whole block, placed cells | about 210,000 and 144 SRAMs | eight slices and the top | 435,701 (8 x 42,796 + 93,333) and 144 SRAMs |
+
 ## Using it
 
 You need the tools that `tools/README.rst` lists (synthesis, the router, the simulator and the
@@ -184,19 +192,18 @@ project's own checks do, and `tests/README.rst` describes them with their bad in
 Every miss of the sign-off command stands in `signoff/pending` with its figure, and the own
 checks' misses stand there under keys without a colon. The main ones:
 
-- Top sign-off. The crossbar top (x5) has had no whole run. A top run takes about five and a half
-  hours here, most of it the single-threaded clock and constraint audits, and t9's run of this
-  session was killed by the machine's memory limit while testbench builds ran beside it, so the
-  pair's verdict in one folder, which `make signoff` now writes, is still to come. The sign-off
-  command's slack and electrical checks pass on x5 (setup +0.8 ps, hold +3.6 ps).
-- Revision B. The functional patch of the routed slice (`scripts/eco_patch.py`) fits 527 of the
-  529 changed endpoints with about 30 cells on the random patterns it was found from, and copies
-  the cones of `req_ready` and `ready_held`, about 470 cells more: 506 cells added against 150.
-  The patched slice misses setup by 345 ps at SS, and the equivalence checker finds 4,923
-  registers whose next state differs from the patched RTL's netlist: the corrections fit the
-  script's patterns, not the function (runs/eco-01-revision-b-patch.rst). Revision B's layout,
-  views, own checks and whole runs therefore wait for a patch that is proved. Revision B's RTL
-  patch, testbench (`repair_ahead`), mutants and coverage pass.
+- Top sign-off, both revisions. No top of this revision has had a whole run to its end. x6's run
+  was lost to the machine's memory with four runs at once, and its run alone failed `electrical`
+  at one slice input (`u_slice6/req_port[1]`, 308 ps against 279 ps) while every other check that
+  it reached passed, slack included (+26.7 ps setup, +4.5 ps hold at FF). x7 buffers that pin in
+  the closure stage; its whole run started late in the session and had not ended when this
+  revision was made (runs/signoff-06-sixth-whole-runs.rst). Revision B's top has had no whole run.
+  A top's run takes about five and a half hours and two do not fit the machine's memory together,
+  so the tops' runs take more than one session (Using it).
+- Revision B's slice: its whole run is recorded in runs/signoff-06-sixth-whole-runs.rst. The late
+  change is spliced in at nets found by simulation against a probe synthesis; the sign-off
+  command's `equiv` then proves the final netlist equal to the changed RTL's synthesis, and its
+  `rtl` check the netlist against the RTL.
 - Stores alone at random slices reach 3.629 requests a cycle against four (review row R26): every
   store passes its column's acknowledgement bus, busy in 90 to 92% of cycles. Acknowledgements on
   each slice's own bus would remove that bus, its slots and 56 wires at the strip's worst cut.
