@@ -94,3 +94,19 @@ only ``u_slice6/req_port[1]`` qualified (the router's extraction read it at 301 
 closure's late derate; the next slice input at 59%). That is top x7: one cell more, setup +19.1 ps
 at SS, hold +2.7 ps at FF in the flow. Its whole run started at 16:40 and could not end within
 this revision's session either; what it showed by the end is in the last section.
+
+Top, revision A (x7)
+--------------------
+
+Its whole run, started at 16:40 with 5 jobs, had passed these checks within 34 minutes:
+
+::
+
+    PASS  lock, size, structure, design, placement, crossings, equiv, rtl, grid, lvs, macros
+    PASS  electrical   13 of 13 items passed, 1983 s
+    PASS  slack        42 of 42 items passed, 1994 s
+    PASS  corners, parasitics, bench
+
+Setup +26.0 ps at SS (``u_column0.u_evict.out_data[69]``), hold +5.0 ps at FF
+(``u_slice4/scan_in[10]``); the slice input that x6 failed now passes.
+
