@@ -125,32 +125,28 @@ the first hour of a session and give it the machine alone.
 The test command is `bash .ci/run`. It installs the system packages that the steps call, checks
 that the tools are installed, and runs the steps of `make ci` in three lanes side by side, each
 step into its own log under `build/ci/`. Set `CI_JOBS` to the cores that the sign-off command may
-use (4 by default). The table gives each step's time in a clean clone with an empty `HOME`, pinned
-to four cores, while another sign-off run shared the machine (the CI run of commit `6fa3d49`).
+use (4 by default). The table gives each step's time in a clean clone of commit `8767009` with an
+empty `HOME`, on this machine while a top's sign-off run shared it.
 
 | Lane | Step | What it checks | Time | CPU |
 |---|---|---|---|---|
-| 1 | `ci-function-top` | the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` on the top | 49.0 min | 98.9 min |
-| 2 | `ci-function-slice` | the same checks on the slice, tested through the top's testbench | 38.6 min | 54.9 min |
-| 3 | `model-python` | the reference model's self-test | 2 s | 1 s |
-| 3 | `slice-flow` | slice synthesis, floorplan and placement, which stop on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, then the equivalence proof of the placed netlist | 4.6 min | 4.0 min |
-| 3 | `check-floorplan-slice` | the placed slice and its settings against the floorplan and scan targets, and a top with its pins out of order, which must fail | 18 s | 7 s |
-| 3 | `ci-checks` | four-state reset at RTL, scan shift through every chain of the placed slice and its utilization, each with its bad inputs | 30 s | 18 s |
-| 3 | `early-slice` | `signoff run --early` on the placed slice | 9.9 min | 10.8 min |
-| 3 | `early-top` | views of the placed slice, top synthesis, and `signoff run --early` on the top's synthesized netlist | 14.1 min | 11.3 min |
-| | all | | 49.0 min | 180.4 min |
+| 1 | `ci-function-top` | the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` on the top | 32.3 min | 93.5 min |
+| 2 | `ci-function-slice` | the same checks on the slice, tested through the top's testbench | 20.5 min | 47.4 min |
+| 2 | `ci-revision CONFIG=signoff/l2_slice_eco.toml` | `lock`, `design` and `bench` of revision B's slice, on its patched copy of the sources | 6.7 min | 8.9 min |
+| 3 | `model-python` | the reference model's self-test | 1 s | 0 s |
+| 3 | `slice-flow` | slice synthesis, floorplan and placement, which stop on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, then the equivalence proof of the placed netlist | 2.3 min | 2.7 min |
+| 3 | `check-floorplan-slice` | the placed slice and its settings against the floorplan and scan targets, and a top with its pins out of order, which must fail | 7 s | 5 s |
+| 3 | `ci-checks` | four-state reset at RTL, scan shift through every chain of the placed slice and its utilization, each with its bad inputs | 23 s | 14 s |
+| 3 | `early-slice` | `signoff run --early` on the placed slice | 4.6 min | 8.1 min |
+| 3 | `early-top` | views of the placed slice, top synthesis, and `signoff run --early` on the top's synthesized netlist | 6.5 min | 8.9 min |
+| 3 | `ci-revision CONFIG=signoff/l2_top_eco.toml` | `lock`, `design` and `bench` of revision B's top | 7.6 min | 9.4 min |
+| | all | | 32.3 min | 179 min |
 
-A later clean run on commit `d1dc2b6`, with the response crossbar, passed all 8 steps in 52 minutes.
-The run is bound by the cores: the steps need 180 minutes of CPU, 45 minutes on four cores, and
-the two function checks take 85% of it. They spend it in three Verilator builds of the top's
-testbench for each level, each about 150 s of CPU before its C++ compile, and in the mutant runs,
-which repeat the testbench's 12 runs (54 and 56 s in all here, against the 40 s that the sign-off
-command advises). The aim of 20 minutes is not met on four cores. The `lock` check printed N/A
-in the clone, which has no locked files beside it.
-
-Revision B's configurations join `revision_configs` in `.ci/run`, which then runs their `lock`,
-`design` and `bench` checks (`make ci-revision CONFIG=...`). The top's placement, its floorplan, Vt
-and feed point checks and the random-load test left CI, and `make signoff` runs them.
+All 10 steps passed. The run is bound by the top's function check: its mutant runs repeat the
+testbench's 12 runs for each of 50 mutants, and the steps need 179 minutes of CPU, 45 on four
+cores. The aim of 20 minutes is not met on four cores. The `lock` check prints N/A in a clone that
+has no locked files beside it. The top's placement, its floorplan, Vt and feed point checks and
+the random-load test are left to `make signoff`.
 
 ## Own checks
 
@@ -217,7 +213,7 @@ checks' misses stand there under keys without a colon. The main ones:
 - Hold cells. The top still holds about 24,000 hold cells on scan inputs and 6,500 on data inputs;
   the recovery after routing takes back about a quarter, and the repairs that follow put most back
   (runs/top-06-crossbar-layouts.rst, Cells by kind).
-- CI takes 49 minutes on four cores against an aim of 20, bound by the function checks' CPU.
+- CI takes 32 minutes on four cores against an aim of 20, bound by the top's function check.
 - Mutants: the top's all-mutant figure (28 of 30) and the slice's (26 of 30, the least that
   meets 85%) leave little margin. Three of the slice's survivors (a bit of entry 5's row image,
   entry 7's kill, the kill of a dropped repair write) need six to eight repairs queued at once or
