@@ -110,3 +110,21 @@ Its whole run, started at 16:40 with 5 jobs, had passed these checks within 34 m
 Setup +26.0 ps at SS (``u_column0.u_evict.out_data[69]``), hold +5.0 ps at FF
 (``u_slice4/scan_in[10]``); the slice input that x6 failed now passes.
 
+Then, 58 minutes in, it failed the IR check:
+
+::
+
+    FAIL  ir           0 of 2 items passed, 3469 s
+            fail drop/VDD: 5.9994 % (at most 2), 42 mV at u_slice5 (282.453, 330.837)
+            fail drop/VSS: 5.999 % (at most 2), 42 mV at u_slice6 (470.421, 330.453)
+
+The grid analysis gives each slice its own whole run's power, 126.9 mW (1.05 W in all), of which
+117.2 mW is its SRAMs: their typical Liberty power with the specification's 6, 2 and 1 mW a macro
+added. x6's run had started before the slice's run wrote its report, so it gave each slice only its
+Liberty power, and passed. The own check (``make top-ir``) reads 1.79% with 86 mW a slice and its
+own resistances for M8 and M9, where sign-off takes the kit's, so it reads the grid too kindly.
+Scaled to the slices' logic and the specification's SRAM figures alone (about 70 mW), the drop would
+still be near 3.3%. The top's grid over the slices needs more straps on M7 to M9 and more vias down
+to the slices' M6 pins; that change, and the own check's resistances, are for the next top
+(``signoff/pending``).
+
