@@ -121,7 +121,10 @@ Then, 58 minutes in, it failed the IR check:
 The grid analysis gives each slice its own whole run's power, 126.9 mW (1.05 W in all), of which
 117.2 mW is its SRAMs: their typical Liberty power with the specification's 6, 2 and 1 mW a macro
 added. x6's run had started before the slice's run wrote its report, so it gave each slice only its
-Liberty power, and passed. The own check (``make top-ir``) reads 1.79% with 86 mW a slice and its
+Liberty power, and passed. The analysis puts each slice's current on one M1 node at the slice's
+centre (``ir/VDD.voltage.csv`` lists ``u_slice5`` once, at 282.45, 330.84 um), which is where the
+worst drop lies; the top's own clock buffers in the channel beside the north slices read up to
+18.3 mV (2.6%). The own check (``make top-ir``) reads 1.79% with 86 mW a slice and its
 own resistances for M8 and M9, where sign-off takes the kit's, so it reads the grid too kindly.
 Scaled to the slices' logic and the specification's SRAM figures alone (about 70 mW), the drop would
 still be near 3.3%. The top's grid over the slices needs more straps on M7 to M9 and more vias down
