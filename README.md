@@ -21,7 +21,7 @@ What stands:
 | Level | Layout | Sign-off |
 |---|---|---|
 | `l2_slice`, revision A | slice run s6, rebuilt identically from an empty build | whole run: PASS, 28 passed |
-| `l2_top`, revision A | top run x6 (x5's committed flow from an empty build): routed with no marker, setup +19.7 ps and hold +2.6 ps in the flow | whole run started, not finished in this revision (below) |
+| `l2_top`, revision A | top run x7 (x5's committed flow from an empty build, one slice input buffered in the closure stage): routed with no marker, setup +19.1 ps and hold +2.7 ps in the flow | whole run not finished; it failed `ir` (6.0% against 2%) and passed the 17 other checks that it had reached, slack and electrical among them |
 | `l2_slice_eco`, revision B | s6 with the late change spliced in (runs/eco-02-revision-b-splice.rst): 62 cells added, 33 moved, setup and hold as revision A in the flow | whole run: see runs/signoff-06-sixth-whole-runs.rst |
 | `l2_top_eco`, revision B | x6 around revision B's slice | not run; `frozen` passes |
 
@@ -62,7 +62,7 @@ applies to a copy.
 | Scan chains | at most 380 flops before the late change, 400 after | slice 24 chains of 325 to 346 (revision B 325 to 348); top 68 clk chains of up to 351 and one pclk chain of 90 | `make check-floorplan` (s6, x7), `make eco-checks` |
 | Control outputs after reset | never unknown | none unknown at the RTL and the final netlists of both levels | `make reset-sim` |
 | Slice IR drop | at most 1.0% | 0.95% VDD, 0.95% VSS, at the tag macro u_tag_a0 (estimate) | whole slice run of s6 |
-| Top IR drop with the plan's feed points | at most 2.0% | 1.79% VDD, 1.69% VSS with 86 mW a slice, so at most 2.74% with the slice's 0.95% (estimates) | `make top-ir` on x6 |
+| Top IR drop with the plan's feed points | at most 2.0% | missed: 6.0% on both rails at sign-off with each slice at its own run's 126.9 mW; the own check reads 1.79% VDD, 1.69% VSS with 86 mW a slice and its own M8 and M9 resistances (estimates, open in `signoff/pending`) | sign-off `ir` of x7's whole run, `make top-ir` on x6 |
 | Coverage | 90% of lines and branches | pass at both levels | sign-off `coverage` (CI) |
 | Mutants | 85% of 30, 70% of 20 in control logic | slice 26 of 30 and 17 of 20; top 28 of 30 and 15 of 20 | sign-off `mutants` (whole slice run of s6 in this revision; top: CI on this revision's testbench) |
 | Revision B: cells added and moved by the late change | at most 150 and 300 | 62 added, 33 moved, 0 removed; proved equal to revision B's RTL; setup and hold as revision A (runs/eco-02-revision-b-splice.rst) | `make eco-slice`, sign-off `frozen`, `equiv` and `goals` of `signoff/l2_slice_eco.toml` |
@@ -199,7 +199,14 @@ checks' misses stand there under keys without a colon. The main ones:
   revision was made (runs/signoff-06-sixth-whole-runs.rst). Revision B's top has had no whole run.
   A top's run takes about five and a half hours and two do not fit the machine's memory together,
   so the tops' runs take more than one session (Using it).
-- Revision B's slice: its whole run is recorded in runs/signoff-06-sixth-whole-runs.rst. The late
+- Top IR drop. x7's whole run reads 6.0% on both rails against the top's 2%, with each slice
+  drawing its own run's 126.9 mW, 117.2 mW of it the SRAMs' typical Liberty power with the
+  specification's 6, 2 and 1 mW a macro added on top. The analysis puts each slice's current on
+  one node at its centre, where the worst drop lies, but the top's own cells beside the north
+  slices also read 2.6%. The top's grid over the slices needs more straps and vias to the slices'
+  pins, and the SRAM power should be the specification's figures alone; the own check `make
+  top-ir` must take sign-off's layer resistances (runs/signoff-06-sixth-whole-runs.rst).
+- Revision B's slice: its whole run passes (runs/signoff-06-sixth-whole-runs.rst). The late
   change is spliced in at nets found by simulation against a probe synthesis; the sign-off
   command's `equiv` then proves the final netlist equal to the changed RTL's synthesis, and its
   `rtl` check the netlist against the RTL.
