@@ -11,19 +11,20 @@ request and response crossbars, the memory channel and the APB registers. The sp
 
 ## Status
 
-**The design is not signed off.** The slice of revision A passes its whole sign-off run
-(`SIGNOFF PASS l2_slice: 28 passed`, on the present testbench) and revision B's slice is built,
-proved equal to revision B's RTL and within its limits of 150 added and 300 moved cells. Neither top
-has had a whole run of this revision: a top's run takes five and a half hours, and two of them at
-once with the slices' runs ran the machine's 47 GB out of memory (runs/signoff-06-sixth-whole-runs.rst).
-What stands:
+**The design is not signed off.** The slices of both revisions pass their whole sign-off runs
+(`SIGNOFF PASS l2_slice: 28 passed`, `SIGNOFF PASS l2_slice_eco: 29 passed`); revision B's slice
+is proved equal to revision B's RTL and adds 62 cells and moves 33, within 150 and 300. Neither top
+has had a whole run to its end: a top's run takes five and a half hours, and two of them at once
+with the slices' runs ran the machine's 47 GB out of memory (runs/signoff-06-sixth-whole-runs.rst).
+Top x7's run, started later, failed the IR check at 6.0% against 2% once each slice drew its own
+run's power, so the top's grid is the next change. What stands:
 
 | Level | Layout | Sign-off |
 |---|---|---|
 | `l2_slice`, revision A | slice run s6, rebuilt identically from an empty build | whole run: PASS, 28 passed |
 | `l2_top`, revision A | top run x7 (x5's committed flow from an empty build, one slice input buffered in the closure stage): routed with no marker, setup +19.1 ps and hold +2.7 ps in the flow | whole run not finished; it failed `ir` (6.0% against 2%) and passed the 17 other checks that it had reached, slack and electrical among them |
-| `l2_slice_eco`, revision B | s6 with the late change spliced in (runs/eco-02-revision-b-splice.rst): 62 cells added, 33 moved, setup and hold as revision A in the flow | whole run: see runs/signoff-06-sixth-whole-runs.rst |
-| `l2_top_eco`, revision B | x6 around revision B's slice | not run; `frozen` passes |
+| `l2_slice_eco`, revision B | s6 with the late change spliced in (runs/eco-02-revision-b-splice.rst): 62 cells added, 33 moved, setup and hold as revision A in the flow | whole run: PASS, 29 passed |
+| `l2_top_eco`, revision B | x7 around revision B's slice | not run; its `frozen` check passes |
 
 The open items stand in `signoff/pending` and under Open items below.
 
