@@ -361,10 +361,19 @@ are judged by the top's layout, and R26 stays open with its measured figure.
        column answer two ports in every cycle, but the block settles at 2.93
        requests a cycle against 3.96.
      - high
-     - Open: the cause is not found yet. Four slices in four columns reach
-       only 2.93 to 2.99 as well, and one port streaming to one slice reaches
-       0.75 a cycle before and after the crossbar, so the limit lies on the
-       request path to a single slice, not in the column.
+     - Open, cause found. ``column_pairs`` loads from four lines a slice, one in each of four
+       sets, and the slice's request queue holds a lookup while another of its set is in flight.
+       A fresh entry judges that hazard on the compare and check stages as they stand, three
+       cycles after the issue, as the plan says. A waiting entry reads ``saved_hazard``, which is
+       loaded from ``next_hazard`` a cycle early and still counts a check-stage lookup that leaves
+       at that edge, so it waits four cycles. With the ready loop's three registers the queue
+       holds only three entries at full rate, and over four sets a cycle model of the queue gives
+       0.76 loads a cycle against 0.91 with the plan's three cycles. In the simulator a candidate
+       change in the slice alone (``next_hazard`` keeps the check-stage term only when that lookup
+       returns, allocates a miss or a store-buffer entry) raises ``column_pairs`` from 2.93 to
+       3.49, and with a 12-entry queue to 3.995; the sign-off bench passes with it, loads alone
+       stay at 3.99 and the load hit at 9 cycles. It changes the frozen slice, so the slice, its
+       layout and revision B's splice must be made again; its timing is not checked.
      - ``column_pairs`` with seed 11, kept out of the sign-off list while it
        fails (``signoff/pending``)
 
