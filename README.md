@@ -215,9 +215,11 @@ checks' misses stand there under keys without a colon. The main ones:
   store passes its column's acknowledgement bus, busy in 90 to 92% of cycles. Acknowledgements on
   each slice's own bus would remove that bus, its slots and 56 wires at the strip's worst cut.
 - Two slices of one column answering two ports reach 2.93 requests a cycle (`column_pairs`), where
-  the crossbar should allow four. Four slices in four columns reach no more (2.93 to 2.99), and one
-  port streaming to one slice reaches 0.75 a cycle before and after the crossbar, so the limit lies
-  on the request path to a single slice, not in the column; its cause is not found yet.
+  the crossbar should allow four. The cause lies in the slice's request queue (review row R32): a
+  waiting entry holds its set's hazard one cycle longer than the plan's three, and `column_pairs`
+  loads from four sets a slice. A candidate change in the slice alone reached 3.49 in the
+  simulator, and 3.995 with a 12-entry queue, but it changes the frozen slice and so waits for a
+  new slice layout and a new splice of revision B.
 - Hold cells. The top still holds about 24,000 hold cells on scan inputs and 6,500 on data inputs;
   the recovery after routing takes back about a quarter, and the repairs that follow put most back
   (runs/top-06-crossbar-layouts.rst, Cells by kind).
