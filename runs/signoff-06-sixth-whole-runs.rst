@@ -131,3 +131,7 @@ still be near 3.3%. The top's grid over the slices needs more straps on M7 to M9
 to the slices' M6 pins; that change, and the own check's resistances, are for the next top
 (``signoff/pending``).
 
+By the time this revision was made, x7's run had also passed ``gatesim`` (3,634 s) and ``routing``
+(4,833 s); the clock and constraint audits, DRC, mutants, levels and goals had not ended, and the
+run was stopped with the session.
+
