@@ -22,7 +22,7 @@ run's power, so the top's grid is the next change. What stands:
 | Level | Layout | Sign-off |
 |---|---|---|
 | `l2_slice`, revision A | slice run s6, rebuilt identically from an empty build | whole run: PASS, 28 passed |
-| `l2_top`, revision A | top run x7 (x5's committed flow from an empty build, one slice input buffered in the closure stage): routed with no marker, setup +19.1 ps and hold +2.7 ps in the flow | whole run not finished; it failed `ir` (6.0% against 2%) and passed the 17 other checks that it had reached, slack and electrical among them |
+| `l2_top`, revision A | top run x7 (x5's committed flow from an empty build, one slice input buffered in the closure stage): routed with no marker, setup +19.1 ps and hold +2.7 ps in the flow | whole run not finished; it failed `ir` (6.0% against 2%) and passed the 20 other checks that it had reached, slack, electrical, routing and gatesim among them |
 | `l2_slice_eco`, revision B | s6 with the late change spliced in (runs/eco-02-revision-b-splice.rst): 62 cells added, 33 moved, setup and hold as revision A in the flow | whole run: PASS, 29 passed |
 | `l2_top_eco`, revision B | x7 around revision B's slice | not run; its `frozen` check passes |
 
