@@ -24,11 +24,13 @@ include eco/layout.mk
 all: slice-views top-gds eco-layouts
 
 # Rebuild both levels of both revisions to GDS, run the whole sign-off of each into one folder,
-# each with a pinned job count, then the project's own checks. Two lanes run side by side: the
-# slices one after the other, and the tops one after the other. A top's levels check reads its
-# slice's report only at its end, hours after the slices' runs have finished. A top's run holds
-# 11 to 12 GB in its own process and up to 3.5 GB in each timing session: four runs at once took the
-# machine's 47 GB to 2 GB free and lost both tops, so two tops never run at once.
+# each with a pinned job count, then the project's own checks. Revision A's slice, its top and
+# revision B's top run one after the other, and revision B's slice beside them. A top's grid
+# analysis gives each slice the power of the slice's own whole run, and falls back to the slice's
+# Liberty power while that run has no report, so each top starts only once the slices' reports
+# stand. A top's run holds 11 to 12 GB in its own process and up to 3.5 GB in each timing session:
+# four runs at once took the machine's 47 GB to 2 GB free and lost both tops, so two tops never run
+# at once.
 # A run that passed is kept while scripts/signoff_inputs.py gives the same key for its sources and
 # build files, so that a stopped make signoff goes on with the runs that had not passed.
 SIGNOFF_JOBS_SLICE ?= 3
@@ -52,11 +54,11 @@ signoff_one = t0=$$(date +%s); key=$$($(PYTHON) scripts/signoff_inputs.py signof
 
 signoff: all
 	@mkdir -p $(SIGNOFF_LOGS); failed=0; \
-	( ( $(call signoff_one,l2_slice,$(SIGNOFF_JOBS_SLICE)) ); first=$$?; \
-	  ( $(call signoff_one,l2_slice_eco,$(SIGNOFF_JOBS_SLICE_ECO)) ) && exit $$first ) & pids="$$!"; \
-	( ( $(call signoff_one,l2_top,$(SIGNOFF_JOBS_TOP)) ); first=$$?; \
-	  ( $(call signoff_one,l2_top_eco,$(SIGNOFF_JOBS_TOP_ECO)) ) && exit $$first ) & pids="$$pids $$!"; \
-	for pid in $$pids; do wait $$pid || failed=1; done; \
+	( $(call signoff_one,l2_slice_eco,$(SIGNOFF_JOBS_SLICE_ECO)) ) & eco_slice=$$!; \
+	( $(call signoff_one,l2_slice,$(SIGNOFF_JOBS_SLICE)) ) || failed=1; \
+	wait $$eco_slice || failed=1; \
+	( $(call signoff_one,l2_top,$(SIGNOFF_JOBS_TOP)) ) || failed=1; \
+	( $(call signoff_one,l2_top_eco,$(SIGNOFF_JOBS_TOP_ECO)) ) || failed=1; \
 	t0=$$(date +%s); $(MAKE) -k checks checks-cases check-floorplan vt-mix top-power-sources bench-open eco-checks || failed=1; \
 	echo "own checks: after $$(( $$(date +%s) - t0 )) s"; \
 	exit $$failed

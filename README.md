@@ -98,7 +98,7 @@ committed files, and each stage reruns only when the content of its inputs chang
 |---|---|
 | `make ci` | the tests that CI runs (below) |
 | `make` | both levels of both revisions from RTL to GDS: the slice's views and GDS, the top's GDS, then revision B's patched slice and its top GDS |
-| `make signoff` | `make`, then the whole sign-off runs into `build/signoff` in two lanes side by side (`l2_slice` then `l2_slice_eco`; `l2_top` then `l2_top_eco`), keeping a run that passed on the same inputs, then every own check |
+| `make signoff` | `make`, then the whole sign-off runs into `build/signoff`: both slices side by side, then `l2_top`, then `l2_top_eco`, keeping a run that passed on the same inputs, then every own check |
 | `make eco-slice`, `make eco-top`, `make eco-checks` | revision B's slice (the functional patch of revision A's routed slice, then its closure, fill, GDS and views), revision B's top GDS, and revision B's own checks |
 | `make bench` | builds the testbench as the sign-off command does and runs its 12 runs |
 | `make bench-open` | the random-load throughput test, which stands open |
@@ -111,14 +111,16 @@ committed files, and each stage reruns only when the content of its inputs chang
 | `make pictures` | the pictures in `runs/` |
 
 A clean `make signoff` here takes about 55 minutes of layout (slice 7 minutes, then the top 44,
-beside them revision B's slice 3), then the sign-off runs. A slice's whole run takes about 77
-minutes with 3 jobs. A top's whole run took five and a half hours with 8 jobs (t9); its own process
-grows past 11 GB and each of its timing sessions takes up to 3.5 GB, so on this machine's 47 GB
-two tops cannot run at once (four runs at once lost both tops to the memory limit, see
-runs/signoff-06-sixth-whole-runs.rst). The tops therefore run one after the other, about eleven
-hours, beside the two slices' runs; a clean `make signoff` does not end within one eight-hour
-session here. It resumes: every layout stage is stamped by the content of its inputs and reruns
-only when they change, and a configuration whose whole run passed is kept while the key of
+beside them revision B's slice 3), then the sign-off runs. The two slices' whole runs go side by
+side, about 80 minutes with 3 jobs each. Each top starts only after them, because a top's grid
+analysis takes each slice's power from the slice's own report and falls back to its Liberty power
+while there is none. A top's whole run took five and a half hours with 8 jobs (t9); its own process
+grows past 11 GB and each of its timing sessions takes up to 3.5 GB, so on this machine's 47 GB two
+tops cannot run at once (four runs at once lost both tops to the memory limit, see
+runs/signoff-06-sixth-whole-runs.rst), and the two tops run one after the other. A clean
+`make signoff` therefore takes about thirteen hours here and does not end within one eight-hour
+session. It resumes: every layout stage is stamped by the content of its inputs and reruns only
+when they change, and a configuration whose whole run passed is kept while the key of
 `scripts/signoff_inputs.py` (its sources and the build files that its configuration names) is
 unchanged. A run that was stopped starts again from its beginning, so start `make signoff` within
 the first hour of a session and give it the machine alone.
