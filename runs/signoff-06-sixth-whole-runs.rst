@@ -42,9 +42,10 @@ kernel killed revision B's top run and then revision A's top run for want of mem
 ``make signoff`` (``make -n``) then ran the recipe, which calls ``make`` and so runs even under
 ``-n``, and started fresh runs that emptied the tops' folders before they were stopped.
 
-So ``make signoff`` now runs the two tops beside each other and the two slices one after the
-other beside them. A top's own process alone grew past 11 GB in the run below, so two tops and
-their timing sessions need most of the 47 GB: nothing else may run beside them.
+So ``make signoff`` now runs the two slices side by side and then each top in turn: a top's own
+process grew past 11 GB in the run below, and its timing sessions take up to 3.5 GB each, so two
+tops do not fit the machine together. The order also matters for the IR check (below), which takes
+each slice's power from the slice's own report.
 
 Slice, revision A
 -----------------
