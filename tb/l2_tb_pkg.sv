@@ -349,9 +349,10 @@ package l2_tb_pkg;
       history = histories[addr[39:4]];
       for (int k = 0; k < 16; k++) begin
         if (!byte_allowed(history, port, accepted, answered, k, data[8*k +: 8])) begin
-          return $sformatf({"port %0d load %h accepted %0d returned %h, byte %0d = %h fits no ",
-                            "order (%s)"}, port, addr, accepted, data, k, data[8*k +: 8],
-                           describe(history, k));
+          return {$sformatf("port %0d load %h accepted %0d returned %h, ", port, addr, accepted,
+                            data),
+                  $sformatf("byte %0d = %h fits no order (%s)", k, data[8*k +: 8],
+                            describe(history, k))};
         end
       end
       return "";
