@@ -68,6 +68,7 @@
       "tb/l2_tb_monitor.sv",
       "tb/l2_tb_coverage.sv",
       "tb/l2_tb_crossbar.sv",
+      "tb/l2_tb_hazards.sv",
       "tb/l2_tb_requester.sv",
       "tb/l2_tb_review.sv",
       "tb/l2_tb_tests.sv",
@@ -88,7 +89,7 @@
       "+test=apb_reset +seed=8",
       "+test=repair_six +seed=9",
       "+test=apb,repair_burst +seed=10",
-      "+test=random,crossbar +seed=11"
+      "+test=random,crossbar,port_order +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

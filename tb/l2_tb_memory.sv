@@ -181,20 +181,32 @@ module l2_tb_memory (
     end
   endfunction
 
+  // Beats of a fill that may be sent now
+  function automatic bit [3:0] sendable(int tag);
+    if (!fills_held) begin
+      return ~fills[tag].sent;
+    end
+    if (!released_beats.exists(fills[tag].line)) begin
+      return 4'b0000;
+    end
+    return released_beats[fills[tag].line] & ~fills[tag].sent;
+  endfunction
+
   // Offer a fill beat
   function automatic void offer_fill();
     int choices[$];
     int tag;
     int beat;
+    bit [3:0] allowed;
     mem_fill_valid <= 1'b0;
     mem_fill_tag <= 5'($urandom);
     mem_fill_beat <= 2'($urandom);
     mem_fill_data <= random_beat();
-    if (fills_held || chance(fill_gap_percent)) begin
+    if ((fills_held && released_beats.size() == 0) || chance(fill_gap_percent)) begin
       return;
     end
     foreach (fills[key]) begin
-      if (fills[key].due <= cycle && fills[key].sent != 4'b1111) begin
+      if (fills[key].due <= cycle && sendable(key) != 4'b0000) begin
         choices.push_back(key);
       end
     end
@@ -202,8 +214,9 @@ module l2_tb_memory (
       return;
     end
     tag = choices[$urandom_range(choices.size() - 1)];
+    allowed = sendable(tag);
     beat = fills_in_order ? 0 : $urandom_range(3);
-    while (fills[tag].sent[beat]) begin
+    while (!allowed[beat]) begin
       beat = (beat + 1) % 4;
     end
     mem_fill_valid <= 1'b1;

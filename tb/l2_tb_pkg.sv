@@ -77,6 +77,9 @@ package l2_tb_pkg;
   bit fills_held = 0;
   bit fills_in_order = 0;
 
+  // Beats of a line that the agent may send while fills are held
+  bit [3:0] released_beats[bit [39:6]];
+
   // Lines seen since the last core reset
   bit requested_lines[bit [39:6]];
   bit stored_lines[bit [39:6]];

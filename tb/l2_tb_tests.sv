@@ -39,6 +39,11 @@ module l2_tb_tests (
     .clk (clk)
   );
 
+  l2_tb_hazards hazards (
+    .clk  (clk),
+    .pclk (pclk)
+  );
+
   // Addresses
 
   function automatic bit [39:6] line_at(int slice, int set, bit [24:0] tag);
@@ -1710,6 +1715,7 @@ module l2_tb_tests (
         "log_order": coverage.test_log_order();
         "crossbar": crossbar.test_crossbar();
         "column_pairs": crossbar.test_column_pairs();
+        "port_order": hazards.test_port_order();
         default: fail($sformatf("unknown test %s", names[i]));
       endcase
     end
