@@ -82,7 +82,7 @@
       "+test=power_up_parity,latency +seed=12 +sram_random",
       "+test=victim_store,evict_order,misses +seed=2",
       "+test=partial,drain_merge +seed=3",
-      "+test=meet,repair_depth +seed=4",
+      "+test=meet,repair_depth,port_order_random +seed=4",
       "+test=errors,log_order +seed=5",
       "+test=tag_error,two_way_errors,drain_copies +seed=6",
       "+test=core_reset,replacement +seed=7",

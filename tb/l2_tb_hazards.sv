@@ -225,4 +225,178 @@ module l2_tb_hazards (
     end
   endtask
 
+  // Random rounds of the same meeting: a pair of requests of one port to one beat of a line that
+  // the next miss of its set replaces, while loads of other sets wait for their fills. The
+  // ports, kinds of the pair, beats, cycles and the order of the fills are drawn for each round.
+  typedef struct {
+    longint at;
+    int action;
+    int port;
+    bit [39:0] addr;
+    bit [15:0] enables;
+  } step_t;
+
+  localparam int PAIR_ROUNDS = 16;
+  localparam int STEP_LOAD = 0;
+  localparam int STEP_STORE = 1;
+  localparam int STEP_RELEASE = 2;
+  localparam int STEP_FREE = 3;
+
+  function automatic step_t step(longint at, int action, int port = 0, bit [39:0] addr = '0,
+                                 bit [15:0] enables = 16'hFFFF);
+    step_t value;
+    value.at = at;
+    value.action = action;
+    value.port = port;
+    value.addr = addr;
+    value.enables = enables;
+    return value;
+  endfunction
+
+  typedef step_t step_list_t[$];
+
+  // Plan a pair of requests of one port to one beat
+  function automatic step_list_t pair_steps(longint at, int port, bit [39:0] addr);
+    int gap = $urandom_range(3);
+    bit [15:0] partial = 16'($urandom) | 16'h0101;
+    step_t first;
+    step_t second;
+    step_list_t pair;
+    if (partial == 16'hFFFF) begin
+      partial = 16'h0F0F;
+    end
+    case ($urandom_range(4))
+      0: begin
+        first = step(at, STEP_LOAD, port, addr);
+        second = step(at + gap, STEP_STORE, port, addr, partial);
+      end
+      1: begin
+        first = step(at, STEP_LOAD, port, addr);
+        second = step(at + gap, STEP_STORE, port, addr);
+      end
+      2: begin
+        first = step(at, STEP_STORE, port, addr);
+        second = step(at + gap, STEP_STORE, port, addr, partial);
+      end
+      3: begin
+        first = step(at, STEP_STORE, port, addr, partial);
+        second = step(at + gap, STEP_LOAD, port, addr);
+      end
+      default: begin
+        first = step(at, STEP_STORE, port, addr);
+        second = step(at + gap, STEP_LOAD, port, addr);
+      end
+    endcase
+    pair.push_back(first);
+    pair.push_back(second);
+    return pair;
+  endfunction
+
+  // Run one round and tell whether its pair went back to wait and its line was filled again
+  task automatic pair_round(int set, output bit met);
+    bit [39:6] lines[4];
+    bit [39:6] line_b = line_at(3, set, 25'($urandom));
+    int background;
+    step_t steps[$];
+    step_list_t pair;
+    int pair_port = $urandom_range(3);
+    bit [39:0] pair_addr;
+    longint start;
+    longint late = 0;
+    completion_t done[$];
+
+    // Fill the set with four new lines in turn, so that the next miss replaces the first
+    fills_held = 0;
+    fill_delay_min = 0;
+    fill_delay_max = 0;
+    foreach (lines[i]) begin
+      lines[i] = line_at(3, set, 25'($urandom));
+      load($urandom_range(3), address(lines[i], $urandom_range(3)));
+      wait_quiet();
+    end
+    pair_addr = address(lines[0], $urandom_range(3));
+
+    // Draw the round: loads of other sets, the miss into the set, the pair, then the fills
+    fills_held = 1;
+    released_beats.delete();
+    start = cycle + 2;
+    background = 2 + $urandom_range(1);
+    for (int i = 0; i < background; i++) begin
+      bit [39:6] other = line_at(3, (set + 2 + 2 * $urandom_range(29)) % 64, 25'($urandom));
+      steps.push_back(step(start + $urandom_range(30), STEP_LOAD, $urandom_range(3),
+                           address(other, $urandom_range(3))));
+      steps.push_back(step(start + 50 + $urandom_range(50), STEP_RELEASE, 0, {other, 6'h00}));
+    end
+    if (chance(50)) begin
+      steps.push_back(step(start + 35, STEP_STORE, $urandom_range(3),
+                           address(line_b, $urandom_range(3))));
+    end else begin
+      steps.push_back(step(start + 35, STEP_LOAD, $urandom_range(3),
+                           address(line_b, $urandom_range(3))));
+    end
+    pair = pair_steps(start + 45 + $urandom_range(20), pair_port, pair_addr);
+    foreach (pair[i]) begin
+      steps.push_back(pair[i]);
+    end
+    steps.push_back(step(start + 120 + $urandom_range(60), STEP_FREE));
+    steps.sort(entry) with (entry.at);
+
+    // Play it
+    finished[pair_port].delete();
+    recording = 1;
+    foreach (steps[i]) begin
+      while (cycle < steps[i].at) begin
+        @(negedge clk);
+      end
+      case (steps[i].action)
+        STEP_LOAD: load(steps[i].port, steps[i].addr);
+        STEP_STORE: store(steps[i].port, steps[i].addr, random_beat(), steps[i].enables);
+        STEP_RELEASE: release_fill(steps[i].addr[39:6]);
+        default: fills_held = 0;
+      endcase
+    end
+    wait_quiet();
+    recording = 0;
+    released_beats.delete();
+
+    // Find the pair among the port's requests
+    foreach (finished[pair_port][i]) begin
+      if (finished[pair_port][i].request.addr[39:4] == pair_addr[39:4]) begin
+        done.push_back(finished[pair_port][i]);
+      end
+    end
+    if (done.size() != 2) begin
+      fail($sformatf("port_order_random: %0d requests of the pair to %h finished", done.size(),
+                     pair_addr));
+    end
+    done.sort(entry) with (entry.accepted);
+    late = done[0].answered > done[1].answered ? done[0].answered : done[1].answered;
+    met = returned_requests.exists(pair_port * IDS + done[0].id) &&
+          missed_between(lines[0], done[0].accepted, late);
+  endtask
+
+  task automatic test_port_order_random();
+    int met_count = 0;
+    int sets[$];
+    for (int set = 0; set < 64; set++) begin
+      sets.push_back(set);
+    end
+    sets.shuffle();
+    l2_tb.tests.settings();
+    returned_requests.delete();
+    miss_cycles.delete();
+    for (int round = 0; round < PAIR_ROUNDS; round++) begin
+      bit met;
+      pair_round(sets[round], met);
+      met_count += met;
+      $display("cycle %0d: port_order_random: round %0d in set %0d, waited across a refill %0d",
+               cycle, round, sets[round], met);
+    end
+    l2_tb.tests.settings();
+    $display("port_order_random: %0d of %0d rounds met the refill", met_count, PAIR_ROUNDS);
+    if (met_count < 2) begin
+      fail("port_order_random: fewer than two rounds met a refill of the pair's line");
+    end
+  endtask
+
 endmodule

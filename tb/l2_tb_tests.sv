@@ -1716,6 +1716,7 @@ module l2_tb_tests (
         "crossbar": crossbar.test_crossbar();
         "column_pairs": crossbar.test_column_pairs();
         "port_order": hazards.test_port_order();
+        "port_order_random": hazards.test_port_order_random();
         default: fail($sformatf("unknown test %s", names[i]));
       endcase
     end
