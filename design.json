@@ -85,7 +85,7 @@
       "+test=meet,repair_depth,port_order_random +seed=4",
       "+test=errors,log_order +seed=5",
       "+test=tag_error,two_way_errors,drain_copies +seed=6",
-      "+test=core_reset,replacement +seed=7",
+      "+test=core_reset,replacement,row_image +seed=7",
       "+test=apb_reset +seed=8",
       "+test=repair_six +seed=9",
       "+test=apb,repair_burst +seed=10",

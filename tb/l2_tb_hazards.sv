@@ -399,4 +399,225 @@ module l2_tb_hazards (
     end
   endtask
 
+  // One parity error spread to the other copy through a store's row image
+  // Lines Y and X of slice 2 share set 17, whose lookups read copy B. The injection rides on Y's
+  // first fill beat, beat 1, into copy B. A store to X's beat 1 looks up the row after X's fill
+  // and before Y's last beat makes Y valid, then drains its row image into both copies. Each
+  // trial starts from a core reset, so that Y takes way 0 and X way 1.
+  task automatic row_image_trial(bit copy);
+    int set = copy ? 17 : 16;
+    bit [39:6] line_y = line_at(2, set, 25'h0FD10);
+    bit [39:6] line_x = line_at(2, set, 25'h0FD11);
+    bit [39:0] y_addr = address(line_y, 0);
+    bit [39:0] x_addr = address(line_x, 0);
+    bit [31:0] value;
+    longint start;
+    longint y_miss;
+    longint x_miss;
+    longint answered = -1;
+    bit [39:0] x_store = x_addr + 40'h1D;
+
+    fresh_start();
+    l2_tb.tests.settings();
+    fill_delay_min = 0;
+    fill_delay_max = 0;
+    l2_tb.tests.clear_log();
+    released_beats.delete();
+    miss_cycles.delete();
+    fill_cycles.delete();
+    for (int port = 0; port < PORTS; port++) begin
+      finished[port].delete();
+    end
+    recording = 1;
+    fills_held = 1;
+    $display("cycle %0d: row_image: slice 2, set %0d, injection into copy %0d", cycle, set, copy);
+
+    // Arm the injection, then send the requests at their cycles
+    l2_tb.tests.apb_write(REG_INJECT, {25'd0, 3'd2, 1'b0, 1'b0, copy, 1'b1});
+    start = cycle;
+    wait_edge(start + 1, "load of Y beat 2");
+    load(0, y_addr + 40'h20);
+    wait_edge(start + 6, "stores to beat 1 of Y and X");
+    store(1, y_addr + 40'h11, random_beat(), 16'hBA31);
+    store(2, x_addr + 40'h12, random_beat(), 16'hA447);
+    wait_edge(start + 7, "load of Y beat 1");
+    load(1, y_addr + 40'h1A);
+    wait_edge(start + 8, "full store to Y beat 1");
+    store(1, y_addr + 40'h17, random_beat());
+    wait_edge(start + 10, "store of port 3 to X beat 1");
+    store(3, x_store, random_beat(), 16'hF27D);
+
+    // Return Y's beats 1 and 0 17 cycles after its miss
+    wait_for_miss(line_y, y_miss);
+    wait_edge(y_miss + 16, "fill of Y beat 1");
+    release_fill(line_y, 4'b0010);
+    wait_edge(y_miss + 17, "fill of Y beat 0");
+    release_fill(line_y, 4'b0001);
+
+    // Return X's beats 1, 0 and 2, then Y's beat 2 and X's beat 3
+    wait_for_miss(line_x, x_miss);
+    wait_edge(x_miss + 20, "fill of X beat 1");
+    release_fill(line_x, 4'b0010);
+    wait_edge(x_miss + 21, "fill of X beat 0");
+    release_fill(line_x, 4'b0001);
+    wait_edge(x_miss + 22, "fill of X beat 2");
+    release_fill(line_x, 4'b0100);
+    wait_edge(x_miss + 23, "fill of Y beat 2");
+    release_fill(line_y, 4'b0100);
+    wait_edge(x_miss + 24, "fill of X beat 3");
+    release_fill(line_x, 4'b1000);
+
+    // Keep Y's last beat until the store of port 3 has been answered, 49 cycles after Y's miss
+    // at the earliest
+    for (int waited = 0; answered < 0; waited++) begin
+      foreach (finished[3][i]) begin
+        if (finished[3][i].request.addr == x_store) begin
+          answered = finished[3][i].answered;
+        end
+      end
+      if (waited > 400) begin
+        fail("row_image: the store of port 3 to X was not answered before Y's last fill beat");
+      end
+      @(negedge clk);
+    end
+    if (cycle < y_miss + 48) begin
+      wait_edge(y_miss + 48, "fill of Y beat 3");
+    end
+    release_fill(line_y, 4'b1000);
+    wait_quiet();
+    fills_held = 0;
+    released_beats.delete();
+    $display("cycle %0d: row_image: misses of Y and X at +%0d and +%0d", cycle, y_miss - start,
+             x_miss - start);
+    $display("cycle %0d: row_image: Y beats 1 and 3 at +%0d and +%0d, X beat 3 at +%0d", cycle,
+             fill_cycles[line_y][1] - start, fill_cycles[line_y][3] - start,
+             fill_cycles[line_x][3] - start);
+    $display("cycle %0d: row_image: store of port 3 to X answered at +%0d", cycle,
+             answered - start);
+
+    // Check that the store met the row between X's fill and Y's
+    if (!(fill_cycles[line_x][3] < answered && answered < fill_cycles[line_y][3] &&
+          fill_cycles[line_y][1] < fill_cycles[line_x][1])) begin
+      fail("row_image: the store of port 3 did not meet Y's fill in progress");
+    end
+    l2_tb.tests.apb_read(REG_INJECT, value);
+    if (value[0]) begin
+      fail("row_image: the injection into Y's fill beat was not made");
+    end
+
+    // Read every beat of both lines from every port
+    recording = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int beat = 0; beat < 4; beat++) begin
+        load(port, address(line_y, beat));
+        load(port, address(line_x, beat));
+      end
+    end
+    wait_quiet();
+    wait_cycles(30);
+    l2_tb.tests.apb_read(REG_ERR_CORRECTED, value);
+    $display("cycle %0d: row_image: %0d corrected reports", cycle, value);
+    l2_tb.tests.apb_expect(REG_ERR_FATAL, 0);
+    l2_tb.tests.clear_log();
+  endtask
+
+  function automatic longint first_miss(bit [39:6] line);
+    if (!miss_cycles.exists(line) || miss_cycles[line].size() == 0) begin
+      return -1;
+    end
+    return miss_cycles[line][0];
+  endfunction
+
+  task automatic wait_for_miss(bit [39:6] line, output longint when);
+    for (int waited = 0; first_miss(line) < 0; waited++) begin
+      if (waited > 300) begin
+        fail($sformatf("no miss sent for %h", line));
+      end
+      @(negedge clk);
+    end
+    when = first_miss(line);
+  endtask
+
+  // One parity error spread to the other copy through a repair's row image
+  // X is resident in way 0 of slice 2, set 17, with a bad beat 1 in copy B. Y's fill into way 1
+  // starts with beat 1, which carries an injection into copy A. A load of X's beat 1 then finds
+  // the error in copy B and replays from copy A, whose row holds Y's bad byte while Y is not yet
+  // valid. The repair writes that row into copy B. Lookups of the set read copy B, so Y's bad byte
+  // in copy A is never reported.
+  task automatic repair_row_trial();
+    bit [39:6] line_x = line_at(2, 17, 25'h0FD11);
+    bit [39:6] line_y = line_at(2, 17, 25'h0FD10);
+    bit [31:0] value;
+
+    fresh_start();
+    l2_tb.tests.settings();
+    fill_delay_min = 0;
+    fill_delay_max = 0;
+    l2_tb.tests.clear_log();
+    released_beats.delete();
+    fill_cycles.delete();
+    $display("cycle %0d: row_image: repair of X's beat 1 while Y's fill is in progress", cycle);
+
+    // Make X resident with a bad beat 1 in copy B
+    load(0, address(line_x, 0));
+    wait_quiet();
+    l2_tb.tests.inject(2, 1, 0);
+    store(0, address(line_x, 1), random_beat());
+    wait_quiet();
+    l2_tb.tests.wait_injected();
+
+    // Start Y's fill with beat 1, injected into copy A
+    l2_tb.tests.inject(2, 0, 0);
+    fills_held = 1;
+    load(1, address(line_y, 0));
+    for (int waited = 0; !miss_count.exists(line_y); waited++) begin
+      if (waited > 300) begin
+        fail($sformatf("no miss sent for %h", line_y));
+      end
+      @(negedge clk);
+    end
+    release_fill(line_y, 4'b0010);
+    l2_tb.tests.wait_injected();
+
+    // Find X's error while Y waits for its other beats, then let the repair be written
+    load(2, address(line_x, 1));
+    for (int waited = 0; l2_tb.tests.total_open() > 1 || l2_tb.tests.plan_left(); waited++) begin
+      if (waited > 300) begin
+        fail("row_image: the load of X's beat 1 was not answered while Y's fill waited");
+      end
+      @(negedge clk);
+    end
+    wait_cycles(40);
+    if (fill_cycles.exists(line_y) && fill_cycles[line_y][3] != 0) begin
+      fail("row_image: Y's fill ended before the load of X's beat 1");
+    end
+    release_fill(line_y, 4'b1101);
+    wait_quiet();
+    fills_held = 0;
+    released_beats.delete();
+
+    // Read both lines from every port
+    for (int port = 0; port < PORTS; port++) begin
+      for (int beat = 0; beat < 4; beat++) begin
+        load(port, address(line_y, beat));
+        load(port, address(line_x, beat));
+      end
+    end
+    wait_quiet();
+    wait_cycles(30);
+    l2_tb.tests.apb_read(REG_ERR_CORRECTED, value);
+    $display("cycle %0d: row_image: %0d corrected reports", cycle, value);
+    if (value == 0) begin
+      fail("row_image: the error planted in X's beat 1 was never found");
+    end
+    l2_tb.tests.apb_expect(REG_ERR_FATAL, 0);
+    l2_tb.tests.clear_log();
+  endtask
+
+  task automatic test_row_image();
+    row_image_trial(1);
+    row_image_trial(0);
+    repair_row_trial();
+  endtask
+
 endmodule

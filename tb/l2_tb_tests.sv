@@ -1717,6 +1717,7 @@ module l2_tb_tests (
         "column_pairs": crossbar.test_column_pairs();
         "port_order": hazards.test_port_order();
         "port_order_random": hazards.test_port_order_random();
+        "row_image": hazards.test_row_image();
         default: fail($sformatf("unknown test %s", names[i]));
       endcase
     end
