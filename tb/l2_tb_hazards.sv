@@ -620,4 +620,137 @@ module l2_tb_hazards (
     repair_row_trial();
   endtask
 
+  // Error reports and clears at the error log's inputs
+  longint report_cycle = -1;
+  longint clear_cycle = -1;
+  realtime last_edge_ns = 0.0;
+  realtime clk_period_ns = 1.0;
+
+  always @(posedge clk) begin
+    clk_period_ns = $realtime - last_edge_ns;
+    last_edge_ns = $realtime;
+    if (l2_tb.rst_n && l2_tb.dut.u_error_log.err_valid != '0) begin
+      report_cycle = cycle;
+    end
+    if (l2_tb.rst_n && (l2_tb.dut.u_error_log.log_clear || l2_tb.dut.u_error_log.counter_clear))
+    begin
+      clear_cycle = cycle;
+    end
+  end
+
+  localparam int PHASE_QUARTERS = 4;
+  localparam real PCLK_HALF_NS = 5.0;
+
+  // Quarter of the clk period in which a time falls, counted from the last rising clk edge
+  function automatic int phase_quarter(realtime at);
+    real since = at - last_edge_ns;
+    since = since - clk_period_ns * $floor(since / clk_period_ns);
+    return int'($floor(since / clk_period_ns * PHASE_QUARTERS));
+  endfunction
+
+  // LOG_CLEAR and a report in one cycle
+  // Each trial plants a bad beat, writes 3 to LOG_CLEAR and offers a load of the beat a set
+  // number of cycles after the pclk edge that starts the write. Each offset is tried with that
+  // edge in each quarter of the clk period, because the crossing into the clk domain takes one
+  // cycle more or less with the phase. A trial counts as met when the clear is performed one
+  // cycle after the report leaves its slice, the cycle in which the log and the counters take it.
+  task automatic test_clear_report();
+    bit [39:6] lines[4];
+    int offsets[$];
+    int quarters[$];
+    int met = 0;
+    int split = 0;
+    int trials = 0;
+    int met_offsets[int];
+    int phases[int];
+    for (int i = 0; i < 4; i++) begin
+      lines[i] = line_at(5, 2 * i + 8 * $urandom_range(7) + i % 2, 25'($urandom));
+      load(i, address(lines[i], i));
+    end
+    wait_quiet();
+    l2_tb.tests.clear_log();
+    for (int quarter = 0; quarter < PHASE_QUARTERS; quarter++) begin
+      for (int offset = 4; offset <= 9; offset++) begin
+        offsets.push_back(offset);
+        quarters.push_back(quarter);
+      end
+    end
+    foreach (offsets[k]) begin
+      bit [39:6] line = lines[k % 4];
+      int beat = k % 4;
+      bit [31:0] status;
+      bit [31:0] corrected;
+      bit [31:0] entry;
+      longint start;
+      real phase;
+      int delta;
+
+      // Plant the bad beat in the copy that the load reads
+      l2_tb.tests.inject(5, line[9], 0);
+      store(0, address(line, beat), random_beat());
+      wait_quiet();
+      wait_cycles(10);
+
+      // Clear the log and the counters while the load's report arrives
+      // The write starts at the pclk edge after the one at which it is queued.
+      report_cycle = -1;
+      clear_cycle = -1;
+      do begin
+        @(negedge pclk);
+      end while (phase_quarter($realtime + PCLK_HALF_NS) != quarters[k]);
+      fork
+        l2_tb.tests.apb_write(REG_LOG_CLEAR, 32'h3);
+        begin
+          wait (l2_tb.apb.access_open);
+          start = cycle;
+          phase = $realtime - last_edge_ns;
+          wait_edge(start + offsets[k] - 1, "load of the bad beat");
+          load(1, address(line, beat));
+        end
+      join
+      wait_quiet();
+      wait_cycles(10);
+
+      // Expect the log and the counters on the same side of the clear
+      l2_tb.tests.apb_read(REG_LOG_STATUS, status);
+      l2_tb.tests.apb_read(REG_ERR_CORRECTED, corrected);
+      delta = int'(clear_cycle - report_cycle);
+      $display("cycle %0d: clear_report: load at +%0d, phase %0.3f ns, clear - report %0d cycles",
+               cycle, offsets[k], phase, delta);
+      $display("cycle %0d: clear_report: %0d entries, %0d corrected", cycle, status[3:0],
+               corrected);
+      if (report_cycle < 0 || clear_cycle < 0) begin
+        fail($sformatf("clear_report: load at +%0d made no report or the write no clear",
+                       offsets[k]));
+      end
+      if (!(status == 0 && corrected == 0) && !(status == 1 && corrected == 1)) begin
+        $display("clear_report: ERROR: %0d entries and %0d corrected after the clear", status[3:0],
+                 corrected);
+        split++;
+      end
+      if (status == 1) begin
+        l2_tb.tests.apb_read(REG_LOG, entry);
+        if ((entry & ~32'h18) != {17'd0, line[9], line[8:6], line[14:9], 2'd0, 2'(beat), 1'b1})
+        begin
+          fail($sformatf("clear_report: LOG_0 is %h, not the report of the load", entry));
+        end
+      end
+      if (delta == 1) begin
+        met++;
+        met_offsets[offsets[k]] = 1;
+        phases[quarters[k]] = 1;
+      end
+      trials++;
+    end
+    $display("clear_report: %0d of %0d trials met, at %0d offsets and %0d phases", met, trials,
+             met_offsets.size(), phases.size());
+    if (split > 0) begin
+      fail($sformatf("clear_report: %0d trials split the log from the counters", split));
+    end
+    if (met == 0) begin
+      fail("clear_report: no trial met the clear with the report");
+    end
+    l2_tb.tests.clear_log();
+  endtask
+
 endmodule

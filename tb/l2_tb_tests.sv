@@ -1718,6 +1718,7 @@ module l2_tb_tests (
         "port_order": hazards.test_port_order();
         "port_order_random": hazards.test_port_order_random();
         "row_image": hazards.test_row_image();
+        "clear_report": hazards.test_clear_report();
         default: fail($sformatf("unknown test %s", names[i]));
       endcase
     end
