@@ -753,4 +753,94 @@ module l2_tb_hazards (
     l2_tb.tests.clear_log();
   endtask
 
+  // Rate of one slice fed by one port
+  // Every line of slice 1 is resident, and port 0 offers the slice a request that hits every
+  // cycle while no other port sends anything. The burst is the run of requests accepted one a
+  // cycle from the first one, and the rate counts the requests accepted in the window.
+  localparam int RATE_SLICE = 1;
+  localparam int RATE_WINDOW = 4000;
+  localparam int RATE_SETTLE = 200;
+
+  function automatic int total_misses();
+    int total = 0;
+    foreach (miss_count[line]) begin
+      total += miss_count[line];
+    end
+    return total;
+  endfunction
+
+  task automatic measure_slice(string name, bit write, bit partial, bit [39:6] lines[$]);
+    longint first;
+    longint last;
+    longint previous;
+    int burst = 0;
+    bit bursting = 1;
+    int misses = total_misses();
+    real rate;
+
+    // Keep two requests planned ahead of the port
+    for (int elapsed = 0; elapsed < RATE_SETTLE + RATE_WINDOW; elapsed++) begin
+      while (plan[0].size() < 2) begin
+        bit [39:0] addr = address(lines[$urandom_range(lines.size() - 1)], $urandom_range(3));
+        if (!write) begin
+          load(0, addr);
+        end else if (partial) begin
+          store(0, addr, random_beat(), 16'($urandom) & 16'h7FFE | 16'h0100);
+        end else begin
+          store(0, addr, random_beat());
+        end
+      end
+      previous = accepted_count[0];
+      @(negedge clk);
+      if (accepted_count[0] > 0 && bursting) begin
+        if (accepted_count[0] > previous) begin
+          burst++;
+        end else if (burst > 0) begin
+          bursting = 0;
+        end
+      end
+      if (elapsed == RATE_SETTLE - 1) begin
+        first = accepted_count[0];
+      end
+    end
+    last = accepted_count[0];
+    plan[0].delete();
+    wait_quiet();
+    wait_cycles(50);
+    if (total_misses() != misses) begin
+      fail($sformatf("slice_rate: %s missed, so the slice was not fully resident", name));
+    end
+    rate = real'(last - first) / real'(RATE_WINDOW);
+    $display("FIGURE slice_%s_rate %0.3f", name, rate);
+    $display("FIGURE slice_%s_burst %0d", name, burst);
+  endtask
+
+  task automatic test_slice_rate();
+    bit [39:6] lines[$];
+    fresh_start();
+    l2_tb.tests.settings();
+    fill_delay_min = 0;
+    fill_delay_max = 0;
+
+    // Fill every way of every set of the slice
+    for (int set = 0; set < 64; set++) begin
+      for (int way = 0; way < 4; way++) begin
+        lines.push_back(line_at(RATE_SLICE, set, 25'($urandom)));
+        load(way, address(lines[$], $urandom_range(3)));
+      end
+    end
+    wait_quiet(20000);
+    $display("cycle %0d: slice_rate: %0d lines of slice %0d resident", cycle, lines.size(),
+             RATE_SLICE);
+    for (int port = 0; port < PORTS; port++) begin
+      accepted_count[port] = 0;
+    end
+
+    measure_slice("full_store", 1, 0, lines);
+    accepted_count[0] = 0;
+    measure_slice("partial_store", 1, 1, lines);
+    accepted_count[0] = 0;
+    measure_slice("load", 0, 0, lines);
+  endtask
+
 endmodule

@@ -1719,6 +1719,7 @@ module l2_tb_tests (
         "port_order_random": hazards.test_port_order_random();
         "row_image": hazards.test_row_image();
         "clear_report": hazards.test_clear_report();
+        "slice_rate": hazards.test_slice_rate();
         default: fail($sformatf("unknown test %s", names[i]));
       endcase
     end
