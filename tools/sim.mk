@@ -8,7 +8,7 @@ SIM_BENCH = $(shell python3 scripts/design_files.py design.json --part bench)
 TEST ?= workload
 SEED ?= 1
 
-.PHONY: sim bench-open eco-bench-cases
+.PHONY: sim bench-open bench-rate eco-bench-cases
 
 # Run one bench test in the four-state simulator.
 sim:
@@ -33,6 +33,17 @@ bench-open:
 	else \
 	  echo "bench-open: loads_random did not finish, or fails without an open row"; exit 1; \
 	fi
+
+# Measure the rates of one slice fed by one port in the simulator: full-beat stores, partial
+# stores and loads that hit, each offered at one a cycle. It stays out of the sign-off bench list
+# and judges no figure, but fails when the run does not finish.
+bench-rate:
+	@mkdir -p $(SIM_BUILD)/rate
+	@$(POPPY) sim --timescale 1ns/1ps --top l2_tb $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) +test=slice_rate +seed=1 \
+	  +period_ns=0.888 > $(SIM_BUILD)/rate/slice_rate.log 2>&1 || true
+	@grep -h '^FIGURE\|^BENCH' $(SIM_BUILD)/rate/slice_rate.log || true
+	@grep -q '^BENCH PASS' $(SIM_BUILD)/rate/slice_rate.log || \
+	  { echo "bench-rate: slice_rate did not finish (see $(SIM_BUILD)/rate/slice_rate.log)"; exit 1; }
 
 # Run revision B's repair_ahead test on its bad inputs: revision A's RTL, and a copy of revision
 # B's RTL with each deliberate bug of tests/cases/eco_*.patch. Every one must end in BENCH FAIL.
