@@ -195,10 +195,14 @@ module l2_request_queue
     end
   end
 
+  // Count a returned request that moves into the queue now, because it becomes the oldest entry
+  // only at the next edge and must not be overtaken then. A request returned by the check stage
+  // is still counted through check_set.
   always_comb begin
     for (int entry = 0; entry < N; entry++) begin
       next_hazard[entry] = current_hazard[entry] || waiting_hazard[entry]
-                           || (issue_valid && issue_request.address.set == request[entry].address.set);
+                           || (issue_valid && issue_request.address.set == request[entry].address.set)
+                           || (held_move && held_request.address.set == request[entry].address.set);
     end
   end
 
