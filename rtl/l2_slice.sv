@@ -169,6 +169,8 @@ module l2_slice
   logic [MISS_ENTRIES-1:0][TAG_BITS-1:0] miss_tags;
   logic [MISS_ENTRIES-1:0][SET_BITS-1:0] miss_sets;
   logic [MISS_ENTRIES-1:0][WAY_BITS-1:0] miss_ways;
+  logic [MISS_ENTRIES-1:0][(1<<BEAT_BITS)-1:0] miss_beats;
+  logic [WAYS-1:0] filled_ways;
   logic [MISS_INDEX_BITS-1:0] miss_free_index;
   logic [SET_BITS-1:0] plru_set;
   logic plru_update;
@@ -367,6 +369,8 @@ module l2_slice
     .miss_tags         (miss_tags),
     .miss_sets         (miss_sets),
     .miss_ways         (miss_ways),
+    .miss_beats        (miss_beats),
+    .filled_ways       (filled_ways),
     .miss_free_index   (miss_free_index),
     .plru_bits         (plru_bits),
     .check_lookup    (check_lookup),
@@ -521,6 +525,7 @@ module l2_slice
     .open_tags            (miss_tags),
     .open_sets            (miss_sets),
     .open_ways            (miss_ways),
+    .open_beats           (miss_beats),
     .free_index           (miss_free_index),
     .buffer_active        (buffer_active),
     .buffer_addresses     (buffer_addresses),
@@ -643,6 +648,7 @@ module l2_slice
     .capture     (capture_a),
     .compare_tag (compare_tag),
     .named_way   (named_way),
+    .filled      (filled_ways),
     .tag_words   (tag_read_a),
     .beats       (data_read_a),
     .row         (parity_read_a),
@@ -778,6 +784,7 @@ module l2_slice
     .capture     (capture_b),
     .compare_tag (compare_tag),
     .named_way   (named_way),
+    .filled      (filled_ways),
     .tag_words   (tag_read_b),
     .beats       (data_read_b),
     .row         (parity_read_b),

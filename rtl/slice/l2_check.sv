@@ -46,6 +46,8 @@ module l2_check
   input  logic [MISS_ENTRIES-1:0][TAG_BITS-1:0]  miss_tags,
   input  logic [MISS_ENTRIES-1:0][SET_BITS-1:0]  miss_sets,
   input  logic [MISS_ENTRIES-1:0][WAY_BITS-1:0]  miss_ways,
+  input  logic [MISS_ENTRIES-1:0][(1<<BEAT_BITS)-1:0] miss_beats,
+  output logic [WAYS-1:0]                        filled_ways,
   input  logic [MISS_INDEX_BITS-1:0]             miss_free_index,
   input  logic [2:0]                             plru_bits,
   output logic                                   check_lookup,
@@ -278,9 +280,11 @@ module l2_check
   end
 
   // Match the open misses one stage early. A miss allocated in between belongs to another set,
-  // because two lookups of one set are never in flight together.
+  // because two lookups of one set are never in flight together. No fill writes in the cycle of a
+  // read, so the beats written by then are the ones that the read saw.
   always_comb begin
     compare_held_ways = '0;
+    filled_ways = '0;
     compare_line_open = 1'b0;
     compare_line_index = '0;
     compare_set_index = '0;
@@ -288,6 +292,7 @@ module l2_check
     for (int entry = MISS_ENTRIES - 1; entry >= 0; entry--) begin
       if (miss_open[entry] && miss_sets[entry] == compare_request.address.set) begin
         compare_held_ways[miss_ways[entry]] = 1'b1;
+        filled_ways[miss_ways[entry]] = miss_beats[entry][compare_request.address.beat];
         compare_way_index[miss_ways[entry]] = MISS_INDEX_BITS'(entry);
         compare_set_index = MISS_INDEX_BITS'(entry);
         if (miss_tags[entry] == compare_request.address.tag) begin

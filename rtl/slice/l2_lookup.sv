@@ -7,6 +7,7 @@ module l2_lookup
   input  logic                                 capture,
   input  logic [TAG_BITS-1:0]                  compare_tag,
   input  logic [WAY_BITS-1:0]                  named_way,
+  input  logic [WAYS-1:0]                      filled,
   input  logic [WAYS-1:0][TAG_WORD_BITS-1:0]   tag_words,
   input  logic [WAYS-1:0][DATA_BITS-1:0]       beats,
   input  logic [ROW_BITS-1:0]                  row,
@@ -39,8 +40,10 @@ module l2_lookup
       next_result.data = next_result.data | (beats[way] & {DATA_BITS{match[way]}});
     end
 
-    // Flag the valid ways whose beat fails its parity
-    next_result.data_bad = next_result.valid & mismatch;
+    // Flag the valid ways whose beat fails its parity, and the ways whose fill has written this beat
+    // before their tag. A store writes the parity bytes of every way into both copies, so a beat
+    // that a fill has written must be checked before its tag is valid.
+    next_result.data_bad = (next_result.valid | filled) & mismatch;
 
     // Select the repair or victim way
     next_result.named_data = beats[named_way];

@@ -20,6 +20,7 @@ module l2_miss_unit
   output logic [MISS_ENTRIES-1:0][TAG_BITS-1:0]  open_tags,
   output logic [MISS_ENTRIES-1:0][SET_BITS-1:0]  open_sets,
   output logic [MISS_ENTRIES-1:0][WAY_BITS-1:0]  open_ways,
+  output logic [MISS_ENTRIES-1:0][(1<<BEAT_BITS)-1:0] open_beats,
   output logic [MISS_INDEX_BITS-1:0]             free_index,
 
   // store buffer
@@ -481,6 +482,7 @@ module l2_miss_unit
     assign open_tags[entry] = stored_tag;
     assign open_sets[entry] = stored_set;
     assign open_ways[entry] = stored_way;
+    assign open_beats[entry] = beats_done[entry];
     assign buffer_index[entry] = stored_buffer_index;
     assign store_beat[entry] = stored_beat;
     assign byte_enable[entry] = stored_byte_enable;
