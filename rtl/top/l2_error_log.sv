@@ -40,6 +40,8 @@ module l2_error_log
   logic [3:0]                    corrected_added;
   logic [3:0]                    fatal_added;
   logic [SLICES-1:0]             held;
+  logic [SLICES-1:0]             held_new;
+  logic [SLICES-1:0]             live;
   report_t [SLICES-1:0]          held_report;
   logic [SLICES-1:0]             hold_load;
   logic [SLICES-1:0]             lost;
@@ -87,19 +89,25 @@ module l2_error_log
     .gated_clk   (counter_clock)
   );
 
+  // Count the reports of a clear's cycle after the clear, as the log writes them
   always_ff @(posedge counter_clock) begin
-    if (!reset_n || counter_clear) begin
+    if (!reset_n) begin
       corrected_count <= '0;
       fatal_count <= '0;
+    end else if (counter_clear) begin
+      corrected_count <= 32'(corrected_added);
+      fatal_count <= 32'(fatal_added);
     end else begin
       corrected_count <= saturating_add(corrected_count, corrected_added);
       fatal_count <= saturating_add(fatal_count, fatal_added);
     end
   end
 
-  // Each slice has one holding register. A report that finds it still full is lost.
-  assign hold_load = err_valid & (~held | pick);
-  assign lost = err_valid & held & ~pick;
+  // Each slice has one holding register. A report that finds it still full is lost. A clear
+  // drops the reports held since before its cycle, because the counters took them before it.
+  assign live = log_clear ? held & held_new : held;
+  assign hold_load = err_valid & (~live | pick);
+  assign lost = err_valid & live & ~pick;
 
   // The oldest held report is logged first, and reports of one cycle in slice order.
   // For each pair of slices one bit says that the lower one goes first.
@@ -150,13 +158,13 @@ module l2_error_log
     for (int s = 0; s < SLICES; s++) begin
       ahead[s] = '0;
       for (int t = 0; t < SLICES; t++) begin
-        ahead[s][t] = held[t] & goes_before[t][s];
+        ahead[s][t] = live[t] & goes_before[t][s];
       end
-      pick[s] = held[s] & ~|ahead[s];
+      pick[s] = live[s] & ~|ahead[s];
     end
   end
 
-  assign picked = |held;
+  assign picked = |live;
 
   always_comb begin
     picked_report = '0;
@@ -175,11 +183,13 @@ module l2_error_log
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       held <= '0;
+      held_new <= '0;
       log_count <= '0;
       log_overflow <= 1'b0;
       log_not_empty <= 1'b0;
     end else begin
-      held <= (held & ~pick) | hold_load;
+      held <= (live & ~pick) | hold_load;
+      held_new <= hold_load;
       log_count <= count_base + 4'(log_write);
       log_overflow <= (log_overflow & ~log_clear) | (|lost) | (picked & log_full);
       log_not_empty <= (count_base + 4'(log_write)) != 4'd0;
