@@ -44,9 +44,9 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 set_input_delay {*}$outside -max 400 [get_ports rst_n]
 set_input_delay {*}$outside -min 20 [get_ports rst_n]
 
-# The column arbiter below the slice answers rsp_valid with rsp_ready in the same cycle. rsp_valid
-# reaches the pin by 183 ps, takes about 110 ps down the column, 50 ps in the arbiter and 110 ps
-# back, so rsp_ready arrives by 460 ps and the slice keeps 403 ps for the queue's pop.
+# rsp_ready is driven by a flop in the column below the slice, which promises room whenever it is
+# 1. The 460 ps budget stands for that flop's clock-to-output and the wire up the column, with
+# room for the top's repeaters, and leaves the slice 403 ps for the queue's pop.
 set_input_delay {*}$outside -max 460 [get_ports rsp_ready]
 set_input_delay {*}$outside -min 20 [get_ports rsp_ready]
 

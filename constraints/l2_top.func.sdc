@@ -100,7 +100,12 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # the whole tree latency against their one-period bound.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock pclk 0 [get_ports presetn]
-# rst_n and presetn only reach the asynchronous clears of their reset synchronizers. Bound the wire to one
-# clk period and drop hold, since the synchronizer releases on its own clock.
+# rst_n and presetn reach the asynchronous clears of their reset synchronizers. The synchronized
+# resets also gate the ready and valid outputs (core ports, memory channel, pready and pslverr).
+# Their release leaves a synchronizer flop and is timed as a register-to-output path against the
+# port's output delay. Their assertion is asynchronous and passes the synchronizer's clear, whose
+# arc to the output static timing leaves untimed (its preset and clear arcs are off), so only the
+# wire from the reset port to the clears is bounded below, to one clk period. Hold is dropped,
+# since the synchronizer releases on its own clock.
 set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -28,9 +28,7 @@ package l2_pkg;
 
   // scan chains
   localparam int SLICE_CHAINS = 24;
-  localparam int TOP_CLK_CHAINS = 56;
   localparam int TOP_PCLK_CHAINS = 1;
-  localparam int SCAN_CHAINS = SLICES * SLICE_CHAINS + TOP_CLK_CHAINS + TOP_PCLK_CHAINS;
 
   // top request and response buffering
   localparam int COLUMNS = SLICES / 2;
