@@ -194,7 +194,8 @@
      "pending_b_new_n",
      "pending_b_new"
     ]
-   }
+   },
+   "levels_below": 3
   }
  ],
  "late_weight": 8

@@ -266,13 +266,18 @@ def main():
     # 'within' family, and above them every gate whose output only they read and that depends on
     # another family's register.
     mask = (1 << arguments.width) - 1
+
+    # Simulate a bit through its probe's net, complemented where the splice adds an inverter
+    def simulated(bit):
+        if "probe" in joins[bit] and bit in inverted:
+            return routed.value[chosen[bit]] ^ mask, routed.support[chosen[bit]]
+        return routed.value[net_of[bit]], routed.support[net_of[bit]]
+
     for substitution in spec.get("substitutions", []):
         family_net = {}
         family_support = 0
         for reference, (same_port, complement_port) in substitution["families"].items():
-            reference_net = net_of[reference]
-            value = routed.value[reference_net]
-            support = routed.support[reference_net]
+            value, support = simulated(reference)
             members = 0
             for net, other in routed.value.items():
                 if net is None or routed.support.get(net) != support or net in routed.port_bits:
@@ -286,8 +291,7 @@ def main():
             if reference != substitution["within"]:
                 family_support |= support
             print(f"eco splice: family of {reference}: {members} nets")
-        within_value = routed.value[net_of[substitution["within"]]]
-        within_support = routed.support[net_of[substitution["within"]]]
+        within_value, within_support = simulated(substitution["within"])
         region = set()
         for net, replacement in family_net.items():
             if routed.support[net] != within_support or routed.value[net] not in (within_value, within_value ^ mask):
@@ -299,6 +303,27 @@ def main():
                 if any(pins.get(output) in family_net for output in cells[master].outputs):
                     continue
                 region.add(instance)
+        # Where synthesis has factored a family's term out of the within family's product, gates
+        # below that product read the term again, directly or through a gate of its own. The
+        # gates a few levels below the product join the region before it grows upward.
+        frontier = set()
+        for instance in region:
+            master, pins = routed.instances[instance]
+            frontier |= {pins.get(output) for output in cells[master].outputs} - {None}
+        seen = set(frontier)
+        for _ in range(substitution.get("levels_below", 0)):
+            following = set()
+            for net in frontier:
+                for instance, _pin in routed.loads.get(net, []):
+                    master, pins = routed.instances[instance]
+                    if routed.kind(master) != "logic" or instance in region:
+                        continue
+                    if any(pins.get(output) in family_net for output in cells[master].outputs):
+                        continue
+                    region.add(instance)
+                    following |= {pins.get(output) for output in cells[master].outputs} - {None}
+            frontier = following - seen
+            seen |= following
         grown = True
         while grown:
             grown = False
