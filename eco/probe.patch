@@ -1,6 +1,8 @@
+diff --git a/rtl/l2_slice.sv b/rtl/l2_slice.sv
+index 4f0c775..e9c3193 100644
 --- a/rtl/l2_slice.sv
 +++ b/rtl/l2_slice.sv
-@@ -66,7 +66,11 @@
+@@ -66,7 +66,11 @@ module l2_slice
    /* verilator lint_off UNUSEDSIGNAL */
    input  logic [SLICE_CHAINS-1:0]     scan_in,
    /* verilator lint_on UNUSEDSIGNAL */
@@ -13,7 +15,7 @@
  );
  
    // reset walk
-@@ -269,6 +273,9 @@
+@@ -271,6 +275,9 @@ module l2_slice
    // Chains are stitched after synthesis
    assign scan_out = '0;
  
@@ -23,7 +25,7 @@
    l2_reset_walk u_walk (
      .clk    (clk),
      .rst_n  (rst_n),
-@@ -325,7 +332,8 @@
+@@ -327,7 +334,8 @@ module l2_slice
      .issue_read_a      (issue_read_a),
      .issue_read_b      (issue_read_b),
      .issue_address_a   (issue_address_a),
@@ -33,9 +35,11 @@
    );
  
    l2_check u_check (
+diff --git a/rtl/slice/l2_request_queue.sv b/rtl/slice/l2_request_queue.sv
+index 8f53e6a..a185378 100644
 --- a/rtl/slice/l2_request_queue.sv
 +++ b/rtl/slice/l2_request_queue.sv
-@@ -58,6 +58,7 @@
+@@ -58,6 +58,7 @@ module l2_request_queue
  
    // copies that a lookup may take this cycle, known early enough to decide their writes
    output logic [1:0]                             may_read,
@@ -43,7 +47,7 @@
  
    // lookup issued this cycle, and its macro address in each copy
    output logic                                   issue_valid,
-@@ -156,6 +157,7 @@
+@@ -156,6 +157,7 @@ module l2_request_queue
    // Hold lookups in a copy whose write register must empty first
    assign copy_blocked[0] = pending_a && (fill_hold || buffer_full);
    assign copy_blocked[1] = pending_b && (fill_hold || buffer_full);

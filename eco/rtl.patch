@@ -1,5 +1,5 @@
 diff --git a/rtl/l2_pkg.sv b/rtl/l2_pkg.sv
-index c6754ad..de72395 100644
+index 067f32e..ebc31d3 100644
 --- a/rtl/l2_pkg.sv
 +++ b/rtl/l2_pkg.sv
 @@ -8,6 +8,9 @@ package l2_pkg;
@@ -13,7 +13,7 @@ index c6754ad..de72395 100644
    localparam int TAG_BITS = 25;
    localparam int SET_BITS = 6;
 diff --git a/rtl/l2_slice.sv b/rtl/l2_slice.sv
-index c7ae9b2..e206a71 100644
+index 4f0c775..000caab 100644
 --- a/rtl/l2_slice.sv
 +++ b/rtl/l2_slice.sv
 @@ -158,6 +158,17 @@ module l2_slice
@@ -34,7 +34,7 @@ index c7ae9b2..e206a71 100644
  
    // misses
    logic miss_alloc;
-@@ -316,6 +327,8 @@ module l2_slice
+@@ -318,6 +329,8 @@ module l2_slice
      .pending_b         (pending_b),
      .fill_grant        (fill_grant),
      .evict_grant       (evict_grant),
@@ -43,7 +43,7 @@ index c7ae9b2..e206a71 100644
      .arrived_store     (arrived_store),
      .arrived_address   (arrived_address),
      .may_read          (may_read),
-@@ -501,7 +514,10 @@ module l2_slice
+@@ -505,7 +518,10 @@ module l2_slice
      .repair           (repair_write),
      .take_a           (take_repair_a),
      .take_b           (take_repair_b),
@@ -55,7 +55,7 @@ index c7ae9b2..e206a71 100644
    );
  
    l2_miss_unit u_miss_unit (
-@@ -620,6 +636,12 @@ module l2_slice
+@@ -625,6 +641,12 @@ module l2_slice
      .take_drain        (take_drain_a),
      .pending           (pending_a),
      .written           (written_a),
@@ -68,7 +68,7 @@ index c7ae9b2..e206a71 100644
      .inject_armed      (inject_armed && !inject_copy),
      .inject_tag        (inject_tag),
      .inject_done       (inject_done_a),
-@@ -755,6 +777,12 @@ module l2_slice
+@@ -761,6 +783,12 @@ module l2_slice
      .take_drain        (take_drain_b),
      .pending           (pending_b),
      .written           (written_b),
@@ -175,7 +175,7 @@ index 0c5a511..7aa43e9 100644
    always_comb begin
      repair = '0;
 diff --git a/rtl/slice/l2_request_queue.sv b/rtl/slice/l2_request_queue.sv
-index f42133e..92c249c 100644
+index 8f53e6a..761dbd8 100644
 --- a/rtl/slice/l2_request_queue.sv
 +++ b/rtl/slice/l2_request_queue.sv
 @@ -52,6 +52,10 @@ module l2_request_queue
@@ -200,7 +200,7 @@ index f42133e..92c249c 100644
  
    // Work out every entry's hazards from registered state. Only a request that arrived at the last
    // edge uses this cycle's hazard. The others use the one registered for them, which counts the
-@@ -425,15 +429,16 @@ module l2_request_queue
+@@ -429,15 +433,16 @@ module l2_request_queue
    a_return_room: assert property (@(posedge clk) disable iff (!rst_n)
                                    return_to_register |-> 32'(held_count) - 32'(held_issue || held_move) < RETURN_ENTRIES);
  

@@ -1,6 +1,8 @@
+diff --git a/tb/l2_tb_coverage.sv b/tb/l2_tb_coverage.sv
+index 1cecdc6..ae44e6e 100644
 --- a/tb/l2_tb_coverage.sv
 +++ b/tb/l2_tb_coverage.sv
-@@ -678,4 +678,294 @@
+@@ -678,4 +678,294 @@ module l2_tb_coverage (
      end
    endtask
  
@@ -295,9 +297,15 @@
 +  endtask
 +
  endmodule
+diff --git a/tb/l2_tb_tests.sv b/tb/l2_tb_tests.sv
+index cd561d3..0fb07b4 100644
 --- a/tb/l2_tb_tests.sv
 +++ b/tb/l2_tb_tests.sv
-@@ -1709,2 +1709,3 @@
+@@ -1712,6 +1712,7 @@ module l2_tb_tests (
+         "replacement": coverage.test_replacement();
+         "repair_depth": coverage.test_repair_depth();
          "repair_burst": coverage.test_repair_burst();
 +        "repair_ahead": coverage.test_repair_ahead();
          "log_order": coverage.test_log_order();
+         "crossbar": crossbar.test_crossbar();
+         "column_pairs": crossbar.test_column_pairs();
