@@ -35,8 +35,10 @@ bench-open:
 	fi
 
 # Measure the rates of one slice fed by one port in the simulator: full-beat stores, partial
-# stores and loads that hit, each offered at one a cycle. It stays out of the sign-off bench list
-# and judges no figure, but fails when the run does not finish.
+# stores and loads that hit, each offered at one a cycle. It stays out of the sign-off bench list.
+# It fails when the run does not finish, and when the full-beat store rate and the open row
+# slice_full_store_rate of signoff/pending disagree: below one a cycle the row must stand, at one
+# it must be gone.
 bench-rate:
 	@mkdir -p $(SIM_BUILD)/rate
 	@$(POPPY) sim --timescale 1ns/1ps --top l2_tb $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) +test=slice_rate +seed=1 \
@@ -44,6 +46,14 @@ bench-rate:
 	@grep -h '^FIGURE\|^BENCH' $(SIM_BUILD)/rate/slice_rate.log || true
 	@grep -q '^BENCH PASS' $(SIM_BUILD)/rate/slice_rate.log || \
 	  { echo "bench-rate: slice_rate did not finish (see $(SIM_BUILD)/rate/slice_rate.log)"; exit 1; }
+	@rate=$$(sed -n 's/^FIGURE slice_full_store_rate //p' $(SIM_BUILD)/rate/slice_rate.log); \
+	if [ -z "$$rate" ]; then echo "bench-rate: no full-beat store rate printed"; exit 1; fi; \
+	listed=$$(grep -c '^slice_full_store_rate ' signoff/pending); \
+	if awk -v rate="$$rate" 'BEGIN { exit !(rate >= 0.995) }'; then \
+	  if [ "$$listed" != 0 ]; then echo "bench-rate: $$rate meets one a cycle, so its open row must leave signoff/pending"; exit 1; fi; \
+	  echo "bench-rate: full-beat stores at $$rate a cycle, met"; \
+	elif [ "$$listed" != 0 ]; then echo "bench-rate: full-beat stores at $$rate a cycle, open in signoff/pending"; \
+	else echo "bench-rate: full-beat stores at $$rate a cycle without an open row in signoff/pending"; exit 1; fi
 
 # Run revision B's repair_ahead test on its bad inputs: revision A's RTL, and a copy of revision
 # B's RTL with each deliberate bug of tests/cases/eco_*.patch. Every one must end in BENCH FAIL.
