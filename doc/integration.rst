@@ -253,10 +253,10 @@ stays in one clock domain and holds at most 400 flops. ``scan_in`` and
      - clk
      - the 24 chains of slice k (k = 0 to 7), so bits 23:0 belong to
        ``u_slice0`` and bits 191:168 to ``u_slice7``
-   * - 247:192
+   * - 259:192
      - clk
-     - the top's own 56 chains
-   * - 248
+     - the top's own 68 chains
+   * - 260
      - pclk
      - the top's chain on the APB clock
 

@@ -308,9 +308,13 @@ come from registers, and apart from the resets no output of the block depends
 combinationally on an input.
 
 Each port accepts at most one request a cycle, and one slice takes at most one
-request a cycle. With the four ports always offering requests to slices chosen
-at random, about half of them stores, and taking responses at once, the block
-accepts at least 3.96 requests a cycle on average over a long run. The same
+request a cycle. One slice sustains one load a cycle, and one store every two
+cycles, full-beat or partial (0.507 full-beat and 0.505 partial stores a
+cycle), after a burst of at least six stores at one a cycle (26 full-beat or 25
+partial stores from an idle slice). With the four ports always offering requests
+to slices chosen at random, about half of them stores, full-beat or partial, and
+taking responses at once, the block accepts at least 3.96 requests a cycle on
+average over a long run. The same
 holds for loads alone, because every slice has its own response path to every
 port. Full-beat stores alone reach about 3.6 a cycle, because the two slices of
 a column return their store responses over one shared path.
@@ -322,7 +326,8 @@ Requests and responses
 A request with ``write`` = 0 is a load of the beat that holds ``addr``. A
 request with ``write`` = 1 is a store of the bytes that ``be`` selects into that
 beat. ``be`` = 16'hFFFF is a full-beat store, any other value is a partial store,
-and ``be`` = 0 changes nothing.
+and ``be`` = 0 changes no byte, but the store can allocate its line and mark it
+dirty.
 
 Each accepted request gets exactly one response, on its port and with its id.
 A load is answered with the beat. A store is answered once it is held in the
@@ -336,7 +341,7 @@ Loads and stores are ordered by beat:
 * Requests of one port to one beat are performed in the order in which the port
   accepted them.
 * Requests from different ports to one beat are performed in an order that the
-  block chooses. Once a store has been answered, any request that a port
+  block chooses. Once the response of a store has been taken, any request that a port
   accepts afterwards is performed after it.
 * A load returns the beat as left by the stores performed before it. All
   enabled bytes of one store are written together, so no load sees part of a
@@ -363,7 +368,7 @@ and takes them in turn from twelve sources in a fixed cyclic order:
 
 After a response from one source, the port takes the next from the first source
 after it in this order that holds one, wrapping from column 3 to slice 0. After
-a core reset the turn starts at slice 0. The two slices of a column take the
+a core reset slice 0 has the first turn. The two slices of a column take the
 column's store bus in turn. Responses of one source to one port leave in the
 order in which that source sent them.
 
@@ -488,7 +493,8 @@ order:
 2. the way that the tree points to;
 3. the lowest way.
 
-When open misses hold all four ways, the miss waits. The tree is updated when a
+When open misses hold all four ways, the miss waits. It can also wait for an
+earlier miss of its set, as the meetings table says. The tree is updated when a
 lookup hits (with the way that it hits) and when a miss is allocated (with its
 victim). An update with way w points bit 0 at the other pair and the bit of w's
 pair at the other way of that pair: for w = 2, bit 0 becomes 0 and bit 2
@@ -686,8 +692,9 @@ later drain, fill or repair into the same row of the same copy can therefore
 remove an injected data error before a lookup finds it.
 
 Because a lookup checks all four tags of its set, you can make both copies bad
-without a race. Inject a tag error into copy A with the fill of one line, then
-a tag error into copy B with the fill of another line of the same set. Every
+without a race. Inject a tag error into the copy that the set's lookups do not
+read with the fill of one line, then one into the other copy with the fill of
+another line of the same set. Every
 later lookup of that set then finds an error in both copies and is answered
 with ``coreN_rsp_err`` = 1, until the next core reset.
 
@@ -925,15 +932,16 @@ order is free, any outcome of the rules in Requests and responses is correct.
        the order.
    * - Request to a line that has an open miss
      - The request waits in the slice for the fill and is then performed in the
-       order received. A store is answered once held in the store buffer, a
-       load after the fill.
+       order received. A store is answered once it enters the store buffer
+       after the fill, a load after the fill.
    * - Two misses to one line
      - Only one miss is sent. The second request waits for its fill.
    * - Misses to one set from several ports
      - Up to four misses of one set can be open at once, each holding a
        different victim way. When open misses hold all four ways of the set, a
-       further miss to that set waits for one of them. A miss can also wait for
-       the fill of an earlier miss of its set while the slice is busy.
+       further miss to that set waits for one of them. Any request to the set,
+       a hit too, can also wait for the fill of an earlier miss of its set, so
+       fewer than four misses of one set may be open.
    * - Request to a line whose way is being evicted
      - The request waits until the way has been refilled and then misses. Its
        miss is sent after the evict's last beat, and its fill returns the
@@ -955,7 +963,8 @@ order is free, any outcome of the rules in Requests and responses is correct.
        ``coreN_rsp_err`` = 1 and not performed, as described in Errors,
        replay and repair.
    * - ``LOG_CLEAR`` and a report in the same cycle
-     - The order is free. Counters behave the same way.
+     - The order is free, and the log and the counters take the report on the
+       same side of the clear.
    * - Write to ``INJECT`` as the injection is made
      - The order is free. A write with ARM = 1 arms a new injection.
    * - APB access to a clk-domain register during core reset

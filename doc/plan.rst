@@ -44,6 +44,14 @@ Targets
        and with loads alone (3.999), both in ``test=workload`` with seed 1.
        Full-beat stores alone reach 3.629 (``test=stores_random`` with
        seed 10), which is open (R26).
+   * - Requests into one slice
+     - one load or full-beat store a cycle, one partial store every two
+       cycles, and a burst of partial stores as deep as the store buffer
+     - loads 1.000 a cycle, partial stores 0.505, full-beat stores 0.507,
+       which is open: every store also takes a write cycle in each copy,
+       because the parity macro has no write mask. Bursts of 26 full-beat
+       and 25 partial stores go at one a cycle (``make bench-rate``,
+       ``test=slice_rate`` with seed 1).
    * - Slice size
      - about 24,000 cells, 18 SRAMs
      - about 32,000 cells and 8,260 flops at 6 store-buffer and 6
@@ -1099,8 +1107,8 @@ assertion is asynchronous, so they fall with rst_n and no transfer is made at th
 first clk edge of a reset. The APB pready and pslverr are gated the same way
 with the synchronized presetn. While either side of the APB handshake is in
 reset, the other side's expected toggle follows the synchronized value that it
-sees, so no access is performed twice. An access that is open when the core
-reset starts ends with pslverr. What the ports show during each reset is given
+sees, so no access is performed twice. An access that has not completed when
+STATUS bit 0 rises ends with pslverr. What the ports show during each reset is given
 in the Niter-L2 interface, section Resets.
 
 
