@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $root/flow/common/checks.tcl
+source $root/flow/common/hold_cells.tcl
 set_thread_count $threads
 
 # Read the routed slice at SS, TT and FF, as sign-off does, because the register that the port
@@ -38,9 +39,68 @@ report_worst_slack -min
 set eco_setup_margin 8
 set eco_route_time_limit 1200
 
+# Every input port must reach the slice's logic through a buffer, which sign-off also judges. The
+# route stage's rebuilding of logic can join gates to a port's own net (req_wdata[94] in one
+# layout), so such ports get a buffer beside their pin again, and the port nets are then left
+# alone by the repair.
+set port_buffer_cell BUFx4_ASAP7_75t_L
+set port_buffer_inset 1.5
+
+proc bare_input_ports {} {
+  set bare {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend bare $bterm
+        break
+      }
+    }
+  }
+  return $bare
+}
+
+proc buffer_bare_inputs {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set inset [expr {round($::port_buffer_inset * $units)}]
+  set made 0
+  foreach bterm [bare_input_ports] {
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    set buffer [insert_buffer -buffer_cell $::port_buffer_cell -net [[$bterm getNet] getName] \
+      -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+      -buffer_name port_buf -net_name port_net]
+    puts "eco: input [$bterm getName] joined logic without a buffer, buffered by [get_full_name $buffer]"
+    incr made
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getSigType] ni {CLOCK POWER GROUND}} {
+      set_dont_touch [[$bterm getNet] getName]
+    }
+  }
+  return $made
+}
+
+# Hold cells of the slice are buffers that the hold repair named. A port budget into the request
+# queue's payload missed setup by 1.3 ps at sign-off through one of them, with hold to spare.
+proc slice_hold_cell {inst} {
+  return [string match hold* [get_full_name $inst]]
+}
+set recover_setup_slack 5
+set recover_hold_floor 20
+
 # Repair setup and hold on the extracted routes, and route the changed nets again
 set eco_markers -1
 source_hook slice_eco
+if {[llength [bare_input_ports]] > 0} {
+  error "eco: inputs still join logic without a buffer: [lmap bterm [bare_input_ports] {$bterm getName}]"
+}
 
 # Each SRAM has its signal pins on M4 at one edge, in line with its M4 supply bars, which stop
 # 24 nm short of the pins. The SRAMs have no layout, so only the grid's M4-M5 vias on the bars and
