@@ -65,8 +65,8 @@ $(SLICE_STAMPS)/route: slice-inputs
 	  tools/hooks/slice_repair.tcl tools/hooks/slice_buffering.tcl
 
 $(SLICE_STAMPS)/eco: slice-inputs
-	@$(slice_stamp) $@ flow/slice/settings.tcl flow/slice/eco.tcl flow/common/checks.tcl constraints/l2_slice.func.sdc \
-	  tools/hooks/slice_eco.tcl
+	@$(slice_stamp) $@ flow/slice/settings.tcl flow/slice/eco.tcl flow/common/checks.tcl flow/common/hold_cells.tcl \
+	  constraints/l2_slice.func.sdc tools/hooks/slice_eco.tcl
 
 $(SLICE_STAMPS)/final: slice-inputs
 	@$(slice_stamp) $@ flow/slice/settings.tcl flow/slice/final.tcl flow/common/checks.tcl constraints/l2_slice.func.sdc

@@ -6,7 +6,7 @@ TOP_RTL ?= rtl/l2_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/
 TOP_SLICE_VIEWS ?= $(SLICE_BUILD)/views
 TOP_SLICE_GDS ?= $(SLICE_BUILD)/final/l2_slice.gds
 TOP_STAMPS := $(TOP_BUILD)/stamps
-TOP_SETTINGS := flow/top/settings.tcl flow/common/checks.tcl
+TOP_SETTINGS := flow/top/settings.tcl flow/common/checks.tcl flow/common/hold_cells.tcl
 TOP_LAYOUT_ENV := TOP_BUILD=$(abspath $(TOP_BUILD)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
   SLICE_GDS=$(abspath $(TOP_SLICE_GDS)) TOP_HOOKS=$(abspath tools/hooks)
 TOP_LEF := $(TOP_SLICE_VIEWS)/l2_slice.lef

@@ -2,7 +2,7 @@
 
 # Take out the hold cells that late paths can spare, and route the edits
 follow_edits
-recover_hold_cells $::recover_setup_slack $::recover_hold_floor
+recover_hold_cells $::recover_setup_slack $::recover_hold_floor top_hold_cell
 follow_edits -detailed -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules -exact] \
     -route_args [list -droute_time_limit 1200]
 global_route -end_incremental
