@@ -75,14 +75,14 @@ module l2_tb_hazards (
 
   // Probes
 
-  // Requests that slice 3 put into its return queue, each as port * IDS + id
-  int returned_requests[int];
+  // Cycles in which slice 3 put a request into its return queue, by port * IDS + id
+  longint returned_requests[int][$];
 
   always @(posedge clk) begin
     if (l2_tb.rst_n && l2_tb.dut.u_slice3.u_request_queue.u_return_queue.push) begin
       automatic int key = int'(l2_tb.dut.u_slice3.u_request_queue.return_request.port) * IDS +
                           int'(l2_tb.dut.u_slice3.u_request_queue.return_request.id);
-      returned_requests[key] = 1;
+      returned_requests[key].push_back(cycle);
     end
   end
 
@@ -101,6 +101,20 @@ module l2_tb_hazards (
       tag_lines[int'(l2_tb.mem_miss_tag)] = l2_tb.mem_miss_addr;
     end
   end
+
+  function automatic bit returned_between(int port, completion_t request);
+    longint pushed[$];
+    if (!returned_requests.exists(port * IDS + request.id)) begin
+      return 0;
+    end
+    pushed = returned_requests[port * IDS + request.id];
+    foreach (pushed[i]) begin
+      if (pushed[i] > request.accepted && pushed[i] < request.answered) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
 
   function automatic bit missed_between(bit [39:6] line, longint first, longint last);
     longint taken[$];
@@ -186,7 +200,7 @@ module l2_tb_hazards (
     // Judge the trial
     pair_load = finished_request(1, 0, load_addr);
     pair_store = finished_request(1, 1, store_addr);
-    parked = returned_requests.exists(1 * IDS + pair_load.id);
+    parked = returned_between(1, pair_load);
     refilled = missed_between(ways[0], pair_load.accepted,
                               pair_load.answered > pair_store.answered ? pair_load.answered :
                               pair_store.answered);
@@ -371,8 +385,7 @@ module l2_tb_hazards (
     end
     done.sort(entry) with (entry.accepted);
     late = done[0].answered > done[1].answered ? done[0].answered : done[1].answered;
-    met = returned_requests.exists(pair_port * IDS + done[0].id) &&
-          missed_between(lines[0], done[0].accepted, late);
+    met = returned_between(pair_port, done[0]) && missed_between(lines[0], done[0].accepted, late);
   endtask
 
   task automatic test_port_order_random();
