@@ -95,9 +95,46 @@ proc slice_hold_cell {inst} {
 set recover_setup_slack 5
 set recover_hold_floor 20
 
+# Lock the clock tree's buffers and gates during the repair, so that legalization never moves one.
+# Revision B's closure moved a tree buffer by 54 nm, which its frozen clock tree does not allow.
+proc clock_tree_insts {} {
+  set found {}
+  set nets [list [[[ord::get_db_block] findBTerm clk] getNet]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [dict exists $found [$inst getName]]} {
+          continue
+        }
+        if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+          continue
+        }
+        dict set found [$inst getName] $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict values $found]
+}
+set clock_insts [clock_tree_insts]
+foreach inst $clock_insts {
+  $inst setPlacementStatus LOCKED
+}
+puts "eco: [llength $clock_insts] clock tree cells locked during the repair"
+
 # Repair setup and hold on the extracted routes, and route the changed nets again
 set eco_markers -1
 source_hook slice_eco
+foreach inst $clock_insts {
+  $inst setPlacementStatus PLACED
+}
 if {[llength [bare_input_ports]] > 0} {
   error "eco: inputs still join logic without a buffer: [lmap bterm [bare_input_ports] {$bterm getName}]"
 }
