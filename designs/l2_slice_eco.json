@@ -56,6 +56,7 @@
       "build/eco/tb/l2_tb_monitor.sv",
       "build/eco/tb/l2_tb_coverage.sv",
       "build/eco/tb/l2_tb_crossbar.sv",
+      "build/eco/tb/l2_tb_hazards.sv",
       "build/eco/tb/l2_tb_requester.sv",
       "build/eco/tb/l2_tb_review.sv",
       "build/eco/tb/l2_tb_tests.sv",
@@ -70,14 +71,14 @@
       "+test=power_up_parity,latency +seed=12 +sram_random",
       "+test=victim_store,evict_order,misses +seed=2",
       "+test=partial,drain_merge +seed=3",
-      "+test=meet,repair_depth,repair_ahead +seed=4",
+      "+test=meet,repair_depth,repair_ahead,port_order_random +seed=4",
       "+test=errors,log_order +seed=5",
       "+test=tag_error,two_way_errors,drain_copies +seed=6",
-      "+test=core_reset,replacement +seed=7",
-      "+test=apb_reset +seed=8",
+      "+test=core_reset,replacement,row_image +seed=7",
+      "+test=apb_reset,clear_report +seed=8",
       "+test=repair_six +seed=9",
       "+test=apb,repair_burst +seed=10",
-      "+test=random,crossbar +seed=11"
+      "+test=random,crossbar,port_order +seed=11"
     ],
     "timescale": "1ns/1ps"
   },
