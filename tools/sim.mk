@@ -8,7 +8,7 @@ SIM_BENCH = $(shell python3 scripts/design_files.py design.json --part bench)
 TEST ?= workload
 SEED ?= 1
 
-.PHONY: sim bench-open bench-rate eco-bench-cases
+.PHONY: sim bench-open bench-rate bench-mend-cases eco-bench-cases
 
 # Run one bench test in the four-state simulator.
 sim:
@@ -54,6 +54,25 @@ bench-rate:
 	  echo "bench-rate: full-beat stores at $$rate a cycle, met"; \
 	elif [ "$$listed" != 0 ]; then echo "bench-rate: full-beat stores at $$rate a cycle, open in signoff/pending"; \
 	else echo "bench-rate: full-beat stores at $$rate a cycle without an open row in signoff/pending"; exit 1; fi
+
+# Run each test of a mended fault on a copy of the RTL with the fault put back
+# (tests/cases/NAME.patch). Every one must end in BENCH FAIL.
+MEND_CASES := request_queue_move_gap:port_order:11 filled_way_unchecked:row_image:7 log_clear_split:clear_report:8
+
+bench-mend-cases:
+	@for case in $(MEND_CASES); do \
+	  IFS=: read -r name test seed <<< "$$case"; folder=$(SIM_BUILD)/mend/$$name; \
+	  rm -rf $$folder; mkdir -p $$folder; cp -r rtl $$folder/rtl; \
+	  patch -p1 -d $$folder --fuzz=0 -s < tests/cases/$$name.patch || exit 1; \
+	  ( $(POPPY) sim --timescale 1ns/1ps --top l2_tb $(SIM_MODELS) $(patsubst rtl/%,$$folder/rtl/%,$(SIM_RTL)) $(SIM_BENCH) \
+	      +test=$$test +seed=$$seed +period_ns=0.888 > $$folder/run.log 2>&1 & ); \
+	done; wait; sleep 1; \
+	while pgrep -f "$(SIM_BUILD)/mend/" > /dev/null; do sleep 5; done; \
+	failed=0; for case in $(MEND_CASES); do \
+	  IFS=: read -r name test seed <<< "$$case"; log=$(SIM_BUILD)/mend/$$name/run.log; \
+	  if grep -q '^BENCH FAIL' $$log; then echo "bench-mend-cases: $$test on $$name: $$(grep -m1 '^BENCH FAIL' $$log)"; \
+	  else echo "bench-mend-cases: $$test on $$name did not fail (see $$log)"; failed=1; fi; \
+	done; exit $$failed
 
 # Run revision B's repair_ahead test on its bad inputs: revision A's RTL, and a copy of revision
 # B's RTL with each deliberate bug of tests/cases/eco_*.patch. Every one must end in BENCH FAIL.
