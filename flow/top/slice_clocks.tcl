@@ -131,8 +131,9 @@ proc neighbour_arrival {slice} {
 # than the registers it meets. The flat check of run x2 (make boundary-skew, ranges into and out of
 # each slice at SS and FF) found the least largest skew with these shifts of each slice's target,
 # about 25 ps for the south row and 48 ps for the north row, whose clocks cross the south slices on
-# M7.
-set slice_clock_shift {u_slice0 -27 u_slice1 -28 u_slice2 -19 u_slice3 -25 u_slice4 -49 u_slice5 -44 u_slice6 -48 u_slice7 -52}
+# M7. On the slice of the mended RTL, slices 0 and 1 sent to the columns 61.5 and 62.0 ps early at
+# SS with the shifts of x2, so theirs are 6 ps smaller.
+set slice_clock_shift {u_slice0 -21 u_slice1 -22 u_slice2 -19 u_slice3 -25 u_slice4 -49 u_slice5 -44 u_slice6 -48 u_slice7 -52}
 
 # Delay the top's tree by whole buffers until every slice can be met, each against the registers
 # that it meets
