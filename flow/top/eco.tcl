@@ -102,11 +102,60 @@ proc buffer_slow_slice_inputs {} {
     return $made
 }
 
+# Every input port must reach the top's logic through a buffer, which sign-off judges. Logic
+# rebuilt in routing joined core0_rsp_ready's own net in top x9, so each such port gets a buffer
+# just inside its pin, and the port nets are left alone after that.
+set port_buffer_cell BUFx4_ASAP7_75t_L
+set port_buffer_inset 2.0
+
+# Input ports, clocks aside, whose net reaches a cell other than a buffer or the kit's delay cells,
+# which are buffers too
+proc bare_top_inputs {} {
+    set bare {}
+    foreach port [get_ports -filter "direction == input"] {
+        set name [get_full_name $port]
+        if {$name in {clk pclk}} {
+            continue
+        }
+        foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+            if {![regexp {^(BUF|HB)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+                lappend bare $name
+                break
+            }
+        }
+    }
+    return $bare
+}
+
+proc buffer_bare_top_inputs {} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set inset [expr {round($::port_buffer_inset * $units)}]
+    foreach name [bare_top_inputs] {
+        set box [[$block findBTerm $name] getBBox]
+        set x [expr {min(max([$box xCenter], [$core xMin] + $inset), [$core xMax] - $inset)}]
+        set y [expr {min(max([$box yCenter], [$core yMin] + $inset), [$core yMax] - $inset)}]
+        set buffer [insert_buffer -buffer_cell $::port_buffer_cell -net $name \
+            -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+            -buffer_name port_buf -net_name port_net]
+        puts "eco: input $name joined logic without a buffer, buffered by [get_full_name $buffer]"
+    }
+    foreach port [get_ports -filter "direction == input"] {
+        if {[get_full_name $port] ni {clk pclk}} {
+            set_dont_touch [get_full_name $port]
+        }
+    }
+}
+
 # Repair slew and load on the extracted routes, route the edits, and repair timing again
 # The route stage's repair on extracted routes spent its rounds on setup once it aimed for 15 ps,
 # and left a BUFx5 driving 32 SE pins of the scan_en tree across the strip at 1.1 ns of slew.
 set eco_markers -1
 run_hook eco
+if {[llength [bare_top_inputs]] > 0} {
+    error "eco: inputs still join logic without a buffer: [bare_top_inputs]"
+}
 report_stage_timing eco
 report_utilization eco
 check_placement -verbose
