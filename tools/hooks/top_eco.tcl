@@ -19,9 +19,11 @@ proc repair_limits {margins} {
         set_signoff_parts -reset
     }
 }
-# Buffer the slice inputs that read near their limit (flow/top/eco.tcl), and route those edits
+# Buffer the slice inputs that read near their limit and the bare input ports (flow/top/eco.tcl),
+# and route those edits
 follow_edits
 buffer_slow_slice_inputs
+buffer_bare_top_inputs
 follow_edits -detailed -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules -exact] \
     -route_args [list -droute_time_limit 1200]
 global_route -end_incremental
