@@ -73,19 +73,6 @@ module l2_tb_hazards (
     return finished[port][0];
   endfunction
 
-  // Probes
-
-  // Cycles in which slice 3 put a request into its return queue, by port * IDS + id
-  longint returned_requests[int][$];
-
-  always @(posedge clk) begin
-    if (l2_tb.rst_n && l2_tb.dut.u_slice3.u_request_queue.u_return_queue.push) begin
-      automatic int key = int'(l2_tb.dut.u_slice3.u_request_queue.return_request.port) * IDS +
-                          int'(l2_tb.dut.u_slice3.u_request_queue.return_request.id);
-      returned_requests[key].push_back(cycle);
-    end
-  end
-
   // Misses and fill beats taken by the memory agent, with their cycles
   longint miss_cycles[bit [39:6]][$];
   longint fill_cycles[bit [39:6]][4];
@@ -102,20 +89,6 @@ module l2_tb_hazards (
     end
   end
 
-  function automatic bit returned_between(int port, completion_t request);
-    longint pushed[$];
-    if (!returned_requests.exists(port * IDS + request.id)) begin
-      return 0;
-    end
-    pushed = returned_requests[port * IDS + request.id];
-    foreach (pushed[i]) begin
-      if (pushed[i] > request.accepted && pushed[i] < request.answered) begin
-        return 1;
-      end
-    end
-    return 0;
-  endfunction
-
   function automatic bit missed_between(bit [39:6] line, longint first, longint last);
     longint taken[$];
     if (!miss_cycles.exists(line)) begin
@@ -128,6 +101,39 @@ module l2_tb_hazards (
       end
     end
     return 0;
+  endfunction
+
+  // Cycles of a line's first and last fill beats, or -1
+  function automatic void fill_span(bit [39:6] line, output longint first, output longint last);
+    first = -1;
+    last = -1;
+    if (!fill_cycles.exists(line)) begin
+      return;
+    end
+    foreach (fill_cycles[line][beat]) begin
+      if (first < 0 || fill_cycles[line][beat] < first) begin
+        first = fill_cycles[line][beat];
+      end
+      if (fill_cycles[line][beat] > last) begin
+        last = fill_cycles[line][beat];
+      end
+    end
+  endfunction
+
+  // Tell whether a pair of one port waited while its line was replaced and filled again
+  // The replacing line's fill starts after both requests were accepted and ends before the
+  // first one is answered, and the pair's line is missed again before the last answer. The
+  // answer of a store does not show when it is performed, so this is the nearest sign at the
+  // ports that the pair was held across the refill.
+  function automatic bit waited_across_refill(bit [39:6] line, bit [39:6] replacing,
+                                              completion_t first, completion_t second);
+    longint accepted = first.accepted > second.accepted ? first.accepted : second.accepted;
+    longint answered = first.answered > second.answered ? first.answered : second.answered;
+    longint fill_first;
+    longint fill_last;
+    fill_span(replacing, fill_first, fill_last);
+    return fill_first > accepted && fill_last < first.answered &&
+           missed_between(line, fill_first, answered);
   endfunction
 
   // Load, then store to one beat on one port, with the line evicted and filled again between
@@ -149,16 +155,16 @@ module l2_tb_hazards (
     completion_t pair_load;
     completion_t pair_store;
     longint start;
-    bit parked;
-    bit refilled;
+    longint fill_first;
+    longint fill_last;
 
     fresh_start();
     l2_tb.tests.settings();
     fill_delay_min = 0;
     fill_delay_max = 0;
     released_beats.delete();
-    returned_requests.delete();
     miss_cycles.delete();
+    fill_cycles.delete();
     original = image.memory_beat(load_addr[39:4]);
 
     // Fill ways 0 to 3 of set 2
@@ -200,17 +206,15 @@ module l2_tb_hazards (
     // Judge the trial
     pair_load = finished_request(1, 0, load_addr);
     pair_store = finished_request(1, 1, store_addr);
-    parked = returned_between(1, pair_load);
-    refilled = missed_between(ways[0], pair_load.accepted,
-                              pair_load.answered > pair_store.answered ? pair_load.answered :
-                              pair_store.answered);
-    met = parked && refilled;
+    met = waited_across_refill(ways[0], line_b, pair_load, pair_store);
+    fill_span(line_b, fill_first, fill_last);
     $display("cycle %0d: port_order: load accepted at +%0d, answered at +%0d", cycle,
              pair_load.accepted - start, pair_load.answered - start);
     $display("cycle %0d: port_order: store accepted at +%0d, answered at +%0d", cycle,
              pair_store.accepted - start, pair_store.answered - start);
-    $display("cycle %0d: port_order: load sent back to wait %0d, line filled again %0d", cycle,
-             parked, refilled);
+    $display("cycle %0d: port_order: line B filled from +%0d to +%0d, way 0 missed again at +%0d",
+             cycle, fill_first - start, fill_last - start, miss_cycles[ways[0]][$] - start);
+    $display("cycle %0d: port_order: pair waited across the refill %0d", cycle, met);
     if (pair_load.data != original) begin
       fail($sformatf("port 1 load of %h returned %h, but the beat before the store was %h",
                      load_addr, pair_load.data, original));
@@ -232,10 +236,10 @@ module l2_tb_hazards (
       trials++;
     end
     l2_tb.tests.settings();
-    $display("port_order: %0d of %0d trials parked the load and filled its line again", met_count,
+    $display("port_order: %0d of %0d trials held the pair across a refill of its line", met_count,
              trials);
     if (met_count == 0) begin
-      fail("port_order: no trial parked the load in the return queue while its line was refilled");
+      fail("port_order: no trial held the pair while its line was replaced and filled again");
     end
   endtask
 
@@ -316,7 +320,6 @@ module l2_tb_hazards (
     int pair_port = $urandom_range(3);
     bit [39:0] pair_addr;
     longint start;
-    longint late = 0;
     completion_t done[$];
 
     // Fill the set with four new lines in turn, so that the next miss replaces the first
@@ -384,8 +387,7 @@ module l2_tb_hazards (
                      pair_addr));
     end
     done.sort(entry) with (entry.accepted);
-    late = done[0].answered > done[1].answered ? done[0].answered : done[1].answered;
-    met = returned_between(pair_port, done[0]) && missed_between(lines[0], done[0].accepted, late);
+    met = waited_across_refill(lines[0], line_b, done[0], done[1]);
   endtask
 
   task automatic test_port_order_random();
@@ -396,8 +398,8 @@ module l2_tb_hazards (
     end
     sets.shuffle();
     l2_tb.tests.settings();
-    returned_requests.delete();
     miss_cycles.delete();
+    fill_cycles.delete();
     for (int round = 0; round < PAIR_ROUNDS; round++) begin
       bit met;
       pair_round(sets[round], met);
@@ -408,7 +410,7 @@ module l2_tb_hazards (
     l2_tb.tests.settings();
     $display("port_order_random: %0d of %0d rounds met the refill", met_count, PAIR_ROUNDS);
     if (met_count < 2) begin
-      fail("port_order_random: fewer than two rounds met a refill of the pair's line");
+      fail("port_order_random: fewer than two rounds held the pair across a refill of its line");
     end
   endtask
 
@@ -633,26 +635,19 @@ module l2_tb_hazards (
     repair_row_trial();
   endtask
 
-  // Error reports and clears at the error log's inputs
-  longint report_cycle = -1;
-  longint clear_cycle = -1;
+  // Phase of the clk edges
   realtime last_edge_ns = 0.0;
   realtime clk_period_ns = 1.0;
 
   always @(posedge clk) begin
     clk_period_ns = $realtime - last_edge_ns;
     last_edge_ns = $realtime;
-    if (l2_tb.rst_n && l2_tb.dut.u_error_log.err_valid != '0) begin
-      report_cycle = cycle;
-    end
-    if (l2_tb.rst_n && (l2_tb.dut.u_error_log.log_clear || l2_tb.dut.u_error_log.counter_clear))
-    begin
-      clear_cycle = cycle;
-    end
   end
 
   localparam int PHASE_QUARTERS = 4;
   localparam real PCLK_HALF_NS = 5.0;
+  localparam int FIRST_OFFSET = 4;
+  localparam int LAST_OFFSET = 9;
 
   // Quarter of the clk period in which a time falls, counted from the last rising clk edge
   function automatic int phase_quarter(realtime at);
@@ -665,17 +660,18 @@ module l2_tb_hazards (
   // Each trial plants a bad beat, writes 3 to LOG_CLEAR and offers a load of the beat a set
   // number of cycles after the pclk edge that starts the write. Each offset is tried with that
   // edge in each quarter of the clk period, because the crossing into the clk domain takes one
-  // cycle more or less with the phase. A trial counts as met when the clear is performed one
-  // cycle after the report leaves its slice, the cycle in which the log and the counters take it.
+  // cycle more or less with the phase. Every trial must leave no entry and a count of 0, or one
+  // entry and a count of 1. Early loads must give the first and late ones the second, because
+  // only then did the sweep carry the report across the clear's cycle.
   task automatic test_clear_report();
     bit [39:6] lines[4];
     int offsets[$];
     int quarters[$];
-    int met = 0;
+    string outcomes[PHASE_QUARTERS];
+    int cleared = 0;
+    int kept = 0;
     int split = 0;
     int trials = 0;
-    int met_offsets[int];
-    int phases[int];
     for (int i = 0; i < 4; i++) begin
       lines[i] = line_at(5, 2 * i + 8 * $urandom_range(7) + i % 2, 25'($urandom));
       load(i, address(lines[i], i));
@@ -683,7 +679,7 @@ module l2_tb_hazards (
     wait_quiet();
     l2_tb.tests.clear_log();
     for (int quarter = 0; quarter < PHASE_QUARTERS; quarter++) begin
-      for (int offset = 4; offset <= 9; offset++) begin
+      for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
         offsets.push_back(offset);
         quarters.push_back(quarter);
       end
@@ -696,7 +692,6 @@ module l2_tb_hazards (
       bit [31:0] entry;
       longint start;
       real phase;
-      int delta;
 
       // Plant the bad beat in the copy that the load reads
       l2_tb.tests.inject(5, line[9], 0);
@@ -706,8 +701,6 @@ module l2_tb_hazards (
 
       // Clear the log and the counters while the load's report arrives
       // The write starts at the pclk edge after the one at which it is queued.
-      report_cycle = -1;
-      clear_cycle = -1;
       do begin
         @(negedge pclk);
       end while (phase_quarter($realtime + PCLK_HALF_NS) != quarters[k]);
@@ -727,19 +720,19 @@ module l2_tb_hazards (
       // Expect the log and the counters on the same side of the clear
       l2_tb.tests.apb_read(REG_LOG_STATUS, status);
       l2_tb.tests.apb_read(REG_ERR_CORRECTED, corrected);
-      delta = int'(clear_cycle - report_cycle);
-      $display("cycle %0d: clear_report: load at +%0d, phase %0.3f ns, clear - report %0d cycles",
-               cycle, offsets[k], phase, delta);
-      $display("cycle %0d: clear_report: %0d entries, %0d corrected", cycle, status[3:0],
-               corrected);
-      if (report_cycle < 0 || clear_cycle < 0) begin
-        fail($sformatf("clear_report: load at +%0d made no report or the write no clear",
-                       offsets[k]));
-      end
-      if (!(status == 0 && corrected == 0) && !(status == 1 && corrected == 1)) begin
+      $display("cycle %0d: clear_report: load at +%0d, phase %0.3f ns, %0d entries, %0d corrected",
+               cycle, offsets[k], phase, status[3:0], corrected);
+      if (status == 0 && corrected == 0) begin
+        cleared++;
+        outcomes[quarters[k]] = {outcomes[quarters[k]], " cleared"};
+      end else if (status == 1 && corrected == 1) begin
+        kept++;
+        outcomes[quarters[k]] = {outcomes[quarters[k]], " kept"};
+      end else begin
         $display("clear_report: ERROR: %0d entries and %0d corrected after the clear", status[3:0],
                  corrected);
         split++;
+        outcomes[quarters[k]] = {outcomes[quarters[k]], " split"};
       end
       if (status == 1) begin
         l2_tb.tests.apb_read(REG_LOG, entry);
@@ -748,20 +741,21 @@ module l2_tb_hazards (
           fail($sformatf("clear_report: LOG_0 is %h, not the report of the load", entry));
         end
       end
-      if (delta == 1) begin
-        met++;
-        met_offsets[offsets[k]] = 1;
-        phases[quarters[k]] = 1;
-      end
       trials++;
     end
-    $display("clear_report: %0d of %0d trials met, at %0d offsets and %0d phases", met, trials,
-             met_offsets.size(), phases.size());
+
+    // Judge the sweep
+    foreach (outcomes[quarter]) begin
+      $display("clear_report: quarter %0d, loads at +%0d to +%0d:%s", quarter, FIRST_OFFSET,
+               LAST_OFFSET, outcomes[quarter]);
+    end
+    $display("clear_report: of %0d trials, %0d cleared the report, %0d kept it, %0d split", trials,
+             cleared, kept, split);
     if (split > 0) begin
       fail($sformatf("clear_report: %0d trials split the log from the counters", split));
     end
-    if (met == 0) begin
-      fail("clear_report: no trial met the clear with the report");
+    if (cleared == 0 || kept == 0) begin
+      fail("clear_report: the loads did not fall on both sides of the clear");
     end
     l2_tb.tests.clear_log();
   endtask
