@@ -64,10 +64,9 @@ bench-mend-cases:
 	  IFS=: read -r name test seed <<< "$$case"; folder=$(SIM_BUILD)/mend/$$name; \
 	  rm -rf $$folder; mkdir -p $$folder; cp -r rtl $$folder/rtl; \
 	  patch -p1 -d $$folder --fuzz=0 -s < tests/cases/$$name.patch || exit 1; \
-	  ( $(POPPY) sim --timescale 1ns/1ps --top l2_tb $(SIM_MODELS) $(patsubst rtl/%,$$folder/rtl/%,$(SIM_RTL)) $(SIM_BENCH) \
-	      +test=$$test +seed=$$seed +period_ns=0.888 > $$folder/run.log 2>&1 & ); \
-	done; wait; sleep 1; \
-	while pgrep -f "$(SIM_BUILD)/mend/" > /dev/null; do sleep 5; done; \
+	  $(POPPY) sim --timescale 1ns/1ps --top l2_tb $(SIM_MODELS) $(patsubst rtl/%,$$folder/rtl/%,$(SIM_RTL)) $(SIM_BENCH) \
+	    +test=$$test +seed=$$seed +period_ns=0.888 > $$folder/run.log 2>&1 & \
+	done; wait; \
 	failed=0; for case in $(MEND_CASES); do \
 	  IFS=: read -r name test seed <<< "$$case"; log=$(SIM_BUILD)/mend/$$name/run.log; \
 	  if grep -q '^BENCH FAIL' $$log; then echo "bench-mend-cases: $$test on $$name: $$(grep -m1 '^BENCH FAIL' $$log)"; \
