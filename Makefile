@@ -52,7 +52,7 @@ signoff_one = t0=$$(date +%s); key=$$($(PYTHON) scripts/signoff_inputs.py signof
   if [ $$rc -eq 0 ] && grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/$(1)/report.json; then \
     mkdir -p $(SIGNOFF_KEYS); echo "$$key" > $(SIGNOFF_KEYS)/$(1); fi; exit $$rc
 
-signoff: all
+signoff: all eco-tb
 	@mkdir -p $(SIGNOFF_LOGS); failed=0; \
 	( $(call signoff_one,l2_slice_eco,$(SIGNOFF_JOBS_SLICE_ECO)) ) & eco_slice=$$!; \
 	( $(call signoff_one,l2_slice,$(SIGNOFF_JOBS_SLICE)) ) || failed=1; \
