@@ -142,11 +142,13 @@ count from their ``clk`` pins.
      - 96
      - 76
 
-The slice pins' figures come from the hand-off's view sessions on top x6 (the
-top of this revision), the means from the whole sign-off runs of slice s6 and
-top t9; x6's flow reads the top registers' mean arrival on ``clk`` at 531 ps at
-SS. Top x6 aims each slice's clock pin at the mean arrival of that slice's own
-neighbour registers, less the slice's own latency to its registers.
+The slice pins' figures come from the hand-off's view sessions on top x6, the
+means from the whole sign-off runs of slice s6 and top t9, all on the RTL before
+the three mends. Each top aims each slice's clock pin at the mean arrival of
+that slice's own neighbour registers, less the slice's own latency to its
+registers. On the mended RTL, top x10's flow puts the slice pins at 341 to 371
+ps at SS and the top registers' mean at 568 ps; its hand-off views have not
+been written.
 
 Resets
 ------
@@ -338,15 +340,14 @@ Revisions
      - Layouts
    * - A
      - base: a repair write waits for a cycle in which its copy has no lookup
-     - slice run s6 (its whole sign-off run passes:
-       ``runs/signoff-06-sixth-whole-runs.rst``) and top run x7, which has had
-       no whole run
+     - slice run s7 and top run x10 on the mended RTL
+       (``runs/slice-07-mended-rtl.rst``); the top has had no whole run
    * - B
      - late change: once a slice's repair queue holds six entries, the next
        repair takes its copy ahead of lookups and the slice takes no request
        for one cycle
      - the change spliced into the routed slice of A
-       (``runs/eco-02-revision-b-splice.rst``: 62 cells added, 33 moved, proved
+       (``runs/slice-07-mended-rtl.rst``: 57 cells added, none moved, proved
        equal to revision B's RTL), inside the top of A; the top's whole run
        of revision B has not been made
 
@@ -380,10 +381,10 @@ variables on the command line.
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-* Neither pair is signed off. The slice's whole run of s6 passes. Top x7 has
-  had no whole sign-off run: x6, one cell less, passed every check that its
-  run reached but electrical, which x7 mends (``runs/signoff-06-sixth-whole-runs.rst``).
-  Revision B's top has had no whole run; its frozen check passes.
+* Neither pair is signed off on the mended RTL. Neither top has had a whole
+  sign-off run on it, and the last top whole run (x7, before the mends) failed
+  its IR check at 6.0% against 2% (``runs/signoff-06-sixth-whole-runs.rst``).
+  The slices' whole runs are in ``runs/signoff-07-seventh-whole-runs.rst``.
 * The SRAMs have a typical view only, derated by 10%, so every slack through a
   macro, the power and the IR drop are estimates. Their layout is not in the
   GDS, so DRC and LVS inside them are not checked.

@@ -347,7 +347,7 @@ estimate, because the SRAM view is typical only. The records give the paths and 
      - 0
      - 6,763
      - eco-02-revision-b-splice
-   * - slice, revision B, splice try 3 (late nets weighted in placement), revision B of this revision
+   * - slice, revision B, splice try 3 (late nets weighted in placement), revision B on s6
      - GDS
      - -7.8
      - -0.10
@@ -356,7 +356,7 @@ estimate, because the SRAM view is typical only. The records give the paths and 
      - 0
      - 6,763
      - eco-02-revision-b-splice
-   * - top x7, x6 with the slow slice input buffered in the closure stage, top of this revision
+   * - top x7, x6 with the slow slice input buffered in the closure stage
      - GDS
      - +19.1
      - 0
@@ -365,3 +365,66 @@ estimate, because the SRAM view is typical only. The records give the paths and 
      - 0
      - 16,590
      - signoff-06-sixth-whole-runs
+   * - slice s7, mended RTL, first closure
+     - GDS
+     - +0.01 (-1.3 at sign-off)
+     - 0
+     - +12.3
+     - none
+     - 0
+     - 6,703
+     - slice-07-mended-rtl
+   * - slice s7, input ports buffered, hold cells recovered, clock tree locked in the closure
+     - GDS
+     - +0.38
+     - 0
+     - +12.4
+     - none
+     - 0
+     - 6,703
+     - slice-07-mended-rtl
+   * - slice, revision B on s7, stall followed below its product
+     - GDS
+     - +0.22
+     - 0
+     - +12.2
+     - none
+     - 0
+     - 6,715
+     - slice-07-mended-rtl
+   * - top x8 on s7's views
+     - GDS
+     - +39.7
+     - 0
+     - +15.0
+     - none
+     - 0
+     - 18,351
+     - slice-07-mended-rtl
+   * - top x9, slices 0 and 1 aimed 6 ps later
+     - GDS
+     - +19.4
+     - 0
+     - +11.1
+     - none
+     - 0
+     - 16,993
+     - slice-07-mended-rtl
+   * - top x10, x9 with the bare input port buffered in the closure stage
+     - GDS
+     - +19.4
+     - 0
+     - +11.1
+     - none
+     - 0
+     - 16,993
+     - slice-07-mended-rtl
+   * - slice s7, seventh whole run (revision A PASS; revision B failed its function checks on a missing bench copy)
+     - sign-off
+     - +0.38 (+1.3)
+     - 0
+     - +12.4 (+12.0)
+     - none
+     - 0 (DRC deck clean on 54 windows)
+     - 6,703
+     - signoff-07-seventh-whole-runs

@@ -4,35 +4,29 @@ l2_slice,bench_requests_per_cycle,3.993
 l2_slice,bench_requests_per_cycle_loads,3.999
 l2_slice,bench_window_end_ns,2940.6
 l2_slice,bench_window_start_ns,1164.6
-l2_slice,cell_area_um2,6756.08
+l2_slice,cell_area_um2,6702.92
 l2_slice,core_area_um2,24393.4
 l2_slice,die_area_um2,25077.5
 l2_slice,excepted_endpoints,0
 l2_slice,exceptions,2
-l2_slice,hold_slack_ns,0.009649
+l2_slice,hold_slack_ns,0.01198
 l2_slice,period_ns,0.888
-l2_slice,power_mw,126.865
-l2_slice,setup_slack_ns,0.002886
-l2_slice,synth_cells,32403
+l2_slice,power_mw,126.867
+l2_slice,setup_slack_ns,0.001252
+l2_slice,synth_cells,32347
 l2_slice,timed_endpoints,37078
-l2_slice,wire_length_um,526483
-l2_slice_eco,bench_load_hit_cycles,9
-l2_slice_eco,bench_requests_per_cycle,3.993
-l2_slice_eco,bench_requests_per_cycle_loads,3.999
-l2_slice_eco,bench_window_end_ns,2940.6
-l2_slice_eco,bench_window_start_ns,1164.6
-l2_slice_eco,cell_area_um2,6762.45
+l2_slice,wire_length_um,511309
+l2_slice_eco,cell_area_um2,6714.57
 l2_slice_eco,core_area_um2,24393.4
 l2_slice_eco,die_area_um2,25077.5
 l2_slice_eco,excepted_endpoints,0
 l2_slice_eco,exceptions,2
-l2_slice_eco,hold_slack_ns,0.009649
+l2_slice_eco,hold_slack_ns,0.011985
 l2_slice_eco,period_ns,0.888
-l2_slice_eco,power_mw,126.875
-l2_slice_eco,setup_slack_ns,0.002168
-l2_slice_eco,synth_cells,32422
+l2_slice_eco,setup_slack_ns,0.002234
+l2_slice_eco,synth_cells,32117
 l2_slice_eco,timed_endpoints,37086
-l2_slice_eco,wire_length_um,527810
+l2_slice_eco,wire_length_um,512024
 l2_top,bench_load_hit_cycles,9
 l2_top,bench_requests_per_cycle,3.977
 l2_top,bench_requests_per_cycle_loads,3.617

@@ -11,32 +11,29 @@ request and response crossbars, the memory channel and the APB registers. The sp
 
 ## Status
 
-**The design is not signed off.** The slices of both revisions pass their whole sign-off runs
-(`SIGNOFF PASS l2_slice: 28 passed`, `SIGNOFF PASS l2_slice_eco: 29 passed`); revision B's slice
-is proved equal to revision B's RTL and adds 62 cells and moves 33, within 150 and 300. Neither top
-has had a whole run to its end: a top's run takes five and a half hours, and two of them at once
-with the slices' runs ran the machine's 47 GB out of memory (runs/signoff-06-sixth-whole-runs.rst).
-Top x7's run, started later, failed the IR check at 6.0% against 2% once each slice drew its own
-run's power, so the top's grid is the next change. What stands:
+**The design is not signed off.** The RTL was mended for three faults (one port's load and store
+to one beat performed out of order, one parity error spread to the other copy by a store's row
+image, and the error counters cleared apart from the log), each with a testbench test that fails
+on the old RTL (runs/slice-07-mended-rtl.rst). Both levels of both revisions were laid out again
+from an empty build on the mended RTL, and revision B's late change was spliced again into the new
+slice. What stands:
 
 | Level | Layout | Sign-off |
 |---|---|---|
-| `l2_slice`, revision A | slice run s6, rebuilt identically from an empty build | whole run: PASS, 28 passed |
-| `l2_top`, revision A | top run x7 (x5's committed flow from an empty build, one slice input buffered in the closure stage): routed with no marker, setup +19.1 ps and hold +2.7 ps in the flow | whole run not finished; it failed `ir` (6.0% against 2%) and passed the 20 other checks that it had reached, slack, electrical, routing and gatesim among them |
-| `l2_slice_eco`, revision B | s6 with the late change spliced in (runs/eco-02-revision-b-splice.rst): 62 cells added, 33 moved, setup and hold as revision A in the flow | whole run: PASS, 29 passed |
-| `l2_top_eco`, revision B | x7 around revision B's slice | not run; its `frozen` check passes |
+| `l2_slice`, revision A | slice run s7: routed with no marker, setup +0.38 ps and hold +12.4 ps in the flow | whole run: PASS, 28 passed (setup +1.3 ps at SS, hold +12.0 ps, IR 0.95%, mutants 26 of 30 and 17 of 20) |
+| `l2_top`, revision A | top run x10 on s7's views: routed with no marker, setup +19.4 ps and hold +11.1 ps at FF in the flow | `slack` and `electrical`: pass, setup +4.5 ps at SS and hold +0.6 ps at FF (x9 had failed `electrical` on one bare input, which x10 buffers); no whole run on this RTL (a top's run takes five and a half hours); the last whole run, of x7, failed `ir` at 6.0% against 2% |
+| `l2_slice_eco`, revision B | s7 with the late change spliced in: 57 cells added, none moved, setup +0.22 ps and hold +12.2 ps in the flow | whole run: FAIL, 22 passed. Every layout and timing check passed (`frozen`, `equiv`, `slack` +2.2 ps, `electrical`, `drc`, `lvs`, `clocks`, `sdc`); `design`, `bench`, `coverage`, `mutants`, `gatesim`, `power` and `ir` failed because the run found no patched testbench copy, which `make signoff` now builds first; it was not run again for lack of time. |
+| `l2_top_eco`, revision B | x10 around revision B's slice | no whole run; revision B's own checks pass |
 
 The open items stand in `signoff/pending` and under Open items below.
 
 ## RTL freeze
 
-The RTL is frozen again at commit `0278375` ("RTL: 8x4 response crossbar ..."). The slice's RTL
-has not changed since the first freeze at `596b216`, with the arbiter change of `9fa596e`, so the
-signed-off slice s6 stands. The top's RTL changed after that freeze for review row R24 and the
-failing test `loads_random`: every slice got its own response bus to every port (Niter-L2
-specification, Response crossbar), and the port register takes its load from `rsp_ready` through
-one gate. Revision B is not a change to `rtl/`: it is the patch `eco/rtl.patch`, which `make`
-applies to a copy.
+The RTL stands at the mends of the beat order in the request queue (`dc6cfec`), the filled ways'
+parity check (`03d8c3e`) and the error log's clear (`ca16445`), on top of the freeze at `0278375`.
+Revision B is not a change to `rtl/`: it is the patch `eco/rtl.patch`, which `make` applies to a
+copy. The layouts of the earlier RTL (s6, x7 and revision B on s6) come from the flow at commit
+`5ad6837`; the splice and closure scripts have changed since.
 
 ## Targets and results
 
@@ -47,44 +44,42 @@ applies to a copy.
 | Sustained loads alone, random slices | at least 3.96 a cycle | 3.999 in the workload's loads-alone window, 3.993 in `loads_random` | testbench `test=workload +seed=1`, `make bench-open` (`test=loads_random +seed=10`) |
 | Sustained stores alone, random slices | four requests a cycle | 3.629, open (`signoff/pending`) | `make sim TEST=stores_random SEED=10` |
 | Two slices of one column answering two ports | four requests a cycle | 2.93, open (`signoff/pending`) | testbench `test=column_pairs +seed=11` |
-| Slice setup at SS, routed, 5% OCV | met | met, +2.9 ps | whole slice run of s6 (runs/signoff-06-sixth-whole-runs.rst) |
-| Slice hold, routed, SS/TT/FF | met | met, +9.6 ps at FF | whole slice run of s6 |
-| Top setup at SS, routed | met | met, +26.0 ps at sign-off (+19.1 ps in the flow) | the slack check of x7's whole run, which had not ended (runs/signoff-06-sixth-whole-runs.rst) |
-| Top hold, routed | met | met, +5.0 ps at FF at sign-off (+2.7 ps in the flow) | the same run |
-| Flat timing across the hierarchy | met | met: setup +19.1 ps at SS, hold +3.4 ps at FF, with the port budgets counted from the top register that the top's sign-off takes (Niter-L2 integration notes, Clocks and timing) | `make flat-timing` on s6 and x7 |
-| Skew at the top-slice boundary | at most 60 ps | 41.0 ps at SS (u_slice4), 42.4 ps at FF (u_slice0) | `make boundary-skew` on s6 and x7 |
-| Routing and DRC | no violation | slice 0; top x7 0 markers; DRC deck clean on the judged windows of s6 and t9, not run on x6 or x7 | `make slice-views`, `make top-eco`, sign-off `routing` and `drc` (s6, t9) |
-| Slice size | about 24,000 cells, at most 1.5 times | 32,403 synthesized (8,283 flops), 42,796 routed | `make slice-synth` |
-| Top size of its own | at most 114,000 synthesized | 56,199 synthesized (23,918 flops), 93,333 routed with taps, fill and decaps | `make top-synth`, top x7 |
+| One slice fed by one port | one load or full-beat store a cycle, one partial store every two | loads 1.000, partial stores 0.505, full-beat stores 0.507, open (`signoff/pending`); bursts of 26 full-beat and 25 partial stores at one a cycle | `make bench-rate` (`test=slice_rate +seed=1`) |
+| Slice setup at SS, routed, 5% OCV | met | met, +1.3 ps | whole slice run of s7 (runs/signoff-07-seventh-whole-runs.rst) |
+| Slice hold, routed, SS/TT/FF | met | met, +12.0 ps | whole slice run of s7 |
+| Top setup at SS, routed | met | met, +4.5 ps at sign-off (+19.4 ps in the flow) | `signoff run --only slack,electrical` on x10 (runs/slice-07-mended-rtl.rst) |
+| Top hold, routed | met | met, +0.6 ps at FF at sign-off (+11.1 ps in the flow) | the same run |
+| Flat timing across the hierarchy | met | met: setup +19.0 ps at SS, hold +11.1 ps at FF, with the port budgets counted from the top register that the top's sign-off takes (Niter-L2 integration notes, Clocks and timing) | `make flat-timing` on s7 and x10 |
+| Skew at the top-slice boundary | at most 60 ps | 56.5 ps at SS, 39.3 ps at FF (u_slice1); 61.5 and 62.0 ps at SS in x8 before slices 0 and 1 were aimed 6 ps later | `make boundary-skew` on s7 and x9, x10 |
+| Routing and DRC | no violation | slice s7 0 markers; top x10 0 markers; DRC deck clean on the judged windows of s7 and t9 (54 of 270 windows of s7), not run on x8 to x10 | `make slice-views`, `make top-eco`, sign-off `routing` and `drc` |
+| Slice size | about 24,000 cells, at most 1.5 times | 32,365 synthesized (8,283 flops), 41,763 routed (s7) | `make slice-synth` |
+| Top size of its own | at most 114,000 synthesized | 56,257 synthesized (23,926 flops), 99,078 routed with taps, fill and decaps | `make top-synth`, top x10 |
 | Slice outline at the 50% start | 50% utilization | 177.93 x 140.94 um (25,077 um2), 50.0% at synthesis | `make slice-floorplan` |
 | Top outline | roughly 2:1 | 752.87 x 407.97 um (307,148 um2), 1.85:1, strip 110.16 um | `make top-floorplan` (x5 to x7) |
-| Slice utilization, placed | within the density that routed clean | 59.8% (bound 60.1%) | `make utilization` |
-| SLVT share | at most 35% at each level | slice 21.3%, top 12.6% | `make vt-mix-final` (s6, x7) |
-| Scan chains | at most 380 flops before the late change, 400 after | slice 24 chains of 325 to 346 (revision B 325 to 348); top 68 clk chains of up to 351 and one pclk chain of 90 | `make check-floorplan` (s6, x7), `make eco-checks` |
-| Control outputs after reset | never unknown | none unknown at the RTL and the final netlists of both levels | `make reset-sim` |
-| Slice IR drop | at most 1.0% | 0.95% VDD, 0.95% VSS, at the tag macro u_tag_a0 (estimate) | whole slice run of s6 |
+| Slice utilization, placed | within the density that routed clean | 59.6% (bound 60.1%), 64.7% routed | `make utilization` (s7) |
+| SLVT share | at most 35% at each level | slice 21.1%, top 12.4% | `make vt-mix-final` (s7, x10) |
+| Scan chains | at most 380 flops before the late change, 400 after | slice 24 chains of 325 to 346; top 68 clk chains of up to 351 and one pclk chain of 90 | `make scan-shift` (s7, x10) |
+| Control outputs after reset | never unknown | none unknown at the RTL and the final netlists of both levels (s7, x10) | `make reset-sim` |
+| Slice IR drop | at most 1.0% | 0.95% (estimate), 126.9 mW | whole slice run of s7 |
 | Top IR drop with the plan's feed points | at most 2.0% | missed: 6.0% on both rails at sign-off with each slice at its own run's 126.9 mW; the own check reads 1.79% VDD, 1.69% VSS with 86 mW a slice and its own M8 and M9 resistances (estimates, open in `signoff/pending`) | sign-off `ir` of x7's whole run, `make top-ir` on x6 |
 | Coverage | 90% of lines and branches | pass at both levels | sign-off `coverage` (CI) |
-| Mutants | 85% of 30, 70% of 20 in control logic | slice 26 of 30 and 17 of 20; top 28 of 30 and 15 of 20 | sign-off `mutants` (whole slice run of s6 in this revision; top: CI on this revision's testbench) |
-| Revision B: cells added and moved by the late change | at most 150 and 300 | 62 added, 33 moved, 0 removed; proved equal to revision B's RTL; setup and hold as revision A (runs/eco-02-revision-b-splice.rst) | `make eco-slice`, sign-off `frozen`, `equiv` and `goals` of `signoff/l2_slice_eco.toml` |
-| Revision B: figures of the testbench | as revision A | 3.993 requests a cycle, 3.999 with loads alone, load hit in 9 cycles; repair_ahead passes | sign-off bench of `signoff/l2_slice_eco.toml` |
-| Revision B: mutants and coverage | as revision A | 26 of 30 and 16 of 20; 99.9% of lines, 97.9% of branches | `signoff run signoff/l2_slice_eco.toml --only lock,design,bench,mutants,coverage` |
+| Mutants | 85% of 30, 70% of 20 in control logic | slice 26 of 30 and 17 of 20; top 28 of 30 and 15 of 20 | sign-off `mutants` (whole slice run of s7; top: `--only lock,design,bench,coverage,mutants` on this revision) |
+| Revision B: cells added and moved by the late change | at most 150 and 300 | 57 added, none moved, 0 removed; proved equal to revision B's RTL; setup +2.2 ps and hold +12.0 ps at sign-off (runs/slice-07-mended-rtl.rst) | `make eco-slice`, sign-off `frozen`, `equiv` and `goals` of `signoff/l2_slice_eco.toml` |
+| Revision B: figures of the testbench | as revision A | not read on s7 (its whole run found no testbench copy); 3.993, 3.999 and 9 cycles on the earlier RTL | sign-off bench of `signoff/l2_slice_eco.toml` |
+| Revision B: mutants and coverage | as revision A | not run on this RTL; 26 of 30 and 16 of 20, 99.9% of lines and 97.9% of branches on the earlier RTL | `signoff run signoff/l2_slice_eco.toml --only lock,design,bench,mutants,coverage` |
 
 Timing rests on the SRAMs' typical-only view with a 10% derate, so every slack on a path through a
-macro is an estimate, and so are power and IR drop. The slice figures come from slice run s6
-(runs/slice-06-pin-edge-vias.rst) and its whole run (runs/signoff-05-fifth-whole-runs.rst), the
-top's from the crossbar top of x5, which is x4 with a margin on the nets into the slices in
-its closure stage (runs/top-06-crossbar-layouts.rst), rebuilt in this revision as x6 and mended at
-one slice input as x7 (runs/signoff-06-sixth-whole-runs.rst). The top has had no whole sign-off
-run since the crossbar; t9's whole run, before it, is in runs/signoff-04-fourth-whole-runs.rst.
+macro is an estimate, and so are power and IR drop. The slice figures come from slice run s7 and
+its whole run, the top's from x10 (runs/slice-07-mended-rtl.rst,
+runs/signoff-07-seventh-whole-runs.rst). The top has had no whole sign-off run on the mended RTL.
 
 ## Sizes
 
 | Part | Requirements' estimate | Corrected plan | This revision |
 |---|---|---|---|
-| Slice | about 24,000 cells | 32,400 synthesized, within the limit of 1.5 times | 32,403 synthesized (8,283 flops), 42,796 placed and routed with taps, repeaters and hold cells (s6) |
-| Top of its own | about 18,000 cells | about 57,000 for the 8x4 crossbar and the credit buffers (limit 114,000) | 56,199 synthesized (23,918 flops), 93,333 routed with taps, fill and decaps (x7) |
-| Whole block, placed cells | about 210,000 and 144 SRAMs | eight slices and the top | 435,701 (8 x 42,796 + 93,333) and 144 SRAMs |
+| Slice | about 24,000 cells | 32,400 synthesized, within the limit of 1.5 times | 32,365 synthesized (8,283 flops), 41,763 placed and routed with taps, repeaters and hold cells (s7) |
+| Top of its own | about 18,000 cells | about 57,000 for the 8x4 crossbar and the credit buffers (limit 114,000) | 56,257 synthesized (23,926 flops), 99,078 routed with taps, fill and decaps (x10) |
+| Whole block, placed cells | about 210,000 and 144 SRAMs | eight slices and the top | 433,182 (8 x 41,763 + 99,078) and 144 SRAMs |
 
 ## Using it
 
@@ -102,6 +97,8 @@ committed files, and each stage reruns only when the content of its inputs chang
 | `make eco-slice`, `make eco-top`, `make eco-checks` | revision B's slice (the functional patch of revision A's routed slice, then its closure, fill, GDS and views), revision B's top GDS, and revision B's own checks |
 | `make bench` | builds the testbench as the sign-off command does and runs its 12 runs |
 | `make bench-open` | the random-load throughput test, which stands open |
+| `make bench-rate` | one slice's rates for loads, partial and full-beat stores, with the full-beat store rate held against its open row |
+| `make bench-mend-cases` | the tests of the three mended faults on copies of the RTL with each fault put back, which must fail |
 | `make sim TEST=workload SEED=1` | one run in the four-state simulator |
 | `make slice-views` | the slice to GDS and its timing views, one corner a session |
 | `make top-gds`, `make top-ir` | the top to GDS, and its IR drop with the plan's feed points |
@@ -110,8 +107,9 @@ committed files, and each stage reruns only when the content of its inputs chang
 | `make model` | the Python reference model's self-test and the Murphi runs (outside CI) |
 | `make pictures` | the pictures in `runs/` |
 
-A clean `make signoff` here takes about 55 minutes of layout (slice 7 minutes, then the top 44,
-beside them revision B's slice 3), then the sign-off runs. The two slices' whole runs go side by
+A clean `make signoff` here takes 30 to 60 minutes of layout (the slice about 10 minutes, revision
+B's slice 5, then the top 15 to 45, most of it in detailed routing when the M7 shorts over the
+south slices need the router's extra calls), then the sign-off runs. The two slices' whole runs go side by
 side, about 80 minutes with 3 jobs each. Each top starts only after them, because a top's grid
 analysis takes each slice's power from the slice's own report and falls back to its Liberty power
 while there is none. A top's whole run took five and a half hours with 8 jobs (t9); its own process
@@ -159,15 +157,16 @@ project's own checks do, and `tests/README.rst` describes them with their bad in
 
 | Check | Command | Result on this revision |
 |---|---|---|
-| Scan shift through every chain | `make scan-shift` | pass: 24 slice chains (s6) and 261 top chains (x7), each after exactly its own length |
-| Four-state reset | `make reset-sim` | pass at the RTL and the final netlists of both levels (s6, x7) |
-| Flat timing, SS and FF | `make flat-timing` | pass on s6 and x7: setup +19.1 ps at SS, hold +3.4 ps at FF |
-| Boundary skew | `make boundary-skew` | pass on s6 and x7: 41.0 ps at SS, 42.4 ps at FF, against 60 ps |
-| Slice utilization | `make utilization` | pass, 59.8% placed; 65.2% routed, reported |
-| SLVT share | `make vt-mix-final` | pass, 21.3% (s6) and 12.6% (x7) |
-| Floorplan and scan targets | `make check-floorplan` | pass, both levels (s6, x7) |
-| Timing views per corner | part of `make slice-views` | pass |
-| Revision B's own checks | `make eco-checks` | pass on revision B's slice inside x7: scan shift through 24 slice chains of 325 to 348 flops and 261 top chains, four-state reset, flat timing (setup +8.1 ps at SS, hold +3.3 ps at FF), boundary skew (45.9 ps at SS, 44.0 ps at FF), SLVT 21.3% and 12.6%, 65.2% routed, and the 18 macros in revision A's places |
+| Scan shift through every chain | `make scan-shift` | pass: 24 slice chains (s7) and 261 top chains (x10), each after exactly its own length |
+| Four-state reset | `make reset-sim` | pass at the RTL and the final netlists of both levels (s7, x10) |
+| Flat timing, SS and FF | `make flat-timing` | pass on s7 and x10: setup +19.0 ps at SS, hold +11.1 ps at FF |
+| Boundary skew | `make boundary-skew` | pass on s7 and x10: 56.5 ps at SS and 39.3 ps at FF, both at u_slice1, against 60 ps |
+| Slice utilization | `make utilization` | pass, 59.6% placed; 64.7% routed, reported |
+| SLVT share | `make vt-mix-final` | pass, 21.1% (s7) and 12.4% (x10) |
+| Floorplan and scan targets | `make check-floorplan` | pass, both levels (s7, x10), and the top with its pins out of order fails |
+| Timing views per corner | part of `make slice-views` | pass (s7 and revision B on s7) |
+| Tests of the mended faults | `make bench-mend-cases` | pass: `port_order`, `row_image` and `clear_report` each end in BENCH FAIL on the RTL with its fault put back |
+| Revision B's own checks | `make eco-checks` | pass on revision B's slice of s7 inside x10: scan shift through 24 slice chains of 325 to 348 flops and 261 top chains, four-state reset, flat timing (setup +9.3 ps at SS, hold +11.1 ps at FF), boundary skew (56.5 ps at SS, 39.3 ps at FF), SLVT 21.0% and 12.4%, 64.8% routed, and the 18 macros in revision A's places |
 
 Every check also runs on its bad inputs (`make checks-cases`, and the bad cases inside
 `make check-floorplan`, `make vt-mix` and `make eco-checks`), where it fails as it must.
@@ -194,14 +193,11 @@ Every check also runs on its bad inputs (`make checks-cases`, and the bad cases 
 Every miss of the sign-off command stands in `signoff/pending` with its figure, and the own
 checks' misses stand there under keys without a colon. The main ones:
 
-- Top sign-off, both revisions. No top of this revision has had a whole run to its end. x6's run
-  was lost to the machine's memory with four runs at once, and its run alone failed `electrical`
-  at one slice input (`u_slice6/req_port[1]`, 308 ps against 279 ps) while every other check that
-  it reached passed, slack included (+26.7 ps setup, +4.5 ps hold at FF). x7 buffers that pin in
-  the closure stage; its whole run started late in the session and had not ended when this
-  revision was made (runs/signoff-06-sixth-whole-runs.rst). Revision B's top has had no whole run.
-  A top's run takes about five and a half hours and two do not fit the machine's memory together,
-  so the tops' runs take more than one session (Using it).
+- Top sign-off, both revisions. Neither top has had a whole run on the mended RTL: a top's run
+  takes about five and a half hours and two do not fit the machine's memory together, so the tops'
+  runs take more than one session (Using it). Of x10, only `slack` and `electrical` were run
+  (both pass, setup +4.5 ps at SS and hold +0.6 ps at FF). The last whole top run, of x7 on the earlier RTL, failed `ir` and passed the 20
+  other checks that it had reached (runs/signoff-06-sixth-whole-runs.rst).
 - Top IR drop. x7's whole run reads 6.0% on both rails against the top's 2%, with each slice
   drawing its own run's 126.9 mW, 117.2 mW of it the SRAMs' typical Liberty power with the
   specification's 6, 2 and 1 mW a macro added on top. The analysis puts each slice's current on
@@ -209,10 +205,11 @@ checks' misses stand there under keys without a colon. The main ones:
   slices also read 2.6%. The top's grid over the slices needs more straps and vias to the slices'
   pins, and the SRAM power should be the specification's figures alone; the own check `make
   top-ir` must take sign-off's layer resistances (runs/signoff-06-sixth-whole-runs.rst).
-- Revision B's slice: its whole run passes (runs/signoff-06-sixth-whole-runs.rst). The late
-  change is spliced in at nets found by simulation against a probe synthesis; the sign-off
-  command's `equiv` then proves the final netlist equal to the changed RTL's synthesis, and its
-  `rtl` check the netlist against the RTL.
+- Revision B's slice. The late change is spliced in at nets found by simulation against a probe
+  synthesis; the sign-off command's `equiv` then proves the final netlist equal to the changed
+  RTL's synthesis, and its `rtl` check the netlist against the RTL. On s7 the splice had to follow
+  the lookup stall below a factored product (runs/slice-07-mended-rtl.rst); a later synthesis may
+  factor it otherwise again, and the splice then stops on its own comparison.
 - Stores alone at random slices reach 3.629 requests a cycle against four (review row R26): every
   store passes its column's acknowledgement bus, busy in 90 to 92% of cycles. Acknowledgements on
   each slice's own bus would remove that bus, its slots and 56 wires at the strip's worst cut.
@@ -220,8 +217,14 @@ checks' misses stand there under keys without a colon. The main ones:
   the crossbar should allow four. The cause lies in the slice's request queue (review row R32): a
   waiting entry holds its set's hazard one cycle longer than the plan's three, and `column_pairs`
   loads from four sets a slice. A candidate change in the slice alone reached 3.49 in the
-  simulator, and 3.995 with a 12-entry queue, but it changes the frozen slice and so waits for a
-  new slice layout and a new splice of revision B.
+  simulator, and 3.995 with a 12-entry queue. s7 took only the three mends, so the change waits
+  for the next slice layout.
+- One slice fed by one port sustains 0.507 full-beat stores a cycle against one (`make
+  bench-rate`): every store takes a lookup cycle in the copy that its set reads and a write cycle
+  in each copy, because the parity macro has no write mask and holds the bytes of all four ways,
+  and a copy's write register writes only in cycles in which no lookup may take that copy. Loads
+  reach 1.000 a cycle and partial stores 0.505, as required; bursts of 26 full-beat stores go at
+  one a cycle.
 - Hold cells. The top still holds about 24,000 hold cells on scan inputs and 6,500 on data inputs;
   the recovery after routing takes back about a quarter, and the repairs that follow put most back
   (runs/top-06-crossbar-layouts.rst, Cells by kind).
@@ -242,5 +245,5 @@ checks' misses stand there under keys without a colon. The main ones:
   a note of the command, not a miss.
 - A store that finds one way bad in copy A and another bad in copy B still ends with `err` = 1;
   loads in that case are answered correctly (Niter-L2 interface, Errors, replay and repair).
-- Size. The slice has 32,403 cells against the plan's 24,000 and the top 56,199 against 18,000,
+- Size. The slice has 32,365 cells against the plan's 24,000 and the top 56,257 against 18,000,
   both within the sign-off limit (review rows R16, R17 and R24).
