@@ -42,8 +42,8 @@ Every layout and timing check passed: ``frozen`` (57 cells added, none moved, cl
 ``sdc``, ``constrained`` and ``exceptions``. The function checks failed because revision B's
 patched testbench copy (build/eco/tb) did not exist: only CI's steps built it, and this build
 started empty. ``power`` and ``ir`` take their activity from the bench and failed with it.
-``make signoff`` now builds that copy first. The run was not made again: it needs about 75
-minutes, which the session no longer had.
+``make signoff`` now builds that copy first. The run was not made again before this revision
+was cut; it needs about 75 minutes.
 
 Top x10
 -------
