@@ -428,3 +428,12 @@ estimate, because the SRAM view is typical only. The records give the paths and 
      - 0 (DRC deck clean on 54 windows)
      - 6,703
      - signoff-07-seventh-whole-runs
+   * - revision B on s7, eighth whole run (PASS with the patched bench copy)
+     - sign-off
+     - +0.22 (+2.2)
+     - 0
+     - +12.2 (+12.0)
+     - none
+     - 0
+     - 6,715
+     - signoff-08-revision-b-whole-run

@@ -16,6 +16,11 @@ l2_slice,setup_slack_ns,0.001252
 l2_slice,synth_cells,32347
 l2_slice,timed_endpoints,37078
 l2_slice,wire_length_um,511309
+l2_slice_eco,bench_load_hit_cycles,9
+l2_slice_eco,bench_requests_per_cycle,3.993
+l2_slice_eco,bench_requests_per_cycle_loads,3.999
+l2_slice_eco,bench_window_end_ns,2940.6
+l2_slice_eco,bench_window_start_ns,1164.6
 l2_slice_eco,cell_area_um2,6714.57
 l2_slice_eco,core_area_um2,24393.4
 l2_slice_eco,die_area_um2,25077.5
@@ -23,6 +28,7 @@ l2_slice_eco,excepted_endpoints,0
 l2_slice_eco,exceptions,2
 l2_slice_eco,hold_slack_ns,0.011985
 l2_slice_eco,period_ns,0.888
+l2_slice_eco,power_mw,126.879
 l2_slice_eco,setup_slack_ns,0.002234
 l2_slice_eco,synth_cells,32117
 l2_slice_eco,timed_endpoints,37086

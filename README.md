@@ -22,7 +22,7 @@ slice. What stands:
 |---|---|---|
 | `l2_slice`, revision A | slice run s7: routed with no marker, setup +0.38 ps and hold +12.4 ps in the flow | whole run: PASS, 28 passed (setup +1.3 ps at SS, hold +12.0 ps, IR 0.95%, mutants 26 of 30 and 17 of 20) |
 | `l2_top`, revision A | top run x10 on s7's views: routed with no marker, setup +19.4 ps and hold +11.1 ps at FF in the flow | `slack` and `electrical`: pass, setup +4.5 ps at SS and hold +0.6 ps at FF (x9 had failed `electrical` on one bare input, which x10 buffers); no whole run on this RTL (a top's run takes five and a half hours); the last whole run, of x7, failed `ir` at 6.0% against 2% |
-| `l2_slice_eco`, revision B | s7 with the late change spliced in: 57 cells added, none moved, setup +0.22 ps and hold +12.2 ps in the flow | whole run: FAIL, 22 passed. Every layout and timing check passed (`frozen`, `equiv`, `slack` +2.2 ps, `electrical`, `drc`, `lvs`, `clocks`, `sdc`); `design`, `bench`, `coverage`, `mutants`, `gatesim`, `power` and `ir` failed because the run found no patched testbench copy, which `make signoff` now builds first; it was not run again for lack of time. |
+| `l2_slice_eco`, revision B | s7 with the late change spliced in: 57 cells added, none moved, setup +0.22 ps and hold +12.2 ps in the flow | whole run: PASS, 29 passed (setup +2.2 ps at SS, hold +12.0 ps, IR 0.95%, mutants 26 of 30 and 17 of 20, coverage 99.9% of lines and 97.9% of branches, 3.993 requests a cycle; runs/signoff-08-revision-b-whole-run.rst) |
 | `l2_top_eco`, revision B | x10 around revision B's slice | no whole run; revision B's own checks pass |
 
 The open items stand in `signoff/pending` and under Open items below.
@@ -65,8 +65,8 @@ copy. The layouts of the earlier RTL (s6, x7 and revision B on s6) come from the
 | Coverage | 90% of lines and branches | pass at both levels | sign-off `coverage` (CI) |
 | Mutants | 85% of 30, 70% of 20 in control logic | slice 26 of 30 and 17 of 20; top 28 of 30 and 15 of 20 | sign-off `mutants` (whole slice run of s7; top: `--only lock,design,bench,coverage,mutants` on this revision) |
 | Revision B: cells added and moved by the late change | at most 150 and 300 | 57 added, none moved, 0 removed; proved equal to revision B's RTL; setup +2.2 ps and hold +12.0 ps at sign-off (runs/slice-07-mended-rtl.rst) | `make eco-slice`, sign-off `frozen`, `equiv` and `goals` of `signoff/l2_slice_eco.toml` |
-| Revision B: figures of the testbench | as revision A | not read on s7 (its whole run found no testbench copy); 3.993, 3.999 and 9 cycles on the earlier RTL | sign-off bench of `signoff/l2_slice_eco.toml` |
-| Revision B: mutants and coverage | as revision A | not run on this RTL; 26 of 30 and 16 of 20, 99.9% of lines and 97.9% of branches on the earlier RTL | `signoff run signoff/l2_slice_eco.toml --only lock,design,bench,mutants,coverage` |
+| Revision B: figures of the testbench | as revision A | 3.993 requests a cycle, 3.999 with loads alone, 9 cycles a load hit (eighth whole run of revision B on s7) | sign-off bench of `signoff/l2_slice_eco.toml` |
+| Revision B: mutants and coverage | as revision A | 26 of 30 and 17 of 20, 99.9% of lines and 97.9% of branches (eighth whole run of revision B on s7) | `signoff run signoff/l2_slice_eco.toml --only lock,design,bench,mutants,coverage` |
 
 Timing rests on the SRAMs' typical-only view with a 10% derate, so every slack on a path through a
 macro is an estimate, and so are power and IR drop. The slice figures come from slice run s7 and
@@ -202,7 +202,9 @@ checks' misses stand there under keys without a colon. The main ones:
   drawing its own run's 126.9 mW, 117.2 mW of it the SRAMs' typical Liberty power with the
   specification's 6, 2 and 1 mW a macro added on top. The analysis puts each slice's current on
   one node at its centre, where the worst drop lies, but the top's own cells beside the north
-  slices also read 2.6%. The top's grid over the slices needs more straps and vias to the slices'
+  slices also read 2.6%. Sign-off's grid analysis takes 0.401 ohm a square for M8 and M9, about 48
+  times the 8.4 and 8.9 milliohm that `make top-ir` sets, which is why the own check read 1.79%
+  (runs/signoff-08-revision-b-whole-run.rst). The top's grid over the slices needs more straps and vias to the slices'
   pins, and the SRAM power should be the specification's figures alone; the own check `make
   top-ir` must take sign-off's layer resistances (runs/signoff-06-sixth-whole-runs.rst).
 - Revision B's slice. The late change is spliced in at nets found by simulation against a probe
