@@ -79,9 +79,11 @@ are judged by the top's layout, and R26 stays open with its measured figure.
        cycle then need 1.25 cycles of work a copy a cycle, and the block
        settles near 3.2 requests a cycle.
      - high
-     - A store's lookup reads tags, the four ways' beat and the parity row and
-       checks each valid way. The store carries the row image, so a drain is one
-       write cycle a copy, and other writes to the row refresh the images.
+     - A store's lookup reads tags, the four ways' beat and the parity row, and
+       checks the tags and the beat of every valid way and of every way whose
+       fill has already written that beat. The store carries the row image, so
+       a drain is one write cycle a copy, and other writes to the row refresh
+       the images.
      - ``test=workload`` (store-heavy mix), ``test=partial`` (burst as deep as
        the store buffer), the pipeline model (row images)
    * - R7
@@ -205,11 +207,12 @@ are judged by the top's layout, and R26 stays open with its measured figure.
        With random SRAM contents at power-up, every way of a row carries
        parity errors until it is written.
      - high
-     - A load is cancelled only by a tag error or an error in the beat of the
-       way it hits, and the beats of invalid ways are never checked. An error
-       in another valid way is answered from the first copy and queued as a
-       repair read of the other copy. A store still needs the whole parity
-       row, so it replays on any error in a valid way.
+     - Every lookup checks the four tags, and the beat of every valid way and
+       of every way whose fill has already written that beat. A load is
+       cancelled only by a tag error or an error in the beat of the way it
+       hits. An error in another way is answered from the first copy and queued
+       as a repair read of the other copy. A store still needs the whole parity
+       row, so it replays on any error that its lookup finds.
      - ``test=two_way_errors``, ``test=power_up_parity`` (with
        ``+sram_random``), the reference model
    * - R20

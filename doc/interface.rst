@@ -508,21 +508,22 @@ Each copy protects its data and tags with even parity. Parity bit ``i`` of a
 beat covers data bits ``16i+15:16i``, and the parity bit of a tag entry covers
 its tag, valid and dirty bits. A lookup (the read of a load or store) reads one
 copy of a set: the four tags, the four ways' beat and the parity row of that
-beat. It checks all four tags, and the beat of each valid way. The beats of
-invalid ways are never checked, and the reset walk writes tag entries with good
-parity, so the random contents of the macros at power-up cause no error.
+beat. It checks all four tags, the beat of each valid way, and the beat of a way
+whose fill has already written it. The beats of other invalid ways are never
+checked, and the reset walk writes tag entries with good parity, so the random
+contents of the macros at power-up cause no error.
 
 A load depends on the four tags and on the beat of the way that it hits. A store
-depends on the four tags and on the beat of every valid way, because it writes
-the whole parity row of its beat into both copies. When a lookup finds an error
-that its request depends on, its result is dropped and the request is executed
-again from the other copy. The other copy's tags give the address and state, and
-its data gives the beat. The good data, or the good tag, is then written over
-the bad copy by a repair. For the requester the only trace of this is the extra
-latency. When the replay also finds an error that the request depends on, the
-request is answered with ``coreN_rsp_err`` = 1. The response data of such a load
-is unspecified, a store that ends this way is not performed, and the line is
-left as it is.
+depends on the four tags and on every beat that its lookup checks, because it
+writes the whole parity row of its beat into both copies. When a lookup finds an
+error that its request depends on, its result is dropped and the request is
+executed again from the other copy. The other copy's tags give the address and
+state, and its data gives the beat. The good data, or the good tag, is then
+written over the bad copy by a repair. For the requester the only trace of this
+is the extra latency. When the replay also finds an error that the request
+depends on, the request is answered with ``coreN_rsp_err`` = 1. The response
+data of such a load is unspecified, a store that ends this way is not performed,
+and the line is left as it is.
 
 A load that hits a good beat is answered from its lookup even when the beat of
 another valid way is bad. The slice then reads the other copy once more, without

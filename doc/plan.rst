@@ -120,8 +120,9 @@ Slice
      - 25-bit compare of the four tags with valid, and the 4:1 select of the
        beat and its parity byte, into the compare register.
    * - Check
-     - Parity of the four tags and of each valid way's beat, one stage after
-       the select. Sends a request back for a replay or a wait.
+     - Parity of the four tags and of the beat of each valid way and of each
+       way whose fill has written it, one stage after the select. Sends a
+       request back for a replay or a wait.
    * - Store buffer
      - 6 entries. Each holds a merged beat, its way and address, and one
        parity row image.
@@ -420,19 +421,20 @@ at the check stage is sent back to wait for it.
 Errors, replay and repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every lookup checks the four tags and the beat of every valid way. A load is
-sent back by a tag error or by an error in the beat of the way it hits. A store
-is sent back by any error, because it writes the whole parity row into both
-copies. The request is then executed again from the other copy, whose tags give
-the address and state and whose data gives the beat. Only that request goes
-back, because no other lookup of its set can be in flight. A load whose hit beat
-is good while another valid way is bad is answered at once, and then reads the
-other copy once more as a repair read, which makes no response, report, miss or
-pseudo-LRU update. A load's replay is fatal only on a tag error or a bad hit
-beat, and a store's replay on any error. The request is then answered with
-``rsp_err`` and a store is not performed. A lookup makes one report, naming a
-tag error ahead of a data error and the lowest way among them. Evict reads take
-the good copy and make no report.
+Every lookup checks the four tags, and the beat of every valid way and of every
+way whose fill has already written that beat. A load is sent back by a tag error
+or by an error in the beat of the way it hits. A store is sent back by any
+error, because it writes the whole parity row into both copies. The request is
+then executed again from the other copy, whose tags give the address and state
+and whose data gives the beat. Only that request goes back, because no other
+lookup of its set can be in flight. A load whose hit beat is good while another
+valid way is bad is answered at once, and then reads the other copy once more as
+a repair read, which makes no response, report, miss or pseudo-LRU update. A
+load's replay is fatal only on a tag error or a bad hit beat, and a store's
+replay on any error. The request is then answered with ``rsp_err`` and a store
+is not performed. A lookup makes one report, naming a tag error ahead of a data
+error and the lowest way among them. Evict reads take the good copy and make no
+report.
 
 A clean replay or repair read offers one repair, with the good beat or tag and
 the row it read.
