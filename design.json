@@ -86,7 +86,7 @@
       "+test=errors,log_order +seed=5",
       "+test=tag_error,two_way_errors,drain_copies +seed=6",
       "+test=core_reset,replacement,row_image +seed=7",
-      "+test=apb_reset,clear_report +seed=8",
+      "+test=apb_reset,clear_report,clear_lost +seed=8",
       "+test=repair_six +seed=9",
       "+test=apb,repair_burst +seed=10",
       "+test=random,crossbar,port_order +seed=11"

@@ -760,6 +760,230 @@ module l2_tb_hazards (
     l2_tb.tests.clear_log();
   endtask
 
+  // LOG_CLEAR between a report and the lost one behind it
+  // Ports 0 to 3 load bad beats of slices 1 to 4 in one cycle, and port 3 loads a second bad beat
+  // of slice 4 in the next. The log takes the first four reports in slice order, so slice 4's
+  // first report still waits when its second arrives, and the second is counted but not logged. A
+  // write to LOG_CLEAR is swept over the loads as in clear_report. Each report counted after the
+  // clear must then be in the log or shown by OVERFLOW, and OVERFLOW must stand for such a report.
+  // The sweep must put the clear between the reports in at least one trial. A shorter sweep then
+  // writes 1, which leaves the counters at five, so that only the log is judged against itself.
+  localparam int LOST_REPORTS = 5;
+  localparam int LOST_FIRST_OFFSET = 3;
+  localparam int LOST_LAST_OFFSET = 7;
+
+  // Entry of a data error found by a lookup, with the way left 0
+  function automatic bit [31:0] data_entry(bit [39:6] line, int beat);
+    return {17'd0, line[9], line[8:6], line[14:9], 2'd0, 2'(beat), 1'b1};
+  endfunction
+
+  // Run one trial and tell on which side of the clear the reports fell
+  task automatic clear_lost_trial(bit [39:6] lines[LOST_REPORTS], int beat, bit [31:0] clear,
+                                  int quarter, int offset, output string side);
+    bit logged[LOST_REPORTS] = '{default: 0};
+    longint accepted[LOST_REPORTS];
+    bit [31:0] status;
+    bit [31:0] corrected;
+    bit [31:0] entry;
+    int entries;
+    bit overflow;
+    int first = LOST_REPORTS;
+    int next = 0;
+    int after = -1;
+    int misses;
+    longint start;
+    real phase;
+
+    // Plant a bad beat in each line, in the copy that its lookups read
+    foreach (lines[i]) begin
+      l2_tb.tests.inject(int'(lines[i][8:6]), lines[i][9], 0);
+      store(0, address(lines[i], beat), random_beat());
+      wait_quiet();
+      l2_tb.tests.wait_injected();
+    end
+    wait_cycles(10);
+
+    // Clear the log while the five lookups report
+    misses = total_misses();
+    for (int port = 0; port < PORTS; port++) begin
+      finished[port].delete();
+    end
+    recording = 1;
+    do begin
+      @(negedge pclk);
+    end while (phase_quarter($realtime + PCLK_HALF_NS) != quarter);
+    fork
+      l2_tb.tests.apb_write(REG_LOG_CLEAR, clear);
+      begin
+        wait (l2_tb.apb.access_open);
+        start = cycle;
+        phase = $realtime - last_edge_ns;
+        wait_edge(start + offset - 1, "loads of the bad beats");
+        for (int port = 0; port < PORTS; port++) begin
+          load(port, address(lines[port], beat));
+        end
+        load(PORTS - 1, address(lines[PORTS], beat));
+      end
+    join
+    wait_quiet();
+    wait_cycles(10);
+    recording = 0;
+
+    // Check that the loads hit and met slice 4 in consecutive cycles
+    foreach (lines[i]) begin
+      completion_t done;
+      done = finished_request(i < PORTS ? i : PORTS - 1, 0, address(lines[i], beat));
+      if (done.err) begin
+        fail($sformatf("clear_lost: load of %h answered with err 1", address(lines[i], beat)));
+      end
+      accepted[i] = done.accepted;
+    end
+    if (total_misses() != misses) begin
+      fail("clear_lost: a load of a bad beat missed");
+    end
+    for (int i = 1; i < LOST_REPORTS; i++) begin
+      if (accepted[i] != accepted[0] + (i / PORTS)) begin
+        fail($sformatf("clear_lost: loads accepted at cycles %0d and %0d, not as planned",
+                       accepted[0], accepted[i]));
+      end
+    end
+
+    // Read the counters and match the entries to the loads in report order
+    l2_tb.tests.apb_read(REG_LOG_STATUS, status);
+    l2_tb.tests.apb_read(REG_ERR_CORRECTED, corrected);
+    l2_tb.tests.apb_expect(REG_ERR_FATAL, 0);
+    entries = int'(status[3:0]);
+    overflow = status[8];
+    if (status[31:9] != 0 || status[7:4] != 0 || entries > LOST_REPORTS) begin
+      fail($sformatf("clear_lost: LOG_STATUS is %h after %0d reports", status, LOST_REPORTS));
+    end
+    for (int i = 0; i < entries; i++) begin
+      int match = -1;
+      l2_tb.tests.apb_read(REG_LOG + 12'(4 * i), entry);
+      for (int j = next; j < LOST_REPORTS && match < 0; j++) begin
+        if ((entry & ~32'h18) == data_entry(lines[j], beat)) begin
+          match = j;
+        end
+      end
+      if (match < 0) begin
+        fail($sformatf("clear_lost: LOG_%0d is %h, not a report of the loads in its order", i,
+                       entry));
+      end
+      logged[match] = 1;
+      if (first == LOST_REPORTS) begin
+        first = match;
+      end
+      next = match + 1;
+    end
+    $display("cycle %0d: clear_lost: LOG_CLEAR %0d, loads at +%0d, phase %0.3f ns, %0d entries,%s",
+             cycle, clear, offset, phase, entries,
+             $sformatf(" overflow %0d, %0d corrected", overflow, corrected));
+
+    // Find the first report taken after the clear
+    // With the counters cleared they tell it. A clear of the log alone leaves them at five, and
+    // then only the oldest entry tells it.
+    if (clear[1]) begin
+      if (corrected > LOST_REPORTS) begin
+        fail($sformatf("clear_lost: %0d corrected after %0d reports", corrected, LOST_REPORTS));
+      end
+      after = LOST_REPORTS - int'(corrected);
+    end else begin
+      if (corrected != LOST_REPORTS) begin
+        fail($sformatf("clear_lost: %0d corrected after %0d reports and a clear of the log alone",
+                       corrected, LOST_REPORTS));
+      end
+      if (entries > 0) begin
+        after = first;
+      end
+    end
+
+    // Expect every report after the clear in the log but the lost one, and none before it
+    // Each of the first four comes at least 8 cycles after its slice's last report, so it is
+    // logged whenever the log takes it.
+    if (after >= 0) begin
+      for (int i = 0; i < LOST_REPORTS - 1; i++) begin
+        if (logged[i] != (i >= after)) begin
+          fail($sformatf("clear_lost: report %0d of %0d is %s the log, but it came %s the clear",
+                         i + 1, LOST_REPORTS, logged[i] ? "in" : "not in",
+                         i >= after ? "after" : "before"));
+        end
+      end
+      if (logged[LOST_REPORTS - 1] && after > LOST_REPORTS - 1) begin
+        fail("clear_lost: slice 4's second report is in the log, but it came before the clear");
+      end
+    end
+    if (logged[LOST_REPORTS - 1] && logged[LOST_REPORTS - 2]) begin
+      fail("clear_lost: both reports of slice 4 are in the log, though the second met the first");
+    end
+
+    // Expect OVERFLOW exactly when a report after the clear is missing from the log
+    if (after >= 0 && overflow != (LOST_REPORTS - after > entries)) begin
+      fail($sformatf("clear_lost: OVERFLOW is %0d with %0d entries and %0d reports after the clear",
+                     overflow, entries, LOST_REPORTS - after));
+    end
+
+    // Name the side
+    if (entries == 0 && (after == LOST_REPORTS || (after < 0 && !overflow))) begin
+      side = "cleared";
+    end else if (after == 0) begin
+      side = "kept";
+    end else begin
+      side = "between";
+    end
+    l2_tb.tests.apb_write(REG_LOG_CLEAR, 32'h3);
+  endtask
+
+  // Sweep the write over the loads for one value of LOG_CLEAR
+  task automatic clear_lost_sweep(bit [39:6] lines[LOST_REPORTS], bit [31:0] clear,
+                                  int first_offset, int last_offset);
+    string outcomes[PHASE_QUARTERS];
+    int counts[string];
+    int trial = 0;
+    for (int quarter = 0; quarter < PHASE_QUARTERS; quarter++) begin
+      for (int offset = first_offset; offset <= last_offset; offset++) begin
+        string side;
+        clear_lost_trial(lines, trial % 4, clear, quarter, offset, side);
+        outcomes[quarter] = {outcomes[quarter], " ", side};
+        counts[side] = counts.exists(side) ? counts[side] + 1 : 1;
+        trial++;
+      end
+    end
+
+    // Judge the sweep
+    foreach (outcomes[quarter]) begin
+      $display("clear_lost: LOG_CLEAR %0d, quarter %0d, loads at +%0d to +%0d:%s", clear, quarter,
+               first_offset, last_offset, outcomes[quarter]);
+    end
+    foreach (counts[side]) begin
+      $display("clear_lost: LOG_CLEAR %0d, %0d of %0d trials %s", clear, counts[side], trial, side);
+    end
+    if (!counts.exists("cleared") || !counts.exists("kept")) begin
+      fail($sformatf("clear_lost: LOG_CLEAR %0d: the loads did not fall on both sides of the clear",
+                     clear));
+    end
+    if (clear[1] && !counts.exists("between")) begin
+      fail("clear_lost: no trial put the clear between the lost report and the ones before it");
+    end
+  endtask
+
+  task automatic test_clear_lost();
+    bit [39:6] lines[LOST_REPORTS];
+
+    // Pick a line in each of slices 1 to 4 and a second one in slice 4, on alternate copies
+    for (int i = 0; i < LOST_REPORTS; i++) begin
+      lines[i] = line_at(i < PORTS ? i + 1 : PORTS, 2 * $urandom_range(31) + i % 2,
+                         25'($urandom));
+      load(i % PORTS, address(lines[i], 0));
+    end
+    wait_quiet();
+    wait_cycles(30);
+    l2_tb.tests.clear_log();
+
+    clear_lost_sweep(lines, 32'h3, LOST_FIRST_OFFSET, LOST_LAST_OFFSET);
+    clear_lost_sweep(lines, 32'h1, LOST_FIRST_OFFSET + 1, LOST_LAST_OFFSET - 1);
+    l2_tb.tests.clear_log();
+  endtask
+
   // Rate of one slice fed by one port
   // Every line of slice 1 is resident, and port 0 offers the slice a request that hits every
   // cycle while no other port sends anything. The burst is the run of requests accepted one a

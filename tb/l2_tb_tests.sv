@@ -1680,6 +1680,8 @@ module l2_tb_tests (
       case (names[i])
         "workload", "latency", "misses", "partial", "meet", "core_reset", "random":
           allowance += 15000;
+        "clear_lost":
+          allowance += 80000;
         default: allowance += 30000;
       endcase
     end
@@ -1719,6 +1721,7 @@ module l2_tb_tests (
         "port_order_random": hazards.test_port_order_random();
         "row_image": hazards.test_row_image();
         "clear_report": hazards.test_clear_report();
+        "clear_lost": hazards.test_clear_lost();
         "slice_rate": hazards.test_slice_rate();
         default: fail($sformatf("unknown test %s", names[i]));
       endcase

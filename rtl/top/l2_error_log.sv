@@ -45,6 +45,7 @@ module l2_error_log
   report_t [SLICES-1:0]          held_report;
   logic [SLICES-1:0]             hold_load;
   logic [SLICES-1:0]             lost;
+  logic                          lost_last;
   logic [SLICES-1:0][SLICES-1:0] goes_before;
   logic [SLICES-1:0][SLICES-1:0] ahead;
   logic [SLICES-1:0]             pick;
@@ -104,7 +105,8 @@ module l2_error_log
   end
 
   // Each slice has one holding register. A report that finds it still full is lost. A clear
-  // drops the reports held since before its cycle, because the counters took them before it.
+  // drops the reports held since before its cycle, because the counters took them before it,
+  // and keeps the OVERFLOW of a report lost in the cycle before it, which they take after it.
   assign live = log_clear ? held & held_new : held;
   assign hold_load = err_valid & (~live | pick);
   assign lost = err_valid & live & ~pick;
@@ -185,13 +187,16 @@ module l2_error_log
       held <= '0;
       held_new <= '0;
       log_count <= '0;
+      lost_last <= 1'b0;
       log_overflow <= 1'b0;
       log_not_empty <= 1'b0;
     end else begin
       held <= (live & ~pick) | hold_load;
       held_new <= hold_load;
       log_count <= count_base + 4'(log_write);
-      log_overflow <= (log_overflow & ~log_clear) | (|lost) | (picked & log_full);
+      lost_last <= |lost;
+      log_overflow <= (log_overflow & ~log_clear) | (log_clear & lost_last) | (|lost) |
+                      (picked & log_full);
       log_not_empty <= (count_base + 4'(log_write)) != 4'd0;
     end
   end
