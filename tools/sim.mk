@@ -57,7 +57,8 @@ bench-rate:
 
 # Run each test of a mended fault on a copy of the RTL with the fault put back
 # (tests/cases/NAME.patch). Every one must end in BENCH FAIL.
-MEND_CASES := request_queue_move_gap:port_order:11 filled_way_unchecked:row_image:7 log_clear_split:clear_report:8
+MEND_CASES := request_queue_move_gap:port_order:11 filled_way_unchecked:row_image:7 \
+  log_clear_split:clear_report:8 log_clear_lost_overflow:clear_lost:8
 
 bench-mend-cases:
 	@for case in $(MEND_CASES); do \
