@@ -28,7 +28,8 @@ set slice_height [expr {double([$slice getHeight]) / $units}]
 # Size the die from the slice outline
 set site_width 0.054
 set row_height 0.27
-set column_pitch [expr {ceil(($slice_width + $channel_width) / $site_width) * $site_width}]
+# Columns stand a whole number of bump pitches apart
+set column_pitch [expr {ceil(($slice_width + $channel_width) / $bump_pitch) * $bump_pitch}]
 set row_pitch [expr {ceil(($slice_height + $channel_width) / $row_height) * $row_height}]
 set south_row_y [expr {ceil($strip_height / $row_height) * $row_height}]
 set array_x [expr {ceil($edge_margin / $site_width) * $site_width}]
@@ -157,10 +158,13 @@ foreach group $north_groups {
 }
 
 # Cut rows at the slices and place taps
-# Row pieces narrower than 8 um are dropped: those in the margins beside the array and in the channels
-# between columns. Cells there drew wires sideways into 10 um channels, which overflowed at global route.
+# Row pieces narrower than 8 um are dropped, and the halo beside the slices is wide enough that those
+# in the channels between columns are among them, as are those in the margins beside the array. Cells
+# there drew wires sideways across the slices, where only M7 is free, and global routing overflowed.
+set channel_halo [expr {($column_pitch - $slice_width - $narrow_row_width) / 2 + $site_width}]
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-    -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo -row_min_width $narrow_row_width
+    -halo_width_x [expr {max($macro_row_halo, $channel_halo)}] -halo_width_y $macro_row_halo \
+    -row_min_width $narrow_row_width
 
 # Power grid: rails in the strip, M7 over everything, M8 and M9 mesh
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -171,12 +175,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+# Run M7 straps 2.5 um either side of each slice's centre line, and a VDD M9 strap along it
+set slice_box [[$block findInst u_slice0] getBBox]
+set slice_centre [expr {([$slice_box xMin] + [$slice_box xMax]) / 2.0 / $units}]
 add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -spacing [expr {$m7_strap_pitch / 2 - $m7_strap_width}] \
-    -pitch $m7_strap_pitch -offset $m7_strap_offset
+    -pitch $m7_strap_pitch -offset [expr {fmod($slice_centre - $m7_strap_pitch / 4, $m7_strap_pitch)}] -starts_with GROUND
 add_pdn_stripe -grid top -layer M8 -width $m8_strap_width -spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}] \
     -pitch $m8_strap_pitch -offset $m8_strap_offset
 add_pdn_stripe -grid top -layer M9 -width $m9_strap_width -spacing [expr {$m9_strap_pitch / 2 - $m9_strap_width}] \
-    -pitch $m9_strap_pitch -offset $m9_strap_offset
+    -pitch $m9_strap_pitch -offset [expr {fmod($slice_centre, $bump_pitch)}] -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch $supply_cut_pitch
 add_pdn_connect -grid top -layers {M7 M8}
@@ -187,6 +194,63 @@ define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $supply_cut_pitch
 
 pdngen
+
+# Add an M7 pair on each slice's centre line, with vias down to its supply stripes and up to M8
+foreach via [$block getVias] {
+    set name [$via getName]
+    if {[string match "via6_7_[expr {round($m7_strap_width * 1000)}]_288_*" $name]} {
+        set centre_via(M6) $via
+    } elseif {[string match "via7_8_[expr {round($m7_strap_width * 1000)}]_[expr {round($m8_strap_width * 1000)}]_*" $name]} {
+        set centre_via(M8) $via
+    }
+}
+foreach layer {M6 M8} {
+    if {![info exists centre_via($layer)]} {
+        error "floorplan: the grid has no via between M7 and $layer to copy for the slices' centre lines"
+    }
+}
+set m7 [$tech findLayer M7]
+set strap_half [expr {round($m7_strap_width / 2 * $units)}]
+set pair_half [expr {round(($m7_strap_width + $m7_centre_spacing) / 2 * $units)}]
+foreach net {VDD VSS} {
+    set supply_wire($net) [lindex [[$block findNet $net] getSWires] 0]
+    set m8_rows($net) {}
+    foreach box [$supply_wire($net) getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+            lappend m8_rows($net) [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    set m8_rows($net) [lsort -integer -unique $m8_rows($net)]
+}
+set centre_vias 0
+foreach instance [$block getInsts] {
+    if {[[$instance getMaster] getName] ne $slice_master} {
+        continue
+    }
+    set box [$instance getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach net {VSS VDD} side {-1 1} {
+        set x [expr {$centre + $side * $pair_half}]
+        odb::dbSBox_create $supply_wire($net) $m7 [expr {$x - $strap_half}] [$box yMin] \
+            [expr {$x + $strap_half}] [$box yMax] STRIPE
+        foreach mpin [[[$instance getMaster] findMTerm $net] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[[$shape getTechLayer] getName] eq "M6"} {
+                    set y [expr {[$box yMin] + ([$shape yMin] + [$shape yMax]) / 2}]
+                    odb::dbSBox_create $supply_wire($net) $centre_via(M6) $x $y STRIPE
+                    incr centre_vias
+                }
+            }
+        }
+        foreach y $m8_rows($net) {
+            if {$y > [$box yMin] && $y < [$box yMax]} {
+                odb::dbSBox_create $supply_wire($net) $centre_via(M8) $x $y STRIPE
+                incr centre_vias
+            }
+        }
+    }
+}
+puts "grid: an M7 pair on the centre line of each slice, $centre_vias vias"
 
 # Give M8 and M9 their resistance
 source $platform_dir/setRC.tcl

@@ -66,18 +66,21 @@ set narrow_row_width 8.0
 # power grid
 set rail_width 0.018
 set rail_pitch 0.54
+# The cluster's bumps stand 40 um apart for each rail. Slice columns stand a whole number of bump
+# pitches apart, so that a VDD bump column runs over every slice's centre line, and an M7 pair of
+# VDD and VSS straps runs along that line. The drop analysis feeds the current of each slice
+# supply stripe in at the stripe's centre, on that line.
+set bump_pitch 40.0
 set m7_strap_width 0.544
-set m7_strap_pitch 10.8
-set m7_strap_offset 2.7
-# M8 and M9 carry supply only, so their straps sit at the 2 um width limit and twice as dense as
-# first planned. With 1.6 um straps at 20 and 40 um the worst drop was 17.5 mV at 754 mW; with these
-# and no rows under the pin band it was 11.8 mV.
+set m7_strap_pitch 10.0
+set m7_centre_spacing 0.072
+# M8 and M9 carry supply only. Their straps stand at the 2 um width limit of M8 and of the deck's
+# M9 rule, and M9's pitch divides the bump pitch.
 set m8_strap_width 2.0
-set m8_strap_pitch 10.0
+set m8_strap_pitch 6.0
 set m8_strap_offset 2.5
-set m9_strap_width 2.0
-set m9_strap_pitch 20.0
-set m9_strap_offset 5.0
+set m9_strap_width 1.5
+set m9_strap_pitch 5.0
 
 # Space the supply via cuts up to M7 78 nm apart and those of V8 114 nm apart. The default arrays
 # leave 34 nm between V6 cuts, under the deck's 45 nm, and their V8 arrays fail the GDS check.
@@ -132,10 +135,10 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set hold_buffer_percent 40
 
 # IR drop
-# Each slice draws 26 mW of logic, as its clock-tree layout reads at TT with an activity of 0.1,
-# and 60 mW in its SRAMs by the specification's figures.
+# Each slice draws the power of its own whole sign-off run (126.9 mW at TT in the seventh round),
+# which the top's sign-off analysis takes too.
 set power_activity 0.1
-set slice_power_mw 86.0
+set slice_power_mw 126.9
 set supply_volts 0.7
 set ir_share_pct 2.0
 
