@@ -2,6 +2,8 @@
 
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
+# The top's IR estimate runs in the open OpenROAD (tools/README.rst, Steps)
+OPENROAD ?= openroad
 EQCHECK ?= eqcheck
 
 # slice inputs

@@ -148,12 +148,13 @@ $(TOP_BUILD)/final/l2_top.gds: $(TOP_STAMPS)/gds $(TOP_BUILD)/final/l2_top.def
 $(TOP_BUILD)/6_ir.rpt: $(TOP_STAMPS)/ir $(TOP_BUILD)/final/l2_top.def
 	@echo "top: IR drop"
 	@python3 scripts/power_sources.py vsrc signoff/l2_top.toml $(TOP_BUILD)/6_ir_sources
-	@$(call top_logged,$(TOP_BUILD)/6_ir.log,$(TOP_LAYOUT_ENV) $(TOP_PIN) $(LAYPNR) -exit flow/top/ir.tcl)
+	@$(call top_logged,$(TOP_BUILD)/6_ir.log,$(TOP_LAYOUT_ENV) $(TOP_PIN) $(OPENROAD) -exit flow/top/ir.tcl)
 	@cat $@
 
 # Hold the sign-off feed points to the floorplan's M9 straps, and see a layout without straps fail
 top-power-sources: $(TOP_BUILD)/1_floorplan.odb
 	python3 scripts/power_sources.py check signoff/l2_top.toml $(TOP_BUILD)/1_floorplan.def
+	python3 scripts/power_sources.py check signoff/l2_top_eco.toml $(TOP_BUILD)/1_floorplan.def
 	@if python3 scripts/power_sources.py check signoff/l2_top.toml tests/cases/top_no_m9_straps.def \
 	    > $(TOP_BUILD)/power_sources_bad.log 2>&1; then \
 	  echo "top-power-sources: the layout without M9 straps passed"; exit 1; \
