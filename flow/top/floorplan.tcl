@@ -175,7 +175,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
-# Run M7 straps 2.5 um either side of each slice's centre line, and a VDD M9 strap along it
+# Run M7 straps a quarter pitch either side of each slice's centre line, and a VDD M9 strap along it
 set slice_box [[$block findInst u_slice0] getBBox]
 set slice_centre [expr {([$slice_box xMin] + [$slice_box xMax]) / 2.0 / $units}]
 add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -spacing [expr {$m7_strap_pitch / 2 - $m7_strap_width}] \

@@ -72,7 +72,9 @@ set rail_pitch 0.54
 # supply stripe in at the stripe's centre, on that line.
 set bump_pitch 40.0
 set m7_strap_width 0.544
-set m7_strap_pitch 10.0
+# Elsewhere M7 straps stand 10 um apart, alternating. At 5 um the north slices' wires across the
+# south ones left 12,700 M7 shorts after six rounds of detailed routing.
+set m7_strap_pitch 20.0
 set m7_centre_spacing 0.072
 # M8 and M9 carry supply only. Their straps stand at the 2 um width limit of M8 and of the deck's
 # M9 rule, and M9's pitch divides the bump pitch.
