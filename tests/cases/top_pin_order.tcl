@@ -2,6 +2,8 @@
 
 # floorplan
 set slice_columns 4
+set channel_width 10.0
+set bump_pitch 40.0
 set strip_height 85.0
 set signal_layers M2-M7
 set pin_layer M5
