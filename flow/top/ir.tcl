@@ -38,19 +38,31 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 report_power -digits 4
 
-# Solve each rail from its bump feed points
+# Solve each rail from its bump feed points and take the worst drop from the instances' voltages
 set report [open $build_dir/6_ir.rpt w]
 foreach {net volts} [list VDD $supply_volts VSS 0.0] {
     set_pdnsim_net_voltage -net $net -voltage $volts
-    with_output_to_variable text {
-        analyze_power_grid -net $net -vsrc $build_dir/6_ir_sources_$net.csv \
-            -voltage_file $build_dir/6_ir_$net.csv
+    analyze_power_grid -net $net -vsrc $build_dir/6_ir_sources_$net.csv \
+        -voltage_file $build_dir/6_ir_$net.csv
+    set drop -1.0
+    set worst ""
+    set lines [split [read [set file [open $build_dir/6_ir_$net.csv]]] "\n"]
+    close $file
+    foreach line [lrange $lines 1 end] {
+        set fields [split $line ,]
+        if {[llength $fields] < 6} {
+            continue
+        }
+        set here [expr {abs([lindex $fields 5] - $volts)}]
+        if {$here > $drop} {
+            set drop $here
+            set worst [lindex $fields 0]
+        }
     }
-    puts $text
-    if {![regexp {Worstcase IR drop:\s+([0-9.e+-]+)\s*V} $text -> drop]} {
-        error "ir: no worst-case drop in the report of $net"
+    if {$drop < 0} {
+        error "ir: no instance voltage in $build_dir/6_ir_$net.csv"
     }
-    puts $report [format "ir: %s worst drop %.2f mV, %.2f%% of %.2f V (top share %.1f%%)" \
-        $net [expr {$drop * 1e3}] [expr {100.0 * $drop / $supply_volts}] $supply_volts $ir_share_pct]
+    puts $report [format "ir: %s worst drop %.2f mV at %s, %.2f%% of %.2f V (top share %.1f%%)" \
+        $net [expr {$drop * 1e3}] $worst [expr {100.0 * $drop / $supply_volts}] $supply_volts $ir_share_pct]
 }
 close $report
