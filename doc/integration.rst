@@ -1,7 +1,7 @@
 Niter-L2 integration notes
 ==========================
 
-Niter-L2 is delivered as one hard block, ``l2_top``, 752.9 by 408.0 um in
+Niter-L2 is delivered as one hard block, ``l2_top``, 789.0 by 408.0 um in
 ASAP7, with eight instances of the hardened slice ``l2_slice`` inside it. Both
 revisions (the base and the late change to the repair priority) have the same
 outline and pins, so you can place either one, and each comes with its own
@@ -173,8 +173,9 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS, with pins on the M9 mesh. The top's
-grid uses M1 and M2 rails in the strip, M7 straps over the whole block, and M8 and
-M9 above. The slices connect through their M6 pins to the M7 straps.
+grid uses M1 and M2 rails in the strip, M7 straps over the whole block with a
+pair on each slice's centre line, and M8 and M9 above. The slices connect
+through their M6 pins to the M7 straps.
 
 Static IR drop was analysed for at most 2.0% in the top and 1.0% in each slice,
 3% together. The top's analysis assumes that the block is fed through the
@@ -183,8 +184,9 @@ straps at all points under its 16 um pad. If your bump plan is sparser or feeds
 through fewer points, the drop in the top rises and must be analysed again.
 
 The feed points are listed under ``power.sources`` in ``signoff/l2_top.toml``.
-VDD bumps are centred at x = 15 + 40i um and y = 20 + 40j um, and VSS bumps
-10 um west and 20 um north of them. Each bump feeds five points 4 um apart
+VDD bumps are centred at x = 14.485 + 40i um and y = 20 + 40j um, so that a
+column of them runs over every slice's centre line, and VSS bumps 2.5 um east
+and 20 um north of them. Each bump feeds five points 4 um apart
 along the M9 strap of its rail under its pad.
 
 .. list-table:: Static IR drop by level (estimates, since the SRAMs have typical views only)

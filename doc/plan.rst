@@ -63,7 +63,7 @@ Targets
        of top run x1)
    * - Outline
      - about 2:1, long edge south
-     - 752.9 x 408.0 um
+     - 789.0 x 408.0 um
    * - Scan chains
      - at most 400 flops
      - at most 380 flops before the late change
@@ -899,21 +899,23 @@ memory channel, APB, pclk and presetn. clk, rst_n and the scan ports sit on the
 north edge. The north slices' wires cross the south slices on M7, the only signal
 layer that the top has over a slice.
 
-The outline is derived from the slice (width w, height h), 10 um channels, the
-strip of height H and a 5.5 um edge margin:
+The outline is derived from the slice (width w, height h), the bump pitch p of
+40 um, the strip of height H and a 5.5 um edge margin. Columns stand a whole
+number of bump pitches apart, at least w + 10 um, so that a VDD bump column runs
+over the centre line of every slice (Power, below):
 
-* width = 4w + 3 x 10 + 2 x 5.5, which is 745 um for the planned slice and
-  752.7 um for the present one,
+* width = 3 x ceil((w + 10) / p) x p + w + 2 x 5.5, which is 788.9 um for the
+  present slice,
 * height = H + 2h + 10 + 5.5, which with the 110 um strip derived below is
-  389.5 um for the planned slice and 407.4 um for the present one.
+  407.4 um for the present one.
 
 The floorplan rounds the strip and the channels up to the row and track grid.
 With the present slice (177.93 by 140.94 um) and the 110 um strip, the strip
-becomes 110.16 um, the columns stand 187.97 um apart and the rows 151.2 um, and
-the outline is 752.87 by 407.97 um (307,148 um2), about 1.85:1 with the long
-edge south, as the floorplan of top run x1 gives it. The width is unchanged, and
-the channels stay at 10.04 um between columns and 10.26 um between rows. With
-the 85 um strip of one data bus a column, the outline was 752.87 by 382.86 um.
+becomes 110.16 um, the columns stand 200 um apart and the rows 151.2 um, and the
+outline is 788.99 by 407.97 um (321,886 um2), about 1.93:1 with the long edge
+south. The channels are 22.07 um between columns and 10.26 um between rows, and
+the columns' channels hold no rows, because cells there drew wires across the
+slices. With columns 187.97 um apart, the outline was 752.87 by 407.97 um.
 
 The strip is sized by its worst vertical cut, between columns 1 and 2, where the
 wires must use at most 65% of the horizontal M4 (48 nm pitch) and M6 (64 nm
@@ -1141,7 +1143,8 @@ Power
      - M1 and M2 rails, M5 and M6 straps, power pins on M6
      - 1.0%
    * - Top
-     - M1 and M2 rails in the strip, M7 straps over all, M8 and M9 mesh
+     - M1 and M2 rails in the strip, M7 straps over all with a pair on each
+       slice's centre line, M8 and M9 mesh
      - 2.0%
 
 The drops of the two levels add, so the two budgets together use the 3% that
@@ -1178,6 +1181,15 @@ on the M9 straps under its 16 um pad. Single feed points on that pitch would giv
 about 2.8 to 3.6% of drop at 2.6 W/mm2, more than the top's share, which is why
 the pad is modelled as a whole. The first top grid is analysed with the slices'
 power as soon as the slice has a routed run.
+
+The top's grid analysis takes a slice as one current, shared among its supply
+stripes and fed into each at the stripe's centre, so the whole slice draws on
+its centre line. A VDD bump column therefore runs along that line, with the VSS
+column 2.5 um beside it, and M7 has a VDD and a VSS strap 0.31 um either side of
+it, with vias to every stripe of the slice and every M8 strap. M8 carries 2 um
+straps every 6 um for each rail and M9 1.5 um straps every 5 um, the widths at
+the layers' limits. With columns 188 um apart, the centre lines fell up to 16 um
+from a bump column and the drop at the slices was 42 mV on both rails.
 
 
 Late change

@@ -437,3 +437,22 @@ estimate, because the SRAM view is typical only. The records give the paths and 
      - 0
      - 6,715
      - signoff-08-revision-b-whole-run
+   * - top x11, columns on the bump pitch and an M7 pair on each slice's centre line, mended
+       error log
+     - GDS
+     - +16.1 (+8.6)
+     - 0
+     - +9.9 (+5.7)
+     - none
+     - 0
+     - 18,670
+     - top-07-bump-aligned-grid
+   * - slices s7 and revision B on s7, ninth whole runs on the mended error log and its test
+     - sign-off
+     - +0.38 (+1.3), +0.22 (+2.2)
+     - 0
+     - +12.4 (+12.0), +12.2 (+12.0)
+     - none
+     - 0 (DRC deck clean on 54 windows)
+     - 6,703, 6,715
+     - top-07-bump-aligned-grid

@@ -11,29 +11,33 @@ request and response crossbars, the memory channel and the APB registers. The sp
 
 ## Status
 
-**The design is not signed off.** The RTL was mended for three faults (one port's load and store
-to one beat performed out of order, one parity error spread to the other copy by a store's row
-image, and the error counters cleared apart from the log), each with a testbench test that fails
-on the old RTL (runs/slice-07-mended-rtl.rst). Both levels of both revisions were laid out again
-from an empty build on the mended RTL, and revision B's late change was spliced again into the new
-slice. What stands:
+**The design is not signed off.** The RTL was mended for four faults (one port's load and store to
+one beat performed out of order, one parity error spread to the other copy by a store's row image,
+the error counters cleared apart from the log, and the OVERFLOW of a report lost just before a
+clear), each with a testbench test that fails on the RTL with the fault put back
+(runs/slice-07-mended-rtl.rst, `make bench-mend-cases`). Both slices were laid out on the mended
+RTL and passed their whole runs again with the fourth mend's test in the bench. The top got a new
+floorplan and grid, which meet its 2% IR share at sign-off (runs/top-07-bump-aligned-grid.rst),
+and was laid out again as x11. Neither top has had a whole run: one takes five and a half hours,
+longer than was left in this session once x11 was routed. What stands:
 
 | Level | Layout | Sign-off |
 |---|---|---|
 | `l2_slice`, revision A | slice run s7: routed with no marker, setup +0.38 ps and hold +12.4 ps in the flow | whole run: PASS, 28 passed (setup +1.3 ps at SS, hold +12.0 ps, IR 0.95%, mutants 26 of 30 and 17 of 20) |
-| `l2_top`, revision A | top run x10 on s7's views: routed with no marker, setup +19.4 ps and hold +11.1 ps at FF in the flow | `slack` and `electrical`: pass, setup +4.5 ps at SS and hold +0.6 ps at FF (x9 had failed `electrical` on one bare input, which x10 buffers); no whole run on this RTL (a top's run takes five and a half hours); the last whole run, of x7, failed `ir` at 6.0% against 2% |
-| `l2_slice_eco`, revision B | s7 with the late change spliced in: 57 cells added, none moved, setup +0.22 ps and hold +12.2 ps in the flow | whole run: PASS, 29 passed (setup +2.2 ps at SS, hold +12.0 ps, IR 0.95%, mutants 26 of 30 and 17 of 20, coverage 99.9% of lines and 97.9% of branches, 3.993 requests a cycle; runs/signoff-08-revision-b-whole-run.rst) |
-| `l2_top_eco`, revision B | x10 around revision B's slice | no whole run; revision B's own checks pass |
+| `l2_top`, revision A | top run x11 on s7's views: routed with no marker, setup +16.1 ps and hold +9.9 ps at FF in the flow | no whole run; `--only slack,electrical`: pass, setup +8.6 ps at SS, hold +5.7 ps at FF; `--only power,ir`: drop 1.37% on VDD and 1.59% on VSS against 2%, 1,054.8 mW (the check failed only on its pending row, since removed) |
+| `l2_slice_eco`, revision B | s7 with the late change spliced in: 57 cells added, none moved, setup +0.22 ps and hold +12.2 ps in the flow | whole run: PASS, 29 passed (setup +2.2 ps at SS, hold +12.0 ps, IR 0.95%, mutants 26 of 30 and 17 of 20, coverage 99.9% of lines and 97.9% of branches, 3.993 requests a cycle) |
+| `l2_top_eco`, revision B | x11 around revision B's slice | no whole run; revision B's own checks pass |
 
 The open items stand in `signoff/pending` and under Open items below.
 
 ## RTL freeze
 
 The RTL stands at the mends of the beat order in the request queue (`dc6cfec`), the filled ways'
-parity check (`03d8c3e`) and the error log's clear (`ca16445`), on top of the freeze at `0278375`.
-Revision B is not a change to `rtl/`: it is the patch `eco/rtl.patch`, which `make` applies to a
-copy. The layouts of the earlier RTL (s6, x7 and revision B on s6) come from the flow at commit
-`5ad6837`; the splice and closure scripts have changed since.
+parity check (`03d8c3e`), the error log's clear (`ca16445`) and the OVERFLOW of a report lost in
+the cycle before a clear (`a8e25bf`), on top of the freeze at `0278375`. Revision B is not a
+change to `rtl/`: it is the patch `eco/rtl.patch`, which `make` applies to a copy. The layouts of
+the earlier RTL (s6, x7 and revision B on s6) come from the flow at commit `5ad6837`, and top x10
+from the flow at `6473af5`; the splice, closure and grid scripts have changed since.
 
 ## Targets and results
 
@@ -47,21 +51,21 @@ copy. The layouts of the earlier RTL (s6, x7 and revision B on s6) come from the
 | One slice fed by one port | one load or full-beat store a cycle, one partial store every two | loads 1.000, partial stores 0.505, full-beat stores 0.507, open (`signoff/pending`); bursts of 26 full-beat and 25 partial stores at one a cycle | `make bench-rate` (`test=slice_rate +seed=1`) |
 | Slice setup at SS, routed, 5% OCV | met | met, +1.3 ps | whole slice run of s7 (runs/signoff-07-seventh-whole-runs.rst) |
 | Slice hold, routed, SS/TT/FF | met | met, +12.0 ps | whole slice run of s7 |
-| Top setup at SS, routed | met | met, +4.5 ps at sign-off (+19.4 ps in the flow) | `signoff run --only slack,electrical` on x10 (runs/slice-07-mended-rtl.rst) |
-| Top hold, routed | met | met, +0.6 ps at FF at sign-off (+11.1 ps in the flow) | the same run |
-| Flat timing across the hierarchy | met | met: setup +19.0 ps at SS, hold +11.1 ps at FF, with the port budgets counted from the top register that the top's sign-off takes (Niter-L2 integration notes, Clocks and timing) | `make flat-timing` on s7 and x10 |
-| Skew at the top-slice boundary | at most 60 ps | 56.5 ps at SS, 39.3 ps at FF (u_slice1); 61.5 and 62.0 ps at SS in x8 before slices 0 and 1 were aimed 6 ps later | `make boundary-skew` on s7 and x9, x10 |
-| Routing and DRC | no violation | slice s7 0 markers; top x10 0 markers; DRC deck clean on the judged windows of s7 and t9 (54 of 270 windows of s7), not run on x8 to x10 | `make slice-views`, `make top-eco`, sign-off `routing` and `drc` |
+| Top setup at SS, routed | met | met, +8.6 ps at sign-off (+16.1 ps in the flow) | `signoff run --only slack,electrical` on x11 (runs/top-07-bump-aligned-grid.rst) |
+| Top hold, routed | met | met, +5.7 ps at FF at sign-off (+9.9 ps in the flow) | the same run |
+| Flat timing across the hierarchy | met | met: setup +17.0 ps at SS, hold +8.7 ps at FF, with the port budgets counted from the top register that the top's sign-off takes (Niter-L2 integration notes, Clocks and timing) | `make flat-timing` on s7 and x11 |
+| Skew at the top-slice boundary | at most 60 ps | 46.1 ps at SS (u_slice5), 34.7 ps at FF (u_slice0) | `make boundary-skew` on s7 and x11 |
+| Routing and DRC | no violation | slice s7 0 markers; top x11 0 markers; DRC deck clean on the judged windows of s7 (54 of 270) and of t9; x11's DRC run is recorded in runs/top-07-bump-aligned-grid.rst | `make slice-views`, `make top-gds`, sign-off `routing` and `drc` |
 | Slice size | about 24,000 cells, at most 1.5 times | 32,365 synthesized (8,283 flops), 41,763 routed (s7) | `make slice-synth` |
-| Top size of its own | at most 114,000 synthesized | 56,257 synthesized (23,926 flops), 99,078 routed with taps, fill and decaps | `make top-synth`, top x10 |
+| Top size of its own | at most 114,000 synthesized | 56,165 synthesized (23,927 flops), 119,809 routed with taps, fill and decaps | `make top-synth`, top x11 |
 | Slice outline at the 50% start | 50% utilization | 177.93 x 140.94 um (25,077 um2), 50.0% at synthesis | `make slice-floorplan` |
-| Top outline | roughly 2:1 | 752.87 x 407.97 um (307,148 um2), 1.85:1, strip 110.16 um | `make top-floorplan` (x5 to x7) |
+| Top outline | roughly 2:1 | 788.99 x 407.97 um (321,886 um2), 1.93:1, strip 110.16 um, columns 200 um apart on the bump pitch | `make top-floorplan` (x11) |
 | Slice utilization, placed | within the density that routed clean | 59.6% (bound 60.1%), 64.7% routed | `make utilization` (s7) |
-| SLVT share | at most 35% at each level | slice 21.1%, top 12.4% | `make vt-mix-final` (s7, x10) |
-| Scan chains | at most 380 flops before the late change, 400 after | slice 24 chains of 325 to 346; top 68 clk chains of up to 351 and one pclk chain of 90 | `make scan-shift` (s7, x10) |
-| Control outputs after reset | never unknown | none unknown at the RTL and the final netlists of both levels (s7, x10) | `make reset-sim` |
+| SLVT share | at most 35% at each level | slice 21.1%, top 12.8% | `make vt-mix-final` (s7, x11) |
+| Scan chains | at most 380 flops before the late change, 400 after | slice 24 chains of 325 to 346; top 68 clk chains of up to 351 and one pclk chain of 90 | `make scan-shift` (s7, x11) |
+| Control outputs after reset | never unknown | none unknown at the RTL and the final netlists of both levels (s7, x11) | `make reset-sim` |
 | Slice IR drop | at most 1.0% | 0.95% (estimate), 126.9 mW | whole slice run of s7 |
-| Top IR drop with the plan's feed points | at most 2.0% | missed: 6.0% on both rails at sign-off with each slice at its own run's 126.9 mW; the own check reads 1.79% VDD, 1.69% VSS with 86 mW a slice and its own M8 and M9 resistances (estimates, open in `signoff/pending`) | sign-off `ir` of x7's whole run, `make top-ir` on x6 |
+| Top IR drop with the plan's feed points | at most 2.0% | 1.37% on VDD and 1.59% on VSS with each slice at its own run's 126.9 mW (estimates); the own estimate reads 2.34% and 2.49%, giving the top's cells 90.5 mW where the workload gives 39.9 mW | `signoff run --only power,ir` on x11, `make top-ir` on x11 |
 | Coverage | 90% of lines and branches | pass at both levels | sign-off `coverage` (CI) |
 | Mutants | 85% of 30, 70% of 20 in control logic | slice 26 of 30 and 17 of 20; top 28 of 30 and 15 of 20 | sign-off `mutants` (whole slice run of s7; top: `--only lock,design,bench,coverage,mutants` on this revision) |
 | Revision B: cells added and moved by the late change | at most 150 and 300 | 57 added, none moved, 0 removed; proved equal to revision B's RTL; setup +2.2 ps and hold +12.0 ps at sign-off (runs/slice-07-mended-rtl.rst) | `make eco-slice`, sign-off `frozen`, `equiv` and `goals` of `signoff/l2_slice_eco.toml` |
@@ -70,16 +74,16 @@ copy. The layouts of the earlier RTL (s6, x7 and revision B on s6) come from the
 
 Timing rests on the SRAMs' typical-only view with a 10% derate, so every slack on a path through a
 macro is an estimate, and so are power and IR drop. The slice figures come from slice run s7 and
-its whole run, the top's from x10 (runs/slice-07-mended-rtl.rst,
-runs/signoff-07-seventh-whole-runs.rst). The top has had no whole sign-off run on the mended RTL.
+its whole run, the top's from x11 (runs/slice-07-mended-rtl.rst, runs/top-07-bump-aligned-grid.rst).
+The top has had no whole sign-off run on the mended RTL.
 
 ## Sizes
 
 | Part | Requirements' estimate | Corrected plan | This revision |
 |---|---|---|---|
 | Slice | about 24,000 cells | 32,400 synthesized, within the limit of 1.5 times | 32,365 synthesized (8,283 flops), 41,763 placed and routed with taps, repeaters and hold cells (s7) |
-| Top of its own | about 18,000 cells | about 57,000 for the 8x4 crossbar and the credit buffers (limit 114,000) | 56,257 synthesized (23,926 flops), 99,078 routed with taps, fill and decaps (x10) |
-| Whole block, placed cells | about 210,000 and 144 SRAMs | eight slices and the top | 433,182 (8 x 41,763 + 99,078) and 144 SRAMs |
+| Top of its own | about 18,000 cells | about 57,000 for the 8x4 crossbar and the credit buffers (limit 114,000) | 56,165 synthesized (23,927 flops), 119,809 routed with taps, fill and decaps (x11) |
+| Whole block, placed cells | about 210,000 and 144 SRAMs | eight slices and the top | 453,913 (8 x 41,763 + 119,809) and 144 SRAMs |
 
 ## Using it
 
@@ -98,10 +102,10 @@ committed files, and each stage reruns only when the content of its inputs chang
 | `make bench` | builds the testbench as the sign-off command does and runs its 12 runs |
 | `make bench-open` | the random-load throughput test, which stands open |
 | `make bench-rate` | one slice's rates for loads, partial and full-beat stores, with the full-beat store rate held against its open row |
-| `make bench-mend-cases` | the tests of the three mended faults on copies of the RTL with each fault put back, which must fail |
+| `make bench-mend-cases` | the tests of the four mended faults on copies of the RTL with each fault put back, which must fail |
 | `make sim TEST=workload SEED=1` | one run in the four-state simulator |
 | `make slice-views` | the slice to GDS and its timing views, one corner a session |
-| `make top-gds`, `make top-ir` | the top to GDS, and its IR drop with the plan's feed points |
+| `make top-gds`, `make top-ir` | the top to GDS, and its IR drop with the plan's feed points, each slice at its own run's power and the kit's resistances (an estimate in the open OpenROAD, whose grid analysis feeds a slice's current in as sign-off's does) |
 | `make checks`, `make checks-cases` | the own checks on the newest layouts, and their bad inputs |
 | `make handoff` | the views of both levels for chip integration, from the build as it stands (`doc/integration.rst`, Hand-off) |
 | `make model` | the Python reference model's self-test and the Murphi runs (outside CI) |
@@ -157,16 +161,16 @@ project's own checks do, and `tests/README.rst` describes them with their bad in
 
 | Check | Command | Result on this revision |
 |---|---|---|
-| Scan shift through every chain | `make scan-shift` | pass: 24 slice chains (s7) and 261 top chains (x10), each after exactly its own length |
-| Four-state reset | `make reset-sim` | pass at the RTL and the final netlists of both levels (s7, x10) |
-| Flat timing, SS and FF | `make flat-timing` | pass on s7 and x10: setup +19.0 ps at SS, hold +11.1 ps at FF |
-| Boundary skew | `make boundary-skew` | pass on s7 and x10: 56.5 ps at SS and 39.3 ps at FF, both at u_slice1, against 60 ps |
+| Scan shift through every chain | `make scan-shift` | pass: 24 slice chains (s7) and 261 top chains (x11), each after exactly its own length |
+| Four-state reset | `make reset-sim` | pass at the RTL and the final netlists of both levels (s7, x11) |
+| Flat timing, SS and FF | `make flat-timing` | pass on s7 and x11: setup +17.0 ps at SS, hold +8.7 ps at FF |
+| Boundary skew | `make boundary-skew` | pass on s7 and x11: 46.1 ps at SS (u_slice5) and 34.7 ps at FF (u_slice0), against 60 ps |
 | Slice utilization | `make utilization` | pass, 59.6% placed; 64.7% routed, reported |
-| SLVT share | `make vt-mix-final` | pass, 21.1% (s7) and 12.4% (x10) |
-| Floorplan and scan targets | `make check-floorplan` | pass, both levels (s7, x10), and the top with its pins out of order fails |
+| SLVT share | `make vt-mix-final` | pass, 21.1% (s7) and 12.8% (x11) |
+| Floorplan and scan targets | `make check-floorplan` | pass, both levels (s7, x11), and the top with its pins out of order and its columns off the bump pitch fails |
 | Timing views per corner | part of `make slice-views` | pass (s7 and revision B on s7) |
-| Tests of the mended faults | `make bench-mend-cases` | pass: `port_order`, `row_image` and `clear_report` each end in BENCH FAIL on the RTL with its fault put back |
-| Revision B's own checks | `make eco-checks` | pass on revision B's slice of s7 inside x10: scan shift through 24 slice chains of 325 to 348 flops and 261 top chains, four-state reset, flat timing (setup +9.3 ps at SS, hold +11.1 ps at FF), boundary skew (56.5 ps at SS, 39.3 ps at FF), SLVT 21.0% and 12.4%, 64.8% routed, and the 18 macros in revision A's places |
+| Tests of the mended faults | `make bench-mend-cases` | pass: `port_order`, `row_image`, `clear_report` and `clear_lost` each end in BENCH FAIL on the RTL with its fault put back |
+| Revision B's own checks | `make eco-checks` | pass on revision B's slice of s7 inside x11: scan shift through 24 slice chains and 261 top chains, four-state reset, flat timing (setup +9.3 ps at SS, hold +8.7 ps at FF), boundary skew (46.2 ps at SS, 34.7 ps at FF), SLVT 21.0% and 12.8%, and the 18 macros in revision A's places |
 
 Every check also runs on its bad inputs (`make checks-cases`, and the bad cases inside
 `make check-floorplan`, `make vt-mix` and `make eco-checks`), where it fails as it must.
@@ -193,20 +197,19 @@ Every check also runs on its bad inputs (`make checks-cases`, and the bad cases 
 Every miss of the sign-off command stands in `signoff/pending` with its figure, and the own
 checks' misses stand there under keys without a colon. The main ones:
 
-- Top sign-off, both revisions. Neither top has had a whole run on the mended RTL: a top's run
-  takes about five and a half hours and two do not fit the machine's memory together, so the tops'
-  runs take more than one session (Using it). Of x10, only `slack` and `electrical` were run
-  (both pass, setup +4.5 ps at SS and hold +0.6 ps at FF). The last whole top run, of x7 on the earlier RTL, failed `ir` and passed the 20
-  other checks that it had reached (runs/signoff-06-sixth-whole-runs.rst).
-- Top IR drop. x7's whole run reads 6.0% on both rails against the top's 2%, with each slice
-  drawing its own run's 126.9 mW, 117.2 mW of it the SRAMs' typical Liberty power with the
-  specification's 6, 2 and 1 mW a macro added on top. The analysis puts each slice's current on
-  one node at its centre, where the worst drop lies, but the top's own cells beside the north
-  slices also read 2.6%. Sign-off's grid analysis takes 0.401 ohm a square for M8 and M9, about 48
-  times the 8.4 and 8.9 milliohm that `make top-ir` sets, which is why the own check read 1.79%
-  (runs/signoff-08-revision-b-whole-run.rst). The top's grid over the slices needs more straps and vias to the slices'
-  pins, and the SRAM power should be the specification's figures alone; the own check `make
-  top-ir` must take sign-off's layer resistances (runs/signoff-06-sixth-whole-runs.rst).
+- Top sign-off, both revisions. Neither top has had a whole run on the mended RTL or on the new
+  grid: a top's run takes about five and a half hours, most of it in two single-threaded
+  constraint audits, and two do not fit the machine's memory together, so the tops' runs take more
+  than one session (Using it). Of x11, `slack`, `electrical`, `power` and `ir` were run and pass,
+  and the other partial runs are in runs/top-07-bump-aligned-grid.rst. The last whole top run, of
+  x7 on the earlier RTL and the old grid, failed `ir` at 6.0% and passed the 20 other checks that
+  it had reached (runs/signoff-06-sixth-whole-runs.rst).
+- Top IR drop. x11 reads 1.37% on VDD and 1.59% on VSS against 2% with each slice at its own run's
+  126.9 mW, 117.2 mW of it the SRAMs' typical Liberty power with the specification's 6, 2 and 1 mW
+  a macro added on top. The margin rests on the floorplan: a VDD bump column must run along every
+  slice's centre line, where the grid analysis feeds each slice's current in. The own estimate
+  `make top-ir` reads 2.34% and 2.49%, because it gives the top's cells a uniform activity of 0.1,
+  and does not stand in for the sign-off figure.
 - Revision B's slice. The late change is spliced in at nets found by simulation against a probe
   synthesis; the sign-off command's `equiv` then proves the final netlist equal to the changed
   RTL's synthesis, and its `rtl` check the netlist against the RTL. On s7 the splice had to follow
