@@ -144,11 +144,19 @@ at the time this revision was made:
      - pass
    * - size, equiv, crossings, rtl
      - pass
-   * - lock, design, bench, coverage
+   * - lock, design, bench, coverage, mutants
+     - pass: mutants 28 of 30 in all and 15 of 20 in control logic
+   * - gatesim, corners, parasitics
      - pass
+   * - drc
+     - pass: no marker in the judged rules on 648 of the 3,239 windows, every one of which holds M8
+       and M9 straps; 607,017 markers lie in 18 rules that the command
+       leaves unjudged
 
-DRC, gatesim, mutants, corners, parasitics, the clock and constraint audits, levels and goals
-of x11 had not ended when this revision was made, and revision B's top had no sign-off run.
+The clock and constraint audits (clocks, sdc, constrained, exceptions), levels, goals, frozen, antenna, rebuilt,
+faults and record were not run on x11; in t9's whole run the audits alone took four and a half
+hours. Revision B's top (x11 around revision B's slice) passed ``--only slack,electrical,power,ir``
+with the same figures: setup +8.6 ps, hold +5.7 ps, drop 1.37% and 1.59%, 1,054.9 mW.
 
 Own checks of x11
 -----------------

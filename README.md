@@ -24,9 +24,9 @@ longer than was left in this session once x11 was routed. What stands:
 | Level | Layout | Sign-off |
 |---|---|---|
 | `l2_slice`, revision A | slice run s7: routed with no marker, setup +0.38 ps and hold +12.4 ps in the flow | whole run: PASS, 28 passed (setup +1.3 ps at SS, hold +12.0 ps, IR 0.95%, mutants 26 of 30 and 17 of 20) |
-| `l2_top`, revision A | top run x11 on s7's views: routed with no marker, setup +16.1 ps and hold +9.9 ps at FF in the flow | no whole run; `--only slack,electrical`: pass, setup +8.6 ps at SS, hold +5.7 ps at FF; `--only power,ir`: drop 1.37% on VDD and 1.59% on VSS against 2%, 1,054.8 mW (the check failed only on its pending row, since removed) |
+| `l2_top`, revision A | top run x11 on s7's views: routed with no marker, setup +16.1 ps and hold +9.9 ps at FF in the flow | no whole run; partial runs pass every check but the clock and constraint audits, `levels`, `goals`, `frozen`, `faults`, `record`, `antenna` and `rebuilt`, which were not run: setup +8.6 ps at SS, hold +5.7 ps at FF, drop 1.37% on VDD and 1.59% on VSS against 2% (the `ir` check failed only on its pending row, since removed), DRC clean on 648 judged windows, mutants 28 of 30 and 15 of 20 |
 | `l2_slice_eco`, revision B | s7 with the late change spliced in: 57 cells added, none moved, setup +0.22 ps and hold +12.2 ps in the flow | whole run: PASS, 29 passed (setup +2.2 ps at SS, hold +12.0 ps, IR 0.95%, mutants 26 of 30 and 17 of 20, coverage 99.9% of lines and 97.9% of branches, 3.993 requests a cycle) |
-| `l2_top_eco`, revision B | x11 around revision B's slice | no whole run; revision B's own checks pass |
+| `l2_top_eco`, revision B | x11 around revision B's slice | no whole run; `--only slack,electrical,power,ir`: pass, setup +8.6 ps at SS, hold +5.7 ps at FF, drop 1.37% and 1.59%; revision B's own checks pass |
 
 The open items stand in `signoff/pending` and under Open items below.
 
@@ -55,7 +55,7 @@ from the flow at `6473af5`; the splice, closure and grid scripts have changed si
 | Top hold, routed | met | met, +5.7 ps at FF at sign-off (+9.9 ps in the flow) | the same run |
 | Flat timing across the hierarchy | met | met: setup +17.0 ps at SS, hold +8.7 ps at FF, with the port budgets counted from the top register that the top's sign-off takes (Niter-L2 integration notes, Clocks and timing) | `make flat-timing` on s7 and x11 |
 | Skew at the top-slice boundary | at most 60 ps | 46.1 ps at SS (u_slice5), 34.7 ps at FF (u_slice0) | `make boundary-skew` on s7 and x11 |
-| Routing and DRC | no violation | slice s7 0 markers; top x11 0 markers; DRC deck clean on the judged windows of s7 (54 of 270) and of t9; x11's DRC run is recorded in runs/top-07-bump-aligned-grid.rst | `make slice-views`, `make top-gds`, sign-off `routing` and `drc` |
+| Routing and DRC | no violation | slice s7 0 markers; top x11 0 markers; DRC deck clean on the judged windows of s7 (54 of 270) and x11 (648 of 3,239) | `make slice-views`, `make top-gds`, sign-off `routing` and `drc` (x11: `--only`) |
 | Slice size | about 24,000 cells, at most 1.5 times | 32,365 synthesized (8,283 flops), 41,763 routed (s7) | `make slice-synth` |
 | Top size of its own | at most 114,000 synthesized | 56,165 synthesized (23,927 flops), 119,809 routed with taps, fill and decaps | `make top-synth`, top x11 |
 | Slice outline at the 50% start | 50% utilization | 177.93 x 140.94 um (25,077 um2), 50.0% at synthesis | `make slice-floorplan` |
@@ -200,8 +200,9 @@ checks' misses stand there under keys without a colon. The main ones:
 - Top sign-off, both revisions. Neither top has had a whole run on the mended RTL or on the new
   grid: a top's run takes about five and a half hours, most of it in two single-threaded
   constraint audits, and two do not fit the machine's memory together, so the tops' runs take more
-  than one session (Using it). Of x11, `slack`, `electrical`, `power` and `ir` were run and pass,
-  and the other partial runs are in runs/top-07-bump-aligned-grid.rst. The last whole top run, of
+  than one session (Using it). Of x11, every check but the clock and constraint audits (`clocks`,
+  `sdc`, `constrained`, `exceptions`), `levels`, `goals`, `frozen`, `faults`, `record`, `antenna` and `rebuilt` was run
+  in partial runs and passed (runs/top-07-bump-aligned-grid.rst). The last whole top run, of
   x7 on the earlier RTL and the old grid, failed `ir` at 6.0% and passed the 20 other checks that
   it had reached (runs/signoff-06-sixth-whole-runs.rst).
 - Top IR drop. x11 reads 1.37% on VDD and 1.59% on VSS against 2% with each slice at its own run's
