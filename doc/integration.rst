@@ -200,15 +200,14 @@ along the M9 strap of its rail under its pad.
    * - Slice
      - 1.0%
      - 0.95% on VDD and VSS, at the tag macro ``u_tag_a0``
-     - whole sign-off run of slice s6
+     - whole sign-off run of slice s7
    * - Top
      - 2.0%
-     - 1.79% on VDD and 1.69% on VSS with 86 mW in each slice (top x6; x7 adds one buffer);
-       0.94% and 0.85% with the slices drawing their Liberty power (t9)
-     - ``make top-ir`` on top x6, whole sign-off run of top t9
+     - 1.37% on VDD and 1.59% on VSS, with each slice at its own run's 126.9 mW
+     - ``signoff run --only power,ir`` on top x11
    * - Both
      - 3%
-     - at most 2.74%, the sum of the worst figures above
+     - at most 2.96%, the sum of the worst figures above
      -
 
 The analysis adds the following power to each SRAM macro. Use the same figures
