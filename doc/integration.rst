@@ -204,7 +204,7 @@ along the M9 strap of its rail under its pad.
    * - Top
      - 2.0%
      - 1.37% on VDD and 1.59% on VSS, with each slice at its own run's 126.9 mW
-     - ``signoff run --only power,ir`` on top x11
+     - whole sign-off run of top x11
    * - Both
      - 3%
      - at most 2.96%, the sum of the worst figures above

@@ -34,20 +34,20 @@ l2_slice_eco,synth_cells,32117
 l2_slice_eco,timed_endpoints,37086
 l2_slice_eco,wire_length_um,512024
 l2_top,bench_load_hit_cycles,9
-l2_top,bench_requests_per_cycle,3.977
-l2_top,bench_requests_per_cycle_loads,3.617
+l2_top,bench_requests_per_cycle,3.993
+l2_top,bench_requests_per_cycle_loads,3.999
 l2_top,bench_window_end_ns,2940.6
 l2_top,bench_window_start_ns,1164.6
-l2_top,cell_area_um2,15493.6
-l2_top,core_area_um2,176036
-l2_top,die_area_um2,288243
-l2_top,excepted_endpoints,1166
+l2_top,cell_area_um2,18670.4
+l2_top,core_area_um2,204294
+l2_top,die_area_um2,321886
+l2_top,excepted_endpoints,1914
 l2_top,exceptions,16
-l2_top,hold_slack_ns,0.010893
+l2_top,hold_slack_ns,0.005657
 l2_top,max_delays_ns,0.888
 l2_top,period_ns,0.888
-l2_top,power_mw,38.7839
-l2_top,setup_slack_ns,0.007491
-l2_top,synth_cells,49907
-l2_top,timed_endpoints,85494
-l2_top,wire_length_um,2.13034e+06
+l2_top,power_mw,1054.8
+l2_top,setup_slack_ns,0.008616
+l2_top,synth_cells,56157
+l2_top,timed_endpoints,103322
+l2_top,wire_length_um,2.48089e+06

@@ -18,13 +18,13 @@ clear), each with a testbench test that fails on the RTL with the fault put back
 (runs/slice-07-mended-rtl.rst, `make bench-mend-cases`). Both slices were laid out on the mended
 RTL and passed their whole runs again with the fourth mend's test in the bench. The top got a new
 floorplan and grid, which meet its 2% IR share at sign-off (runs/top-07-bump-aligned-grid.rst),
-and was laid out again as x11. Neither top has had a whole run: one takes five and a half hours,
-longer than was left in this session once x11 was routed. What stands:
+and was laid out again as x11, whose whole run on revision A passed
+(runs/signoff-09-top-whole-runs.rst). What stands:
 
 | Level | Layout | Sign-off |
 |---|---|---|
 | `l2_slice`, revision A | slice run s7: routed with no marker, setup +0.38 ps and hold +12.4 ps in the flow | whole run: PASS, 28 passed (setup +1.3 ps at SS, hold +12.0 ps, IR 0.95%, mutants 26 of 30 and 17 of 20) |
-| `l2_top`, revision A | top run x11 on s7's views: routed with no marker, setup +16.1 ps and hold +9.9 ps at FF in the flow | no whole run; partial runs pass every check but the clock and constraint audits, `levels`, `goals`, `frozen`, `faults`, `record`, `antenna` and `rebuilt`, which were not run: setup +8.6 ps at SS, hold +5.7 ps at FF, drop 1.37% on VDD and 1.59% on VSS against 2% (the `ir` check failed only on its pending row, since removed), DRC clean on 648 judged windows, mutants 28 of 30 and 15 of 20 |
+| `l2_top`, revision A | top run x11 on s7's views: routed with no marker, setup +16.1 ps and hold +9.9 ps at FF in the flow | whole run: PASS, 29 passed (setup +8.6 ps at SS, hold +5.7 ps at FF, drop 1.37% on VDD and 1.59% on VSS against 2%, clock slew 29.2 ps, DRC clean on 648 judged windows, mutants 28 of 30 and 15 of 20) |
 | `l2_slice_eco`, revision B | s7 with the late change spliced in: 57 cells added, none moved, setup +0.22 ps and hold +12.2 ps in the flow | whole run: PASS, 29 passed (setup +2.2 ps at SS, hold +12.0 ps, IR 0.95%, mutants 26 of 30 and 17 of 20, coverage 99.9% of lines and 97.9% of branches, 3.993 requests a cycle) |
 | `l2_top_eco`, revision B | x11 around revision B's slice | no whole run; `--only slack,electrical,power,ir`: pass, setup +8.6 ps at SS, hold +5.7 ps at FF, drop 1.37% and 1.59%; revision B's own checks pass |
 
@@ -51,11 +51,11 @@ from the flow at `6473af5`; the splice, closure and grid scripts have changed si
 | One slice fed by one port | one load or full-beat store a cycle, one partial store every two | loads 1.000, partial stores 0.505, full-beat stores 0.507, open (`signoff/pending`); bursts of 26 full-beat and 25 partial stores at one a cycle | `make bench-rate` (`test=slice_rate +seed=1`) |
 | Slice setup at SS, routed, 5% OCV | met | met, +1.3 ps | whole slice run of s7 (runs/signoff-07-seventh-whole-runs.rst) |
 | Slice hold, routed, SS/TT/FF | met | met, +12.0 ps | whole slice run of s7 |
-| Top setup at SS, routed | met | met, +8.6 ps at sign-off (+16.1 ps in the flow) | `signoff run --only slack,electrical` on x11 (runs/top-07-bump-aligned-grid.rst) |
+| Top setup at SS, routed | met | met, +8.6 ps at sign-off (+16.1 ps in the flow) | whole top run of x11 (runs/signoff-09-top-whole-runs.rst) |
 | Top hold, routed | met | met, +5.7 ps at FF at sign-off (+9.9 ps in the flow) | the same run |
 | Flat timing across the hierarchy | met | met: setup +17.0 ps at SS, hold +8.7 ps at FF, with the port budgets counted from the top register that the top's sign-off takes (Niter-L2 integration notes, Clocks and timing) | `make flat-timing` on s7 and x11 |
 | Skew at the top-slice boundary | at most 60 ps | 46.1 ps at SS (u_slice5), 34.7 ps at FF (u_slice0) | `make boundary-skew` on s7 and x11 |
-| Routing and DRC | no violation | slice s7 0 markers; top x11 0 markers; DRC deck clean on the judged windows of s7 (54 of 270) and x11 (648 of 3,239) | `make slice-views`, `make top-gds`, sign-off `routing` and `drc` (x11: `--only`) |
+| Routing and DRC | no violation | slice s7 0 markers; top x11 0 markers; DRC deck clean on the judged windows of s7 (54 of 270) and x11 (648 of 3,239) | `make slice-views`, `make top-gds`, sign-off `routing` and `drc` |
 | Slice size | about 24,000 cells, at most 1.5 times | 32,365 synthesized (8,283 flops), 41,763 routed (s7) | `make slice-synth` |
 | Top size of its own | at most 114,000 synthesized | 56,165 synthesized (23,927 flops), 119,809 routed with taps, fill and decaps | `make top-synth`, top x11 |
 | Slice outline at the 50% start | 50% utilization | 177.93 x 140.94 um (25,077 um2), 50.0% at synthesis | `make slice-floorplan` |
@@ -65,7 +65,7 @@ from the flow at `6473af5`; the splice, closure and grid scripts have changed si
 | Scan chains | at most 380 flops before the late change, 400 after | slice 24 chains of 325 to 346; top 68 clk chains of up to 351 and one pclk chain of 90 | `make scan-shift` (s7, x11) |
 | Control outputs after reset | never unknown | none unknown at the RTL and the final netlists of both levels (s7, x11) | `make reset-sim` |
 | Slice IR drop | at most 1.0% | 0.95% (estimate), 126.9 mW | whole slice run of s7 |
-| Top IR drop with the plan's feed points | at most 2.0% | 1.37% on VDD and 1.59% on VSS with each slice at its own run's 126.9 mW (estimates); the own estimate reads 2.34% and 2.49%, giving the top's cells 90.5 mW where the workload gives 39.9 mW | `signoff run --only power,ir` on x11, `make top-ir` on x11 |
+| Top IR drop with the plan's feed points | at most 2.0% | 1.37% on VDD and 1.59% on VSS with each slice at its own run's 126.9 mW (estimates); the own estimate reads 2.34% and 2.49%, giving the top's cells 90.5 mW where the workload gives 39.9 mW | whole top run of x11, `make top-ir` on x11 |
 | Coverage | 90% of lines and branches | pass at both levels | sign-off `coverage` (CI) |
 | Mutants | 85% of 30, 70% of 20 in control logic | slice 26 of 30 and 17 of 20; top 28 of 30 and 15 of 20 | sign-off `mutants` (whole slice run of s7; top: `--only lock,design,bench,coverage,mutants` on this revision) |
 | Revision B: cells added and moved by the late change | at most 150 and 300 | 57 added, none moved, 0 removed; proved equal to revision B's RTL; setup +2.2 ps and hold +12.0 ps at sign-off (runs/slice-07-mended-rtl.rst) | `make eco-slice`, sign-off `frozen`, `equiv` and `goals` of `signoff/l2_slice_eco.toml` |
