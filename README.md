@@ -113,16 +113,16 @@ committed files, and each stage reruns only when the content of its inputs chang
 
 A clean `make signoff` here takes 30 to 60 minutes of layout (the slice about 10 minutes, revision
 B's slice 5, then the top 15 to 45, most of it in detailed routing when the M7 shorts over the
-south slices need the router's extra calls), then the sign-off runs. The two slices' whole runs go side by
-side, about 80 minutes with 3 jobs each. Each top starts only after them, because a top's grid
-analysis takes each slice's power from the slice's own report and falls back to its Liberty power
-while there is none. A top's whole run took five and a half hours with 8 jobs (t9); its own process
-grows past 11 GB and each of its timing sessions takes up to 3.5 GB, so on this machine's 47 GB two
-tops cannot run at once (four runs at once lost both tops to the memory limit, see
-runs/signoff-06-sixth-whole-runs.rst), and the two tops run one after the other. A clean
-`make signoff` therefore takes about thirteen hours here and does not end within one eight-hour
-session. It resumes: every layout stage is stamped by the content of its inputs and reruns only
-when they change, and a configuration whose whole run passed is kept while the key of
+south slices need the router's extra calls), then the sign-off runs. The two slices' whole runs go
+side by side, about 80 minutes with 3 jobs each. Each top starts only after them, because a top's
+grid analysis takes each slice's power from the slice's own report and falls back to its Liberty
+power while there is none. A top's whole run took two hours with 7 jobs (x11), most of it in two
+single-threaded constraint audits; its own process grows past 11 GB, each of its timing and grid
+sessions takes up to 5 GB, and the whole run holds 20 to 27 GB, so on this machine's 47 GB two tops
+cannot run at once (runs/signoff-09-top-whole-runs.rst), and the two tops run one after the other.
+A clean `make signoff` therefore takes about seven hours here, since it runs each top on 5 jobs. It
+resumes: every layout stage is stamped by the content of its inputs and reruns only when they
+change, and a configuration whose whole run passed is kept while the key of
 `scripts/signoff_inputs.py` (its sources and the build files that its configuration names) is
 unchanged. A run that was stopped starts again from its beginning, so start `make signoff` within
 the first hour of a session and give it the machine alone.
@@ -197,14 +197,11 @@ Every check also runs on its bad inputs (`make checks-cases`, and the bad cases 
 Every miss of the sign-off command stands in `signoff/pending` with its figure, and the own
 checks' misses stand there under keys without a colon. The main ones:
 
-- Top sign-off, both revisions. Neither top has had a whole run on the mended RTL or on the new
-  grid: a top's run takes about five and a half hours, most of it in two single-threaded
-  constraint audits, and two do not fit the machine's memory together, so the tops' runs take more
-  than one session (Using it). Of x11, every check but the clock and constraint audits (`clocks`,
-  `sdc`, `constrained`, `exceptions`), `levels`, `goals`, `frozen`, `faults`, `record`, `antenna` and `rebuilt` was run
-  in partial runs and passed (runs/top-07-bump-aligned-grid.rst). The last whole top run, of
-  x7 on the earlier RTL and the old grid, failed `ir` at 6.0% and passed the 20 other checks that
-  it had reached (runs/signoff-06-sixth-whole-runs.rst).
+- Revision B's top sign-off. Revision A's top passed its whole run on x11 in two hours on 7 jobs
+  (runs/signoff-09-top-whole-runs.rst). Revision B's whole run on the same layout around revision
+  B's slice had not ended when this revision was made; it had passed `slack`, `electrical`,
+  `power` and `ir` in a partial run (runs/top-07-bump-aligned-grid.rst). Two tops' runs do not fit
+  the machine's memory together (Using it).
 - Top IR drop. x11 reads 1.37% on VDD and 1.59% on VSS against 2% with each slice at its own run's
   126.9 mW, 117.2 mW of it the SRAMs' typical Liberty power with the specification's 6, 2 and 1 mW
   a macro added on top. The margin rests on the floorplan: a VDD bump column must run along every
