@@ -456,3 +456,12 @@ estimate, because the SRAM view is typical only. The records give the paths and 
      - 0 (DRC deck clean on 54 windows)
      - 6,703, 6,715
      - top-07-bump-aligned-grid
+   * - top x11, whole run of revision A on the mended RTL
+     - sign-off
+     - +16.1 (+8.6)
+     - 0
+     - +9.9 (+5.7)
+     - none
+     - 0 (DRC deck clean on 648 windows)
+     - 18,670
+     - signoff-09-top-whole-runs
