@@ -341,16 +341,17 @@ Revisions
      - Layouts
    * - A
      - base: a repair write waits for a cycle in which its copy has no lookup
-     - slice run s7 and top run x10 on the mended RTL
-       (``runs/slice-07-mended-rtl.rst``); the top has had no whole run
+     - slice run s7 and top run x11 on the mended RTL
+       (``runs/slice-07-mended-rtl.rst``, ``runs/top-07-bump-aligned-grid.rst``);
+       both pass their whole sign-off runs
    * - B
      - late change: once a slice's repair queue holds six entries, the next
        repair takes its copy ahead of lookups and the slice takes no request
        for one cycle
      - the change spliced into the routed slice of A
        (``runs/slice-07-mended-rtl.rst``: 57 cells added, none moved, proved
-       equal to revision B's RTL), inside the top of A; the top's whole run
-       of revision B has not been made
+       equal to revision B's RTL), inside the top of A; both pass their whole
+       sign-off runs
 
 ``make handoff`` writes both revisions: revision A with the defaults below,
 then revision B into ``build/handoff/B`` with its own slice database, views,
@@ -382,10 +383,10 @@ variables on the command line.
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-* Neither pair is signed off on the mended RTL. Neither top has had a whole
-  sign-off run on it, and the last top whole run (x7, before the mends) failed
-  its IR check at 6.0% against 2% (``runs/signoff-06-sixth-whole-runs.rst``).
-  The slices' whole runs are in ``runs/signoff-07-seventh-whole-runs.rst``.
+* Both pairs pass their whole sign-off runs on the mended RTL
+  (``runs/signoff-07-seventh-whole-runs.rst`` for the slices,
+  ``runs/signoff-09-top-whole-runs.rst`` for the tops). DRC in those runs
+  judged a sample of windows (648 of the top's 3,239), not the whole die.
 * The SRAMs have a typical view only, derated by 10%, so every slack through a
   macro, the power and the IR drop are estimates. Their layout is not in the
   GDS, so DRC and LVS inside them are not checked.

@@ -465,3 +465,12 @@ estimate, because the SRAM view is typical only. The records give the paths and 
      - 0 (DRC deck clean on 648 windows)
      - 18,670
      - signoff-09-top-whole-runs
+   * - top x11 around revision B's slice, whole run of revision B
+     - sign-off
+     - +16.1 (+8.6)
+     - 0
+     - +9.9 (+5.7)
+     - none
+     - 0 (DRC deck clean on 648 windows)
+     - 18,670
+     - signoff-09-top-whole-runs

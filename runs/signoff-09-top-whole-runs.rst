@@ -86,4 +86,18 @@ The run took 2 hours 1 minute on 7 jobs. The two audit sessions (func and shift 
 Revision B (l2_top_eco)
 -----------------------
 
-Its third start had not ended when this record was written.
+The third start took 1 hour 50 minutes on 8 jobs, alone on the machine.
+
+::
+
+    SIGNOFF PASS l2_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Every figure of revision A's run came out the same: setup +8.6 ps at SS, hold +5.7 ps at FF, clock
+slew 29.2 ps, drop 1.37% and 1.59%, 1,054.9 mW, DRC clean on the same 648 windows, 16 exceptions
+on 1,914 endpoints, mutants 28 of 30 and 15 of 20, 3.993 requests a cycle and a load hit in 9
+cycles. ``frozen`` found no change of ports, netlist or clock tree against revision A, and
+``levels`` found the pass of revision B's slice run. Coverage is 99.9% of lines and 98.7% of
+branches, since revision B's patch adds a line of the repair queue that the bench does not reach.
+
+With the slices' whole runs of record signoff-07-seventh-whole-runs on the same RTL and testbench,
+all four configurations, ``l2_slice``, ``l2_slice_eco``, ``l2_top`` and ``l2_top_eco``, pass.

@@ -51,3 +51,21 @@ l2_top,setup_slack_ns,0.008616
 l2_top,synth_cells,56157
 l2_top,timed_endpoints,103322
 l2_top,wire_length_um,2.48089e+06
+l2_top_eco,bench_load_hit_cycles,9
+l2_top_eco,bench_requests_per_cycle,3.993
+l2_top_eco,bench_requests_per_cycle_loads,3.999
+l2_top_eco,bench_window_end_ns,2940.6
+l2_top_eco,bench_window_start_ns,1164.6
+l2_top_eco,cell_area_um2,18670.4
+l2_top_eco,core_area_um2,204294
+l2_top_eco,die_area_um2,321886
+l2_top_eco,excepted_endpoints,1914
+l2_top_eco,exceptions,16
+l2_top_eco,hold_slack_ns,0.005657
+l2_top_eco,max_delays_ns,0.888
+l2_top_eco,period_ns,0.888
+l2_top_eco,power_mw,1054.9
+l2_top_eco,setup_slack_ns,0.008616
+l2_top_eco,synth_cells,56157
+l2_top_eco,timed_endpoints,103322
+l2_top_eco,wire_length_um,2.48089e+06

@@ -11,14 +11,14 @@ request and response crossbars, the memory channel and the APB registers. The sp
 
 ## Status
 
-**The design is not signed off.** The RTL was mended for four faults (one port's load and store to
+**Both revisions are signed off at both levels.** The RTL was mended for four faults (one port's load and store to
 one beat performed out of order, one parity error spread to the other copy by a store's row image,
 the error counters cleared apart from the log, and the OVERFLOW of a report lost just before a
 clear), each with a testbench test that fails on the RTL with the fault put back
 (runs/slice-07-mended-rtl.rst, `make bench-mend-cases`). Both slices were laid out on the mended
 RTL and passed their whole runs again with the fourth mend's test in the bench. The top got a new
 floorplan and grid, which meet its 2% IR share at sign-off (runs/top-07-bump-aligned-grid.rst),
-and was laid out again as x11, whose whole run on revision A passed
+and was laid out again as x11, whose whole runs on both revisions passed
 (runs/signoff-09-top-whole-runs.rst). What stands:
 
 | Level | Layout | Sign-off |
@@ -26,7 +26,7 @@ and was laid out again as x11, whose whole run on revision A passed
 | `l2_slice`, revision A | slice run s7: routed with no marker, setup +0.38 ps and hold +12.4 ps in the flow | whole run: PASS, 28 passed (setup +1.3 ps at SS, hold +12.0 ps, IR 0.95%, mutants 26 of 30 and 17 of 20) |
 | `l2_top`, revision A | top run x11 on s7's views: routed with no marker, setup +16.1 ps and hold +9.9 ps at FF in the flow | whole run: PASS, 29 passed (setup +8.6 ps at SS, hold +5.7 ps at FF, drop 1.37% on VDD and 1.59% on VSS against 2%, clock slew 29.2 ps, DRC clean on 648 judged windows, mutants 28 of 30 and 15 of 20) |
 | `l2_slice_eco`, revision B | s7 with the late change spliced in: 57 cells added, none moved, setup +0.22 ps and hold +12.2 ps in the flow | whole run: PASS, 29 passed (setup +2.2 ps at SS, hold +12.0 ps, IR 0.95%, mutants 26 of 30 and 17 of 20, coverage 99.9% of lines and 97.9% of branches, 3.993 requests a cycle) |
-| `l2_top_eco`, revision B | x11 around revision B's slice | no whole run; `--only slack,electrical,power,ir`: pass, setup +8.6 ps at SS, hold +5.7 ps at FF, drop 1.37% and 1.59%; revision B's own checks pass |
+| `l2_top_eco`, revision B | x11 around revision B's slice | whole run: PASS, 30 passed (setup +8.6 ps at SS, hold +5.7 ps at FF, drop 1.37% and 1.59%, no change of ports, netlist or clock tree against revision A, coverage 99.9% of lines and 98.7% of branches); revision B's own checks pass |
 
 The open items stand in `signoff/pending` and under Open items below.
 
@@ -197,11 +197,6 @@ Every check also runs on its bad inputs (`make checks-cases`, and the bad cases 
 Every miss of the sign-off command stands in `signoff/pending` with its figure, and the own
 checks' misses stand there under keys without a colon. The main ones:
 
-- Revision B's top sign-off. Revision A's top passed its whole run on x11 in two hours on 7 jobs
-  (runs/signoff-09-top-whole-runs.rst). Revision B's whole run on the same layout around revision
-  B's slice had not ended when this revision was made; it had passed `slack`, `electrical`,
-  `power` and `ir` in a partial run (runs/top-07-bump-aligned-grid.rst). Two tops' runs do not fit
-  the machine's memory together (Using it).
 - Top IR drop. x11 reads 1.37% on VDD and 1.59% on VSS against 2% with each slice at its own run's
   126.9 mW, 117.2 mW of it the SRAMs' typical Liberty power with the specification's 6, 2 and 1 mW
   a macro added on top. The margin rests on the floorplan: a VDD bump column must run along every
