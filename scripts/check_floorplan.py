@@ -329,11 +329,9 @@ def check_top(checker, settings):
     checker.check(not off_pitch, f"columns {min(pitches):.3f} to {max(pitches):.3f} um apart, "
                   f"whole bump pitches of {bump_pitch} um {off_pitch if off_pitch else ''}")
     gaps = [south[index + 1][0] - south[index][2] for index in range(columns - 1)]
-    checker.check(all(gap >= float(settings["channel_width"]) for gap in gaps),
-                  f"channels between columns {min(gaps):.2f} to {max(gaps):.2f} um "
-                  f"(at least {settings['channel_width']})")
-    row_gap = north[0][1] - south[0][3]
-    checker.check(0 < row_gap <= MAX_CHANNEL_UM, f"channel between rows {row_gap:.2f} um (at most {MAX_CHANNEL_UM})")
+    gaps.append(north[0][1] - south[0][3])
+    checker.check(all(0 < gap <= MAX_CHANNEL_UM for gap in gaps),
+                  f"channels {min(gaps):.2f} to {max(gaps):.2f} um (at most {MAX_CHANNEL_UM})")
     strip_top = min(box[1] for box in south)
     checker.check(strip_top >= float(settings["strip_height"]) - 1.0,
                   f"strip {strip_top:.2f} um below the slices (planned {settings['strip_height']})")
