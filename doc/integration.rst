@@ -207,7 +207,7 @@ along the M9 strap of its rail under its pad.
      - whole sign-off run of top x11
    * - Both
      - 3%
-     - at most 2.96%, the sum of the worst figures above
+     - at most 2.32% on VDD and 2.54% on VSS, the sums of the figures above
      -
 
 The analysis adds the following power to each SRAM macro. Use the same figures

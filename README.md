@@ -75,7 +75,6 @@ from the flow at `6473af5`; the splice, closure and grid scripts have changed si
 Timing rests on the SRAMs' typical-only view with a 10% derate, so every slack on a path through a
 macro is an estimate, and so are power and IR drop. The slice figures come from slice run s7 and
 its whole run, the top's from x11 (runs/slice-07-mended-rtl.rst, runs/top-07-bump-aligned-grid.rst).
-The top has had no whole sign-off run on the mended RTL.
 
 ## Sizes
 
