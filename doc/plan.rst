@@ -75,7 +75,8 @@ Targets
      - 1.0% slice, 2.0% top
    * - Channels between partitions
      - at most 12 um
-     - 10 um
+     - 22.07 um between columns, over the limit (open, see Power); 10.26 um
+       between rows
 
 The first synthesis of the slice, with 8 store-buffer entries, gave 32,867 cells
 and 8,169 flops against the planned 24,000 cells. The store buffer and the
@@ -913,9 +914,10 @@ The floorplan rounds the strip and the channels up to the row and track grid.
 With the present slice (177.93 by 140.94 um) and the 110 um strip, the strip
 becomes 110.16 um, the columns stand 200 um apart and the rows 151.2 um, and the
 outline is 788.99 by 407.97 um (321,886 um2), about 1.93:1 with the long edge
-south. The channels are 22.07 um between columns and 10.26 um between rows, and
-the columns' channels hold no rows, because cells there drew wires across the
-slices. With columns 187.97 um apart, the outline was 752.87 by 407.97 um.
+south. The channels are 22.07 um between columns, over the requirements' 12 um
+(see Power), and 10.26 um between rows. The columns' channels hold no rows,
+because cells there drew wires across the slices. With columns 187.97 um apart,
+the outline was 752.87 by 407.97 um.
 
 The strip is sized by its worst vertical cut, between columns 1 and 2, where the
 wires must use at most 65% of the horizontal M4 (48 nm pitch) and M6 (64 nm
@@ -1188,8 +1190,12 @@ its centre line. A VDD bump column therefore runs along that line, with the VSS
 column 2.5 um beside it, and M7 has a VDD and a VSS strap 0.31 um either side of
 it, with vias to every stripe of the slice and every M8 strap. M8 carries 2 um
 straps every 6 um for each rail and M9 1.5 um straps every 5 um, the widths at
-the layers' limits. With columns 188 um apart, the centre lines fell up to 16 um
-from a bump column and the drop at the slices was 42 mV on both rails.
+the layers' limits. With columns 187.97 um apart (10 um channels), one centre
+line falls 14 to 15 um from its bump column, and this grid's drop with the
+slices alone is 2.39% on VDD and 2.45% on VSS, over the top's share. The columns
+therefore stand 200 um apart, and their channels of 22.07 um miss the
+requirements' limit of 12 um between partitions. The miss is open in this
+revision; a slice 188 to 190 um wide would remove it.
 
 
 Late change

@@ -474,3 +474,13 @@ estimate, because the SRAM view is typical only. The records give the paths and 
      - 0 (DRC deck clean on 648 windows)
      - 18,670
      - signoff-09-top-whole-runs
+   * - top floorplan with columns 187.97 um apart (10 um channels) on x11's grid, drop analysis
+       only: 2.39% on VDD and 2.45% on VSS with the slices alone
+     - floorplan
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - top-08-channel-limit

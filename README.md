@@ -11,7 +11,13 @@ request and response crossbars, the memory channel and the APB registers. The sp
 
 ## Status
 
-**Both revisions are signed off at both levels.** The RTL was mended for four faults (one port's load and store to
+**The design is not signed off.** The sign-off command passes both revisions at both levels
+(table below), but the project's own floorplan check, which is part of sign-off (`make
+signoff` runs it after the four runs), fails on the top: its channels between slice columns are
+22.07 um against the requirements' 12 um (Open items below, runs/top-08-channel-limit.rst, and
+`signoff/pending`).
+
+The RTL was mended for four faults (one port's load and store to
 one beat performed out of order, one parity error spread to the other copy by a store's row image,
 the error counters cleared apart from the log, and the OVERFLOW of a report lost just before a
 clear), each with a testbench test that fails on the RTL with the fault put back
@@ -60,6 +66,7 @@ from the flow at `6473af5`; the splice, closure and grid scripts have changed si
 | Top size of its own | at most 114,000 synthesized | 56,165 synthesized (23,927 flops), 119,809 routed with taps, fill and decaps | `make top-synth`, top x11 |
 | Slice outline at the 50% start | 50% utilization | 177.93 x 140.94 um (25,077 um2), 50.0% at synthesis | `make slice-floorplan` |
 | Top outline | roughly 2:1 | 788.99 x 407.97 um (321,886 um2), 1.93:1, strip 110.16 um, columns 200 um apart on the bump pitch | `make top-floorplan` (x11) |
+| Channels between partitions | at most 12 um | 22.07 um between columns (22.04 to 22.09 um placed), 10.26 um between rows; open (`signoff/pending`) | `make check-floorplan` (x11) |
 | Slice utilization, placed | within the density that routed clean | 59.6% (bound 60.1%), 64.7% routed | `make utilization` (s7) |
 | SLVT share | at most 35% at each level | slice 21.1%, top 12.8% | `make vt-mix-final` (s7, x11) |
 | Scan chains | at most 380 flops before the late change, 400 after | slice 24 chains of 325 to 346; top 68 clk chains of up to 351 and one pclk chain of 90 | `make scan-shift` (s7, x11) |
@@ -196,6 +203,12 @@ Every check also runs on its bad inputs (`make checks-cases`, and the bad cases 
 Every miss of the sign-off command stands in `signoff/pending` with its figure, and the own
 checks' misses stand there under keys without a colon. The main ones:
 
+- Channels between slice columns. x11's are 22.07 um against 12 um, and `make check-floorplan`
+  fails on them. The grid analysis feeds each slice's current in on its centre line, so the top's
+  drop follows the distance from that line to the nearest bump column. With columns 187.97 um
+  apart (10 um channels), one centre line lies 14 to 15 um from its bump column, and the analysis
+  reads 2.39% on VDD and 2.45% on VSS with the slices alone, against the 2% share. Channels of
+  at most 12 um with a bump column on every centre line need a slice 188 to 190 um wide.
 - Top IR drop. x11 reads 1.37% on VDD and 1.59% on VSS against 2% with each slice at its own run's
   126.9 mW, 117.2 mW of it the SRAMs' typical Liberty power with the specification's 6, 2 and 1 mW
   a macro added on top. The margin rests on the floorplan: a VDD bump column must run along every
