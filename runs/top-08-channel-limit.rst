@@ -37,10 +37,11 @@ square) and each slice at 126.9 mW, the slices alone, as for the floorplan analy
 runs/top-07-bump-aligned-grid.rst. There x11's grid read 1.14% and 1.58% in this analysis, and
 1.37% and 1.59% at sign-off with the top's own cells.
 
-VDD bumps then stand at x = 27.21 + 40i um, VSS bumps 2.5 um east of them. On any column pitch
-from 187.97 to 189.97 um (channels of 10 to 12 um) the four centre lines fall on an arc of at least
-27.9 um of the 40 um bump pitch, so one of them lies at least 14 um from the nearest bump column
-of each rail; with VSS 2.5 um beside VDD, 15.2 um on one rail.
+VDD bumps then stand at x = 27.21 + 40i um, VSS bumps 2.5 um east of them. With any three column
+channels of 10 to 12 um, equal or not, one of the four centre lines lies at least 13.97 um from the
+nearest bump column of a rail wherever the bumps stand (a search in 0.1 um steps of the channels
+and 0.01 um steps of the bump offset); with VSS 2.5 um beside VDD, 15.2 um on one rail here.
+Channels of 1 to 12 um would still leave 9.5 um.
 
 .. list-table:: Worst drop on each slice, slices alone (mV; 14 mV is 2%)
    :header-rows: 1
