@@ -204,11 +204,9 @@ Every miss of the sign-off command stands in `signoff/pending` with its figure, 
 checks' misses stand there under keys without a colon. The main ones:
 
 - Channels between slice columns. x11's are 22.07 um against 12 um, and `make check-floorplan`
-  fails on them. The grid analysis feeds each slice's current in on its centre line, so the top's
-  drop follows the distance from that line to the nearest bump column. With columns 187.97 um
-  apart (10 um channels), one centre line lies 14 to 15 um from its bump column, and the analysis
-  reads 2.39% on VDD and 2.45% on VSS with the slices alone, against the 2% share. Channels of
-  at most 12 um with a bump column on every centre line need a slice 188 to 190 um wide.
+  fails on them. Channels of at most 12 um leave a slice's centre line 14 to 15 um from its bump
+  column and the top's drop over its 2% share (Niter-L2 specification, Power;
+  runs/top-08-channel-limit.rst). A slice 188 to 190 um wide would remove the miss.
 - Top IR drop. x11 reads 1.37% on VDD and 1.59% on VSS against 2% with each slice at its own run's
   126.9 mW, 117.2 mW of it the SRAMs' typical Liberty power with the specification's 6, 2 and 1 mW
   a macro added on top. The margin rests on the floorplan: a VDD bump column must run along every
