@@ -1195,7 +1195,9 @@ line falls 14 to 15 um from its bump column, and this grid's drop with the
 slices alone is 2.39% on VDD and 2.45% on VSS, over the top's share. The columns
 therefore stand 200 um apart, and their channels of 22.07 um miss the
 requirements' limit of 12 um between partitions. The miss is open in this
-revision; a slice 188 to 190 um wide would remove it.
+revision; a slice 188 to 190 um wide would remove it, but at the 50% start
+utilization such a slice stands at its macro stack's least height, and the two
+layouts tried did not route.
 
 
 Late change

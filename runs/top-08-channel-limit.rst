@@ -93,6 +93,51 @@ width), and the drop follows the distance from each centre line to its bump colu
 the slices away from a bump column. No grid was found on a floorplan with channels of at most
 12 um that brings the farthest slices under the 2% share.
 
+Wider slice trials
+------------------
+
+Columns 200 um apart leave channels of at most 12 um only with a slice at least 188 um wide. Two
+slice layouts of the same netlist tried that, with the macro row's four pin channels 12.7 um wide
+instead of 10 um (slice 188.73 um wide), each in a build of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Core (um)
+     - Start utilization
+     - Placed
+     - Setup after the clock tree
+     - Global route: share of the die above what detailed routing can fill, tightest spot
+     - Detailed route
+   * - s7 (10 um pin channels)
+     - 175.77 x 138.78
+     - 49.9%
+     - 59.6%
+     - +0.19 ps
+     - 3.0%, 114% at (128.8, 10.3) um
+     - no marker
+   * - 12.7 um pin channels, pins 0.144 um apart
+     - 186.57 x 131.22
+     - 49.5%
+     - 60.1%
+     - -5.31 ps
+     - 11.7%, 137% at (136.8, 3.4) um
+     - 63 markers after 14 rounds; stopped
+   * - the same with pins 0.192 um apart (140 um of the south edge)
+     - 186.57 x 131.22
+     - 49.5%
+     - 59.4%
+     - +2.21 ps
+     - 9.1%, 138% at (136.8, 2.3) um
+     - 54 markers after 11 rounds; stopped
+
+At 50% start utilization a slice that wide is as low as its macro stack allows (131.22 um of core,
+the data and parity macros and 4 um of rows), so the rows under the parity macro shrink from
+11.6 um to 4 um, and the wires between the south pins and the macro channels crowd there. Neither
+layout routed. A wider slice therefore also needs a new macro floorplan, and with it new whole
+runs of all four configurations; neither is in this revision.
+
 Decision
 --------
 
@@ -100,6 +145,6 @@ The floorplan stays x11's, and the channels between columns are listed as a miss
 ``signoff/pending`` (``top_channels_between_columns``) and in the README's targets. The floorplan
 check fails on x11, and ``make signoff``, which runs it after the sign-off runs, fails with it, so
 the design is not signed off. Channels of at most 12 um with the bump column on every centre line
-need columns a whole number of bump pitches apart and a slice 188 to 190 um wide, which is a new
-slice layout and is not in this revision. The sign-off runs of x11 stand as recorded in
+need columns a whole number of bump pitches apart and a slice 188 to 190 um wide that routes,
+which the trials above did not reach. The sign-off runs of x11 stand as recorded in
 runs/signoff-09-top-whole-runs.rst.

@@ -206,7 +206,8 @@ checks' misses stand there under keys without a colon. The main ones:
 - Channels between slice columns. x11's are 22.07 um against 12 um, and `make check-floorplan`
   fails on them. Channels of at most 12 um leave a slice's centre line 14 to 15 um from its bump
   column and the top's drop over its 2% share (Niter-L2 specification, Power;
-  runs/top-08-channel-limit.rst). A slice 188 to 190 um wide would remove the miss.
+  runs/top-08-channel-limit.rst). A slice 188 to 190 um wide would remove the miss; two such
+  slice layouts (pin channels of 12.7 um, macro stack at its least height) did not route.
 - Top IR drop. x11 reads 1.37% on VDD and 1.59% on VSS against 2% with each slice at its own run's
   126.9 mW, 117.2 mW of it the SRAMs' typical Liberty power with the specification's 6, 2 and 1 mW
   a macro added on top. The margin rests on the floorplan: a VDD bump column must run along every
